@@ -1,0 +1,430 @@
+===============================================================================
+Leafhopper-LMB interface
+===============================================================================
+
+This document gives everything that is seen at the ports and registers of
+``lmb``: the signals, the flit and command formats, the registers and the
+outcome wherever two requests can meet on one address or resource. A
+testbench can be written from it and from the plan alone.
+
+1 Ports
+===============================================================================
+
+All ports are active high unless the name ends in ``_n``. Buses are packed
+vectors with bit 0 as the least significant bit. Every input is sampled on the
+rising edge of the clock named in its table, and every output is driven from a
+register clocked by that clock.
+
+1.1 Clocks, resets and test
+-------------------------------------------------------------------------------
+
+The following table lists the clock, reset and test ports.
+
+============  ====  =====  =========================================================
+Port          Dir   Width  Function
+============  ====  =====  =========================================================
+core_clk      in    1      Link and core clock, 1.0 ns
+dfi_clk       in    1      DFI clock, 1.0 ns, asynchronous to core_clk
+cfg_clk       in    1      Register clock, 2.0 ns, core_clk divided by 2
+scan_clk      in    1      Scan shift clock, 10 ns
+core_rst_n    in    1      Core domain reset, asynchronous assertion
+dfi_rst_n     in    1      DFI domain reset, asynchronous assertion
+cfg_rst_n     in    1      Register domain reset, asynchronous assertion
+scan_mode     in    1      Selects scan_clk for every functional clock
+scan_en       in    1      Scan shift enable
+scan_in       in    16     Scan chain inputs
+scan_out      out   16     Scan chain outputs
+============  ====  =====  =========================================================
+
+Each reset must be held low for at least 4 cycles of its own clock. The reset
+takes effect on the third rising edge of the clock after the pin falls and
+ends on the third rising edge after the pin rises (two-flop synchronizer plus
+one register). Resets are described in section 5 of the plan.
+
+In functional mode scan_mode and scan_en are 0. In shift mode both are 1 and
+only scan_clk toggles. The scan chains are stitched after placement. In the
+RTL scan_out is driven low.
+
+1.2 Link receive (core_clk)
+-------------------------------------------------------------------------------
+
+The link PHY delivers one 256-bit beat per cycle. A flit is four beats on
+consecutive cycles. The PHY cannot be stalled.
+
+===============  ====  =====  ========================================================
+Port             Dir   Width  Function
+===============  ====  =====  ========================================================
+link_rx_valid    in    1      A beat is present
+link_rx_first    in    1      The beat is beat 0 of a flit (qualified by valid)
+link_rx_data     in    256    Beat data, flit bits [256b+255:256b] for beat b
+===============  ====  =====  ========================================================
+
+A beat with link_rx_first set starts a new flit. A flit whose four beats are
+not on four consecutive cycles, or that is cut short by a new link_rx_first,
+is discarded as a framing error and treated like a CRC error.
+
+1.3 Link transmit (core_clk)
+-------------------------------------------------------------------------------
+
+The block sends flits in the same format. Between flits link_tx_valid can be
+low for any number of cycles. The PHY accepts every beat.
+
+===============  ====  =====  ========================================================
+Port             Dir   Width  Function
+===============  ====  =====  ========================================================
+link_tx_valid    out   1      A beat is present
+link_tx_first    out   1      The beat is beat 0 of a flit
+link_tx_data     out   256    Beat data
+===============  ====  =====  ========================================================
+
+1.4 DFI ports (dfi_clk)
+-------------------------------------------------------------------------------
+
+Each port has the following signals, with the prefix dfi0\_ for port 0 and
+dfi1\_ for port 1. The interface runs at a 1:2 frequency ratio, so every
+signal carries phase 0 in its lower half and phase 1 in its upper half. One
+phase is one DRAM clock.
+
+=================  ====  =====  ======================================================
+Signal             Dir   Width  Function
+=================  ====  =====  ======================================================
+address            out   28     Command/address, phase 0 in [13:0], phase 1 in [27:14]
+cs_n               out   2      Chip select per phase, active low
+wrdata_en          out   2      Write data enable per phase
+wrdata             out   160    Write data, phase 0 in [79:0], phase 1 in [159:80]
+rddata_en          out   2      Read data enable per phase
+rddata             in    160    Read data, phase 0 word in [79:0], phase 1 word in [159:80]
+rddata_valid       in    2      Read data valid per phase word
+=================  ====  =====  ======================================================
+
+When no command is issued, cs_n is 2'b11 and address holds its last value.
+Outputs are idle (cs_n high, every enable low) while the dfi domain is in
+reset and for the first cycle after it.
+
+A burst is 16 transfers of 40 bits, carried as 8 phase words of 80 bits (two
+transfers each). Within a phase word the earlier transfer is in the lower 40
+bits. Four phase-aligned DFI cycles carry one burst as four 160-bit beats.
+
+1.5 AXI4-Lite (cfg_clk)
+-------------------------------------------------------------------------------
+
+The register port is a 32-bit AXI4-Lite slave with a 12-bit byte address.
+Protection signals are not used and are not ports.
+
+=============  ====  =====  ==========================================================
+Port           Dir   Width  Function
+=============  ====  =====  ==========================================================
+axi_awvalid    in    1      Write address valid
+axi_awready    out   1      Write address ready
+axi_awaddr     in    12     Write byte address
+axi_wvalid     in    1      Write data valid
+axi_wready     out   1      Write data ready
+axi_wdata      in    32     Write data
+axi_wstrb      in    4      Byte strobes
+axi_bvalid     out   1      Write response valid
+axi_bready     in    1      Write response ready
+axi_bresp      out   2      OKAY (0) or SLVERR (2)
+axi_arvalid    in    1      Read address valid
+axi_arready    out   1      Read address ready
+axi_araddr     in    12     Read byte address
+axi_rvalid     out   1      Read data valid
+axi_rready     in    1      Read data ready
+axi_rdata      out   32     Read data
+axi_rresp      out   2      OKAY (0) or SLVERR (2)
+=============  ====  =====  ==========================================================
+
+The slave handles one write and one read at a time. It accepts a write
+address and its data together (awready and wready rise in the same cycle,
+once both valids are high) and then holds both low until bready has taken the
+response. A read address is accepted when no read response is waiting. The
+low two address bits are ignored. While cfg_rst_n is in effect awready, wready
+and arready are low and bvalid and rvalid are low.
+
+2 Flit format
+===============================================================================
+
+A flit is 1024 bits, sent as four beats. Bit ``k`` of the flit is bit
+``k mod 256`` of beat ``k / 256``. The same format is used in both directions.
+
+The following table gives the layout.
+
+============  ==========================================================
+Flit bits     Field
+============  ==========================================================
+[63:0]        Header
+[991:64]      Payload, 928 bits (payload bit ``p`` is flit bit ``64 + p``)
+[1023:992]    CRC-32 over flit bits [991:0]
+============  ==========================================================
+
+The CRC is the IEEE 802.3 polynomial 0x04C11DB7, computed bit-serially over
+flit bits 0 to 991 in ascending order, with the register preset to all ones,
+no reflection of input or output, and the final value inverted. Bit 31 of the
+result is the coefficient of x^31. Flit bit ``992 + i`` holds CRC bit ``i``.
+
+2.1 Header
+-------------------------------------------------------------------------------
+
+The header fields are the following.
+
+========  ============  ===============================================================
+Bits      Field         Meaning
+========  ============  ===============================================================
+[2:0]     type          0 CTRL, 1 INIT, 2 CMD, 3 WDATA, 4 RDATA; 5 to 7 reserved
+[10:3]    seq           Sequence number (sequenced types only)
+[18:11]   ack_seq       Last sequence number received in order with a good CRC
+[19]      fence         Block to host: DRAM commands are being rejected
+[20]      nak           The sender asks for a replay from ack_seq + 1
+[22:21]   phase         Group phase of WDATA and RDATA flits: 0 A, 1 B, 2 C
+[23]      rec_start     A record starts in this flit
+[26:24]   rec_kind      Kind of the record that starts here (section 2.3)
+[32:27]   rec_id        Tag or slot of that record
+[36:33]   cmd_count     Host to block: number of commands in the flit
+[38:33]   credit        Block to host: commands retired, modulo 64
+[63:39]   slot_toggle   Block to host: bit s flips each time slot s is released
+========  ============  ===============================================================
+
+Host to block, bits [38:37] and [63:39] are zero and are ignored.
+
+CMD, WDATA and RDATA flits are sequenced: each carries the next sequence
+number of its sender and is kept for replay. CTRL and INIT flits are not
+sequenced, their seq field is ignored, and they are never replayed or
+acknowledged.
+
+The fields ack_seq, nak, fence, credit and slot_toggle are filled in when a
+flit leaves the sender, also when it is a replayed flit. A receiver takes them
+from every flit with a good CRC, whether or not the flit is accepted.
+
+2.2 Commands
+-------------------------------------------------------------------------------
+
+A command is 64 bits. A CMD flit carries 1 to 14 commands, command ``i`` at
+payload bits [64i+63:64i]. A WDATA flit in phase C can carry up to 3 commands
+at payload bits [704+64i+63:704+64i]. Flits in phase A and B carry none. The
+commands of a flit are executed in index order, and flits in sequence order.
+
+===========  ==========  =================================================================
+Bits         Field       Meaning
+===========  ==========  =================================================================
+[2:0]        opcode      0 reserved, 1 DRAM, 2 RD, 3 WR, 4 RESTART, 5 to 7 reserved
+[11:3]       spacing     Minimum DFI cycles after the previous command's issue (0 means 1)
+[13:12]      cs          Phases that carry a command (1 selects, so cs_n = ~cs)
+[27:14]      ca_p0       Command/address for phase 0
+[41:28]      ca_p1       Command/address for phase 1
+[47:42]      id          RD: the host's tag. WR: the slot in [46:42], 0 to 24
+[63:48]      reserved    Ignored
+===========  ==========  =================================================================
+
+DRAM, RD and WR commands are issued on both DFI ports in the same DFI cycle
+with cs_n = ~cs and the two CA words, and then each port delays its own copy
+by its trained offset. The block does not look inside the CA words. RD also
+starts a read burst and WR a write burst (section 4 of the plan).
+
+RESTART is not issued to DRAM. It ends the fence (section 3.4).
+
+2.3 Records
+-------------------------------------------------------------------------------
+
+WDATA and RDATA flits carry records in groups of three flits. A record is 1280
+bits: for data, one codeword with bit ``j`` of the codeword as record bit
+``j``. A group holds record 0 and, optionally, record 1.
+
+=======  ==========================================  ==========================================
+Phase    Payload bits                                Content
+=======  ==========================================  ==========================================
+A        [927:0]                                     record 0 bits [927:0]
+B        [351:0]                                     record 0 bits [1279:928]
+B        [927:352]                                   record 1 bits [575:0], if record 1 starts
+C        [703:0]                                     record 1 bits [1279:576]
+C        [895:704]                                   WDATA: commands; RDATA: zero
+=======  ==========================================  ==========================================
+
+A group is a flit in phase A, then B, and C only if B started record 1. The
+flits of a group have consecutive sequence numbers and no other sequenced
+flit comes between them. Payload bits that carry nothing are zero.
+
+The record kinds are the following. Only the block sends kinds 1 to 6. Error
+records carry zero data.
+
+=====  ====================  ==============================================================
+Kind   Name                  Meaning
+=====  ====================  ==============================================================
+0      DATA                  WDATA: write data for slot id. RDATA: read data for tag id
+1      READ_ERROR            The read with tag id was not done or its data was lost
+2      WRITE_EMPTY           A WR named slot id, which held no complete codeword
+3      SLOT_BUSY             Write data named slot id, which was occupied, and was dropped
+4      WRITE_DROPPED         The WR to slot id was dropped; the slot is released
+5      COMMAND_REJECTED      A DRAM command was rejected while fenced; id is 0
+6      BAD_COMMAND           A reserved opcode or a malformed group; id is 0
+=====  ====================  ==============================================================
+
+3 Link protocol
+===============================================================================
+
+3.1 Sequence, acknowledgement and replay
+-------------------------------------------------------------------------------
+
+Each direction is an independent go-back-N channel with 8-bit sequence
+numbers and a window of 64 flits. After link initialization the first
+sequenced flit in each direction has seq 0 and ack_seq reads 255 until a flit
+has been accepted.
+
+The receiver accepts a sequenced flit only when its CRC is good and its seq is
+the next expected one. It discards every other flit. When it discards a flit
+for a bad CRC, a framing error or a seq other than the expected one or the one
+before it, it sends one NAK (nak = 1, ack_seq = last accepted) and sends no
+further NAK until it has accepted a flit. A duplicate (seq within the 64
+before the expected one) is discarded without a NAK.
+
+The sender keeps every sequenced flit until it is acknowledged. An ack_seq
+acknowledges that flit and all before it. The sender stops sending new
+sequenced flits while 64 are unacknowledged. On a NAK it finishes the flit it
+is sending, then replays from ack_seq + 1 in order, and then continues with
+new flits. A NAK received during a replay restarts the replay from its own
+ack_seq + 1 at the next flit boundary. When no ack_seq advances the window for
+REPLAY_TIMEOUT cycles while flits are unacknowledged, the sender replays from
+the oldest unacknowledged flit. An ack_seq that names no unacknowledged flit
+is ignored and counted (ACK_IGNORED), except that one equal to the last
+acknowledged flit is a plain repeat and is not counted.
+
+The block sends a CTRL flit when it has no sequenced flit to send and either
+its ack_seq has advanced since it last sent a flit, a NAK is owed, or fence,
+credit or slot_toggle has changed since it last sent a flit. When there is
+nothing to send link_tx_valid is low.
+
+3.2 Link initialization
+-------------------------------------------------------------------------------
+
+After core_rst_n the block is in initialization. It sends an INIT flit every
+256 cycles and discards every flit but INIT. A good INIT flit from the host
+ends initialization: from then the block expects seq 0, sends seq 0 next, has
+all 16 command credits free (credit field 0) and every slot free (slot_toggle
+all zero). The host starts sending after it receives the first non-INIT flit
+from the block, which the block sends at once. An INIT flit received after
+initialization is discarded and counted.
+
+3.3 Command credits and slot release
+-------------------------------------------------------------------------------
+
+The host holds 16 command credits after initialization. Each command it sends
+takes one. The block retires a command when it is issued on DFI, rejected,
+found bad or, for RESTART, executed, and the credit field counts retired
+commands modulo 64. A host that sends a command without a credit breaks the
+protocol: the block then drops the command and counts it (CMD_OVERFLOW).
+
+A write buffer slot is free after initialization. Write data for a free slot
+fills it. A WR then reads it out. The slot is released, and its slot_toggle
+bit flips, when the last of its five rows has been read for the DFI ports, or
+when its WR is dropped. The host may send new data for a slot only after it
+has seen the flip that follows its last WR to the slot.
+
+3.4 Fence
+-------------------------------------------------------------------------------
+
+After initialization, and whenever the dfi domain has been reset, the block is
+fenced: every DRAM, RD and WR command is retired without being issued. A RD is
+answered with READ_ERROR, a WR with WRITE_DROPPED (its slot is released), and
+a DRAM command with COMMAND_REJECTED. The fence bit in every header shows the
+state. RESTART ends the fence for the commands after it. The host sends
+RESTART once it has set up the bank state again.
+
+3.5 Read limit and ordering
+-------------------------------------------------------------------------------
+
+A RD is outstanding from its command until its record has been sent. At most
+32 reads may be outstanding. A RD that arrives with 32 outstanding is not
+issued and is answered with READ_ERROR. The records of issued reads are
+returned in the order of their RD commands, as DATA, or as READ_ERROR when a
+dfi reset lost the read. Every other error record, including the READ_ERROR of
+a RD that was not issued, is sent as soon as the packer can take it and may
+overtake read records. Command errors wait for room in the error record queue
+(8 records), so they are never lost, but their credits return only once
+queued. Errors found in write data (SLOT_BUSY, BAD_COMMAND of a malformed
+group) cannot wait: when the queue is full they are lost and counted
+(ERROR_LOST).
+
+4 Outcomes where requests meet
+===============================================================================
+
+The following table states the outcome for each case where two requests can
+meet on one address or resource.
+
+======================================================  ============================================================
+Case                                                    Outcome
+======================================================  ============================================================
+Write data for a slot that is filling, full or has      The data is dropped, SLOT_BUSY is returned and the slot
+a WR pending                                            keeps its data
+A second WR to a slot whose WR is pending               WRITE_EMPTY for the second; the first goes ahead
+A WR and new data for its slot                          The data gets SLOT_BUSY until the slot's toggle flips
+RD after WR to one DRAM address                         Issued in command order; the DRAM returns what the WR
+                                                        wrote, because the write burst leaves first
+Two AXI writes to one register                          Applied in order; the later value stands
+AXI write while the register's domain is in reset       SLVERR; the register keeps its value
+AXI read while the register's domain is in reset        OKAY with the register file's value
+A NAK during a replay                                   The replay restarts from the NAK's ack_seq + 1
+An offset change in traffic                             Takes effect when that port's delay line is empty, so
+                                                        no command of that port is reordered or merged
+Two commands meeting in one DFI cycle                   Cannot happen: spacing is at least 1
+WR issued within 6 DFI cycles of the previous WR        The later WR waits until 6 cycles have passed
+AXI access in the cycle after cfg reset ends            Accepted only once the register file has been
+                                                        restored (section 5 of the plan)
+======================================================  ============================================================
+
+5 Registers
+===============================================================================
+
+Registers are 32 bits at word addresses. Unlisted addresses read 0 and
+writes to them are ignored with OKAY. Reserved bits read 0. Counters are 16
+bits, saturate at 0xFFFF, and clear when written with any value. The domain
+column tells which clock domain uses the value. For core and dfi registers
+the domain keeps a working copy, and AXI reads return the working copy.
+
+=======  ================  ======  =====  ========  ===================================================
+Offset   Name              Access  Domain Reset     Fields
+=======  ================  ======  =====  ========  ===================================================
+0x000    ID                RO      cfg    4C4D4201  Block identifier
+0x004    STATUS            RO      cfg    0         [0] link up, [1] fenced, [2] core in reset,
+                                                    [3] dfi in reset
+0x010    DFI_TIMING        RW      dfi    0x0F0D    [4:0] WRLAT, DFI cycles from WR to its data;
+                                                    [12:8] RDLAT, DFI cycles from RD to rddata_en
+0x014    PORT_OFFSET       RW      dfi    0         [2:0] port 0 offset, [10:8] port 1 offset, in
+                                                    DFI phases, 0 to 4 (larger values read as 4)
+0x018    WRITE_LEAD        RW      dfi    14        [4:0] cycles between a write fetch and its data
+0x01C    READ_DRAIN        RW      dfi    64        [7:0] cycles of read data discarded after a reset
+0x020    REPLAY_TIMEOUT    RW      core   512       [11:0] cycles without ack progress before replay
+0x040    CRC_ERRORS        RC      core   0         Flits discarded for CRC or framing
+0x044    SEQ_ERRORS        RC      core   0         Flits discarded for sequence
+0x048    REPLAYS           RC      core   0         Replays started by NAK or timeout
+0x04C    ACK_IGNORED       RC      core   0         Ack or INIT flits ignored
+0x050    SLOT_ERRORS       RC      core   0         Records of kinds 2, 3 and 6
+0x054    WRITES_DROPPED    RC      core   0         Records of kind 4
+0x058    READS_FAILED      RC      core   0         Records of kind 1
+0x05C    CMD_REJECTED      RC      core   0         Records of kind 5 and CMD_OVERFLOW drops
+0x060    ERROR_LOST        RC      core   0         Error records lost to a full queue
+0x064    RDDATA_DROPPED    RC      dfi    0         Read data words discarded (drain, no read expected)
+=======  ================  ======  =====  ========  ===================================================
+
+RC means read, and clear by any write. A counter write to a register whose
+domain is in reset gets SLVERR.
+
+6 Timing at the DFI ports
+===============================================================================
+
+Let a command be issued in DFI cycle ``t`` (before offsets). Without offsets,
+its CA words are on phases 0 and 1 of cycle ``t``, a RD raises rddata_en on
+both phases of cycles ``t + RDLAT`` to ``t + RDLAT + 3``, and a WR raises
+wrdata_en on both phases of cycles ``t + WRLAT`` to ``t + WRLAT + 3`` with
+write beats 0 to 3 of that port. A port with offset ``k`` phases delays all
+of its outputs (address, cs_n, wrdata_en, wrdata, rddata_en) by ``k`` phases,
+so a burst can start on phase 1. Port 0 carries codeword bits
+[320b+159:320b] as beat ``b`` and port 1 bits [320b+319:320b+160].
+
+Read data is taken from each port's rddata and rddata_valid in phase order,
+two phase words to a beat, four beats to a burst, whatever the phase of the
+first word. Bursts are paired in order: the n-th burst of port 0 and the n-th
+burst of port 1 form the n-th codeword.
+
+The issue rules are: a command waits for its spacing after the previous
+command's issue, a WR waits until 6 DFI cycles after the previous WR, and a
+WR with WRLAT below WRITE_LEAD waits WRITE_LEAD - WRLAT cycles after its
+fetch request. Waiting only delays commands, so every spacing that the host
+asked for still holds.

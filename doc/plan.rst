@@ -1,0 +1,516 @@
+===============================================================================
+Leafhopper-LMB specification
+===============================================================================
+
+1 The block
+===============================================================================
+
+Leafhopper-LMB (module and level ``lmb``) is the lockstep memory buffer of a
+DDR5 buffer chip. It terminates the host link (256-bit PHY interface, 128-byte
+flits with sequence and acknowledgement header and CRC-32) and executes the
+host's DRAM commands on two DDR5-4000 ports of 40 bits (32 data, 8 check),
+which run in lockstep through two DFI 5.0 interfaces at a 1:2 frequency ratio.
+A codeword is a 128-byte line with its 32 check bytes, 1280 bits, split across
+both ports in one BL16 burst: each port carries 640 bits as four DFI beats of
+160 bits. The host computes the check bytes and schedules the DRAM, so the
+block does no ECC and keeps no DRAM timing rule of its own. The partitioning
+follows the buffer-on-card arrangement of "Embedded Test for a New
+Memory-Card Architecture" (section "Basic Memory Card Architecture"), and the
+link layer follows "Protocol for a Simplified Processor-Memory Interface Using
+High-Speed Serial Link" (sections 2.2 and 3).
+
+The ports, flit and command formats, registers and every externally visible
+rule are given in the interface document. This document gives the structure
+that implements them, the derivation of the main sizes and the physical plan.
+
+The design is flat, one level ``lmb``, implemented in ASAP7 at 1.0 GHz.
+
+2 Clocks, resets and modes
+===============================================================================
+
+2.1 Clocks
+-------------------------------------------------------------------------------
+
+The block has four clocks. Every SDC clock has the name of its port.
+
+==========  =======  ======================================  ================================================
+Clock       Period   Source                                  Contents
+==========  =======  ======================================  ================================================
+core_clk    1.0 ns   link PHY PLL, north edge, mid-length    link RX and TX, write buffer, command decode,
+                                                             read release, core counters
+dfi_clk     1.0 ns   DDR PHY PLL, south edge, mid-length     DFI command issue, write FIFO read side, read
+                                                             queue write side
+cfg_clk     2.0 ns   chip divider, east edge                 AXI4-Lite slave and register file
+scan_clk    10 ns    west edge                               every scan flop in shift mode
+==========  =======  ======================================  ================================================
+
+cfg_clk is declared as a clock generated from core_clk divided by 2, so the
+cfg/core crossing is a synchronous path timed in both directions. core_clk and
+dfi_clk are asynchronous: every core/dfi and cfg/dfi crossing goes through a
+two-flop synchronizer (``lmb_sync``) or is held data qualified by one, and is
+bounded by set_max_delay -ignore_clock_latency of one destination period.
+
+Each functional clock passes through a test clock mux (``lmb_clock_mux``) at
+its root, which selects scan_clk when scan_mode is 1. Wide registers with a
+common enable are clocked through ``lmb_clock_gate``, an ICG whose test enable
+is scan_en.
+
+2.2 Modes
+-------------------------------------------------------------------------------
+
+There are two modes. ``func`` has scan_mode = 0 and scan_en = 0. ``shift`` has
+scan_mode = 1 and scan_en = 1, and only scan_clk toggles.
+
+2.3 Resets
+-------------------------------------------------------------------------------
+
+Each functional clock has its own active-low reset. The pin is asserted
+asynchronously and synchronized in its domain by ``lmb_reset_sync`` (two
+flops), whose output is registered once more before it fans out. All internal
+registers use synchronous reset, because no ASAP7 scan flop has an
+asynchronous reset. Data registers that are always written before they are
+read have no reset.
+
+The domains reset independently. The following table gives what a reset of
+one domain alone does.
+
+==========  ======================================================================================
+Reset       Effect
+==========  ======================================================================================
+core_rst_n  Link RX and TX return to initialization and restart their sequence numbers. Every
+            write buffer slot is freed and the command queue, tag FIFO and error record queue are
+            emptied. Every core/dfi crossing is flushed on both sides by the reset handshake
+            (2.4). The dfi side drops the commands it has not issued and then runs the read drain.
+            Reads outstanding at the reset are dropped and counted by the dfi side
+            (RDDATA_DROPPED counts their data). After initialization the block is fenced.
+dfi_rst_n   DFI outputs go idle. The crossings are flushed on both sides by the handshake. Every
+            read in the tag FIFO completes on the link with READ_ERROR, in order. Every slot with a
+            WR pending is released with WRITE_DROPPED. Commands not yet issued are retired: RD with
+            READ_ERROR, WR with WRITE_DROPPED, others with COMMAND_REJECTED. The block is fenced.
+            After the reset the dfi side discards all read data and issues no RD for READ_DRAIN
+            cycles.
+cfg_rst_n   The AXI port accepts nothing. When the reset ends, the register file is restored from
+            the working copies of every domain that is not in reset, and from the defaults for a
+            domain that is; only then does AXI accept a transfer. Traffic is not disturbed.
+==========  ======================================================================================
+
+A core or dfi domain reloads its working copies from the register file before
+it leaves reset. So whichever side of a configuration value survives a reset
+supplies it, and the defaults return only when both the cfg domain and the
+value's own domain were reset together.
+
+2.4 Reset handshake
+-------------------------------------------------------------------------------
+
+``lmb_reset_bridge`` holds the two sides of the core/dfi crossings apart
+during a reset. It has a request level in each domain, raised while that
+domain is in reset, and an acknowledge level in the other domain, raised once
+that side has flushed. Each domain has a flush signal (``core_flush``,
+``dfi_flush``) that holds its side of every crossing at its reset state.
+
+1. Domain X enters reset: ``x_req`` rises and X is flushed.
+2. Domain Y sees ``x_req`` (synchronized), flushes its side and raises ``y_ack``.
+3. X leaves reset, waits for ``y_ack``, then lowers ``x_req``. X stays flushed.
+4. Y sees ``x_req`` low, lowers ``y_ack`` and leaves flush.
+5. X sees ``y_ack`` low and leaves flush.
+
+So neither side moves a pointer until the other has flushed, and a reset
+pointer can never meet a stale one in a synchronizer. On the core side, the
+rise of the dfi request also gives a one-cycle pulse, ``dfi_reset_event``,
+which fences the block and fails the outstanding reads and pending writes.
+The dfi side runs the read drain whenever it leaves flush.
+
+3 Data flow and units
+===============================================================================
+
+The following table lists the units. Each is one module in one file.
+
+=====================  ==================================================================  ====================
+Module                 Job                                                                 Macros
+=====================  ==================================================================  ====================
+lmb_link_rx            input register, flit staging, CRC-32 check, sequence check, ack     none
+                       and NAK requests, command queue, write data unpack
+lmb_write_buffer       25 slots over two macros, slot states, row writes, readout and      2 x fakeram7_64x256
+                       256-to-320 gearbox, slot release
+lmb_cmd_path           command decode and fence, core-to-dfi command FIFO, issue on both   none
+                       ports with spacing, write fetch timing, per-port offset delay
+                       lines, fetch request crossing
+lmb_write_fifo         WRITE_FIFO_DEPTH x 160-bit flop FIFO, core to dfi (one per port)   none
+lmb_read_align         read data capture and drain, per port a packed ring of three RFs,   6 x fakeregfile_128x64
+                       pointer crossing, tag FIFO, pairing and release register
+lmb_link_tx            record packer, error record queue, header and CRC-32, replay        2 x fakeram_256x128
+                       buffer and control, output register
+lmb_regs               AXI4-Lite slave, register file, working copies, counters, cfg      none
+                       restore
+lmb_reset_bridge       reset handshake between core and dfi                                none
+lmb_sram_64x256        wrapper of fakeram7_64x256                                          1
+lmb_sram_256x128       wrapper of fakeram_256x128                                          1
+lmb_rf_128x64          wrapper of fakeregfile_128x64                                       1
+lmb_clock_gate         ICG with test enable                                                none
+lmb_clock_mux          test clock mux                                                      none
+lmb_sync               two-flop synchronizer                                               none
+lmb_reset_sync         reset synchronizer                                                  none
+=====================  ==================================================================  ====================
+
+The top module ``lmb`` holds the instances u_link_rx, u_link_tx,
+u_write_buffer, u_cmd_path, u_write_fifo0, u_write_fifo1, u_read_align,
+u_regs, u_reset_bridge, the clock muxes u_core_clock_mux, u_dfi_clock_mux and
+u_cfg_clock_mux, and the reset synchronizers. Its only parameter is
+WRITE_FIFO_DEPTH.
+
+3.1 Link receive
+-------------------------------------------------------------------------------
+
+Beats are registered at the pins and collected into one of two flit staging
+buffers. The CRC is computed beat by beat as the flit arrives and is checked
+in the cycle after beat 3. Only a flit that passes the CRC, framing and
+sequence checks is released from staging, so a corrupted header can never
+write a slot (R6). The header's ack_seq and nak are passed to TX from every
+flit with a good CRC.
+
+An accepted CMD flit, or the command area of a WDATA flit in phase C, moves
+its commands into the command queue, 16 entries of 64 bits, up to four in a
+cycle (one beat's worth). The queue is emptied by command decode, one command
+a cycle. The 16 host credits bound its occupancy, and a command that arrives
+with the queue full is dropped and counted (CMD_OVERFLOW).
+
+An accepted WDATA flit yields the 256-bit rows of its records in order. A
+record's rows do not line up with beats (record 0 starts at flit bit 64,
+record 1 at flit bit 416), so a 256-bit realigner keeps the bits left over
+between flits of a group. Rows go to the write buffer with the slot and row
+number.
+
+3.2 Write buffer
+-------------------------------------------------------------------------------
+
+The buffer is two fakeram7_64x256 macros (A and B), 128 rows of 256 bits. A
+slot is five rows. Slot ``s`` has fixed rows ``2s`` and ``2s + 1`` in both
+macros, and its fifth row comes from a pool of 14 rows in each macro (rows 50
+to 63). The following table gives the row map.
+
+==============  =======================  ====================================
+Codeword row    Codeword bits            Place
+==============  =======================  ====================================
+0               [255:0]                  macro A, row 2s
+1               [511:256]                macro B, row 2s
+2               [767:512]                macro A, row 2s + 1
+3               [1023:768]               macro B, row 2s + 1
+4               [1279:1024]              pool row, macro A or B
+==============  =======================  ====================================
+
+The pool row is taken when a slot's record starts, from the macro that did
+not give the previous slot its pool row while both pools have room, else from
+the one that has. 25 slots need at most 25 pool rows and the pools hold 28, so
+no pattern of fills and writes can run a macro out of rows (review case S2).
+Reads and writes alternate between the macros row by row, so neither macro is
+busy every cycle (R14).
+
+Each macro does one access a cycle. A readout has priority. A row from link
+RX that meets a readout on its macro waits in a row queue of four entries. The
+readout of one slot reads its five rows in order, one a cycle. The gearbox
+turns them into four 320-bit beats: beat ``b`` is codeword bits
+[320b+319:320b]. Beat 0 is ready one cycle after row 1 is read, and every
+later beat one cycle after the row that completes it. Each beat is pushed into
+both write FIFOs, the lower 160 bits to port 0 and the upper to port 1.
+
+A slot is FREE, FILLING (record started), FULL (record complete), PENDING (WR
+decoded) or READING (readout started), and returns to FREE, flipping its
+slot_toggle bit, after the readout's last row or when its WR is dropped. Write
+data for a slot that is not FREE is dropped and answered with SLOT_BUSY (S3).
+
+3.3 Command path
+-------------------------------------------------------------------------------
+
+Command decode, in the core domain, takes one command a cycle from the
+command queue. It checks the fence, the opcode, the read limit and the slot.
+RESTART clears the fence. A rejected command produces its error record and is
+retired at once. An accepted RD pushes its tag into the tag FIFO. An accepted
+WR moves its slot from FULL to PENDING. Accepted DRAM, RD and WR commands go
+into the core-to-dfi command FIFO, 16 entries with Gray pointers. The credit
+counter counts retired commands: those rejected at decode, and those issued
+or flushed on the dfi side (whose count crosses back by Gray code).
+
+The dfi side issues the head command when its spacing has run out since the
+previous issue. A WR also waits until 6 DFI cycles after the previous WR (S1),
+so that the write buffer's five-row readout (five core cycles) always finishes
+before the next one starts. A WR's fetch request is sent to the core side
+WRITE_LEAD - WRLAT cycles before the WR issues when WRLAT is below WRITE_LEAD,
+and WRLAT - WRITE_LEAD cycles after it otherwise, through a delay line of 32
+stages. So every fetch request leaves exactly WRITE_LEAD cycles before the
+first beat of its data is due. The request crosses to the core domain as a
+toggle with the slot held beside it.
+
+At issue, the command's CA words and cs, and for RD and WR the data enables
+scheduled from RDLAT and WRLAT, enter each port's output stage. The output
+stage is a delay line of two DFI cycles, from which each port takes its
+outputs ``k`` phases late. A new offset is taken by a port only when its delay
+line holds no command and no enable, so a change never reorders or merges
+commands (R10).
+
+The write data is popped from both write FIFOs in the cycle its beat is due.
+A beat that is not present at that cycle is an underrun. The enable for it is
+not raised and the RTL assertion fires. Section 6.2 shows that underrun
+cannot happen.
+
+3.4 Write FIFO
+-------------------------------------------------------------------------------
+
+Each port has a flop FIFO of WRITE_FIFO_DEPTH beats of 160 bits, written in
+the core domain and read in the dfi domain. Pointers count over 2 x
+WRITE_FIFO_DEPTH codes in a cyclic Gray sequence whose ends differ in one bit
+(R5), and are compared in binary after the synchronizer. For an even count
+``2n`` the sequence is the reflected Gray code of ``2^m`` values (``2^m`` the
+next power of two) from index ``2^(m-1) - n`` to ``2^(m-1) + n - 1``.
+
+3.5 Read alignment
+-------------------------------------------------------------------------------
+
+Each port's read data is registered at the pins, collected two phase words to
+a 160-bit beat, and written to that port's ring of 360 64-bit words in three
+fakeregfile_128x64 macros. Word ``w`` is row ``w / 3`` of RF ``w mod 3``, and
+beat ``b`` of the ring (0 to 143) covers bits [160b+159:160b] of the ring, so
+it spans three consecutive words in three different RFs, and the write mask
+covers the half word that two beats share. The ring holds 36 bursts. The
+write pointer counts beats over 288 codes in cyclic Gray code and crosses to
+the core domain.
+
+Release, in the core domain, pairs the oldest burst of port 0 with the
+oldest burst of port 1 and reads one beat of each port a cycle into the
+320-bit release register. A codeword is offered to the packer only once both
+ports have at least two beats of it present, so that release stays a beat
+ahead of the packer and a synchronizer pause never leaves a hole inside a flit
+(R4). The codeword takes the oldest tag of the tag FIFO.
+
+Read data words that arrive during the drain, or with no burst expected on
+that port, are discarded and counted (RDDATA_DROPPED). With at most 32 reads
+outstanding and RD issue bounded by the tag FIFO, a port's ring never holds
+more than 32 bursts plus the release pipeline, so it cannot overflow (R3).
+
+On dfi_reset_event every tag in the tag FIFO is marked failed. Release sends
+failed tags as READ_ERROR records without reading the queues.
+
+3.6 Link transmit
+-------------------------------------------------------------------------------
+
+The packer builds flits beat by beat from the release register and the error
+record queue, with the header fields described in the interface document. It
+starts a group with a record when one is ready, and begins record 1 in flit B
+if another record is ready by then. Every sequenced flit's beats are written
+to the replay buffer: two fakeram_256x128 side by side form 256 rows of 256
+bits, four rows a flit at row ``4 (seq mod 64) + beat``. The live header fields
+(ack_seq, nak, fence, credit, slot_toggle) and the CRC are inserted in the
+last stages before the output register, for new and replayed flits alike.
+
+The replay-select loop turns a NAK, received in the header of a good flit,
+into the replay buffer address in the next cycle. The replay timer counts
+cycles without ack progress while flits are unacknowledged.
+
+3.7 Registers
+-------------------------------------------------------------------------------
+
+The register file sits in the cfg domain. Each core and dfi register has a
+working copy in its own domain. A write to the file is carried to the working
+copy by a request toggle with the value held beside it, and the AXI write
+response is given once the working copy has taken it. AXI reads of those
+registers return the working copy, carried back the same way (dfi) or read
+directly (core, synchronous). Counters count in their own domain.
+
+3.8 Unit boundaries
+-------------------------------------------------------------------------------
+
+The following table lists the signals between units. A pulse is high for one
+cycle. ``valid``/``ready`` pairs transfer when both are high. Every unit that
+spans domains has the ports core_clk, core_rst, dfi_clk, dfi_rst, cfg_clk and
+cfg_rst as it needs them (active-high synchronous resets from the top's
+reset synchronizers) and scan_en for its clock gates.
+
+===============================  =====  ===============  ===============  ==============================================
+Signal                           Width  From             To               Meaning
+===============================  =====  ===============  ===============  ==============================================
+core_flush                       1      reset_bridge     all (core)       hold core side of every crossing at reset
+dfi_flush                        1      reset_bridge     all (dfi)        hold dfi side of every crossing at reset
+dfi_reset_event                  1      reset_bridge     cmd, wb, align   core pulse: the dfi domain has been reset
+rx_link_up                       1      link_rx          link_tx, regs    link initialized
+rx_ack_seq                       8      link_rx          link_tx          last accepted seq (255 after init)
+rx_ack_new                       1      link_rx          link_tx          pulse: a flit was accepted
+rx_nak_req                       1      link_rx          link_tx          pulse: send one NAK
+peer_ack_valid                   1      link_rx          link_tx          pulse: good-CRC sequenced or CTRL flit header
+peer_ack_seq                     8      link_rx          link_tx          its ack_seq
+peer_nak                         1      link_rx          link_tx          its nak bit
+cmd_valid, cmd_ready             1      link_rx, cmd     cmd, link_rx     command queue head
+cmd_data                         64     link_rx          cmd_path         the command
+slot_full                        25     write_buffer     cmd_path         slot is FULL (data complete, no WR yet)
+wr_accept, wr_accept_slot        1, 5   cmd_path         write_buffer     pulse: WR decoded for a FULL slot
+wr_drop, wr_drop_slot            1, 5   cmd_path         write_buffer     pulse: fenced WR for a FULL slot, release it
+fetch_valid, fetch_slot          1, 5   cmd_path         write_buffer     core pulse: start the slot's readout
+wf_push, wf_data                 1, 320 write_buffer     write_fifo0/1    beat: fifo0 takes [159:0], fifo1 [319:160]
+wf_pop                           1      cmd_path         write_fifo0/1    dfi: pop the due beat
+wf0_data, wf1_data               160    write_fifo0/1    cmd_path         dfi: head beat
+wf0_empty, wf1_empty             1      write_fifo0/1    cmd_path         dfi: no beat present
+slot_toggle                      25     write_buffer     link_tx          release toggles
+tag_push, tag_id                 1, 6   cmd_path         read_align       core pulse: RD accepted with this tag
+rd_outstanding                   6      read_align       cmd_path         tags in the tag FIFO (0 to 32)
+rd_issue                         1      cmd_path         read_align       dfi pulse: RD issued, one burst per port due
+err_rx_valid/ready/kind/id       1/1/3/6 link_rx         link_tx          error record push
+err_wb_valid/ready/kind/id       1/1/3/6 write_buffer    link_tx          error record push
+err_cmd_valid/ready/kind/id      1/1/3/6 cmd_path        link_tx          error record push
+credit                           6      cmd_path         link_tx          retired commands modulo 64
+fenced                           1      cmd_path         link_tx, regs    fence state
+cfg_wrlat, cfg_rdlat             5, 5   regs             cmd_path         dfi working copies
+cfg_offset0, cfg_offset1         3, 3   regs             cmd_path         dfi working copies (0 to 4)
+cfg_write_lead                   5      regs             cmd_path         dfi working copy
+cfg_read_drain                   8      regs             read_align       dfi working copy
+cfg_replay_timeout               12     regs             link_tx          core working copy
+cnt_crc_error, cnt_seq_error     1      link_rx          regs             core counter pulses
+cnt_init_ignored                 1      link_rx          regs             core pulse (ACK_IGNORED)
+cnt_cmd_overflow                 1      link_rx          regs             core pulse (CMD_REJECTED)
+cnt_error_lost_rx, _wb           1      link_rx, wb      regs             core pulses (ERROR_LOST)
+cnt_replay, cnt_ack_ignored      1      link_tx          regs             core pulses
+cnt_record_valid, _kind          1, 3   link_tx          regs             core pulse: an error record was sent
+cnt_rddata_dropped               1      read_align       regs             dfi pulse
+===============================  =====  ===============  ===============  ==============================================
+
+A unit that can't wait for err_*_ready (SLOT_BUSY, BAD_COMMAND of a group)
+drops the record and pulses its cnt_error_lost.
+
+4 Link layer
+===============================================================================
+
+The link follows the go-back-N scheme of "Protocol for a Simplified
+Processor-Memory Interface Using High-Speed Serial Link" (sections 2.2 and
+3): the receiver accepts only the next expected sequence number with a good
+CRC, and the sender keeps every unacknowledged flit for replay. The 8-bit
+sequence space of 256 numbers is four times the 64-flit window, so a duplicate
+(up to 64 behind the expected number) can never be taken for a new flit
+(anything up to 191 ahead is never in flight).
+
+5 Review cases
+===============================================================================
+
+The design review table is in the design review document. The rules that the
+second review added are stated where they apply: S1 (WR spacing of six DFI
+cycles) in 3.3, S2 (fixed rows and pools) in 3.2, S3 (slot release notice) in
+3.2 and the interface document, S4 (command credits) in 3.3 and the
+interface document, S5 (fence after a reset) in the interface document, and
+S6 (cfg restore) in 2.3.
+
+6 Derived sizes and margins
+===============================================================================
+
+6.1 Read latency
+-------------------------------------------------------------------------------
+
+The budget, in core cycles, runs from the later port's first read data word
+at the pins to the first beat of the flit at the TX pins, with no flit in
+progress.
+
+======================================================  ======
+Step                                                    Cycles
+======================================================  ======
+DFI input register and beat collection                  2
+Queue write and write pointer Gray encode               1
+Two-flop synchronizer and binary compare                3
+Release decision and RF read into the release register  2
+Release one beat ahead of the packer                    1
+Packer, header and CRC stages, output register          3
+Total                                                   12
+Limit                                                   15
+======================================================  ======
+
+6.2 Write fetch lead and FIFO depth
+-------------------------------------------------------------------------------
+
+A fetch request crosses to the core domain in at most 3 core cycles (toggle
+synchronizer plus edge detect, one cycle of phase uncertainty). The readout
+starts in the next cycle and reads rows 0 to 4 in five cycles. Beat ``b`` of
+the gearbox is written into the write FIFOs at most ``6 + b`` core cycles after
+the request is seen, and becomes visible to the dfi side after the write
+pointer's synchronizer, 3 more dfi cycles. Beat ``b`` is therefore present at
+most ``3 + 1 + 6 + b + 3 = 13 + b`` cycles after the fetch request, with one
+cycle of margin for the two clocks' phase, and is due at ``WRITE_LEAD + b``.
+WRITE_LEAD therefore defaults to 14.
+
+A beat stays in the FIFO from its write to its due cycle, at most WRITE_LEAD
+- 6 + 1 = 9 cycles after its write, as seen by the core side through the
+read pointer's synchronizer 3 cycles later. With WRs at least 6 cycles apart,
+at most 4 beats of one WR and the first 2 of the next are written within any
+9 cycles, so 6 entries never overflow, and the depths 6, 7 and 8 all sustain
+one codeword per 6 cycles (R1, R2). The RTL asserts that a write never finds
+the FIFO full and that a due beat is always present.
+
+6.3 Read queue capacity
+-------------------------------------------------------------------------------
+
+With 32 reads outstanding, the leading port can hold 32 bursts that the other
+port has not yet matched. Release holds at most one burst of each port in
+flight. The ring holds 36 bursts, so 3 bursts of margin remain.
+
+6.4 Command queue and credits
+-------------------------------------------------------------------------------
+
+A command holds one credit from the host's send until it is retired. Between
+the two it is in the link RX command queue (16 entries) or the command FIFO
+(16 entries). With 16 credits neither can overflow, and link replay can only
+delay commands.
+
+6.5 Outline
+-------------------------------------------------------------------------------
+
+The die is a 4:1 strip whose core area gives 52% utilization (standard cells
+plus macros over the core). The outline is recomputed from the measured area
+at each synthesis until RTL freeze; the figures of the latest run are in the
+README.
+
+7 Floorplan
+===============================================================================
+
+The block is wedged between the link PHY (north) and the two DDR PHYs
+(south). The following table gives the pin sides.
+
+================  ================================================================
+Edge              Pins
+================  ================================================================
+North, west half  link_rx_* and core_rst_n; core_clk at the midpoint
+North, east half  link_tx_*
+South, west half  dfi0_*, read data toward the west end, write data toward the middle
+South, east half  dfi1_*, read data toward the east end, write data toward the middle;
+                  dfi_clk and dfi_rst_n at the midpoint
+East              axi_*, cfg_clk, cfg_rst_n
+West              scan_*, scan_clk, scan_mode, scan_en
+================  ================================================================
+
+Macros sit along the long edges, leaving a central channel for the lengthwise
+buses. Port 0's queue RFs sit at the west end against the south edge and port
+1's at the east end, each near its read data pins. The two write buffer macros
+sit at mid-length against the south edge, between the two write FIFOs. The
+replay RAMs belong to the TX half. A fakeram_256x128 is 84 um tall, so if the
+core is less than 92 um tall they lie on their side (R90) along the north edge
+of the east half with their pins facing south, and otherwise they stand
+upright at the east end of the TX region with their pins facing west. Every
+macro keeps a 5 um band in front of its pin edge for hold buffers, and lies
+flush with the core edge or at least 10 um from it. Soft blockages keep logic
+out of the channel mouths between macros.
+
+The power grid uses the M1/M2 rails, M5 and M7 vertical straps and M6
+horizontal straps, with a macro grid over every macro. Rotated RAMs are joined
+by M6 straps through stacked M4 to M6 vias (R13). The block's supply pins are
+its M7 straps. Signals route on M2 to M7.
+
+8 Clock tree and scheduled skew
+===============================================================================
+
+Each functional clock gets a designed tree: a root buffer at the mux, a
+lengthwise trunk on M6/M7 with non-default width and spacing tapped about
+every 40 um, and local trees built under the taps. Insertion delay must stay
+within 350 ps at SS at the latest sink, so the nominal tree aims at about 280
+ps and offsets are early only (R12). The first candidates are the port 0
+queue RFs' rclk, the replay RAMs' launch side and the write buffer macros.
+
+9 Test
+===============================================================================
+
+Full scan in 16 chains balanced to within one flop, stitched by location, with
+scan_in and scan_out on the west edge. Plain flops are swapped for SDFH scan
+flops by an odb script. A chain that crosses a clock domain gets a lockup
+latch, and no chain ends on a synchronizer's first stage. Macros are not in
+the chains.

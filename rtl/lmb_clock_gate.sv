@@ -1,0 +1,20 @@
+// ============================================================================
+// lmb_clock_gate.sv : integrated clock gate with test enable
+// ============================================================================
+
+module lmb_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  // Kit ICG, so gate-level and RTL simulation see the same latch timing
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule
