@@ -85,8 +85,10 @@ core_rst_n  Link RX and TX return to initialization and restart their sequence n
             (RDDATA_DROPPED counts their data). After initialization the block is fenced.
 dfi_rst_n   DFI outputs go idle. The crossings are flushed on both sides by the handshake. Every
             read in the tag FIFO completes on the link with READ_ERROR, in order. Every slot with a
-            WR pending is released with WRITE_DROPPED. Commands not yet issued are retired: RD with
-            READ_ERROR, WR with WRITE_DROPPED, others with COMMAND_REJECTED. The block is fenced.
+            WR pending is released with WRITE_DROPPED. Commands not yet issued are flushed and
+            retired without records of their own: an RD among them already has its tag in the tag
+            FIFO and gets its READ_ERROR from there, and a WR gets WRITE_DROPPED from its slot's
+            release. The block is fenced.
             After the reset the dfi side discards all read data and issues no RD for READ_DRAIN
             cycles.
 cfg_rst_n   The AXI port accepts nothing. When the reset ends, the register file is restored from
@@ -420,23 +422,38 @@ Limit                                                   15
 6.2 Write fetch lead and FIFO depth
 -------------------------------------------------------------------------------
 
-A fetch request crosses to the core domain in at most 3 core cycles (toggle
-synchronizer plus edge detect, one cycle of phase uncertainty). The readout
-starts in the next cycle and reads rows 0 to 4 in five cycles. Beat ``b`` of
-the gearbox is written into the write FIFOs at most ``6 + b`` core cycles after
-the request is seen, and becomes visible to the dfi side after the write
-pointer's synchronizer, 3 more dfi cycles. Beat ``b`` is therefore present at
-most ``3 + 1 + 6 + b + 3 = 13 + b`` cycles after the fetch request, with one
-cycle of margin for the two clocks' phase, and is due at ``WRITE_LEAD + b``.
-WRITE_LEAD therefore defaults to 14.
+A fetch request crosses to the core domain in 2 to 3 core cycles (toggle
+synchronizer and edge detect). The write buffer pushes beat ``b`` into both
+write FIFOs 4 + ``b`` cycles after it sees the request, and at most 6 + ``b``
+when a row write holds a macro, and the dfi side sees the beat after the write
+pointer's synchronizer, 2 to 3 cycles later. Beat ``b`` is therefore present at
+most 3 + 6 + ``b`` + 3 = 12 + ``b`` cycles after its fetch request, and it is
+due at WRITE_LEAD + ``b``, so WRITE_LEAD defaults to 12.
 
-A beat stays in the FIFO from its write to its due cycle, at most WRITE_LEAD
-- 6 + 1 = 9 cycles after its write, as seen by the core side through the
-read pointer's synchronizer 3 cycles later. With WRs at least 6 cycles apart,
-at most 4 beats of one WR and the first 2 of the next are written within any
-9 cycles, so 6 entries never overflow, and the depths 6, 7 and 8 all sustain
-one codeword per 6 cycles (R1, R2). The RTL asserts that a write never finds
-the FIFO full and that a due beat is always present.
+A beat is written no earlier than 2 + 4 + ``b`` cycles after its fetch, so it
+stays in its FIFO for at most 7 cycles. With WRs at least 6 cycles apart, the
+four beats of one WR and the first two of the next are the most that can wait
+together, so 6 entries are enough. The FIFO has no full flag: nothing is
+pushed that this bound does not allow, and an RTL assertion compares every
+push with the read side's own pointer.
+
+The unit test of the command path with both write FIFOs
+(tests/unit/run_cmd_path.sh, lead given by +lead) was run over the lead with
+dfi_clk 12% slower and faster than core_clk, and with write buffer latencies
+of 4 + ``b`` and 6 + ``b``. The following table gives the leads at which all
+four cases passed.
+
+=====  ============  ==================================================
+Depth  Leads         Failure outside the range
+=====  ============  ==================================================
+6      11 to 12      below: beat not present when due; above: overwrite
+7      11 to 13      the same
+8      11 to 17      below: beat not present when due
+=====  ============  ==================================================
+
+So the default of 12 sustains one codeword per 6 cycles at every depth from 6
+to 8, with one cycle of margin against a late beat, and at depth 6 none
+against an early one at that extreme clock ratio (R1, R2).
 
 6.3 Read queue capacity
 -------------------------------------------------------------------------------

@@ -1,0 +1,136 @@
+# ============================================================================
+# lmb_func.sdc : functional mode constraints of lmb
+# ============================================================================
+# Units: ps and fF
+
+source /opt/signoff/sdc.tcl
+
+# Every query must match, so a renamed port or cell stops the run
+proc required {objects what} {
+  if {[llength $objects] == 0} {
+    error "lmb_func.sdc: $what matches nothing"
+  }
+  return $objects
+}
+
+set core_period 1000
+set dfi_period  1000
+set cfg_period  2000
+
+# ============================================================================
+# Clocks
+# ============================================================================
+create_clock -name core_clk -period $core_period [required [get_ports core_clk] core_clk]
+create_clock -name dfi_clk  -period $dfi_period  [required [get_ports dfi_clk] dfi_clk]
+
+# The chip divides core_clk by 2 outside the block, so cfg_clk arrives on its
+# own port in a fixed phase and core/cfg paths are timed in both directions
+create_generated_clock -name cfg_clk -source [get_ports core_clk] -divide_by 2 \
+  [required [get_ports cfg_clk] cfg_clk]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold  10 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# ============================================================================
+# Mode
+# ============================================================================
+# Functional mode: the test clock muxes pass the functional clocks and the
+# clock gates and scan flops see no shift enable
+set_case_analysis 0 [required [get_ports scan_mode] scan_mode]
+set_case_analysis 0 [required [get_ports scan_en] scan_en]
+
+# ============================================================================
+# Drivers, loads and derates
+# ============================================================================
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+set_load 10 [required [get_ports axi_* -filter "direction == output"] "axi outputs"]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The macros have a typical view only
+set macro_cells [required [get_lib_cells {*/fakeram7_64x256 */fakeram_256x128 */fakeregfile_128x64}] macros]
+set_timing_derate -early 0.90 -cell_delay $macro_cells
+set_timing_derate -late  1.10 -cell_delay $macro_cells
+
+# ============================================================================
+# core_clk: link receive and transmit
+# ============================================================================
+set core_outside [at_mean_arrival core_clk]
+set link_in  [required [get_ports {link_rx_*}] link_rx_*]
+set link_out [required [get_ports {link_tx_*}] link_tx_*]
+set_input_delay  {*}$core_outside -max 400 $link_in
+set_input_delay  {*}$core_outside -min 0   $link_in
+set_output_delay {*}$core_outside -max 400 $link_out
+set_output_delay {*}$core_outside -min 0   $link_out
+
+# ============================================================================
+# dfi_clk: both DFI ports
+# ============================================================================
+set dfi_outside [at_mean_arrival dfi_clk]
+set dfi_in  [required [get_ports {dfi0_* dfi1_*} -filter "direction == input"] "dfi inputs"]
+set dfi_out [required [get_ports {dfi0_* dfi1_*} -filter "direction == output"] "dfi outputs"]
+set_input_delay  {*}$dfi_outside -max 450 $dfi_in
+set_input_delay  {*}$dfi_outside -min 0   $dfi_in
+set_output_delay {*}$dfi_outside -max 450 $dfi_out
+set_output_delay {*}$dfi_outside -min 0   $dfi_out
+
+# ============================================================================
+# cfg_clk: AXI4-Lite
+# ============================================================================
+set cfg_outside [at_mean_arrival cfg_clk]
+set axi_in  [required [get_ports axi_* -filter "direction == input"] "axi inputs"]
+set axi_out [required [get_ports axi_* -filter "direction == output"] "axi outputs"]
+set_input_delay  {*}$cfg_outside -max 1000 $axi_in
+set_input_delay  {*}$cfg_outside -min 0    $axi_in
+set_output_delay {*}$cfg_outside -max 1000 $axi_out
+set_output_delay {*}$cfg_outside -min 0    $axi_out
+
+# ============================================================================
+# Clock domain crossings
+# ============================================================================
+# core_clk and dfi_clk come from different PLLs. Every path between them,
+# and between cfg_clk and dfi_clk, enters a two-flop synchronizer (lmb_sync)
+# or is data held stable while a synchronized flag qualifies it. Each is
+# bounded to one period of its destination clock, launch to capture without
+# clock latency, so that Gray pointer bits and held data arrive within one
+# capture cycle; hold is meaningless between unrelated clocks.
+set synchronizers [required [get_cells *u_*sync*stage1*] "synchronizer first stages"]
+
+set_max_delay $dfi_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks dfi_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks dfi_clk]
+
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks dfi_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks dfi_clk] -to [get_clocks core_clk]
+
+set_max_delay $dfi_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks dfi_clk]
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks dfi_clk]
+
+set_max_delay $cfg_period -ignore_clock_latency -from [get_clocks dfi_clk] -to [get_clocks cfg_clk]
+set_false_path -hold -from [get_clocks dfi_clk] -to [get_clocks cfg_clk]
+
+# ============================================================================
+# Resets
+# ============================================================================
+# The reset pins are asserted asynchronously and enter their domain only
+# through the first stage of its reset synchronizer. Each is bounded to one
+# period of that domain, and has no hold check because the pin has no clock.
+foreach {pin period} [list core_rst_n $core_period dfi_rst_n $dfi_period cfg_rst_n $cfg_period] {
+  set port  [required [get_ports $pin] $pin]
+  set first [required [get_pins -of_objects $synchronizers -filter "direction == input"] "synchronizer inputs"]
+  set stage [required [get_pins [all_fanout -from $port -endpoints_only -flat]] "$pin endpoints"]
+  foreach endpoint $stage {
+    if {[lsearch -exact $first $endpoint] < 0} {
+      error "lmb_func.sdc: $pin reaches [get_full_name $endpoint], which is no synchronizer"
+    }
+  }
+  set_max_delay $period -ignore_clock_latency -from $port -to $stage
+  set_false_path -hold -from $port
+}

@@ -1,0 +1,100 @@
+# ============================================================================
+# config.mk : lmb flow settings by stage
+# ============================================================================
+
+export DESIGN        := lmb
+export PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
+export NUM_THREADS   := 8
+
+# ----------------------------------------------------------------------------
+# Kit views
+# ----------------------------------------------------------------------------
+LIB_DIR              := $(PLATFORM_DIR)/lib/NLDM
+export MACROS        := fakeram7_64x256 fakeregfile_128x64 fakeram_256x128
+export VT_TAGS       := L R SL
+
+export TECH_LEF      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEFS       := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export MACRO_LEFS    := $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export MACRO_LIBS    := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+
+# Standard cell Liberty for one corner (SS, TT or FF) and one Vt
+cell_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(2)_$(1)_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_INVBUF_$(2)_$(1)_nldm_220122.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_OA_$(2)_$(1)_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(2)_$(1)_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_SEQ_$(2)_$(1)_nldm_220123.lib
+
+export SS_LIBS       := $(foreach vt,LVT RVT SLVT,$(call cell_libs,SS,$(vt)))
+export FF_LIBS       := $(foreach vt,LVT RVT SLVT,$(call cell_libs,FF,$(vt)))
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# LVT comes first: flops, ties and buffers are taken from it
+export SYNTH_VT      := LVT RVT SLVT
+export SYNTH_LIBS    := $(SS_LIBS)
+export ABC_SCRIPT    := $(FLOW_HOME)/scripts/abc_speed.script
+export ABC_PERIOD_PS := 1000
+export ABC_DRIVER    := BUFx2_ASAP7_75t_L
+export ABC_LOAD_FF   := 3.9
+
+# Flops without a scan twin, and the kit's weak and scan cells. Scan flops
+# come in only by the swap after floorplan, so placement may size them.
+NO_SCAN_TWIN         := DFFHQx4* DFFLQx4* DFFASRHQNx1*
+export DONT_USE      := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* $(NO_SCAN_TWIN)
+export PNR_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQN* DFFLQN* $(NO_SCAN_TWIN)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+export CORE_UTILIZATION := 52
+export ASPECT_RATIO     := 4
+export CORE_MARGIN      := 1.08
+export SITE             := asap7sc7p5t
+export PIN_BAND         := 5.0
+export EDGE_CLEARANCE   := 10.0
+export ROTATE_BELOW     := 92.0
+export TAP_CELL         := TAPCELL_ASAP7_75t_L
+export TAP_DISTANCE     := 25
+export PIN_LAYER_H      := M4
+export PIN_LAYER_V      := M5
+
+# Macro groups, by master and instance name
+export QUEUE0_MACROS    := *g_port_rf?0?.*
+export QUEUE1_MACROS    := *g_port_rf?1?.*
+export WRITE_MACROS     := *u_write_buffer.*
+export REPLAY_MACROS    := *u_link_tx.*
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# Flops left without scan, as name patterns; none so far
+export SCAN_KEEP        :=
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+export MIN_ROUTING_LAYER     := M2
+export MAX_ROUTING_LAYER     := M7
+export MIN_CLK_ROUTING_LAYER := M4
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY         := 0.62
+export SETUP_SLACK_MARGIN_PS := 0
+
+# ----------------------------------------------------------------------------
+# Settings that each stage depends on
+# ----------------------------------------------------------------------------
+KIT_SETTINGS       := TECH_LEF SC_LEFS MACRO_LEFS MACRO_LIBS SS_LIBS NUM_THREADS
+SYNTH_SETTINGS     := SYNTH_VT SYNTH_LIBS MACRO_LIBS ABC_SCRIPT ABC_PERIOD_PS ABC_DRIVER \
+                      ABC_LOAD_FF DONT_USE
+FLOORPLAN_SETTINGS := $(KIT_SETTINGS) CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN SITE PIN_BAND \
+                      EDGE_CLEARANCE TAP_CELL TAP_DISTANCE PIN_LAYER_H PIN_LAYER_V \
+                      QUEUE0_MACROS QUEUE1_MACROS WRITE_MACROS REPLAY_MACROS
+SCAN_SETTINGS      := $(KIT_SETTINGS) SCAN_KEEP
+PDN_SETTINGS       := $(KIT_SETTINGS)
+PLACE_SETTINGS     := $(KIT_SETTINGS) PNR_DONT_USE PLACE_DENSITY SETUP_SLACK_MARGIN_PS \
+                      MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER

@@ -1,0 +1,386 @@
+-- ============================================================================
+-- link.m : go-back-N host link, both directions, lossy channels
+-- ============================================================================
+
+-- Side 0 is the host and side 1 the block. link[s] carries the flits that
+-- side s sends. Every flit carries a ghost copy of its true sequence number
+-- modulo 2 * SEQ_SPACE (data), so a stale flit taken for a new one is caught.
+
+const
+  SEQ_SPACE     : 8;
+  WINDOW        : 2;
+  LINK_DEPTH    : 3;
+  DUPLICATE_ACK : true;
+
+type
+  side_t  : 0..1;
+  seq_t   : 0..SEQ_SPACE-1;
+  data_t  : 0..2*SEQ_SPACE-1;
+  count_t : 0..WINDOW;
+  row_t   : 0..WINDOW-1;
+  slot_t  : 0..LINK_DEPTH-1;
+  fill_t  : 0..LINK_DEPTH;
+  kind_t  : enum { SEQUENCED, CONTROL };
+
+  flit_t : record
+    kind    : kind_t;
+    seq     : seq_t;
+    data    : data_t;
+    ack_seq : seq_t;
+    nak     : boolean;
+  end;
+
+  row_entry_t : record
+    seq  : seq_t;
+    data : data_t;
+  end;
+
+  channel_t : record
+    fill : fill_t;
+    flit : array[slot_t] of flit_t;
+  end;
+
+  side_state_t : record
+    next_seq      : seq_t;
+    next_data     : data_t;
+    oldest        : seq_t;
+    unacked       : count_t;
+    replaying     : boolean;
+    replay_seq    : seq_t;
+    buffer        : array[row_t] of row_entry_t;
+    stopped       : boolean;
+    expected      : seq_t;
+    expected_data : data_t;
+    nak_sent      : boolean;
+    nak_owed      : boolean;
+    ack_owed      : boolean;
+  end;
+
+var
+  side : array[side_t] of side_state_t;
+  link : array[side_t] of channel_t;
+
+-- ============================================================================
+-- Helpers
+-- ============================================================================
+
+-- distance of seq x behind the next new seq, 1 to SEQ_SPACE
+function behind(s : side_t; x : seq_t) : 1..SEQ_SPACE;
+begin
+  return (side[s].next_seq + SEQ_SPACE - x - 1) % SEQ_SPACE + 1;
+end;
+
+-- A row stays owned while its flit is unacknowledged or a replay in
+-- progress can still read it. Every other row is undefined.
+procedure free_rows(s : side_t);
+var span : 0..SEQ_SPACE;
+begin
+  span := side[s].unacked;
+  if side[s].replaying & behind(s, side[s].replay_seq) > span then
+    span := behind(s, side[s].replay_seq);
+  end;
+  for r : row_t do
+    if !isundefined(side[s].buffer[r].seq) then
+      if behind(s, side[s].buffer[r].seq) > span then
+        undefine side[s].buffer[r];
+      end;
+    end;
+  end;
+end;
+
+procedure push(s : side_t; f : flit_t);
+begin
+  link[s].flit[link[s].fill] := f;
+  link[s].fill := link[s].fill + 1;
+  side[s].ack_owed := false;
+  side[s].nak_owed := false;
+end;
+
+procedure pop(s : side_t);
+begin
+  for i : 0..LINK_DEPTH-2 do
+    if i + 1 < link[s].fill then
+      link[s].flit[i] := link[s].flit[i + 1];
+    end;
+  end;
+  undefine link[s].flit[link[s].fill - 1];
+  link[s].fill := link[s].fill - 1;
+end;
+
+-- header fields of every good flit
+procedure take_header(r : side_t; f : flit_t);
+var newly : 0..SEQ_SPACE-1;
+begin
+  newly := (f.ack_seq + 1 + SEQ_SPACE - side[r].oldest) % SEQ_SPACE;
+  if newly > side[r].unacked then
+    error "ack_seq names no unacknowledged flit";
+  end;
+  side[r].oldest := (side[r].oldest + newly) % SEQ_SPACE;
+  side[r].unacked := side[r].unacked - newly;
+
+  if f.nak & side[r].unacked > 0 then
+    side[r].replaying := true;
+    side[r].replay_seq := side[r].oldest;
+  end;
+  free_rows(r);
+end;
+
+procedure receive(r : side_t; f : flit_t; good : boolean);
+var offset : 0..SEQ_SPACE-1;
+var truth  : 0..2*SEQ_SPACE-1;
+begin
+  if !good then
+    if !side[r].nak_sent then
+      side[r].nak_sent := true;
+      side[r].nak_owed := true;
+    end;
+    return;
+  end;
+
+  take_header(r, f);
+  if f.kind = CONTROL then
+    return;
+  end;
+
+  offset := (f.seq + SEQ_SPACE - side[r].expected) % SEQ_SPACE;
+  truth := (f.data + 2*SEQ_SPACE - side[r].expected_data) % (2*SEQ_SPACE);
+  assert truth < WINDOW | truth >= 2*SEQ_SPACE - WINDOW "flit outside the window in flight";
+
+  if offset = 0 then
+    assert truth = 0 "stale flit accepted as the expected one";
+    side[r].expected := (side[r].expected + 1) % SEQ_SPACE;
+    side[r].expected_data := (side[r].expected_data + 1) % (2*SEQ_SPACE);
+    side[r].nak_sent := false;
+    side[r].ack_owed := true;
+  elsif offset >= SEQ_SPACE - WINDOW then
+    assert truth >= 2*SEQ_SPACE - WINDOW "flit ahead taken for a duplicate";
+    if DUPLICATE_ACK then
+      side[r].ack_owed := true;
+    end;
+  else
+    assert truth != 0 & truth < WINDOW "duplicate taken for a flit ahead";
+    if !side[r].nak_sent then
+      side[r].nak_sent := true;
+      side[r].nak_owed := true;
+    end;
+  end;
+end;
+
+-- Every rule ends by turning the numbers of each direction so that its
+-- oldest unacknowledged flit is 0. All arithmetic is modular, so this is a
+-- symmetry of the protocol and cuts the states by 2 * SEQ_SPACE a direction.
+procedure rotate(s : side_t);
+var shift_data : data_t;
+var shift_seq  : seq_t;
+var saved      : array[row_t] of row_entry_t;
+var row        : row_t;
+begin
+  shift_data := (side[s].next_data + 2*SEQ_SPACE - side[s].unacked) % (2*SEQ_SPACE);
+  shift_seq := shift_data % SEQ_SPACE;
+
+  side[s].next_seq := (side[s].next_seq + SEQ_SPACE - shift_seq) % SEQ_SPACE;
+  side[s].next_data := (side[s].next_data + 2*SEQ_SPACE - shift_data) % (2*SEQ_SPACE);
+  side[s].oldest := (side[s].oldest + SEQ_SPACE - shift_seq) % SEQ_SPACE;
+  if side[s].replaying then
+    side[s].replay_seq := (side[s].replay_seq + SEQ_SPACE - shift_seq) % SEQ_SPACE;
+  end;
+
+  saved := side[s].buffer;
+  undefine side[s].buffer;
+  for r : row_t do
+    if !isundefined(saved[r].seq) then
+      row := ((saved[r].seq + SEQ_SPACE - shift_seq) % SEQ_SPACE) % WINDOW;
+      side[s].buffer[row].seq := (saved[r].seq + SEQ_SPACE - shift_seq) % SEQ_SPACE;
+      side[s].buffer[row].data := (saved[r].data + 2*SEQ_SPACE - shift_data) % (2*SEQ_SPACE);
+    end;
+  end;
+
+  side[1 - s].expected := (side[1 - s].expected + SEQ_SPACE - shift_seq) % SEQ_SPACE;
+  side[1 - s].expected_data := (side[1 - s].expected_data + 2*SEQ_SPACE - shift_data) % (2*SEQ_SPACE);
+
+  for i : slot_t do
+    if i < link[s].fill then
+      if link[s].flit[i].kind = SEQUENCED then
+        link[s].flit[i].seq := (link[s].flit[i].seq + SEQ_SPACE - shift_seq) % SEQ_SPACE;
+        link[s].flit[i].data := (link[s].flit[i].data + 2*SEQ_SPACE - shift_data) % (2*SEQ_SPACE);
+      end;
+    end;
+    if i < link[1 - s].fill then
+      link[1 - s].flit[i].ack_seq := (link[1 - s].flit[i].ack_seq + SEQ_SPACE - shift_seq) % SEQ_SPACE;
+    end;
+  end;
+end;
+
+procedure normalize();
+begin
+  rotate(0);
+  rotate(1);
+end;
+
+-- ============================================================================
+-- Senders
+-- ============================================================================
+
+ruleset s : side_t do
+
+  rule "send new flit"
+    !side[s].stopped & !side[s].replaying & side[s].unacked < WINDOW &
+    link[s].fill < LINK_DEPTH
+  ==>
+  var f   : flit_t;
+  var row : row_t;
+  begin
+    row := side[s].next_seq % WINDOW;
+    assert isundefined(side[s].buffer[row].seq) "replay row overwritten while owned";
+    side[s].buffer[row].seq := side[s].next_seq;
+    side[s].buffer[row].data := side[s].next_data;
+
+    f.kind := SEQUENCED;
+    f.seq := side[s].next_seq;
+    f.data := side[s].next_data;
+    f.ack_seq := (side[s].expected + SEQ_SPACE - 1) % SEQ_SPACE;
+    f.nak := side[s].nak_owed;
+    push(s, f);
+
+    side[s].next_seq := (side[s].next_seq + 1) % SEQ_SPACE;
+    side[s].next_data := (side[s].next_data + 1) % (2*SEQ_SPACE);
+    side[s].unacked := side[s].unacked + 1;
+    normalize();
+  end;
+
+  rule "send replayed flit"
+    side[s].replaying & link[s].fill < LINK_DEPTH
+  ==>
+  var f   : flit_t;
+  var row : row_t;
+  begin
+    row := side[s].replay_seq % WINDOW;
+    assert !isundefined(side[s].buffer[row].seq) "replay reads a free row";
+    assert side[s].buffer[row].seq = side[s].replay_seq "replay row holds another flit";
+
+    f.kind := SEQUENCED;
+    f.seq := side[s].replay_seq;
+    f.data := side[s].buffer[row].data;
+    f.ack_seq := (side[s].expected + SEQ_SPACE - 1) % SEQ_SPACE;
+    f.nak := side[s].nak_owed;
+    push(s, f);
+
+    side[s].replay_seq := (side[s].replay_seq + 1) % SEQ_SPACE;
+    if side[s].replay_seq = side[s].next_seq then
+      side[s].replaying := false;
+      undefine side[s].replay_seq;
+    end;
+    free_rows(s);
+    normalize();
+  end;
+
+  rule "send control flit"
+    !side[s].replaying & (side[s].ack_owed | side[s].nak_owed) &
+    link[s].fill < LINK_DEPTH
+  ==>
+  var f : flit_t;
+  begin
+    f.kind := CONTROL;
+    undefine f.seq;
+    undefine f.data;
+    f.ack_seq := (side[s].expected + SEQ_SPACE - 1) % SEQ_SPACE;
+    f.nak := side[s].nak_owed;
+    push(s, f);
+    normalize();
+  end;
+
+  -- The timer length is a register, so expiry is allowed at any time.
+  rule "replay timeout"
+    side[s].unacked > 0
+  ==>
+  begin
+    side[s].replaying := true;
+    side[s].replay_seq := side[s].oldest;
+  end;
+
+  rule "source stops"
+    !side[s].stopped
+  ==>
+  begin
+    side[s].stopped := true;
+  end;
+
+-- ============================================================================
+-- Channels
+-- ============================================================================
+
+  rule "deliver"
+    link[s].fill > 0
+  ==>
+  var f : flit_t;
+  begin
+    f := link[s].flit[0];
+    pop(s);
+    receive(1 - s, f, true);
+    normalize();
+  end;
+
+  rule "corrupt"
+    link[s].fill > 0
+  ==>
+  var f : flit_t;
+  begin
+    f := link[s].flit[0];
+    pop(s);
+    receive(1 - s, f, false);
+    normalize();
+  end;
+
+  rule "lose"
+    link[s].fill > 0
+  ==>
+  begin
+    pop(s);
+    normalize();
+  end;
+
+  rule "duplicate"
+    link[s].fill > 0
+  ==>
+  begin
+    receive(1 - s, link[s].flit[0], true);
+    normalize();
+  end;
+
+end;
+
+-- ============================================================================
+-- Start and properties
+-- ============================================================================
+
+startstate "link initialized"
+begin
+  for s : side_t do
+    side[s].next_seq := 0;
+    side[s].next_data := 0;
+    side[s].oldest := 0;
+    side[s].unacked := 0;
+    side[s].replaying := false;
+    undefine side[s].replay_seq;
+    undefine side[s].buffer;
+    side[s].stopped := false;
+    side[s].expected := 0;
+    side[s].expected_data := 0;
+    side[s].nak_sent := false;
+    side[s].nak_owed := false;
+    side[s].ack_owed := false;
+    link[s].fill := 0;
+    undefine link[s].flit;
+  end;
+end;
+
+-- The receiver has taken every acknowledged flit and none beyond the newest.
+invariant "acknowledged flits were accepted"
+  forall s : side_t do
+    (side[1 - s].expected_data + 2*SEQ_SPACE + side[s].unacked - side[s].next_data)
+      % (2*SEQ_SPACE) <= side[s].unacked
+  end;
+
+-- Every sent flit is eventually acknowledged, even once both sources stop.
+liveness "all flits acknowledged"
+  side[0].unacked = 0 & side[1].unacked = 0;

@@ -1,0 +1,2088 @@
+// ============================================================================
+// lmb_tb.sv : self-checking top-level testbench of lmb
+// ============================================================================
+`timescale 1ns/1ps
+
+module lmb_tb;
+  import lmb_ref_pkg::*;
+
+  // ==========================================================================
+  // Run selection
+  // ==========================================================================
+  string  test_name;
+  real    core_period_ns;
+  real    dfi_period_ns;
+  int     seed;
+  int     core_half_ps;
+  int     dfi_half_ps;
+  longint watchdog_ns;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+  logic core_clk;
+  logic dfi_clk;
+  logic cfg_clk;
+  logic scan_clk;
+  logic core_rst_n;
+  logic dfi_rst_n;
+  logic cfg_rst_n;
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+  logic         link_rx_valid;
+  logic         link_rx_first;
+  logic [255:0] link_rx_data;
+  logic         link_tx_valid;
+  logic         link_tx_first;
+  logic [255:0] link_tx_data;
+  logic [27:0]  dfi0_address;
+  logic [1:0]   dfi0_cs_n;
+  logic [1:0]   dfi0_wrdata_en;
+  logic [159:0] dfi0_wrdata;
+  logic [1:0]   dfi0_rddata_en;
+  logic [159:0] dfi0_rddata;
+  logic [1:0]   dfi0_rddata_valid;
+  logic [27:0]  dfi1_address;
+  logic [1:0]   dfi1_cs_n;
+  logic [1:0]   dfi1_wrdata_en;
+  logic [159:0] dfi1_wrdata;
+  logic [1:0]   dfi1_rddata_en;
+  logic [159:0] dfi1_rddata;
+  logic [1:0]   dfi1_rddata_valid;
+  logic         axi_awvalid;
+  logic         axi_awready;
+  logic [11:0]  axi_awaddr;
+  logic         axi_wvalid;
+  logic         axi_wready;
+  logic [31:0]  axi_wdata;
+  logic [3:0]   axi_wstrb;
+  logic         axi_bvalid;
+  logic         axi_bready;
+  logic [1:0]   axi_bresp;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [11:0]  axi_araddr;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [31:0]  axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         scan_mode;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  lmb dut (
+    .core_clk          (core_clk),
+    .dfi_clk           (dfi_clk),
+    .cfg_clk           (cfg_clk),
+    .scan_clk          (scan_clk),
+    .core_rst_n        (core_rst_n),
+    .dfi_rst_n         (dfi_rst_n),
+    .cfg_rst_n         (cfg_rst_n),
+    .scan_mode         (scan_mode),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out),
+    .link_rx_valid     (link_rx_valid),
+    .link_rx_first     (link_rx_first),
+    .link_rx_data      (link_rx_data),
+    .link_tx_valid     (link_tx_valid),
+    .link_tx_first     (link_tx_first),
+    .link_tx_data      (link_tx_data),
+    .dfi0_address      (dfi0_address),
+    .dfi0_cs_n         (dfi0_cs_n),
+    .dfi0_wrdata_en    (dfi0_wrdata_en),
+    .dfi0_wrdata       (dfi0_wrdata),
+    .dfi0_rddata_en    (dfi0_rddata_en),
+    .dfi0_rddata       (dfi0_rddata),
+    .dfi0_rddata_valid (dfi0_rddata_valid),
+    .dfi1_address      (dfi1_address),
+    .dfi1_cs_n         (dfi1_cs_n),
+    .dfi1_wrdata_en    (dfi1_wrdata_en),
+    .dfi1_wrdata       (dfi1_wrdata),
+    .dfi1_rddata_en    (dfi1_rddata_en),
+    .dfi1_rddata       (dfi1_rddata),
+    .dfi1_rddata_valid (dfi1_rddata_valid),
+    .axi_awvalid       (axi_awvalid),
+    .axi_awready       (axi_awready),
+    .axi_awaddr        (axi_awaddr),
+    .axi_wvalid        (axi_wvalid),
+    .axi_wready        (axi_wready),
+    .axi_wdata         (axi_wdata),
+    .axi_wstrb         (axi_wstrb),
+    .axi_bvalid        (axi_bvalid),
+    .axi_bready        (axi_bready),
+    .axi_bresp         (axi_bresp),
+    .axi_arvalid       (axi_arvalid),
+    .axi_arready       (axi_arready),
+    .axi_araddr        (axi_araddr),
+    .axi_rvalid        (axi_rvalid),
+    .axi_rready        (axi_rready),
+    .axi_rdata         (axi_rdata),
+    .axi_rresp         (axi_rresp)
+  );
+
+  // ==========================================================================
+  // Reference model
+  // ==========================================================================
+  lmb_scoreboard sb;
+  lmb_host       host;
+  lmb_port       port0;
+  lmb_port       port1;
+  lmb_random     rng;
+
+  // ==========================================================================
+  // Clock generation
+  // ==========================================================================
+  // cfg_clk toggles in the same process as the core_clk rising edge, so the
+  // two stay phase-aligned with no delta between their edges.
+  initial begin
+    core_clk = 0;
+    cfg_clk  = 0;
+    wait (core_half_ps > 0);
+    forever begin
+      #(real'(core_half_ps) / 1000.0);
+      core_clk = 1;
+      cfg_clk  = ~cfg_clk;
+      #(real'(core_half_ps) / 1000.0);
+      core_clk = 0;
+    end
+  end
+
+  initial begin
+    dfi_clk = 0;
+    wait (dfi_half_ps > 0);
+    #0.237;
+    forever begin
+      #(real'(dfi_half_ps) / 1000.0);
+      dfi_clk = ~dfi_clk;
+    end
+  end
+
+  initial begin
+    scan_clk = 0;
+    forever begin
+      #5.0;
+      scan_clk = ~scan_clk;
+    end
+  end
+
+  // ==========================================================================
+  // Reset bookkeeping per domain
+  // ==========================================================================
+  // Edges counted from the pin change. A sample taken at edge k sees what was
+  // launched at edge k-1: up to sample 3 after the pin falls the domain still
+  // runs, sample 4 is the one edge of doubt, from sample 5 outputs are reset,
+  // and outputs stay idle up to sample 5 after the pin rises.
+  int  core_low;
+  int  core_high;
+  bit  core_was_reset;
+  int  dfi_low;
+  int  dfi_high;
+  bit  dfi_was_reset;
+  int  cfg_low;
+  int  cfg_high;
+  bit  cfg_was_reset;
+  bit  init_on_first_cycle;
+  int  core_resets;
+
+  function automatic bit domain_normal(logic pin, int low, int high, bit was_reset, int settle);
+    if (!was_reset)
+      return 0;
+    if (!pin)
+      return low <= 3;
+    return high >= settle;
+  endfunction
+
+  // ==========================================================================
+  // Core domain: host link
+  // ==========================================================================
+  longint core_n;
+  real    core_prev_edge;
+  bit     link_judge;
+
+  always @(posedge core_clk) begin
+    bit         v;
+    bit         f;
+    bit [255:0] d;
+    core_n++;
+    host.cycle = core_n;
+    if (!core_rst_n) begin
+      core_low++;
+      core_high = 0;
+      if (core_low == 4)
+        core_was_reset = 1;
+    end
+    else begin
+      core_high++;
+      core_low = 0;
+    end
+
+    // sample the block's transmit side
+    if (domain_normal(core_rst_n, core_low, core_high, core_was_reset, 5))
+      host.rx_beat(link_tx_valid, link_tx_first, link_tx_data, core_prev_edge);
+    else begin
+      host.rx_abort();
+      if (core_was_reset && ((!core_rst_n && core_low >= 5) || (core_rst_n && core_high <= 4))
+          && link_tx_valid === 1'b1)
+        bench_fail("link_tx_valid high while the core domain is in reset");
+    end
+
+    // first cycle after the reset ends
+    if (core_rst_n && core_high == 3 && core_was_reset) begin
+      host.core_reset();
+      core_resets++;
+      if (init_on_first_cycle)
+        host.init_request = 1;
+      else
+        junk_request = 1;
+    end
+
+    if (junk_request && !host.link_up) begin
+      junk_request = 0;
+      send_junk_flit();
+    end
+    else if (!junk_active)
+      host.tx_cycle(v, f, d);
+    if (!junk_active) begin
+      link_rx_valid <= v;
+      link_rx_first <= f;
+      link_rx_data  <= d;
+    end
+    else begin
+      link_rx_valid <= 1;
+      link_rx_first <= (junk_beat == 0);
+      link_rx_data  <= junk_flit[256*junk_beat +: 256];
+      junk_beat++;
+      if (junk_beat == 4)
+        junk_active = 0;
+    end
+    core_prev_edge = $realtime;
+  end
+
+  // A sequenced CMD flit sent while the block is initializing; it must be discarded
+  bit    junk_request;
+  bit    junk_active;
+  int    junk_beat;
+  flit_t junk_flit;
+
+  function automatic void send_junk_flit();
+    flit_t  f;
+    lmb_cmd c;
+    c = dram_cmd(CA_MRW, 1, 2'b01);
+    f = '0;
+    f[2:0]      = 3'(FLIT_CMD);
+    f[36:33]    = 1;
+    f[64 +: 64] = c.word();
+    junk_flit   = flit_seal(f);
+    junk_active = 1;
+    junk_beat   = 0;
+  endfunction
+
+  // ==========================================================================
+  // DFI domain: two DDR5 ports
+  // ==========================================================================
+  longint dfi_n;
+  bit     stray_after_reset;
+
+  always @(posedge dfi_clk) begin
+    bit [1:0]   valid0;
+    bit [1:0]   valid1;
+    bit [159:0] data0;
+    bit [159:0] data1;
+    real        t;
+    dfi_n++;
+    t = $realtime;
+    if (!dfi_rst_n) begin
+      dfi_low++;
+      dfi_high = 0;
+    end
+    else begin
+      dfi_high++;
+      dfi_low = 0;
+    end
+
+    if (!dfi_rst_n && dfi_low == 4) begin
+      if (dfi_was_reset) begin
+        port0.cut();
+        port1.cut();
+        sb.dfi_reset();
+      end
+      dfi_was_reset = 1;
+    end
+    if (domain_normal(dfi_rst_n, dfi_low, dfi_high, dfi_was_reset, 6)) begin
+      for (int h = 0; h < 2; h++) begin
+        port0.phase(2 * dfi_n + h, dfi0_cs_n[h], dfi0_address[14*h +: 14], dfi0_wrdata_en[h],
+                    dfi0_wrdata[80*h +: 80], dfi0_rddata_en[h], t);
+        port1.phase(2 * dfi_n + h, dfi1_cs_n[h], dfi1_address[14*h +: 14], dfi1_wrdata_en[h],
+                    dfi1_wrdata[80*h +: 80], dfi1_rddata_en[h], t);
+      end
+    end
+    else if (dfi_was_reset && ((!dfi_rst_n && dfi_low >= 5) || (dfi_rst_n && dfi_high <= 5))) begin
+      if (dfi0_cs_n !== 2'b11 || dfi1_cs_n !== 2'b11 || dfi0_wrdata_en !== 2'b00
+          || dfi1_wrdata_en !== 2'b00 || dfi0_rddata_en !== 2'b00 || dfi1_rddata_en !== 2'b00)
+        bench_fail($sformatf("DFI outputs not idle in dfi reset (sample %0d %s the pin): cs_n %b/%b wrdata_en %b/%b rddata_en %b/%b",
+                             dfi_rst_n ? dfi_high : dfi_low, dfi_rst_n ? "after rising" : "after falling",
+                             dfi0_cs_n, dfi1_cs_n, dfi0_wrdata_en, dfi1_wrdata_en, dfi0_rddata_en,
+                             dfi1_rddata_en));
+    end
+
+    if (stray_after_reset && dfi_rst_n && dfi_high == 3) begin
+      stray_after_reset = 0;
+      port0.stray(2 * dfi_n);
+      port1.stray(2 * dfi_n + 1);
+      port1.stray(2 * dfi_n + 9);
+    end
+    port0.drive(dfi_n, t, valid0, data0);
+    port1.drive(dfi_n, t, valid1, data1);
+    dfi0_rddata_valid <= valid0;
+    dfi0_rddata       <= data0;
+    dfi1_rddata_valid <= valid1;
+    dfi1_rddata       <= data1;
+  end
+
+  // ==========================================================================
+  // cfg domain: AXI4-Lite master and protocol checks
+  // ==========================================================================
+  longint cfg_n;
+  int     axi_writes_open;
+  int     axi_reads_open;
+
+  always @(posedge cfg_clk) begin
+    cfg_n++;
+    if (!cfg_rst_n) begin
+      cfg_low++;
+      cfg_high = 0;
+      if (cfg_low == 4)
+        cfg_was_reset = 1;
+    end
+    else begin
+      cfg_high++;
+      cfg_low = 0;
+    end
+    if (cfg_was_reset && ((!cfg_rst_n && cfg_low >= 5) || (cfg_rst_n && cfg_high <= 4))) begin
+      if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0
+          || axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0)
+        bench_fail($sformatf("AXI ready or valid high in cfg reset: awready %b wready %b arready %b bvalid %b rvalid %b",
+                             axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid));
+    end
+    else if (domain_normal(cfg_rst_n, cfg_low, cfg_high, cfg_was_reset, 5)) begin
+      if (axi_awready !== axi_wready)
+        bench_fail($sformatf("awready %b and wready %b differ", axi_awready, axi_wready));
+      if (axi_bvalid === 1'b1 && axi_writes_open == 0)
+        bench_fail("bvalid with no write accepted");
+      if (axi_rvalid === 1'b1 && axi_reads_open == 0)
+        bench_fail("rvalid with no read accepted");
+      if (axi_awready === 1'b1 && axi_writes_open != 0)
+        bench_fail("awready while a write response is waiting");
+    end
+  end
+
+  // Inputs change at the falling edge and outputs are looked at there too, so
+  // a transfer happens at the next rising edge when valid and ready are high.
+  task automatic axi_write(input bit [11:0] addr, input bit [31:0] data, output bit [1:0] resp,
+                           input bit now = 0);
+    int waited;
+    if (!now)
+      @(posedge cfg_clk);
+    @(negedge cfg_clk);
+    axi_awvalid = 1;
+    axi_awaddr  = addr;
+    axi_wvalid  = 1;
+    axi_wdata   = data;
+    axi_wstrb   = 4'hF;
+    axi_bready  = 1;
+    waited = 0;
+    while (!(axi_awready === 1'b1 && axi_wready === 1'b1)) begin
+      @(negedge cfg_clk);
+      waited++;
+      if (waited > 2000) begin
+        bench_fail($sformatf("AXI write to %h not accepted", addr));
+        break;
+      end
+    end
+    @(posedge cfg_clk);
+    axi_writes_open++;
+    @(negedge cfg_clk);
+    axi_awvalid = 0;
+    axi_wvalid  = 0;
+    waited = 0;
+    while (axi_bvalid !== 1'b1) begin
+      @(negedge cfg_clk);
+      waited++;
+      if (waited > 2000) begin
+        bench_fail($sformatf("AXI write to %h got no response", addr));
+        break;
+      end
+    end
+    resp = axi_bresp;
+    @(posedge cfg_clk);
+    axi_writes_open--;
+    @(negedge cfg_clk);
+    axi_bready = 0;
+  endtask
+
+  task automatic axi_read(input bit [11:0] addr, output bit [31:0] data, output bit [1:0] resp,
+                          input bit now = 0);
+    int waited;
+    if (!now)
+      @(posedge cfg_clk);
+    @(negedge cfg_clk);
+    axi_arvalid = 1;
+    axi_araddr  = addr;
+    axi_rready  = 1;
+    waited = 0;
+    while (axi_arready !== 1'b1) begin
+      @(negedge cfg_clk);
+      waited++;
+      if (waited > 2000) begin
+        bench_fail($sformatf("AXI read of %h not accepted", addr));
+        break;
+      end
+    end
+    @(posedge cfg_clk);
+    axi_reads_open++;
+    @(negedge cfg_clk);
+    axi_arvalid = 0;
+    waited = 0;
+    while (axi_rvalid !== 1'b1) begin
+      @(negedge cfg_clk);
+      waited++;
+      if (waited > 2000) begin
+        bench_fail($sformatf("AXI read of %h got no response", addr));
+        break;
+      end
+    end
+    data = axi_rdata;
+    resp = axi_rresp;
+    @(posedge cfg_clk);
+    axi_reads_open--;
+    @(negedge cfg_clk);
+    axi_rready = 0;
+  endtask
+
+  task automatic reg_write(input bit [11:0] addr, input bit [31:0] data);
+    bit [1:0] resp;
+    axi_write(addr, data, resp);
+    if (resp != 2'b00)
+      bench_fail($sformatf("AXI write %h to %h: response %0d, expected OKAY", data, addr, resp));
+  endtask
+
+  task automatic reg_read(input bit [11:0] addr, output bit [31:0] data);
+    bit [1:0] resp;
+    axi_read(addr, data, resp);
+    if (resp != 2'b00)
+      bench_fail($sformatf("AXI read of %h: response %0d, expected OKAY", addr, resp));
+  endtask
+
+  task automatic reg_expect(input bit [11:0] addr, input bit [31:0] value, input string what = "");
+    bit [31:0] data;
+    reg_read(addr, data);
+    if (data != value)
+      bench_fail($sformatf("register %h %s reads %h, expected %h", addr, what, data, value));
+  endtask
+
+  task automatic reg_write_expect(input bit [11:0] addr, input bit [31:0] data,
+                                  input bit [1:0] expected);
+    bit [1:0] resp;
+    axi_write(addr, data, resp);
+    if (resp != expected)
+      bench_fail($sformatf("AXI write %h to %h: response %0d, expected %0d", data, addr, resp,
+                           expected));
+  endtask
+
+  // ==========================================================================
+  // Commands
+  // ==========================================================================
+  int next_addr;
+
+  function automatic int fresh_addr();
+    next_addr = next_addr + 1 + rng.below(3);
+    return next_addr;
+  endfunction
+
+  function automatic lmb_cmd rd_cmd(int addr, int spacing);
+    lmb_cmd c;
+    c = new(OP_RD, spacing, 2'b11, {3'(CA_RD), 11'(addr >> 14)}, 14'(addr), host.take_tag());
+    c.addr    = addr;
+    c.ca_code = CA_RD;
+    return c;
+  endfunction
+
+  // A WR to a slot that holds no data must come back as WRITE_EMPTY
+  function automatic lmb_cmd wr_cmd(int addr, int slot, int spacing);
+    lmb_cmd c;
+    c = new(OP_WR, spacing, 2'b11, {3'(CA_WR), 11'(addr >> 14)}, 14'(addr), slot);
+    c.addr    = addr;
+    c.ca_code = CA_WR;
+    c.wdata   = host.slot_data[slot];
+    if (host.slot_state[slot] == SLOT_HELD)
+      host.slot_state[slot] = SLOT_WRITING;
+    else begin
+      c.state    = ST_REJECTED;
+      c.answered = 1;
+      sb.expect_error(REC_WRITE_EMPTY, slot);
+    end
+    return c;
+  endfunction
+
+  int dram_serial;
+
+  function automatic lmb_cmd dram_cmd(int code, int spacing, bit [1:0] cs);
+    lmb_cmd c;
+    dram_serial++;
+    c = new(OP_DRAM, spacing, cs, {3'(code), 11'(dram_serial)}, {3'(code), 11'(dram_serial)}, 0);
+    c.ca_code = code;
+    return c;
+  endfunction
+
+  function automatic lmb_cmd restart_cmd();
+    lmb_cmd c;
+    c = new(OP_RESTART, 1, 2'b00, 14'h0, 14'h0, 0);
+    return c;
+  endfunction
+
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  // Send commands in CMD flits as credits allow
+  task automatic send_cmds(input lmb_cmd cmds[$]);
+    lmb_cmd flit_cmds[$];
+    int     waited;
+    while (cmds.size() > 0) begin
+      waited = 0;
+      while (host.credits_free() < 1 || !host.link_up) begin
+        @(posedge core_clk);
+        waited++;
+        if (waited > 20000) begin
+          bench_fail("no command credit returned");
+          return;
+        end
+      end
+      flit_cmds.delete();
+      while (cmds.size() > 0 && flit_cmds.size() < CMD_FLIT_MAX
+             && flit_cmds.size() < host.credits_free())
+        flit_cmds.push_back(cmds.pop_front());
+      host.queue_cmd_flit(flit_cmds);
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic send_one(input lmb_cmd c);
+    lmb_cmd q[$];
+    q.push_back(c);
+    send_cmds(q);
+  endtask
+
+  task automatic restart();
+    send_one(restart_cmd());
+    fence_blocked = 0;
+  endtask
+
+  // Link up after a reset: wait for the block's first non-INIT flit
+  task automatic wait_link_up(input int limit);
+    int waited;
+    waited = 0;
+    while (!host.link_up) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        bench_fail($sformatf("link not up %0d cycles after the core reset", limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_fence(input bit value, input int limit);
+    int waited;
+    waited = 0;
+    while (host.fence != value) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        bench_fail($sformatf("fence bit not %0d after %0d cycles", value, limit));
+        return;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Writes
+  // ==========================================================================
+  int     wr_pending_slot[$];
+  int     wr_pending_addr[$];
+  lmb_cmd writes_sent[$];
+  int     slot_cursor;
+  longint group_cycles[$];
+  int     wr_spacing;
+
+  function automatic int pick_slot(bit [24:0] allowed, int not_this);
+    for (int k = 0; k < SLOTS; k++) begin
+      int s;
+      s = (slot_cursor + k) % SLOTS;
+      if (allowed[s] && s != not_this && host.slot_state[s] == SLOT_FREE) begin
+        slot_cursor = (s + 1) % SLOTS;
+        return s;
+      end
+    end
+    return -1;
+  endfunction
+
+  // One group of two codewords; flit C carries the WRs of earlier groups.
+  task automatic write_group(input bit [24:0] allowed);
+    int     s0;
+    int     s1;
+    int     waited;
+    lmb_cmd cmds[$];
+    int     n;
+    waited = 0;
+    forever begin
+      s0 = pick_slot(allowed, -1);
+      s1 = (s0 >= 0) ? pick_slot(allowed, s0) : -1;
+      n  = (wr_pending_slot.size() < C_FLIT_MAX) ? wr_pending_slot.size() : C_FLIT_MAX;
+      if (s0 >= 0 && s1 >= 0 && host.credits_free() >= n && host.new_q.size() < 3 && host.link_up)
+        break;
+      @(posedge core_clk);
+      waited++;
+      if (waited > 20000) begin
+        bench_fail("no free write buffer slot");
+        return;
+      end
+    end
+    cmds.delete();
+    for (int i = 0; i < n; i++)
+      cmds.push_back(next_pending_wr());
+    group_cycles.push_back(core_n);
+    host.queue_group(s0, rng.codeword(), 1, s1, rng.codeword(), cmds);
+    wr_pending_slot.push_back(s0);
+    wr_pending_addr.push_back(fresh_addr());
+    wr_pending_slot.push_back(s1);
+    wr_pending_addr.push_back(fresh_addr());
+  endtask
+
+  function automatic lmb_cmd next_pending_wr();
+    lmb_cmd c;
+    c = wr_cmd(wr_pending_addr.pop_front(), wr_pending_slot.pop_front(), wr_spacing);
+    writes_sent.push_back(c);
+    return c;
+  endfunction
+
+  task automatic flush_writes();
+    lmb_cmd cmds[$];
+    while (wr_pending_slot.size() > 0)
+      cmds.push_back(next_pending_wr());
+    if (cmds.size() > 0)
+      send_cmds(cmds);
+  endtask
+
+  // Fill one slot with data and no commands (a group of A and B)
+  task automatic fill_slot(input int slot, input codeword_t data);
+    lmb_cmd none[$];
+    host.queue_group(slot, data, 0, 0, '0, none);
+  endtask
+
+  task automatic fill_pair(input int slot0, input int slot1);
+    lmb_cmd none[$];
+    host.queue_group(slot0, rng.codeword(), 1, slot1, rng.codeword(), none);
+  endtask
+
+  task automatic write_stream(input int codewords, input bit [24:0] allowed);
+    for (int i = 0; i < codewords / 2; i++)
+      write_group(allowed);
+    flush_writes();
+  endtask
+
+  // Addresses whose write has fully reached both ports
+  function automatic int written_addr();
+    int tries;
+    tries = 0;
+    while (writes_sent.size() > 0 && tries < 8) begin
+      lmb_cmd c;
+      c = writes_sent[rng.below(writes_sent.size())];
+      if (c.wr_done[0] && c.wr_done[1] && !sb.poison.exists(c.addr))
+        return c.addr;
+      tries++;
+    end
+    return fresh_addr();
+  endfunction
+
+  // ==========================================================================
+  // Reads
+  // ==========================================================================
+  task automatic read_stream(input int count, input int spacing, input bit from_written,
+                             input int act_every);
+    lmb_cmd q[$];
+    int     sent;
+    int     waited;
+    int     room;
+    int     n;
+    sent = 0;
+    while (sent < count) begin
+      waited = 0;
+      while (host.credits_free() < 2 || sb.reads.size() >= READ_LIMIT || host.new_q.size() > 2
+             || !host.link_up) begin
+        @(posedge core_clk);
+        waited++;
+        if (waited > 20000) begin
+          bench_fail("read stream stalled");
+          return;
+        end
+      end
+      room = READ_LIMIT - sb.reads.size();
+      n    = host.credits_free();
+      if (n > CMD_FLIT_MAX)
+        n = CMD_FLIT_MAX;
+      if (n > room)
+        n = room;
+      if (n > count - sent)
+        n = count - sent;
+      q.delete();
+      for (int i = 0; i < n; i++) begin
+        if (act_every > 0 && (sent % act_every) == 0 && q.size() < n - 1) begin
+          q.push_back(dram_cmd(CA_ACT, 1, 2'b11));
+          i++;
+        end
+        q.push_back(rd_cmd(from_written ? written_addr() : fresh_addr(), spacing));
+        sent++;
+      end
+      host.queue_cmd_flit(q);
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic read_addrs(input int addrs[$], input int spacing);
+    lmb_cmd q[$];
+    foreach (addrs[i])
+      q.push_back(rd_cmd(addrs[i], spacing));
+    while (q.size() > 0) begin
+      lmb_cmd part[$];
+      int     waited;
+      waited = 0;
+      while (sb.reads.size() >= READ_LIMIT - CMD_FLIT_MAX) begin
+        @(posedge core_clk);
+        waited++;
+        if (waited > 20000) begin
+          bench_fail("reads not answered");
+          return;
+        end
+      end
+      while (q.size() > 0 && part.size() < CMD_FLIT_MAX)
+        part.push_back(q.pop_front());
+      send_cmds(part);
+    end
+  endtask
+
+  // Read back every completed write so far
+  task automatic read_back_writes(input int limit);
+    int addrs[$];
+    foreach (writes_sent[i])
+      if (addrs.size() < limit && writes_sent[i].wr_done[0] && writes_sent[i].wr_done[1]
+          && !sb.poison.exists(writes_sent[i].addr))
+        addrs.push_back(writes_sent[i].addr);
+    read_addrs(addrs, 4);
+  endtask
+
+  // ==========================================================================
+  // Quiet points
+  // ==========================================================================
+  int credit_slack;
+
+  function automatic bit all_settled();
+    return sb.settled() && host.idle() && host.slots_settled()
+           && host.retired + credit_slack == host.cmds_taken && !port0.busy() && !port1.busy()
+           && port0.pending_words() == 0 && port1.pending_words() == 0;
+  endfunction
+
+  task automatic wait_settled(input int limit, input string where);
+    int waited;
+    waited = 0;
+    while (!all_settled()) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        $display("unsettled at %s: sb %0d idle %0d slots %0d credits %0d/%0d+%0d ports %0d %0d words %0d %0d",
+                 where, sb.settled(), host.idle(), host.slots_settled(), host.retired,
+                 host.cmds_taken, credit_slack, port0.busy(), port1.busy(),
+                 port0.pending_words(), port1.pending_words());
+        $display("host: link_up %0d new_q %0d replaying %0d tx_acked %0d tx_next %0d rx_gap %0d grp %0d",
+                 host.link_up, host.new_q.size(), host.replaying, host.tx_acked, host.tx_next,
+                 host.rx_gap_from, host.grp_expect);
+        for (int s = 0; s < SLOTS; s++)
+          if (host.slot_state[s] == SLOT_WRITING)
+            $display("slot %0d waits for its release", s);
+        sb.report_unsettled();
+        bench_fail($sformatf("not settled after %0d cycles at %s", limit, where));
+        return;
+      end
+    end
+    wait_core(8);
+  endtask
+
+  // ==========================================================================
+  // Mixed background traffic
+  // ==========================================================================
+  bit traffic_on;
+  bit traffic_pause;
+  bit fence_blocked;
+  int traffic_actions;
+
+  task automatic traffic_step();
+    lmb_cmd q[$];
+    int     n;
+    if (rng.below(3) == 0 && host.free_slots() >= 2) begin
+      write_group(25'h1FFFFFF);
+    end
+    else if (sb.reads.size() < READ_LIMIT - 6 && host.credits_free() >= 6) begin
+      n = 1 + rng.below(4);
+      q.delete();
+      if (rng.below(4) == 0)
+        q.push_back(dram_cmd(CA_ACT, 1 + rng.below(3), 2'b11));
+      for (int i = 0; i < n; i++)
+        q.push_back(rd_cmd(written_addr(), 4 + rng.below(4)));
+      if (rng.below(6) == 0)
+        q.push_back(dram_cmd(CA_PRE, 1 + rng.below(2), 2'b01));
+      host.queue_cmd_flit(q);
+    end
+    traffic_actions++;
+  endtask
+
+  task automatic traffic_loop();
+    while (traffic_on) begin
+      if (!traffic_pause && !fence_blocked && host.link_up && host.new_q.size() < 2)
+        traffic_step();
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic pause_traffic();
+    traffic_pause = 1;
+    @(posedge core_clk);
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+  task automatic pulse_core_reset(input int cycles);
+    @(posedge core_clk);
+    #(core_period_ns * 0.3);
+    core_rst_n = 0;
+    repeat (cycles) @(posedge core_clk);
+    #(core_period_ns * 0.4);
+    core_rst_n = 1;
+  endtask
+
+  task automatic pulse_dfi_reset(input int cycles);
+    @(posedge dfi_clk);
+    #(dfi_period_ns * 0.3);
+    dfi_rst_n = 0;
+    repeat (cycles) @(posedge dfi_clk);
+    #(dfi_period_ns * 0.4);
+    dfi_rst_n = 1;
+  endtask
+
+  task automatic pulse_cfg_reset(input int cycles);
+    @(posedge cfg_clk);
+    #(core_period_ns * 0.6);
+    cfg_rst_n = 0;
+    repeat (cycles) @(posedge cfg_clk);
+    #(core_period_ns * 0.8);
+    cfg_rst_n = 1;
+  endtask
+
+  // Power-on: every reset low, then released, INIT in the first core cycle
+  task automatic bring_up(input bit do_restart = 1);
+    init_on_first_cycle = 1;
+    repeat (12) @(posedge cfg_clk);
+    #(core_period_ns * 0.3);
+    cfg_rst_n = 1;
+    @(posedge dfi_clk);
+    #(dfi_period_ns * 0.3);
+    dfi_rst_n = 1;
+    repeat (3) @(posedge core_clk);
+    #(core_period_ns * 0.3);
+    core_rst_n = 1;
+    wait_link_up(400);
+    if (do_restart)
+      restart();
+    wait_core(20);
+  endtask
+
+  // After a dfi reset the host sees the fence, sends the fenced commands the
+  // test wants and then RESTART.
+  task automatic recover_from_fence(input bit probe);
+    wait_fence(1, 3000);
+    fence_blocked = 1;
+    if (probe)
+      fenced_probe();
+    restart();
+  endtask
+
+  // One RD, one DRAM and one WR while fenced: each is rejected with its record
+  task automatic fenced_probe();
+    lmb_cmd q[$];
+    lmb_cmd c;
+    int     slot;
+    slot = pick_slot(25'h1FFFFFF, -1);
+    fill_slot(slot, rng.codeword());
+    c = rd_cmd(fresh_addr(), 4);
+    c.may_skip      = 1;
+    c.expect_reject = 1;
+    q.push_back(c);
+    c = dram_cmd(CA_ACT, 2, 2'b11);
+    c.may_skip      = 1;
+    c.expect_reject = 1;
+    q.push_back(c);
+    c = wr_cmd(fresh_addr(), slot, 2);
+    c.may_skip      = 1;
+    c.expect_reject = 1;
+    q.push_back(c);
+    send_cmds(q);
+    wait_core(200);
+  endtask
+
+  // ==========================================================================
+  // Configuration helpers
+  // ==========================================================================
+  task automatic set_offsets(input int off0, input int off1);
+    reg_write(REG_PORT_OFFSET, {21'h0, 3'(off1), 5'h0, 3'(off0)});
+    sb.set_offset(0, off0);
+    sb.set_offset(1, off1);
+  endtask
+
+  task automatic set_timing(input int rdlat, input int wrlat);
+    reg_write(REG_DFI_TIMING, {19'h0, 5'(rdlat), 3'h0, 5'(wrlat)});
+    sb.rdlat = rdlat;
+    sb.wrlat = wrlat;
+  endtask
+
+  task automatic clear_counters();
+    for (int a = REG_CRC_ERRORS; a <= REG_RDDATA_DROPPED; a += 4)
+      reg_write(12'(a), 32'h0);
+  endtask
+
+  // Error counters against the records and link errors seen
+  task automatic check_record_counters(input int lost);
+    reg_expect(REG_SLOT_ERRORS, sb.records_by_kind[REC_WRITE_EMPTY] + sb.records_by_kind[REC_SLOT_BUSY]
+               + sb.records_by_kind[REC_BAD_COMMAND], "SLOT_ERRORS");
+    reg_expect(REG_WRITES_DROPPED, sb.records_by_kind[REC_WRITE_DROPPED], "WRITES_DROPPED");
+    reg_expect(REG_READS_FAILED, sb.records_by_kind[REC_READ_ERROR], "READS_FAILED");
+    reg_expect(REG_CMD_REJECTED, sb.records_by_kind[REC_COMMAND_REJECTED] + lost, "CMD_REJECTED");
+    reg_expect(REG_ERROR_LOST, 0, "ERROR_LOST");
+  endtask
+
+  // ==========================================================================
+  // Measurements
+  // ==========================================================================
+  real read_cycles_per_codeword;
+  real write_cycles_per_codeword;
+  int  read_latency_cycles;
+
+  function automatic real window_rate(real times[$], int skip_head, int skip_tail, real unit);
+    int first;
+    int last;
+    first = skip_head;
+    last  = times.size() - 1 - skip_tail;
+    if ((last - first) % 2 != 0)
+      last--;
+    if (last - first < 8)
+      return 1.0e9;
+    return (times[last] - times[first]) / real'(last - first) / unit;
+  endfunction
+
+  // Isolated reads: the later port's first word to the first beat of the flit
+  task automatic isolated_reads(input int count, output int worst);
+    real worst_real;
+    int  first;
+    worst_real = 0.0;
+    sb.latency_on = 1;
+    first = sb.latency_list.size();
+    for (int i = 0; i < count; i++) begin
+      send_one(rd_cmd(fresh_addr(), 4));
+      wait_settled(3000, "isolated read");
+      wait_core(37 + rng.below(60));
+    end
+    sb.latency_on = 0;
+    if (sb.latency_list.size() - first != count)
+      bench_fail($sformatf("%0d of %0d isolated reads measured", sb.latency_list.size() - first,
+                           count));
+    for (int i = first; i < sb.latency_list.size(); i++)
+      if (sb.latency_list[i] > worst_real)
+        worst_real = sb.latency_list[i];
+    worst = int'($ceil(worst_real - 0.001));
+    $display("isolated reads: worst %0.3f core cycles over %0d reads", worst_real, count);
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+  task automatic run_workload();
+    int  worst_a;
+    int  worst_b;
+    real link_rate;
+    real dfi_rate;
+    int  base;
+    bring_up();
+
+    // isolated read latency, each port later in turn
+    set_offsets(0, 4);
+    port1.phy_rdlat = 7;
+    isolated_reads(6, worst_a);
+    set_offsets(4, 1);
+    port1.phy_rdlat = 6;
+    port0.phy_rdlat = 7;
+    isolated_reads(6, worst_b);
+    read_latency_cycles = (worst_a > worst_b) ? worst_a : worst_b;
+    port0.phy_rdlat = 6;
+
+    // sustained reads
+    base = sb.data_times.size();
+    read_stream(160, 4, 0, 16);
+    wait_settled(20000, "sustained reads");
+    begin
+      real times[$];
+      for (int i = base; i < sb.data_times.size(); i++)
+        times.push_back(sb.data_times[i]);
+      read_cycles_per_codeword = window_rate(times, 40, 8, core_period_ns);
+    end
+    $display("sustained reads: %0.3f core cycles per codeword", read_cycles_per_codeword);
+
+    // sustained writes
+    measure_writes(160, 25'h1FFFFFF, link_rate, dfi_rate);
+    write_cycles_per_codeword = link_rate;
+
+    // read back part of what was written
+    read_back_writes(48);
+    wait_settled(20000, "read back");
+    check_record_counters(0);
+
+    if (read_cycles_per_codeword > 6.0)
+      bench_fail($sformatf("sustained reads take %0.3f core cycles per codeword", read_cycles_per_codeword));
+    if (write_cycles_per_codeword > 6.0)
+      bench_fail($sformatf("sustained writes take %0.3f core cycles per codeword", write_cycles_per_codeword));
+    if (read_latency_cycles > 15)
+      bench_fail($sformatf("isolated read latency %0d core cycles", read_latency_cycles));
+    $display("FIGURE read_cycles_per_codeword %0.3f", read_cycles_per_codeword);
+    $display("FIGURE write_cycles_per_codeword %0.3f", write_cycles_per_codeword);
+    $display("FIGURE read_latency_cycles %0d", read_latency_cycles);
+  endtask
+
+  // Writes at full link rate. The host sends a group every 12 cycles unless
+  // the block holds back slots or credits, and the DFI side must keep pace.
+  task automatic measure_writes(input int codewords, input bit [24:0] allowed, output real link_rate,
+                                output real dfi_rate);
+    int  g0;
+    int  w0;
+    int  groups;
+    real times[$];
+    real bursts[$];
+    g0 = host.wdata_a_cycles.size();
+    w0 = sb.wr_burst_times.size();
+    write_stream(codewords, allowed);
+    wait_settled(20000, "sustained writes");
+    groups = host.wdata_a_cycles.size() - g0;
+    for (int i = g0; i < host.wdata_a_cycles.size(); i++)
+      times.push_back(real'(host.wdata_a_cycles[i]) * 2.0);
+    link_rate = window_rate(times, 8, 4, 4.0);
+    for (int i = w0; i < sb.wr_burst_times.size(); i++)
+      bursts.push_back(sb.wr_burst_times[i]);
+    dfi_rate = window_rate(bursts, 16, 8, core_period_ns);
+    $display("writes: link %0.3f, DFI %0.3f core cycles per codeword over %0d groups", link_rate,
+             dfi_rate, groups);
+    if (link_rate > 6.0)
+      bench_fail($sformatf("host could send writes only every %0.3f core cycles", link_rate));
+    if (dfi_rate > 6.05)
+      bench_fail($sformatf("write bursts leave every %0.3f core cycles", dfi_rate));
+  endtask
+
+  // R1, R2, R5, R14, S1
+  task automatic run_writes();
+    real link_rate;
+    real dfi_rate;
+    int  wrlat_list[4];
+    int  off0_list[4];
+    int  off1_list[4];
+    bring_up();
+    wrlat_list = '{13, 13, 17, 17};
+    off0_list  = '{0, 4, 0, 4};
+    off1_list  = '{0, 4, 4, 0};
+    for (int k = 0; k < 4; k++) begin
+      set_timing(13, wrlat_list[k]);
+      set_offsets(off0_list[k], off1_list[k]);
+      $display("writes at WRLAT %0d offsets %0d/%0d", wrlat_list[k], off0_list[k], off1_list[k]);
+      measure_writes(48, 25'h1FFFFFF, link_rate, dfi_rate);
+    end
+
+    // even slots only keep one macro from taking every access
+    $display("writes to even slots only");
+    measure_writes(48, 25'h1555555, link_rate, dfi_rate);
+
+    // two WRs at the smallest spacing, checked beat by beat
+    wr_spacing = 1;
+    for (int k = 0; k < 4; k++) begin
+      lmb_cmd q[$];
+      int     s0;
+      int     s1;
+      s0 = pick_slot(25'h1FFFFFF, -1);
+      s1 = pick_slot(25'h1FFFFFF, s0);
+      fill_pair(s0, s1);
+      wait_core(30);
+      q.push_back(wr_cmd(fresh_addr(), s0, 1));
+      q.push_back(wr_cmd(fresh_addr(), s1, 1));
+      writes_sent.push_back(q[0]);
+      writes_sent.push_back(q[1]);
+      send_cmds(q);
+      wait_settled(3000, "back-to-back WRs");
+    end
+
+    // sixteen full slots written at a spacing of four
+    begin
+      lmb_cmd q[$];
+      int     slots[$];
+      for (int i = 0; i < 16; i++)
+        slots.push_back(pick_slot(25'h1FFFFFF, -1));
+      for (int i = 0; i < 16; i += 2)
+        fill_pair(slots[i], slots[i+1]);
+      wait_settled(3000, "sixteen slots filled");
+      foreach (slots[i]) begin
+        lmb_cmd c;
+        c = wr_cmd(fresh_addr(), slots[i], 4);
+        writes_sent.push_back(c);
+        q.push_back(c);
+      end
+      send_cmds(q);
+      wait_settled(5000, "sixteen WRs");
+    end
+    wr_spacing = 1;
+
+    set_timing(13, 15);
+    set_offsets(2, 1);
+    read_back_writes(64);
+    wait_settled(20000, "read back");
+    check_record_counters(0);
+  endtask
+
+  // R3, R4 with a slower dfi_clk, refresh gaps
+  task automatic run_skew();
+    int     worst_a;
+    int     worst_b;
+    int     addrs[$];
+    lmb_cmd q[$];
+    lmb_cmd extra;
+    bring_up();
+
+    set_offsets(0, 3);
+    isolated_reads(5, worst_a);
+    set_offsets(3, 0);
+    isolated_reads(5, worst_b);
+    if (worst_a > 15 || worst_b > 15)
+      bench_fail($sformatf("isolated read latency %0d/%0d core cycles with dfi_clk slower",
+                           worst_a, worst_b));
+    $display("FIGURE read_latency_slow_dfi_cycles %0d", (worst_a > worst_b) ? worst_a : worst_b);
+
+    // 32 bursts of skew: port 1 holds every burst until port 0 has sent all
+    set_offsets(1, 0);
+    port1.hold = 1;
+    q.delete();
+    for (int i = 0; i < READ_LIMIT; i++)
+      q.push_back(rd_cmd(fresh_addr(), 4));
+    send_cmds(q);
+    begin
+      int waited;
+      waited = 0;
+      while (port0.busy() || port0.pending_words() > 0 || port1.busy()) begin
+        @(posedge core_clk);
+        waited++;
+        if (waited > 5000) begin
+          bench_fail("32 reads not returned by port 0");
+          break;
+        end
+      end
+    end
+    wait_core(50);
+    if (sb.reads.size() != READ_LIMIT)
+      bench_fail($sformatf("%0d reads answered while port 1 held its data", READ_LIMIT - sb.reads.size()));
+    if (port1.pending_words() != 8 * READ_LIMIT)
+      bench_fail($sformatf("port 1 holds %0d words", port1.pending_words()));
+
+    // a 33rd read finds the limit
+    extra = rd_cmd(fresh_addr(), 4);
+    extra.may_skip      = 1;
+    extra.expect_reject = 1;
+    send_one(extra);
+    begin
+      int waited;
+      waited = 0;
+      while (!extra.answered) begin
+        @(posedge core_clk);
+        waited++;
+        if (waited > 2000) begin
+          bench_fail("no READ_ERROR for the read beyond the limit");
+          break;
+        end
+      end
+    end
+    port1.hold = 0;
+    wait_settled(10000, "skew of 32 bursts");
+
+    // later reads return their own data, also with port 0 behind
+    port0.hold = 1;
+    q.delete();
+    for (int i = 0; i < 20; i++)
+      q.push_back(rd_cmd(fresh_addr(), 4));
+    send_cmds(q);
+    wait_core(400);
+    port0.hold = 0;
+    wait_settled(10000, "port 0 behind");
+
+    // refresh gaps on both ports, unequal
+    port0.refresh_gap = 24;
+    port1.refresh_gap = 61;
+    for (int k = 0; k < 6; k++) begin
+      q.delete();
+      q.push_back(dram_cmd(CA_REF, 2, 2'b10));
+      for (int i = 0; i < 10; i++)
+        q.push_back(rd_cmd(fresh_addr(), 4 + rng.below(3)));
+      send_cmds(q);
+      wait_core(40);
+    end
+    wait_settled(10000, "refresh gaps");
+    port0.refresh_gap = 0;
+    port1.refresh_gap = 0;
+    check_record_counters(0);
+  endtask
+
+  // Link errors in both directions and sequence wrap
+  task automatic run_link();
+    bit [31:0] value;
+    int        replays_before;
+    int        crc0;
+    int        seq0;
+    int        ign0;
+    int        naks0;
+    int        forced_timeouts;
+    longint    t0;
+    bring_up();
+    reg_write(REG_REPLAY_TIMEOUT, 150);
+    clear_counters();
+    host.timeout = 400;
+    crc0  = host.blk_crc_discards;
+    seq0  = host.blk_seq_discards;
+    ign0  = host.blk_ack_ignored;
+    naks0 = host.naks_sent;
+    replays_before  = host.block_replays;
+    forced_timeouts = 0;
+
+    // host to block, during writes
+    fork
+      write_stream(260, 25'h1FFFFFF);
+      begin
+        wait_core(120);
+        host.inj_corrupt_seq = host.tx_next + 2;
+        wait_core(150);
+        host.inj_drop_seq = host.tx_next + 1;
+        wait_core(150);
+        host.inj_dup = 1;
+        wait_core(100);
+        host.inj_frame_short = 1;
+        wait_core(150);
+        host.inj_frame_gap = 1;
+        wait_core(150);
+        host.inj_bad_ack = 77;
+        wait_core(100);
+        host.inj_init = 1;
+        wait_core(100);
+        host.inj_corrupt_ctrl = 1;
+        wait_core(120);
+        // a NAK during a replay: the replayed flit is corrupted as well
+        host.inj_corrupt_seq = host.tx_next + 1;
+        poll_replaying();
+        host.inj_corrupt_seq = host.replay_ptr + 1;
+      end
+    join
+    wait_settled(20000, "host-to-block errors");
+
+    // the last flit lost: only the host's own timeout recovers it
+    host.inj_drop_seq = host.tx_next;
+    t0 = core_n;
+    send_one(dram_cmd(CA_MRW, 1, 2'b01));
+    wait_settled(3000, "host timeout");
+    if (host.host_timeouts == 0)
+      bench_fail("lost last flit was not recovered by the host timeout");
+
+    // block to host, during reads
+    fork
+      read_stream(200, 4, 1, 0);
+      begin
+        wait_core(200);
+        host.inj_rx_drop_seq = host.rx_expect + 3;
+        wait_core(200);
+        // NAK lost as well: the block's replay timeout must act
+        host.inj_rx_drop_seq     = host.rx_expect + 2;
+        host.inj_rx_suppress_nak = 1;
+        forced_timeouts++;
+        poll_rx_dropped();
+        t0 = core_n;
+        poll_rx_gap_closed();
+        if (core_n - t0 < 150 - 20)
+          bench_fail($sformatf("block replayed %0d cycles after a lost flit, timeout 150", core_n - t0));
+        if (core_n - t0 > 150 + 150)
+          bench_fail($sformatf("block replay timeout took %0d cycles, REPLAY_TIMEOUT 150", core_n - t0));
+        wait_core(150);
+        // NAK during the block's replay
+        host.inj_rx_drop_seq = host.rx_expect + 2;
+        poll_rx_dropped();
+        poll_rx_gap_closed();
+        host.inj_rx_drop_seq = host.rx_expect;
+        wait_core(100);
+      end
+    join
+    wait_settled(20000, "block-to-host errors");
+    if (host.replay_delay_max > 80)
+      bench_fail($sformatf("block took %0d cycles from a NAK to the replay", host.replay_delay_max));
+
+    // sequence numbers wrapped in both directions
+    if (host.tx_next < 280 || host.rx_expect < 280)
+      bench_fail($sformatf("sequence did not wrap: host sent %0d, block sent %0d", host.tx_next,
+                           host.rx_expect));
+    reg_expect(REG_CRC_ERRORS, host.blk_crc_discards - crc0, "CRC_ERRORS");
+    reg_expect(REG_SEQ_ERRORS, host.blk_seq_discards - seq0, "SEQ_ERRORS");
+    reg_expect(REG_ACK_IGNORED, host.blk_ack_ignored - ign0 + 1, "ACK_IGNORED");
+    reg_read(REG_REPLAYS, value);
+    if (value < host.naks_sent - naks0 + forced_timeouts || value > host.block_replays - replays_before)
+      bench_fail($sformatf("REPLAYS %0d, NAKs sent %0d, forced timeouts %0d, replays seen %0d", value,
+                           host.naks_sent - naks0, forced_timeouts, host.block_replays - replays_before));
+    check_record_counters(0);
+  endtask
+
+  // Core reset alone, twice
+  task automatic run_reset_core();
+    bit [31:0] value;
+    bit [1:0]  resp;
+    int        words0;
+    int        drop_words;
+    bring_up();
+    reg_write(REG_REPLAY_TIMEOUT, 300);
+    write_stream(24, 25'h1FFFFFF);
+    wait_settled(5000, "first writes");
+
+    traffic_on = 1;
+    fork
+      traffic_loop();
+    join_none
+    wait_core(500);
+    pause_traffic();
+    wait_core(6);
+
+    // in reset: core registers refuse writes, reads give the register file
+    init_on_first_cycle = 1;
+    fork
+      pulse_core_reset(60);
+      begin
+        wait_core(12);
+        words0 = port0.words_returned + port1.words_returned;
+        reg_write_expect(REG_REPLAY_TIMEOUT, 222, 2'b10);
+        reg_write_expect(REG_CRC_ERRORS, 0, 2'b10);
+        axi_read(REG_STATUS, value, resp);
+        if (resp != 0 || !value[2])
+          bench_fail($sformatf("STATUS %h (resp %0d) in core reset", value, resp));
+        axi_read(REG_REPLAY_TIMEOUT, value, resp);
+        if (resp != 0 || value != 300)
+          bench_fail($sformatf("REPLAY_TIMEOUT %0d (resp %0d) in core reset", value, resp));
+      end
+    join
+    wait_link_up(60);
+    drop_words = port0.words_returned + port1.words_returned - words0;
+
+    // fenced after init: one of each command is rejected
+    fenced_probe();
+    restart();
+    wait_fence(0, 500);
+    reg_expect(REG_REPLAY_TIMEOUT, 300, "after core reset");
+    reg_read(REG_STATUS, value);
+    if (value[1:0] != 2'b01 || value[2])
+      bench_fail($sformatf("STATUS %h after core reset and RESTART", value));
+    reg_read(REG_RDDATA_DROPPED, value);
+    if (drop_words > 0 && value == 0)
+      bench_fail($sformatf("RDDATA_DROPPED 0 although %0d read words came after the core reset",
+                           drop_words));
+
+    // reads of lines that were in flight, then more traffic
+    traffic_pause = 0;
+    wait_core(600);
+    pause_traffic();
+    flush_writes();
+    wait_settled(20000, "after first core reset");
+    read_back_writes(24);
+    wait_settled(20000, "read back");
+
+    // shortest reset, first cycle after it carries a CMD flit that init discards
+    traffic_pause = 0;
+    wait_core(300);
+    pause_traffic();
+    init_on_first_cycle = 0;
+    pulse_core_reset(4);
+    wait_link_up(1200);
+    if (port0.commands_seen != port1.commands_seen)
+      bench_fail("ports disagree on the number of commands");
+    restart();
+    traffic_pause = 0;
+    wait_core(500);
+    traffic_on = 0;
+    wait_core(4);
+    flush_writes();
+    wait_settled(20000, "after second core reset");
+    read_back_writes(32);
+    wait_settled(20000, "final read back");
+  endtask
+
+  // dfi reset alone, twice
+  task automatic run_reset_dfi();
+    bit [31:0] value;
+    bit [1:0]  resp;
+    int        reads_failed0;
+    bring_up();
+    set_offsets(2, 0);
+    write_stream(24, 25'h1FFFFFF);
+    wait_settled(5000, "first writes");
+    clear_counters();
+
+    traffic_on = 1;
+    fork
+      traffic_loop();
+    join_none
+    wait_core(500);
+
+    // a stale word in the first cycle after the reset, and more later
+    stray_after_reset = 1;
+    fork
+      pulse_dfi_reset(30);
+      begin
+        wait_core(6);
+        pause_traffic();
+        wait_core(8);
+        reg_write_expect(REG_PORT_OFFSET, 32'h0000_0404, 2'b10);
+        reg_write_expect(REG_RDDATA_DROPPED, 0, 2'b10);
+        axi_read(REG_STATUS, value, resp);
+        if (resp != 0 || !value[3])
+          bench_fail($sformatf("STATUS %h (resp %0d) in dfi reset", value, resp));
+        axi_read(REG_PORT_OFFSET, value, resp);
+        if (resp != 0 || value != 32'h0000_0002)
+          bench_fail($sformatf("PORT_OFFSET %h (resp %0d) in dfi reset", value, resp));
+      end
+    join
+    recover_from_fence(1);
+    wait_fence(0, 500);
+    reg_expect(REG_PORT_OFFSET, 32'h0000_0002, "after dfi reset");
+    reg_read(REG_RDDATA_DROPPED, value);
+    if (value < 3)
+      bench_fail($sformatf("RDDATA_DROPPED %0d, at least the 3 stale words expected", value));
+
+    traffic_pause = 0;
+    wait_core(800);
+
+    // shortest reset in read traffic
+    pulse_dfi_reset(4);
+    pause_traffic();
+    recover_from_fence(0);
+    traffic_pause = 0;
+    wait_core(600);
+    traffic_on = 0;
+    wait_core(4);
+    flush_writes();
+    wait_settled(20000, "after dfi resets");
+    read_back_writes(32);
+    wait_settled(20000, "final read back");
+    reg_expect(REG_READS_FAILED, sb.records_by_kind[REC_READ_ERROR], "READS_FAILED");
+  endtask
+
+  // cfg reset alone, then cfg before dfi, then both together
+  task automatic run_reset_cfg();
+    bit [31:0] value;
+    bit [31:0] offset_value;
+    bit [1:0]  resp_w;
+    bit [1:0]  resp_r;
+    bring_up();
+    set_timing(12, 16);
+    set_offsets(3, 1);
+    reg_write(REG_WRITE_LEAD, 15);
+    reg_write(REG_READ_DRAIN, 90);
+    reg_write(REG_REPLAY_TIMEOUT, 700);
+    clear_counters();
+    host.inj_corrupt_seq = host.tx_next;
+    send_one(dram_cmd(CA_MRW, 2, 2'b01));
+    wait_settled(3000, "one CRC error");
+    reg_expect(REG_CRC_ERRORS, 1, "CRC_ERRORS");
+
+    traffic_on = 1;
+    fork
+      traffic_loop();
+    join_none
+    wait_core(400);
+    fork
+      pulse_cfg_reset(6);
+      begin
+        // first cfg cycle after the reset: a write and a read at once
+        wait (cfg_rst_n == 0);
+        wait (cfg_rst_n == 1);
+        repeat (3) @(posedge cfg_clk);
+        fork
+          axi_write(REG_READ_DRAIN, 100, resp_w, 1);
+          axi_read(REG_PORT_OFFSET, offset_value, resp_r, 1);
+        join
+        if (resp_w != 0 || resp_r != 0 || offset_value != 32'h0000_0103)
+          bench_fail($sformatf("first access after cfg reset: write resp %0d, PORT_OFFSET %h resp %0d",
+                               resp_w, offset_value, resp_r));
+      end
+    join
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    reg_expect(REG_DFI_TIMING, 32'h0000_0C10, "DFI_TIMING restored");
+    reg_expect(REG_PORT_OFFSET, 32'h0000_0103, "PORT_OFFSET restored");
+    reg_expect(REG_WRITE_LEAD, 15, "WRITE_LEAD restored");
+    reg_expect(REG_READ_DRAIN, 100, "READ_DRAIN written");
+    reg_expect(REG_REPLAY_TIMEOUT, 700, "REPLAY_TIMEOUT restored");
+    reg_expect(REG_CRC_ERRORS, 1, "CRC_ERRORS kept");
+    wait_core(600);
+
+    // cfg reset, then dfi reset: the trained offsets survive
+    pause_traffic();
+    pulse_cfg_reset(5);
+    wait_core(40);
+    pulse_dfi_reset(10);
+    recover_from_fence(0);
+    reg_expect(REG_PORT_OFFSET, 32'h0000_0103, "after cfg then dfi reset");
+    reg_expect(REG_DFI_TIMING, 32'h0000_0C10, "after cfg then dfi reset");
+    traffic_pause = 0;
+    wait_core(600);
+
+    // both together: the dfi registers take their defaults
+    pause_traffic();
+    fork
+      pulse_cfg_reset(8);
+      pulse_dfi_reset(40);
+    join
+    sb.set_offset(0, 0);
+    sb.set_offset(1, 0);
+    sb.rdlat = 13;
+    sb.wrlat = 15;
+    recover_from_fence(0);
+    reg_expect(REG_PORT_OFFSET, 0, "after cfg and dfi reset");
+    reg_expect(REG_DFI_TIMING, 32'h0000_0F0D, "after cfg and dfi reset");
+    reg_expect(REG_WRITE_LEAD, 14, "after cfg and dfi reset");
+    reg_expect(REG_READ_DRAIN, 64, "after cfg and dfi reset");
+    reg_expect(REG_REPLAY_TIMEOUT, 700, "core value kept");
+    traffic_pause = 0;
+    wait_core(500);
+    traffic_on = 0;
+    wait_core(4);
+    flush_writes();
+    wait_settled(20000, "after cfg resets");
+    read_back_writes(24);
+    wait_settled(20000, "final read back");
+  endtask
+
+  // Registers, offset change in traffic, DFI timing
+  task automatic run_registers();
+    bit [31:0] value;
+    bit [1:0]  resp;
+    int        unlisted[8];
+    lmb_cmd    q[$];
+    int        slot;
+
+    // reset values before the link is up
+    bring_up(0);
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    reg_read(REG_STATUS, value);
+    if (value != 32'h3)
+      bench_fail($sformatf("STATUS %h after init, expected link up and fenced", value));
+    reg_expect(REG_DFI_TIMING, 32'h0000_0F0D, "reset value");
+    reg_expect(REG_PORT_OFFSET, 0, "reset value");
+    reg_expect(REG_WRITE_LEAD, 14, "reset value");
+    reg_expect(REG_READ_DRAIN, 64, "reset value");
+    reg_expect(REG_REPLAY_TIMEOUT, 512, "reset value");
+    for (int a = REG_CRC_ERRORS; a <= REG_RDDATA_DROPPED; a += 4)
+      reg_expect(12'(a), 0, "counter reset value");
+
+    // fenced commands count in their counters
+    fenced_probe();
+    reg_expect(REG_READS_FAILED, 1, "fenced RD");
+    reg_expect(REG_CMD_REJECTED, 1, "fenced DRAM");
+    reg_expect(REG_WRITES_DROPPED, 1, "fenced WR");
+    restart();
+    wait_fence(0, 500);
+    reg_expect(REG_STATUS, 32'h1, "after RESTART");
+
+    // read-only and reserved bits
+    reg_write(REG_ID, 32'h0);
+    reg_expect(REG_ID, ID_VALUE, "after a write");
+    axi_write(REG_STATUS, 32'hFFFF_FFFF, resp);
+    reg_expect(REG_STATUS, 32'h1, "after a write");
+    reg_write(REG_DFI_TIMING, 32'hFFFF_FFFF);
+    reg_expect(REG_DFI_TIMING, 32'h0000_1F1F, "all ones");
+    reg_write(REG_PORT_OFFSET, 32'hFFFF_FFFF);
+    reg_expect(REG_PORT_OFFSET, 32'h0000_0404, "all ones");
+    reg_write(REG_PORT_OFFSET, 32'h0000_0506);
+    reg_expect(REG_PORT_OFFSET, 32'h0000_0404, "5 and 6");
+    reg_write(REG_WRITE_LEAD, 32'hFFFF_FFFF);
+    reg_expect(REG_WRITE_LEAD, 32'h1F, "all ones");
+    reg_write(REG_READ_DRAIN, 32'hFFFF_FFFF);
+    reg_expect(REG_READ_DRAIN, 32'hFF, "all ones");
+    reg_write(REG_REPLAY_TIMEOUT, 32'hFFFF_FFFF);
+    reg_expect(REG_REPLAY_TIMEOUT, 32'hFFF, "all ones");
+
+    // two writes in a row: the later stands; low address bits ignored
+    reg_write(REG_READ_DRAIN, 80);
+    reg_write(REG_READ_DRAIN, 70);
+    reg_expect(REG_READ_DRAIN, 70, "second write");
+    reg_write(REG_READ_DRAIN | 12'h1, 72);
+    reg_expect(REG_READ_DRAIN | 12'h3, 72, "low address bits");
+    reg_expect(REG_ID | 12'h2, ID_VALUE, "low address bits");
+    reg_write(REG_DFI_TIMING, 32'h0000_0F0D);
+    reg_write(REG_WRITE_LEAD, 14);
+    reg_write(REG_REPLAY_TIMEOUT, 512);
+    set_offsets(0, 0);
+
+    // unlisted addresses
+    unlisted = '{12'h008, 12'h00C, 12'h024, 12'h03C, 12'h068, 12'h100, 12'h800, 12'hFFC};
+    foreach (unlisted[i]) begin
+      reg_write(12'(unlisted[i]), 32'hA5A5_5A5A);
+      reg_expect(12'(unlisted[i]), 0, "unlisted");
+    end
+
+    // counters count one event each and clear on any write
+    host.inj_corrupt_seq = host.tx_next;
+    send_one(dram_cmd(CA_MRW, 1, 2'b01));
+    wait_settled(3000, "CRC error");
+    reg_expect(REG_CRC_ERRORS, 1, "one CRC error");
+    host.inj_dup = 1;
+    wait_settled(3000, "duplicate");
+    reg_expect(REG_SEQ_ERRORS, 1, "one duplicate");
+    reg_expect(REG_REPLAYS, 0, "no block replay yet");
+    host.inj_bad_ack = 200;
+    wait_settled(3000, "bad ack");
+    reg_expect(REG_ACK_IGNORED, 1, "one ignored ack");
+    send_one(wr_cmd(fresh_addr(), pick_slot(25'h1FFFFFF, -1), 2));
+    wait_settled(3000, "WRITE_EMPTY");
+    reg_expect(REG_SLOT_ERRORS, 1, "one WRITE_EMPTY");
+    port0.stray(2 * dfi_n + 20);
+    wait_core(60);
+    reg_expect(REG_RDDATA_DROPPED, 1, "one stray word");
+    host.inj_rx_drop_seq = host.rx_expect + 3;
+    read_stream(12, 4, 0, 0);
+    wait_settled(5000, "block replay");
+    reg_expect(REG_REPLAYS, 1, "one NAK");
+    for (int a = REG_CRC_ERRORS; a <= REG_RDDATA_DROPPED; a += 4) begin
+      reg_write(12'(a), 32'h1234);
+      reg_expect(12'(a), 0, "cleared");
+    end
+
+    // SLVERR while the dfi domain is in reset, and the value kept
+    set_offsets(1, 2);
+    fork
+      pulse_dfi_reset(40);
+      begin
+        wait_core(10);
+        reg_write_expect(REG_DFI_TIMING, 32'h0000_0A0A, 2'b10);
+        reg_write_expect(REG_RDDATA_DROPPED, 0, 2'b10);
+        reg_write_expect(REG_REPLAY_TIMEOUT, 600, 2'b00);
+        axi_read(REG_DFI_TIMING, value, resp);
+        if (resp != 0 || value != 32'h0000_0F0D)
+          bench_fail($sformatf("DFI_TIMING %h resp %0d while dfi in reset", value, resp));
+      end
+    join
+    recover_from_fence(0);
+    reg_expect(REG_DFI_TIMING, 32'h0000_0F0D, "kept after SLVERR");
+    reg_expect(REG_PORT_OFFSET, 32'h0000_0201, "kept through dfi reset");
+    reg_expect(REG_REPLAY_TIMEOUT, 600, "core write during dfi reset");
+
+    // issue exactly at the spacing once commands queue up
+    q.delete();
+    for (int i = 0; i < CMD_FLIT_MAX; i++) begin
+      lmb_cmd c;
+      c = dram_cmd((i % 2) ? CA_PRE : CA_ACT, 5, (i % 2) ? 2'b01 : 2'b11);
+      c.exact = (i >= 1);
+      q.push_back(c);
+    end
+    send_cmds(q);
+    wait_settled(3000, "exact spacing");
+
+    // other DFI timing
+    set_timing(10, 14);
+    write_stream(12, 25'h1FFFFFF);
+    wait_settled(5000, "writes at WRLAT 14");
+    read_back_writes(12);
+    wait_settled(5000, "reads at RDLAT 10");
+    set_timing(13, 15);
+
+    // offset changes in traffic, one port at a time
+    fork
+      read_stream(120, 10, 0, 0);
+      begin
+        wait_core(150);
+        sb.change_offset(0, 4);
+        reg_write(REG_PORT_OFFSET, 32'h0000_0204);
+        wait_core(150);
+        poll_offset_taken(0);
+        sb.change_offset(1, 0);
+        reg_write(REG_PORT_OFFSET, 32'h0000_0004);
+        wait_core(150);
+        poll_offset_taken(1);
+        sb.change_offset(0, 1);
+        reg_write(REG_PORT_OFFSET, 32'h0000_0001);
+      end
+    join
+    wait_settled(10000, "offset changes");
+    send_one(rd_cmd(fresh_addr(), 4));
+    wait_settled(3000, "after offset changes");
+    if (sb.offset_pending[0] || sb.offset_pending[1])
+      bench_fail("offset change never took effect");
+    write_stream(12, 25'h1FFFFFF);
+    wait_settled(5000, "writes at new offsets");
+    check_record_counters(0);
+  endtask
+
+  // R6, R9, S2, S3, S4
+  task automatic run_slots();
+    lmb_cmd    q[$];
+    lmb_cmd    c;
+    codeword_t data;
+    int        issued_before;
+    int        issued0;
+    int        dropped;
+    bit [31:0] value;
+    bring_up();
+    clear_counters();
+
+    // a corrupted slot field must not write the slot it names
+    fill_slot(3, rng.codeword());
+    wait_settled(2000, "slot 3 filled");
+    // rec_id bit 2 turns slot 7 into slot 3
+    host.inj_corrupt_seq = host.tx_next;
+    host.inj_corrupt_bit = 27 + 2;
+    fill_slot(7, rng.codeword());
+    wait_settled(2000, "slot 7 filled");
+    host.inj_corrupt_bit = -1;
+    q.delete();
+    q.push_back(wr_cmd(fresh_addr(), 3, 2));
+    q.push_back(wr_cmd(fresh_addr(), 7, 2));
+    writes_sent.push_back(q[0]);
+    writes_sent.push_back(q[1]);
+    send_cmds(q);
+    wait_settled(3000, "slots 3 and 7");
+
+    // a WR to an empty slot beside a RD in one flit: acknowledged, RD once
+    q.delete();
+    c = rd_cmd(fresh_addr(), 4);
+    q.push_back(c);
+    q.push_back(wr_cmd(fresh_addr(), 9, 2));
+    issued_before = sb.issued_count;
+    send_cmds(q);
+    wait_settled(3000, "WR to an empty slot");
+    if (sb.issued_count != issued_before + 1)
+      bench_fail($sformatf("%0d commands issued for one RD and one empty WR", sb.issued_count - issued_before));
+
+    // all 25 slots, write the odd ones, refill them, write all
+    for (int s = 0; s < 24; s += 2)
+      fill_pair(s, s + 1);
+    fill_slot(24, rng.codeword());
+    wait_settled(5000, "25 slots filled");
+    q.delete();
+    for (int s = 1; s < SLOTS; s += 2) begin
+      c = wr_cmd(fresh_addr(), s, 1);
+      writes_sent.push_back(c);
+      q.push_back(c);
+    end
+    send_cmds(q);
+    wait_settled(5000, "odd slots written");
+    for (int s = 1; s < SLOTS - 2; s += 4)
+      fill_pair(s, s + 2);
+    wait_settled(5000, "odd slots refilled");
+    q.delete();
+    for (int s = 0; s < SLOTS; s++) begin
+      c = wr_cmd(fresh_addr(), s, 1);
+      writes_sent.push_back(c);
+      q.push_back(c);
+    end
+    send_cmds(q);
+    wait_settled(8000, "all slots written");
+    read_back_writes(64);
+    wait_settled(8000, "read back");
+
+    // SLOT_BUSY: data for a full slot, a pending slot, and a second WR
+    fill_slot(5, rng.codeword());
+    wait_settled(2000, "slot 5 filled");
+    fill_slot(5, rng.codeword());
+    wait_settled(2000, "SLOT_BUSY for a full slot");
+    fill_slot(6, rng.codeword());
+    fill_slot(8, rng.codeword());
+    wait_settled(2000, "slots 6 and 8 filled");
+    q.delete();
+    q.push_back(dram_cmd(CA_MRW, 1, 2'b01));
+    c = wr_cmd(fresh_addr(), 6, 400);
+    writes_sent.push_back(c);
+    q.push_back(c);
+    c = wr_cmd(fresh_addr(), 8, 1);
+    writes_sent.push_back(c);
+    q.push_back(c);
+    q.push_back(wr_cmd(fresh_addr(), 8, 1));
+    q.push_back(wr_cmd(fresh_addr(), 5, 1));
+    writes_sent.push_back(q[q.size()-1]);
+    send_cmds(q);
+    wait_core(60);
+    if (host.slot_state[6] != SLOT_WRITING)
+      bench_fail("slot 6 released before its WR issued");
+    fill_slot(6, rng.codeword());
+    wait_settled(4000, "pending slot");
+    fill_slot(6, rng.codeword());
+    c = wr_cmd(fresh_addr(), 6, 1);
+    writes_sent.push_back(c);
+    send_one(c);
+    wait_settled(3000, "slot 6 refilled");
+    read_back_writes(80);
+    wait_settled(8000, "read back");
+
+    // a malformed group and a reserved opcode
+    begin
+      flit_t f;
+      f = '0;
+      f[2:0]   = 3'(FLIT_WDATA);
+      f[22:21] = 2'(PHASE_B);
+      host.new_q.push_back(f);
+      sb.expect_error(REC_BAD_COMMAND, 0);
+      c = new(7, 1, 2'b01, 14'h0, 14'h0, 0);
+      sb.expect_error(REC_BAD_COMMAND, 0);
+      send_one(c);
+      wait_settled(3000, "bad commands");
+    end
+    check_record_counters(0);
+
+    // credits: 16 commands that issue slowly hold every credit
+    q.delete();
+    for (int i = 0; i < CREDITS; i++)
+      q.push_back(dram_cmd(CA_MRW, 60, 2'b01));
+    issued0 = sb.issued_count;
+    send_cmds(q);
+    if (host.credits_free() != 0)
+      bench_fail($sformatf("%0d credits free with 16 commands sent", host.credits_free()));
+    for (int i = 0; i < 1200; i++) begin
+      @(posedge core_clk);
+      if (host.retired > host.cmds_taken - CREDITS + (sb.issued_count - issued0))
+        bench_fail("credit returned before its command issued");
+    end
+    wait_settled(3000, "credits");
+
+    // a host that ignores its credits: the excess may be dropped and counted
+    clear_counters();
+    q.delete();
+    for (int i = 0; i < 40; i++) begin
+      c = dram_cmd(CA_MRW, 30, 2'b01);
+      if (i >= CREDITS) begin
+        c.may_skip = 1;
+        c.silent   = 1;
+      end
+      q.push_back(c);
+    end
+    issued0 = sb.issued_count;
+    for (int i = 0; i < 40; i += CMD_FLIT_MAX) begin
+      lmb_cmd part[$];
+      for (int k = i; k < i + CMD_FLIT_MAX && k < 40; k++)
+        part.push_back(q[k]);
+      host.queue_cmd_flit(part);
+    end
+    begin
+      int waited;
+      waited = 0;
+      while (!(waited > 1500 && last_issue_quiet(400) && host.idle())) begin
+        @(posedge core_clk);
+        waited++;
+        if (waited > 8000) begin
+          bench_fail("commands beyond the credits still issuing");
+          break;
+        end
+      end
+    end
+    dropped = 40 - (sb.issued_count - issued0);
+    credit_slack = dropped;
+    $display("credit overflow: %0d of 40 commands dropped", dropped);
+    if (dropped == 0)
+      bench_fail("40 commands with 16 credits: none dropped");
+    reg_expect(REG_CMD_REJECTED, dropped, "CMD_OVERFLOW drops");
+    if (host.retired != host.cmds_taken - dropped)
+      bench_fail($sformatf("credit field returned %0d of %0d issued commands", host.retired,
+                           host.cmds_taken - dropped));
+    wait_settled(3000, "after overflow");
+  endtask
+
+  task automatic poll_replaying();
+    for (int i = 0; i < 5000 && !host.replaying; i++)
+      @(posedge core_clk);
+    if (!host.replaying)
+      bench_fail("no replay after a corrupted flit");
+  endtask
+
+  task automatic poll_rx_dropped();
+    for (int i = 0; i < 5000 && host.inj_rx_drop_seq >= 0; i++)
+      @(posedge core_clk);
+    if (host.inj_rx_drop_seq >= 0)
+      bench_fail("block flit to be lost never came");
+  endtask
+
+  task automatic poll_rx_gap_closed();
+    for (int i = 0; i < 5000 && host.rx_gap_from >= 0; i++)
+      @(posedge core_clk);
+    if (host.rx_gap_from >= 0)
+      bench_fail("lost block flit never replayed");
+  endtask
+
+  task automatic poll_offset_taken(input int port);
+    for (int i = 0; i < 3000 && sb.offset_pending[port]; i++)
+      @(posedge core_clk);
+  endtask
+
+  longint last_issue_n;
+  int     last_issue_count;
+
+  function automatic bit last_issue_quiet(int cycles);
+    if (sb.issued_count != last_issue_count) begin
+      last_issue_count = sb.issued_count;
+      last_issue_n     = core_n;
+    end
+    return core_n - last_issue_n > cycles;
+  endfunction
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+  initial begin
+    bit [31:0] dummy;
+    // bench state first, ahead of any clock edge
+    core_low            = 0;
+    core_high           = 0;
+    core_was_reset      = 0;
+    dfi_low             = 0;
+    dfi_high            = 0;
+    dfi_was_reset       = 0;
+    cfg_low             = 0;
+    cfg_high            = 0;
+    cfg_was_reset       = 0;
+    core_n              = 0;
+    dfi_n               = 0;
+    cfg_n               = 0;
+    core_prev_edge      = 0.0;
+    core_resets         = 0;
+    init_on_first_cycle = 1;
+    junk_request        = 0;
+    junk_active         = 0;
+    junk_beat           = 0;
+    axi_writes_open     = 0;
+    axi_reads_open      = 0;
+    next_addr           = 32'h100;
+    dram_serial         = 0;
+    slot_cursor         = 0;
+    wr_spacing          = 1;
+    traffic_on          = 0;
+    traffic_pause       = 0;
+    fence_blocked       = 0;
+    traffic_actions     = 0;
+    credit_slack        = 0;
+    stray_after_reset   = 0;
+    last_issue_n        = 0;
+    last_issue_count    = 0;
+    bench_failures      = 0;
+    core_half_ps        = 0;
+    dfi_half_ps         = 0;
+
+    core_rst_n    = 0;
+    dfi_rst_n     = 0;
+    cfg_rst_n     = 0;
+    scan_mode     = 0;
+    scan_en       = 0;
+    scan_in       = '0;
+    link_rx_valid = 0;
+    link_rx_first = 0;
+    link_rx_data  = '0;
+    dfi0_rddata       = '0;
+    dfi0_rddata_valid = '0;
+    dfi1_rddata       = '0;
+    dfi1_rddata_valid = '0;
+    axi_awvalid   = 0;
+    axi_awaddr    = '0;
+    axi_wvalid    = 0;
+    axi_wdata     = '0;
+    axi_wstrb     = '0;
+    axi_bready    = 0;
+    axi_arvalid   = 0;
+    axi_araddr    = '0;
+    axi_rready    = 0;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("period_ns=%f", core_period_ns))
+      core_period_ns = 1.0;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+
+    // dfi_clk runs 0.6% off core_clk: faster in some runs, slower in others
+    if (test_name == "workload" || test_name == "writes" || test_name == "reset_core"
+        || test_name == "reset_cfg")
+      dfi_period_ns = core_period_ns * 0.994;
+    else
+      dfi_period_ns = core_period_ns * 1.006;
+
+    crc_init();
+    rng  = new(64'(seed) ^ 64'(test_name.len()));
+    sb   = new();
+    host = new(sb);
+    port0 = new(0, sb);
+    port1 = new(1, sb);
+    sb.core_period = core_period_ns;
+    port0.phy_rdlat = 6;
+    port1.phy_rdlat = 6;
+    if (!crc_self_test(rng))
+      bench_fail("CRC-32 function fails its known answer");
+
+    core_half_ps = int'(core_period_ns * 500.0);
+    dfi_half_ps  = int'(dfi_period_ns * 500.0);
+    $display("run %s: core_clk %0.3f ns, dfi_clk %0.3f ns", test_name, 2.0 * core_half_ps / 1000.0,
+             2.0 * dfi_half_ps / 1000.0);
+
+    case (test_name)
+      "workload":   run_workload();
+      "writes":     run_writes();
+      "skew":       run_skew();
+      "link":       run_link();
+      "reset_core": run_reset_core();
+      "reset_dfi":  run_reset_dfi();
+      "reset_cfg":  run_reset_cfg();
+      "registers":  run_registers();
+      "slots":      run_slots();
+      default:      bench_fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    traffic_on = 0;
+    wait_settled(20000, "end of run");
+    if (port0.commands_seen != port1.commands_seen)
+      bench_fail($sformatf("port 0 saw %0d commands, port 1 %0d", port0.commands_seen,
+                           port1.commands_seen));
+    $display("run %s: %0d commands issued, %0d reads, %0d write bursts, %0d block flits, %0d host flits",
+             test_name, sb.issued_count, sb.data_times.size(), sb.wr_bursts_done, host.rdata_flits,
+             host.tx_flits);
+    if (bench_failures != 0) begin
+      $display("BENCH FAIL %0d checks failed", bench_failures);
+      $fatal(1, "bench failed");
+    end
+    $display("BENCH PASS");
+    $finish(0);
+  end
+
+  // Watchdog
+  initial begin
+    watchdog_ns = 400000;
+    #(real'(watchdog_ns));
+    bench_fail($sformatf("watchdog: run %s still going after %0d ns", test_name, watchdog_ns));
+    $fatal(1, "watchdog");
+  end
+
+endmodule
