@@ -388,7 +388,7 @@ Offset   Name              Access  Domain Reset     Fields
                                                     [12:8] RDLAT, DFI cycles from RD to rddata_en
 0x014    PORT_OFFSET       RW      dfi    0         [2:0] port 0 offset, [10:8] port 1 offset, in
                                                     DFI phases, 0 to 4 (larger values read as 4)
-0x018    WRITE_LEAD        RW      dfi    12        [4:0] cycles between a write fetch and its data
+0x018    WRITE_LEAD        RW      dfi    10        [4:0] cycles between a write fetch and its data
 0x01C    READ_DRAIN        RW      dfi    64        [7:0] cycles of read data discarded after a reset
 0x020    REPLAY_TIMEOUT    RW      core   512       [11:0] cycles without ack progress before replay
 0x040    CRC_ERRORS        RC      core   0         Flits discarded for CRC or framing

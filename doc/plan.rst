@@ -422,26 +422,39 @@ Limit                                                   15
 6.2 Write fetch lead and FIFO depth
 -------------------------------------------------------------------------------
 
-A fetch request crosses to the core domain in 2 to 3 core cycles (toggle
-synchronizer and edge detect). The write buffer pushes beat ``b`` into both
-write FIFOs 4 + ``b`` cycles after it sees the request, and at most 6 + ``b``
-when a row write holds a macro, and the dfi side sees the beat after the write
-pointer's synchronizer, 2 to 3 cycles later. Beat ``b`` is therefore present at
-most 3 + 6 + ``b`` + 3 = 12 + ``b`` cycles after its fetch request, and it is
-due at WRITE_LEAD + ``b``, so WRITE_LEAD defaults to 12.
+The lead is counted from the fetch request (cycle ``F`` on the dfi side) to
+the cycle in which the first beat is taken from the write FIFOs, which is
+three cycles after WRITE_LEAD because the output stage and the pin register
+follow the pop. The following table gives the path of beat ``b``.
 
-A beat is written no earlier than 2 + 4 + ``b`` cycles after its fetch, so it
-stays in its FIFO for at most 7 cycles. With WRs at least 6 cycles apart, the
-four beats of one WR and the first two of the next are the most that can wait
-together, so 6 entries are enough. The FIFO has no full flag: nothing is
-pushed that this bound does not allow, and an RTL assertion compares every
-push with the read side's own pointer.
+==========================================================  ==================
+Step                                                        Cycle
+==========================================================  ==================
+Fetch toggle synchronizer and edge detect (core side)       F + 2 to F + 3
+Write buffer pushes beat ``b`` (4 + ``b`` after the request)   F + 6 + ``b`` to F + 7 + ``b``
+Write pointer synchronizer and compare (dfi side)           F + 9 + ``b`` to F + 11 + ``b``
+Beat popped                                                 F + WRITE_LEAD + 3 + ``b``
+==========================================================  ==================
 
+A beat must be present when it is popped, so WRITE_LEAD + 3 must be at least
+11, and a beat stays in its FIFO from its push to its pop, at most
+WRITE_LEAD + 3 - 6 cycles. With WRs at least 6 cycles apart, the next WR's
+beat ``j`` is pushed at F + 12 + ``j`` at the earliest, and the FIFO then
+holds the beats of the earlier WR that have not been popped and ``j`` + 1
+beats of the later one. With WRITE_LEAD = 10 that is at most 4 + 2 = 6 beats
+(at ``j`` = 1, when beat 0 of the earlier WR leaves in the same cycle), so
+depth 6 holds, and a beat is present 2 cycles before it is popped. WRITE_LEAD
+therefore defaults to 10. A lead of 11 leaves no margin at depth 6 when the
+fetch crossing takes 2 cycles, and 12 or more overwrites a beat that has not
+been read. Depths 7 and 8 add one and two cycles of margin on that side.
+
+The FIFO has no full flag: nothing is pushed that this bound does not allow,
+and an RTL assertion compares every push with the read side's own pointer.
 The unit test of the command path with both write FIFOs
-(tests/unit/run_cmd_path.sh, lead given by +lead) was run over the lead with
-dfi_clk 12% slower and faster than core_clk, and with write buffer latencies
-of 4 + ``b`` and 6 + ``b``. The following table gives the leads at which all
-four cases passed.
+(tests/unit/run_cmd_path.sh, lead set by +lead) was run over the lead with
+dfi_clk 12% slower and faster than core_clk and write buffer latencies of
+4 + ``b`` and 6 + ``b``. The following table gives the leads at which all four
+cases passed.
 
 =====  ============  ==================================================
 Depth  Leads         Failure outside the range
@@ -451,9 +464,11 @@ Depth  Leads         Failure outside the range
 8      11 to 17      below: beat not present when due
 =====  ============  ==================================================
 
-So the default of 12 sustains one codeword per 6 cycles at every depth from 6
-to 8, with one cycle of margin against a late beat, and at depth 6 none
-against an early one at that extreme clock ratio (R1, R2).
+At lead 10 only the case with both a 12% faster dfi_clk and the slower write
+buffer latency fails, which the real write buffer (4 + ``b``) and clocks within
+a fraction of a percent of each other do not reach. The full testbench runs at
+the default with near-equal clocks, and the depth test repeats its write runs
+at depths 6, 7 and 8 (R1, R2).
 
 6.3 Read queue capacity
 -------------------------------------------------------------------------------

@@ -74,7 +74,7 @@ module lmb_regs (
   localparam logic [4:0]  DEFAULT_WRLAT          = 5'd13;
   localparam logic [4:0]  DEFAULT_RDLAT          = 5'd15;
   localparam logic [2:0]  DEFAULT_OFFSET         = 3'd0;
-  localparam logic [4:0]  DEFAULT_WRITE_LEAD     = 5'd12;
+  localparam logic [4:0]  DEFAULT_WRITE_LEAD     = 5'd10;
   localparam logic [7:0]  DEFAULT_READ_DRAIN     = 8'd64;
   localparam logic [11:0] DEFAULT_REPLAY_TIMEOUT = 12'd512;
 

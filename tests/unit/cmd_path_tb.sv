@@ -70,7 +70,7 @@ module cmd_path_tb #(
   logic [4:0]   cfg_rdlat = 5'd15;
   logic [2:0]   cfg_offset0 = 3'd0;
   logic [2:0]   cfg_offset1 = 3'd0;
-  logic [4:0]   cfg_write_lead = 5'd12;
+  logic [4:0]   cfg_write_lead = 5'd10;
   logic [7:0]   cfg_read_drain = 8'd64;
   logic         wf_pop;
   logic [159:0] wf0_data;
@@ -183,7 +183,7 @@ module cmd_path_tb #(
   // ==========================================================================
 
   int wb_delay = 4;
-  int lead = 12;
+  int lead = 10;
 
   longint beat_due [$];
   int     beat_fetch [$];

@@ -230,10 +230,10 @@ module regs_tb;
     read_expect(12'h004, 32'h0000_0002);
     read_expect(12'h010, 32'h0000_0F0D);
     read_expect(12'h014, 32'h0000_0000);
-    read_expect(12'h018, 32'd12);
+    read_expect(12'h018, 32'd10);
     read_expect(12'h01C, 32'd64);
     read_expect(12'h020, 32'd512);
-    check_dfi_copies(5'd13, 5'd15, 3'd0, 3'd0, 5'd12, 8'd64, "after power-up");
+    check_dfi_copies(5'd13, 5'd15, 3'd0, 3'd0, 5'd10, 8'd64, "after power-up");
     check(cfg_replay_timeout == 12'd512, "core working copy after power-up");
 
     // STATUS follows its inputs
@@ -434,7 +434,7 @@ module regs_tb;
     read_expect(12'h010, 32'h0000_0F0D);
     read_expect(12'h014, 32'h0000_0000);
     read_expect(12'h020, 32'h0000_0222);
-    check_dfi_copies(5'd13, 5'd15, 3'd0, 3'd0, 5'd12, 8'd64, "after cfg and dfi reset");
+    check_dfi_copies(5'd13, 5'd15, 3'd0, 3'd0, 5'd10, 8'd64, "after cfg and dfi reset");
 
     // cfg and core reset together: the replay timeout returns to its default
     write_expect(12'h014, 32'h0000_0304, 2'd0);
