@@ -48,8 +48,9 @@ R11    minor     Reset pointer reaches the other side before     Handshake holds
                  its flush                                       side has flushed
 R12    serious   Late offsets push insertion past 350 ps         Early offsets only, nominal tree near 280 ps    insertion and offset script on the routed
                                                                                                                  database (not yet run)
-R13    serious   Rotated replay RAM supply stripes parallel to   M6 straps through stacked M4 to M6 vias,        runs/r13-rotated-ram-trial.rst, then grid
-                 M5 get too few vias                             trial before the first floorplan                and ir of the first full run
+R13    serious   Rotated replay RAM supply stripes parallel to   Trial showed M6 straps fix the supply but a     runs/r13-rotated-ram-trial.rst, then grid
+                 M5 get too few vias                             rotated RAM's pins get no router access, so     and ir of the first full run
+                                                                 every macro stands upright
 R14    minor     Even slots only keep one write buffer macro     Rows alternate macros; pool row alternates      bench run s1_s2_s3_r14
                  busy every cycle
 S1     serious   16 WRs at 4-cycle spacing need 80 gearbox       WR held until 6 DFI cycles after the previous   bench run s1_s2_s3_r14

@@ -269,11 +269,13 @@ sequenced flit in each direction has seq 0 and ack_seq reads 255 until a flit
 has been accepted.
 
 The receiver accepts a sequenced flit only when its CRC is good and its seq is
-the next expected one. It discards every other flit. When it discards a flit
-for a bad CRC, a framing error or a seq other than the expected one or the one
-before it, it sends one NAK (nak = 1, ack_seq = last accepted) and sends no
-further NAK until it has accepted a flit. A duplicate (seq within the 64
-before the expected one) is discarded without a NAK.
+the next expected one. It discards every other flit. A duplicate (a good flit
+whose seq is one of the 64 before the expected one) is discarded without a
+NAK, and its receiver then owes an ack: the sender is replaying because it
+missed one. For any other discarded flit (bad CRC, framing error, or a seq
+that is neither expected nor a duplicate) the receiver sends one NAK (nak = 1,
+ack_seq = last accepted) and sends no further NAK until it has accepted a
+flit. A NAK when no flit is unacknowledged starts no replay.
 
 The sender keeps every sequenced flit until it is acknowledged. An ack_seq
 acknowledges that flit and all before it. The sender stops sending new
@@ -287,8 +289,10 @@ is ignored and counted (ACK_IGNORED), except that one equal to the last
 acknowledged flit is a plain repeat and is not counted.
 
 The block sends a CTRL flit when it has no sequenced flit to send and either
-its ack_seq has advanced since it last sent a flit, a NAK is owed, or fence,
-credit or slot_toggle has changed since it last sent a flit. When there is
+an ack is owed (its ack_seq has advanced, or a duplicate has arrived, since it
+last sent a flit), a NAK is owed, or fence, credit or slot_toggle has changed
+since it last sent a flit. The host must follow the same rule for its acks, or
+a lost ack can stall the link (section 4 of the model check document). When there is
 nothing to send link_tx_valid is low.
 
 3.2 Link initialization

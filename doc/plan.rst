@@ -386,6 +386,28 @@ sequence space of 256 numbers is four times the 64-flit window, so a duplicate
 (up to 64 behind the expected number) can never be taken for a new flit
 (anything up to 191 ahead is never in flight).
 
+4.1 Model check
+-------------------------------------------------------------------------------
+
+The message protocol and the TX replay-select pipeline were checked in Murphi
+(model/link.m and model/replay.m, run by ``make model``) at scaled-down
+sequence spaces and windows, as described in the model check document. Both
+pass, and their deliberately broken variants (sequence space equal to the
+window, replay from ack_seq instead of ack_seq + 1) give counterexamples. The
+models found one fault in the protocol as first written: a receiver discarded
+duplicates silently and sent a CTRL flit only when its ack_seq advanced, so a
+lost ack was never repeated and a sender with a full window stalled for good.
+A duplicate now makes its receiver owe an ack (interface section 3.1). The
+models also settled that every seq of the 64 before the expected one is a
+duplicate, that a NAK with nothing unacknowledged starts no replay, and that a
+replay runs to the newest flit even when acks arrive during it. A sequence
+space of twice the window is the least that works, so 256 numbers for a window
+of 64 leave a factor of two. The models leave out initialization, resets,
+credits, fence, records and the CRC, which the testbench covers, and
+link.m has one flit in flight in each direction. The link RTL was written in
+parallel with the models, and the duplicate-ack rule was added to it after
+the models found the fault.
+
 5 Review cases
 ===============================================================================
 
@@ -515,17 +537,21 @@ Macros sit along the long edges, leaving a central channel for the lengthwise
 buses. Port 0's queue RFs sit at the west end against the south edge and port
 1's at the east end, each near its read data pins. The two write buffer macros
 sit at mid-length against the south edge, between the two write FIFOs. The
-replay RAMs belong to the TX half. A fakeram_256x128 is 84 um tall, so if the
-core is less than 92 um tall they lie on their side (R90) along the north edge
-of the east half with their pins facing south, and otherwise they stand
-upright at the east end of the TX region with their pins facing west. Every
+replay RAMs belong to the TX half. A fakeram_256x128 is 84 um tall. The R13
+trial (runs/r13-rotated-ram-trial.rst) showed that a RAM turned on its side
+(R90) gets its supply through M6 straps and stacked M4 to M6 vias, but that
+the router finds no access point on its M4 pins once they face north or
+south. The replay RAMs therefore stand upright in the TX half whatever the
+core height, with their pins facing west toward the TX logic, and every macro
+keeps an upright orientation (R0 or MY). Every
 macro keeps a 5 um band in front of its pin edge for hold buffers, and lies
 flush with the core edge or at least 10 um from it. Soft blockages keep logic
 out of the channel mouths between macros.
 
 The power grid uses the M1/M2 rails, M5 and M7 vertical straps and M6
 horizontal straps, with a macro grid over every macro. Rotated RAMs are joined
-by M6 straps through stacked M4 to M6 vias (R13). The block's supply pins are
+by M6 straps through stacked M4 to M6 vias (R13), although the floorplan
+places none. The block's supply pins are
 its M7 straps. Signals route on M2 to M7.
 
 8 Clock tree and scheduled skew

@@ -354,7 +354,8 @@ module lmb_link_rx
       cnt_seq_error    <= 1'b0;
       cnt_init_ignored <= 1'b0;
     end else begin
-      rx_ack_new       <= accept;
+      // A duplicate means the sender missed our ack, so the ack is owed again
+      rx_ack_new       <= accept | (link_up & flit_good & type_sequenced & ~seq_match & seq_duplicate);
       rx_nak_req       <= nak_needed & ~nak_sent;
       peer_ack_valid   <= link_up & flit_good & (type_sequenced | (header_type == TYPE_CTRL));
       cnt_crc_error    <= event_valid & ~flit_good;
