@@ -88,6 +88,22 @@ module lmb_read_align (
 
   assign discard = dfi_rst || dfi_flush || (drain_count_q != 8'd0);
 
+  // Flush age, for holding the crossing pointers
+  localparam logic [2:0] FLUSH_HOLD = 3'd6;
+
+  logic [2:0] flush_age_q;
+  logic       flush_settled;
+
+  always_ff @(posedge dfi_clk) begin
+    if (dfi_rst || !dfi_flush) begin
+      flush_age_q <= 3'd0;
+    end else if (!flush_settled) begin
+      flush_age_q <= flush_age_q + 3'd1;
+    end
+  end
+
+  assign flush_settled = (flush_age_q == FLUSH_HOLD);
+
   logic [2:0] drop_words [2];
   logic [8:0] write_gray_q [2];
 
@@ -191,8 +207,6 @@ module lmb_read_align (
         write_row_next_q <= 7'd1;
         write_phase_q    <= 2'd0;
         write_odd_q      <= 1'b0;
-        write_count_q    <= GRAY_FIRST;
-        write_gray_q[p]  <= gray_encode(GRAY_FIRST);
       end else if (beat_valid_q) begin
         // Even beats advance two words, odd beats three
         if (write_odd_q || (write_phase_q == 2'd2) || (write_phase_q == 2'd1)) begin
@@ -203,6 +217,16 @@ module lmb_read_align (
           write_phase_q <= (write_phase_q == 2'd0) ? 2'd2 : write_phase_q - 2'd1;
         end
         write_odd_q     <= !write_odd_q;
+      end
+    end
+
+    // The pointer holds through the first cycles of a flush, until the core
+    // side has flushed too, so a reset pointer never meets a stale one (R11)
+    always_ff @(posedge dfi_clk) begin
+      if (dfi_flush && flush_settled) begin
+        write_count_q   <= GRAY_FIRST;
+        write_gray_q[p] <= gray_encode(GRAY_FIRST);
+      end else if (beat_valid_q && !dfi_flush) begin
         write_count_q   <= (write_count_q == GRAY_LAST) ? GRAY_FIRST : write_count_q + 9'd1;
         write_gray_q[p] <= gray_encode((write_count_q == GRAY_LAST) ? GRAY_FIRST : write_count_q + 9'd1);
       end
