@@ -313,7 +313,12 @@ The host holds 16 command credits after initialization. Each command it sends
 takes one. The block retires a command when it is issued on DFI, rejected,
 found bad or, for RESTART, executed, and the credit field counts retired
 commands modulo 64. A host that sends a command without a credit breaks the
-protocol: the block then drops the command and counts it (CMD_OVERFLOW).
+protocol: the command is executed if the link RX command queue (16 entries)
+has room, and otherwise dropped and counted in CMD_REJECTED (CMD_OVERFLOW).
+
+A WR may name only a slot whose record was completed in an earlier flit. A WR
+in the command area of a phase-C flit therefore cannot name the slot whose
+record that flit completes.
 
 A write buffer slot is free after initialization. Write data for a free slot
 fills it. A WR then reads it out. The slot is released, and its slot_toggle
@@ -326,8 +331,9 @@ has seen the flip that follows its last WR to the slot.
 
 After initialization, and whenever the dfi domain has been reset, the block is
 fenced: every DRAM, RD and WR command is retired without being issued. A RD is
-answered with READ_ERROR, a WR with WRITE_DROPPED (its slot is released), and
-a DRAM command with COMMAND_REJECTED. The fence bit in every header shows the
+answered with READ_ERROR, a WR to a full slot with WRITE_DROPPED (its slot is
+released), a WR to a slot that is not full with WRITE_EMPTY, and a DRAM
+command with COMMAND_REJECTED. The fence bit in every header shows the
 state. RESTART ends the fence for the commands after it. The host sends
 RESTART once it has set up the bank state again.
 
@@ -365,8 +371,9 @@ Two AXI writes to one register                          Applied in order; the la
 AXI write while the register's domain is in reset       SLVERR; the register keeps its value
 AXI read while the register's domain is in reset        OKAY with the register file's value
 A NAK during a replay                                   The replay restarts from the NAK's ack_seq + 1
-An offset change in traffic                             Takes effect when that port's delay line is empty, so
-                                                        no command of that port is reordered or merged
+An offset change in traffic                             Takes effect when that port has no command in its delay
+                                                        line and no data enable scheduled, so no command or burst
+                                                        of that port is reordered, merged or split
 Two commands meeting in one DFI cycle                   Cannot happen: spacing is at least 1
 WR issued within 6 DFI cycles of the previous WR        The later WR waits until 6 cycles have passed
 AXI access in the cycle after cfg reset ends            Accepted only once the register file has been
@@ -377,8 +384,10 @@ AXI access in the cycle after cfg reset ends            Accepted only once the r
 ===============================================================================
 
 Registers are 32 bits at word addresses. Unlisted addresses read 0 and
-writes to them are ignored with OKAY. Reserved bits read 0. Counters are 16
-bits, saturate at 0xFFFF, and clear when written with any value. The domain
+writes to them, and to ID and STATUS, are ignored with OKAY. Reserved bits
+read 0. Byte strobes select the bytes written. Counters are 16 bits, saturate
+at 0xFFFF, and clear when written with any value. A record counter counts each
+error record once when it is first sent, not its replays. The domain
 column tells which clock domain uses the value. For core and dfi registers
 the domain keeps a working copy, and AXI reads return the working copy.
 

@@ -433,6 +433,7 @@ package lmb_ref_pkg;
     bit        latency_on;
     real       latency_list[$];
     real       core_period;
+    bit        trace;
 
     function new();
       port_ptr[0]       = 0;
@@ -444,8 +445,8 @@ package lmb_ref_pkg;
       offset_new[1]     = 0;
       offset_pending[0] = 0;
       offset_pending[1] = 0;
-      rdlat             = 13;
-      wrlat             = 15;
+      rdlat             = 15;
+      wrlat             = 13;
       last_issue        = 0;
       last_issue_valid  = 0;
       last_wr_issue     = 0;
@@ -457,6 +458,7 @@ package lmb_ref_pkg;
       wr_bursts_done    = 0;
       latency_on        = 0;
       core_period       = 1.0;
+      trace             = 0;
       for (int k = 0; k < 8; k++)
         records_by_kind[k] = 0;
     endfunction
@@ -574,12 +576,15 @@ package lmb_ref_pkg;
     endfunction
 
     // ---- port matching ---------------------------------------------------
-    function lmb_cmd match(int port, bit [13:0] ca);
+    // two_phase: ca and ca_next came on consecutive active phases
+    function lmb_cmd match(int port, bit two_phase, bit [13:0] ca, bit [13:0] ca_next);
       int i;
       i = port_ptr[port];
       while (i < dfi_cmds.size()) begin
         lmb_cmd c = dfi_cmds[i];
-        if (c.state != ST_REJECTED && !c.skipped[port] && c.first_ca() == ca) begin
+        if (c.state != ST_REJECTED && !c.skipped[port]
+            && (two_phase ? (c.cs == 2'b11 && c.ca0 == ca && c.ca1 == ca_next)
+                          : (c.cs != 2'b11 && c.first_ca() == ca))) begin
           for (int j = port_ptr[port]; j < i; j++)
             mark_skipped(port, dfi_cmds[j]);
           port_ptr[port] = i + 1;
@@ -649,6 +654,8 @@ package lmb_ref_pkg;
                              offset_pending[0], offset_new[0], offset_pending[1], offset_new[1]));
         return;
       end
+      if (trace && (offset_pending[0] || offset_pending[1]))
+        $display("%s at DFI cycle %0d with offsets %0d/%0d", c.name(), t, k0_used, k1_used);
       if (offset_pending[0] && k0_used == offset_new[0])
         set_offset(0, k0_used);
       if (offset_pending[1] && k1_used == offset_new[1])
@@ -688,6 +695,23 @@ package lmb_ref_pkg;
       while (first_open < dfi_cmds.size() && first_open < port_ptr[0] && first_open < port_ptr[1]
              && dfi_cmds[first_open].answered)
         first_open++;
+    endfunction
+
+    // Where a wrong write word came from, to tell stale data from shifted data
+    function string find_word(bit [79:0] word);
+      half_t h;
+      for (int i = dfi_cmds.size() - 1; i >= 0 && i >= dfi_cmds.size() - 200; i--) begin
+        lmb_cmd c = dfi_cmds[i];
+        if (c.opcode != OP_WR)
+          continue;
+        for (int p = 0; p < 2; p++) begin
+          h = split_half(c.wdata, p);
+          for (int j = 0; j < 8; j++)
+            if (h[80*j +: 80] == word)
+              return $sformatf(" (that is %s port %0d beat %0d phase %0d)", c.name(), p, j / 2, j % 2);
+        end
+      end
+      return " (not a word of any recent WR)";
     endfunction
 
     function void write_burst_done(lmb_cmd c, int port, real t);
@@ -892,7 +916,7 @@ package lmb_ref_pkg;
     lmb_scoreboard sb;
     half_t         mem[int];
     bit            asm_open;
-    lmb_cmd        asm_cmd;
+    bit [13:0]     asm_ca;
     longint        asm_phase;
     lmb_burst      rd_q[$];
     lmb_burst      wr_q[$];
@@ -909,6 +933,8 @@ package lmb_ref_pkg;
     int            commands_seen;
     int            refreshes;
     longint        last_phase;
+    bit            lenient;
+    int            bursts_cut;
 
     function new(int port, lmb_scoreboard sb);
       this.port           = port;
@@ -924,6 +950,8 @@ package lmb_ref_pkg;
       this.commands_seen  = 0;
       this.refreshes      = 0;
       this.last_phase     = 0;
+      this.lenient        = 0;
+      this.bursts_cut     = 0;
     endfunction
 
     function half_t read_mem(int addr);
@@ -946,26 +974,34 @@ package lmb_ref_pkg;
                         bit rd_en, real t);
       lmb_cmd c;
       last_phase = p;
+      // an active phase waits for the next one: together they may be one
+      // two-phase command, else the first is a one-phase command
       if (asm_open) begin
-        if (cs_n || ca != asm_cmd.ca1)
-          bench_fail($sformatf("port %0d phase %0d: second phase of %s missing or wrong (cs_n %0d ca %h, expected %h)",
-                               port, p, asm_cmd.name(), cs_n, ca, asm_cmd.ca1));
-        else
-          complete(asm_cmd, asm_phase);
         asm_open = 0;
+        c = null;
+        if (!cs_n)
+          c = sb.match(port, 1, asm_ca, ca);
+        if (c != null)
+          complete(c, asm_phase);
+        else begin
+          c = sb.match(port, 0, asm_ca, 14'h0);
+          if (c == null)
+            bench_fail($sformatf("port %0d phase %0d: unexpected command CA %h%s (next expected %s)",
+                                 port, asm_phase, asm_ca, cs_n ? "" : $sformatf(" then %h", ca),
+                                 next_name()));
+          else
+            complete(c, asm_phase);
+          if (!cs_n) begin
+            asm_open  = 1;
+            asm_ca    = ca;
+            asm_phase = p;
+          end
+        end
       end
       else if (!cs_n) begin
-        c = sb.match(port, ca);
-        if (c == null)
-          bench_fail($sformatf("port %0d phase %0d: unexpected command CA %h (next expected %s)",
-                               port, p, ca, next_name()));
-        else if (c.cs == 2'b11) begin
-          asm_open  = 1;
-          asm_cmd   = c;
-          asm_phase = p;
-        end
-        else
-          complete(c, p);
+        asm_open  = 1;
+        asm_ca    = ca;
+        asm_phase = p;
       end
       read_enable(p, rd_en);
       write_enable(p, wr_en, wr_word, t);
@@ -1039,6 +1075,11 @@ package lmb_ref_pkg;
       b = rd_q[0];
       if (b.started) begin
         j = p - b.start;
+        if (!en && lenient) begin
+          bursts_cut++;
+          void'(rd_q.pop_front());
+          return;
+        end
         if (!en)
           bench_fail($sformatf("port %0d phase %0d: rddata_en low inside the burst of %s (word %0d)",
                                port, p, b.cmd.name(), j));
@@ -1056,8 +1097,11 @@ package lmb_ref_pkg;
         give_word(b, 0, p);
       end
       else if (p > last_cand(b)) begin
-        bench_fail($sformatf("port %0d phase %0d: rddata_en of %s missing, expected at phase %0d",
-                             port, p, b.cmd.name(), b.cand[0]));
+        if (lenient)
+          bursts_cut++;
+        else
+          bench_fail($sformatf("port %0d phase %0d: rddata_en of %s missing, expected at phase %0d",
+                               port, p, b.cmd.name(), b.cand[0]));
         void'(rd_q.pop_front());
       end
     endfunction
@@ -1087,12 +1131,19 @@ package lmb_ref_pkg;
       end
       if (b.started) begin
         j = p - b.start;
+        if (!en && lenient) begin
+          bursts_cut++;
+          sb.set_poison(b.cmd.addr);
+          void'(wr_q.pop_front());
+          return;
+        end
         if (!en)
           bench_fail($sformatf("port %0d phase %0d: wrdata_en low inside the burst of %s (beat %0d phase %0d)",
                                port, p, b.cmd.name(), j / 2, j % 2));
         else if (word != b.data[80*j +: 80])
-          bench_fail($sformatf("port %0d phase %0d: write data of %s beat %0d phase %0d expected %h seen %h",
-                               port, p, b.cmd.name(), j / 2, j % 2, b.data[80*j +: 80], word));
+          bench_fail($sformatf("port %0d phase %0d: write data of %s beat %0d phase %0d expected %h seen %h%s",
+                               port, p, b.cmd.name(), j / 2, j % 2, b.data[80*j +: 80], word,
+                               sb.find_word(word)));
         b.got[80*j +: 80] = word;
         if (j >= 7) begin
           mem[b.cmd.addr] = b.got;
@@ -1101,8 +1152,13 @@ package lmb_ref_pkg;
         end
       end
       else if (p > last_cand(b)) begin
-        bench_fail($sformatf("port %0d phase %0d: wrdata_en of %s missing, expected at phase %0d",
-                             port, p, b.cmd.name(), b.cand[0]));
+        if (lenient) begin
+          bursts_cut++;
+          sb.set_poison(b.cmd.addr);
+        end
+        else
+          bench_fail($sformatf("port %0d phase %0d: wrdata_en of %s missing, expected at phase %0d",
+                               port, p, b.cmd.name(), b.cand[0]));
         void'(wr_q.pop_front());
       end
     endfunction
@@ -1168,7 +1224,6 @@ package lmb_ref_pkg;
     bit        init_sent;
     longint    last_block_init;
     bit        block_init_seen;
-    int        block_inits;
     bit        first_after_init;
 
     // transmit
@@ -1183,7 +1238,6 @@ package lmb_ref_pkg;
     int        timer;
     int        timeout;
     int        host_timeouts;
-    int        host_replays;
     flit_t     cur;
     int        cur_beat;
     int        cur_beats;
@@ -1192,7 +1246,6 @@ package lmb_ref_pkg;
     bit        ack_dirty;
     bit        nak_pending;
     int        naks_sent;
-    int        ctrl_sent;
     int        last_ack_sent;
     int        tx_flits;
 
@@ -1233,13 +1286,10 @@ package lmb_ref_pkg;
     bit        have_live;
     bit [40:0] last_live;
     int        block_replays;
-    longint    last_replay_cycle;
     longint    last_replay_seen;
     int        rx_last;
     int        rdata_flits;
     longint    wdata_a_cycles[$];
-    int        ctrl_received;
-    int        nak_times[$];
     longint    last_nak_sent_cycle;
     int        replay_delay_max;
 
@@ -1261,7 +1311,6 @@ package lmb_ref_pkg;
     int        inj_bad_ack;
     bit        inj_init;
     bit        inj_corrupt_ctrl;
-    int        injected;
 
     function new(lmb_scoreboard sb);
       this.sb                  = sb;
@@ -1269,16 +1318,11 @@ package lmb_ref_pkg;
       this.epoch               = 0;
       this.timeout             = 600;
       this.host_timeouts       = 0;
-      this.host_replays        = 0;
       this.naks_sent           = 0;
-      this.ctrl_sent           = 0;
-      this.block_inits         = 0;
       this.block_replays       = 0;
       this.rdata_flits         = 0;
-      this.ctrl_received       = 0;
       this.replay_delay_max    = 0;
       this.last_nak_sent_cycle = 0;
-      this.last_replay_cycle   = 0;
       this.last_replay_seen    = 0;
       this.inj_corrupt_seq     = -1;
       this.inj_corrupt_bit     = -1;
@@ -1291,7 +1335,6 @@ package lmb_ref_pkg;
       this.inj_bad_ack         = -1;
       this.inj_init            = 0;
       this.inj_corrupt_ctrl    = 0;
-      this.injected            = 0;
       this.cur_active          = 0;
       this.cur_beat            = 0;
       this.cur_beats           = 4;
@@ -1514,7 +1557,6 @@ package lmb_ref_pkg;
         if (replay_from < tx_next) begin
           replaying  = 1;
           replay_ptr = replay_from;
-          host_replays++;
         end
       end
       if (replaying && replay_ptr < tx_next) begin
@@ -1531,7 +1573,6 @@ package lmb_ref_pkg;
         f       = tx_store[count % 256];
         sequenced = 1;
         is_dup  = 1;
-        injected++;
       end
       else if (new_q.size() > 0 && tx_next - (tx_acked + 1) < WINDOW) begin
         count = tx_next;
@@ -1543,13 +1584,14 @@ package lmb_ref_pkg;
         tx_next++;
         sequenced = 1;
       end
-      else if (inj_bad_ack >= 0 || inj_init) begin
-        f[2:0] = 3'(inj_init ? FLIT_INIT : FLIT_CTRL);
+      else if (inj_bad_ack >= 0)
+        f[2:0] = 3'(FLIT_CTRL);
+      else if (inj_init) begin
+        f[2:0]   = 3'(FLIT_INIT);
         inj_init = 0;
       end
       else if (ack_dirty || nak_pending || inj_corrupt_ctrl) begin
         f[2:0] = 3'(FLIT_CTRL);
-        ctrl_sent++;
       end
       else
         return;
@@ -1565,7 +1607,6 @@ package lmb_ref_pkg;
         f[20]       = 0;
         inj_bad_ack = -1;
         blk_ack_ignored++;
-        injected++;
       end
       else begin
         if (nak_pending) begin
@@ -1598,13 +1639,11 @@ package lmb_ref_pkg;
           f[inj_corrupt_bit] = ~f[inj_corrupt_bit];
         else
           f[512 + (count & 255)] = ~f[512 + (count & 255)];
-        injected++;
       end
       tx_flits++;
 
       // what the block's receiver does with it
       if (drop) begin
-        injected++;
         return;
       end
       if (corrupt || inj_frame_short || inj_frame_gap)
@@ -1613,12 +1652,10 @@ package lmb_ref_pkg;
         blk_receive(count);
       if (inj_frame_short) begin
         inj_frame_short = 0;
-        injected++;
         start_flit(f, 2);
       end
       else if (inj_frame_gap) begin
         inj_frame_gap = 0;
-        injected++;
         start_flit(f, 3);
       end
       else
@@ -1713,7 +1750,6 @@ package lmb_ref_pkg;
             bench_fail($sformatf("INIT flits %0d cycles apart, expected 256", rx_cycle - last_block_init));
           block_init_seen = 1;
           last_block_init = rx_cycle;
-          block_inits++;
           if (cycle - last_init_sent > 300)
             init_request = 1;
           return;
@@ -1738,7 +1774,6 @@ package lmb_ref_pkg;
       if ((kind == FLIT_RDATA && hdr_seq(f) == (inj_rx_drop_seq & 255) && inj_rx_drop_seq >= 0
            && rx_expect == inj_rx_drop_seq)) begin
         inj_rx_drop_seq = -1;
-        injected++;
         note_first_copy(f);
         if (!rx_nak_blocked) begin
           rx_nak_blocked = 1;
@@ -1752,7 +1787,6 @@ package lmb_ref_pkg;
 
       // live fields, from every good flit
       if (kind == FLIT_CTRL) begin
-        ctrl_received++;
         if (have_live && !first_after_init && !hdr_nak(f) && hdr_live(f) == last_live)
           bench_fail("CTRL flit with nothing new in ack, fence, credit or slot toggles");
       end
@@ -1781,7 +1815,6 @@ package lmb_ref_pkg;
         bench_fail($sformatf("block skipped from seq %0d to %0d", rx_max & 255, s));
       if (count <= rx_max && count != rx_last + 1) begin
         block_replays++;
-        last_replay_cycle = rx_cycle;
         if (last_nak_sent_cycle > last_replay_seen && rx_cycle - last_nak_sent_cycle > replay_delay_max)
           replay_delay_max = int'(rx_cycle - last_nak_sent_cycle);
         last_replay_seen = rx_cycle;
@@ -1943,7 +1976,8 @@ package lmb_ref_pkg;
       return link_up && new_q.size() == 0 && !replaying && !replay_request && !cur_active
              && tx_acked + 1 == tx_next && !rx_active && rx_gap_from < 0 && grp_expect == PHASE_A
              && !ack_dirty && !nak_pending && !inj_dup && inj_bad_ack < 0 && !inj_init
-             && !inj_corrupt_ctrl && inj_corrupt_seq < 0 && inj_drop_seq < 0 && inj_rx_drop_seq < 0;
+             && !inj_corrupt_ctrl && inj_corrupt_seq < 0 && inj_drop_seq < 0 && inj_rx_drop_seq < 0
+             && blk_nak_acks.size() == 0;
     endfunction
 
     function bit slots_settled();

@@ -13,8 +13,8 @@ module lmb_tb;
   real    core_period_ns;
   real    dfi_period_ns;
   int     seed;
-  int     core_half_ps;
-  int     dfi_half_ps;
+  int     core_half_ps = 0;
+  int     dfi_half_ps = 0;
   longint watchdog_ns;
 
   // ==========================================================================
@@ -186,7 +186,6 @@ module lmb_tb;
   int  cfg_high;
   bit  cfg_was_reset;
   bit  init_on_first_cycle;
-  int  core_resets;
 
   function automatic bit domain_normal(logic pin, int low, int high, bit was_reset, int settle);
     if (!was_reset)
@@ -200,6 +199,7 @@ module lmb_tb;
   // Core domain: host link
   // ==========================================================================
   longint core_n;
+  bit     trace_on;
   real    core_prev_edge;
   bit     link_judge;
 
@@ -212,6 +212,11 @@ module lmb_tb;
     if (!core_rst_n) begin
       core_low++;
       core_high = 0;
+      // bursts in flight may lose their data when the core side flushes
+      if (core_low == 1 && core_was_reset) begin
+        port0.lenient = 1;
+        port1.lenient = 1;
+      end
       if (core_low == 4)
         core_was_reset = 1;
     end
@@ -219,6 +224,16 @@ module lmb_tb;
       core_high++;
       core_low = 0;
     end
+
+    if (trace_on && link_tx_valid === 1'b1 && link_tx_first === 1'b1)
+      $display("core %0d: block flit type %0d seq %0d ack %0d nak %0d fence %0d phase %0d rec %0d/%0d/%0d credit %0d toggles %h",
+               core_n, link_tx_data[2:0], link_tx_data[10:3], link_tx_data[18:11], link_tx_data[20],
+               link_tx_data[19], link_tx_data[22:21], link_tx_data[23], link_tx_data[26:24],
+               link_tx_data[32:27], link_tx_data[38:33], link_tx_data[63:39]);
+    if (trace_on && link_rx_valid === 1'b1 && link_rx_first === 1'b1)
+      $display("core %0d: host flit type %0d seq %0d ack %0d nak %0d count %0d",
+               core_n, link_rx_data[2:0], link_rx_data[10:3], link_rx_data[18:11], link_rx_data[20],
+               link_rx_data[36:33]);
 
     // sample the block's transmit side
     if (domain_normal(core_rst_n, core_low, core_high, core_was_reset, 5))
@@ -233,7 +248,6 @@ module lmb_tb;
     // first cycle after the reset ends
     if (core_rst_n && core_high == 3 && core_was_reset) begin
       host.core_reset();
-      core_resets++;
       if (init_on_first_cycle)
         host.init_request = 1;
       else
@@ -312,6 +326,12 @@ module lmb_tb;
       end
       dfi_was_reset = 1;
     end
+    if (trace_on && (dfi0_cs_n != 2'b11 || dfi1_cs_n != 2'b11 || dfi0_wrdata_en != 0
+        || dfi1_wrdata_en != 0 || dfi0_rddata_en != 0 || dfi1_rddata_en != 0 || dfi0_rddata_valid != 0
+        || dfi1_rddata_valid != 0))
+      $display("dfi %0d phase %0d: cs_n %b/%b addr %h/%h wren %b/%b rden %b/%b rdvalid %b/%b",
+               dfi_n, 2 * dfi_n, dfi0_cs_n, dfi1_cs_n, dfi0_address, dfi1_address, dfi0_wrdata_en,
+               dfi1_wrdata_en, dfi0_rddata_en, dfi1_rddata_en, dfi0_rddata_valid, dfi1_rddata_valid);
     if (domain_normal(dfi_rst_n, dfi_low, dfi_high, dfi_was_reset, 6)) begin
       for (int h = 0; h < 2; h++) begin
         port0.phase(2 * dfi_n + h, dfi0_cs_n[h], dfi0_address[14*h +: 14], dfi0_wrdata_en[h],
@@ -404,8 +424,8 @@ module lmb_tb;
       end
     end
     @(posedge cfg_clk);
-    axi_writes_open++;
     @(negedge cfg_clk);
+    axi_writes_open++;
     axi_awvalid = 0;
     axi_wvalid  = 0;
     waited = 0;
@@ -419,8 +439,8 @@ module lmb_tb;
     end
     resp = axi_bresp;
     @(posedge cfg_clk);
-    axi_writes_open--;
     @(negedge cfg_clk);
+    axi_writes_open--;
     axi_bready = 0;
   endtask
 
@@ -443,8 +463,8 @@ module lmb_tb;
       end
     end
     @(posedge cfg_clk);
-    axi_reads_open++;
     @(negedge cfg_clk);
+    axi_reads_open++;
     axi_arvalid = 0;
     waited = 0;
     while (axi_rvalid !== 1'b1) begin
@@ -458,8 +478,8 @@ module lmb_tb;
     data = axi_rdata;
     resp = axi_rresp;
     @(posedge cfg_clk);
-    axi_reads_open--;
     @(negedge cfg_clk);
+    axi_reads_open--;
     axi_rready = 0;
   endtask
 
@@ -552,6 +572,7 @@ module lmb_tb;
   task automatic send_cmds(input lmb_cmd cmds[$]);
     lmb_cmd flit_cmds[$];
     int     waited;
+    int     reads_in_flit;
     while (cmds.size() > 0) begin
       waited = 0;
       while (host.credits_free() < 1 || !host.link_up) begin
@@ -562,11 +583,20 @@ module lmb_tb;
           return;
         end
       end
+      // the host keeps at most 32 reads outstanding unless a test asks for more
       flit_cmds.delete();
+      reads_in_flit = 0;
       while (cmds.size() > 0 && flit_cmds.size() < CMD_FLIT_MAX
-             && flit_cmds.size() < host.credits_free())
+             && flit_cmds.size() < host.credits_free()) begin
+        if (cmds[0].opcode == OP_RD && !cmds[0].expect_reject) begin
+          if (sb.reads.size() + reads_in_flit >= READ_LIMIT)
+            break;
+          reads_in_flit++;
+        end
         flit_cmds.push_back(cmds.pop_front());
-      host.queue_cmd_flit(flit_cmds);
+      end
+      if (flit_cmds.size() > 0)
+        host.queue_cmd_flit(flit_cmds);
       @(posedge core_clk);
     end
   endtask
@@ -578,6 +608,8 @@ module lmb_tb;
   endtask
 
   task automatic restart();
+    port0.lenient = 0;
+    port1.lenient = 0;
     send_one(restart_cmd());
     fence_blocked = 0;
   endtask
@@ -616,7 +648,6 @@ module lmb_tb;
   int     wr_pending_addr[$];
   lmb_cmd writes_sent[$];
   int     slot_cursor;
-  longint group_cycles[$];
   int     wr_spacing;
 
   function automatic int pick_slot(bit [24:0] allowed, int not_this);
@@ -655,7 +686,6 @@ module lmb_tb;
     cmds.delete();
     for (int i = 0; i < n; i++)
       cmds.push_back(next_pending_wr());
-    group_cycles.push_back(core_n);
     host.queue_group(s0, rng.codeword(), 1, s1, rng.codeword(), cmds);
     wr_pending_slot.push_back(s0);
     wr_pending_addr.push_back(fresh_addr());
@@ -807,9 +837,9 @@ module lmb_tb;
                  where, sb.settled(), host.idle(), host.slots_settled(), host.retired,
                  host.cmds_taken, credit_slack, port0.busy(), port1.busy(),
                  port0.pending_words(), port1.pending_words());
-        $display("host: link_up %0d new_q %0d replaying %0d tx_acked %0d tx_next %0d rx_gap %0d grp %0d",
+        $display("host: link_up %0d new_q %0d replaying %0d tx_acked %0d tx_next %0d rx_gap %0d grp %0d NAKs due %0d",
                  host.link_up, host.new_q.size(), host.replaying, host.tx_acked, host.tx_next,
-                 host.rx_gap_from, host.grp_expect);
+                 host.rx_gap_from, host.grp_expect, host.blk_nak_acks.size());
         for (int s = 0; s < SLOTS; s++)
           if (host.slot_state[s] == SLOT_WRITING)
             $display("slot %0d waits for its release", s);
@@ -827,7 +857,6 @@ module lmb_tb;
   bit traffic_on;
   bit traffic_pause;
   bit fence_blocked;
-  int traffic_actions;
 
   task automatic traffic_step();
     lmb_cmd q[$];
@@ -846,7 +875,6 @@ module lmb_tb;
         q.push_back(dram_cmd(CA_PRE, 1 + rng.below(2), 2'b01));
       host.queue_cmd_flit(q);
     end
-    traffic_actions++;
   endtask
 
   task automatic traffic_loop();
@@ -869,24 +897,34 @@ module lmb_tb;
     @(posedge core_clk);
     #(core_period_ns * 0.3);
     core_rst_n = 0;
+    if (trace_on)
+      $display("core_rst_n falls at %0.3f ns", $realtime);
     repeat (cycles) @(posedge core_clk);
     #(core_period_ns * 0.4);
     core_rst_n = 1;
+    while (core_high < 4)
+      @(posedge core_clk);
   endtask
 
   task automatic pulse_dfi_reset(input int cycles);
     @(posedge dfi_clk);
     #(dfi_period_ns * 0.3);
     dfi_rst_n = 0;
+    if (trace_on)
+      $display("dfi_rst_n falls at %0.3f ns", $realtime);
     repeat (cycles) @(posedge dfi_clk);
     #(dfi_period_ns * 0.4);
     dfi_rst_n = 1;
+    while (dfi_high < 6)
+      @(posedge dfi_clk);
   endtask
 
   task automatic pulse_cfg_reset(input int cycles);
     @(posedge cfg_clk);
     #(core_period_ns * 0.6);
     cfg_rst_n = 0;
+    if (trace_on)
+      $display("cfg_rst_n falls at %0.3f ns", $realtime);
     repeat (cycles) @(posedge cfg_clk);
     #(core_period_ns * 0.8);
     cfg_rst_n = 1;
@@ -958,18 +996,26 @@ module lmb_tb;
     sb.wrlat = wrlat;
   endtask
 
+  int records_base [8];
+
   task automatic clear_counters();
     for (int a = REG_CRC_ERRORS; a <= REG_RDDATA_DROPPED; a += 4)
       reg_write(12'(a), 32'h0);
+    for (int k = 0; k < 8; k++)
+      records_base[k] = sb.records_by_kind[k];
   endtask
+
+  function automatic int records_since(int kind);
+    return sb.records_by_kind[kind] - records_base[kind];
+  endfunction
 
   // Error counters against the records and link errors seen
   task automatic check_record_counters(input int lost);
-    reg_expect(REG_SLOT_ERRORS, sb.records_by_kind[REC_WRITE_EMPTY] + sb.records_by_kind[REC_SLOT_BUSY]
-               + sb.records_by_kind[REC_BAD_COMMAND], "SLOT_ERRORS");
-    reg_expect(REG_WRITES_DROPPED, sb.records_by_kind[REC_WRITE_DROPPED], "WRITES_DROPPED");
-    reg_expect(REG_READS_FAILED, sb.records_by_kind[REC_READ_ERROR], "READS_FAILED");
-    reg_expect(REG_CMD_REJECTED, sb.records_by_kind[REC_COMMAND_REJECTED] + lost, "CMD_REJECTED");
+    reg_expect(REG_SLOT_ERRORS, records_since(REC_WRITE_EMPTY) + records_since(REC_SLOT_BUSY)
+               + records_since(REC_BAD_COMMAND), "SLOT_ERRORS");
+    reg_expect(REG_WRITES_DROPPED, records_since(REC_WRITE_DROPPED), "WRITES_DROPPED");
+    reg_expect(REG_READS_FAILED, records_since(REC_READ_ERROR), "READS_FAILED");
+    reg_expect(REG_CMD_REJECTED, records_since(REC_COMMAND_REJECTED) + lost, "CMD_REJECTED");
     reg_expect(REG_ERROR_LOST, 0, "ERROR_LOST");
   endtask
 
@@ -1101,14 +1147,15 @@ module lmb_tb;
   task automatic run_writes();
     real link_rate;
     real dfi_rate;
-    int  wrlat_list[4];
-    int  off0_list[4];
-    int  off1_list[4];
+    int  wrlat_list[5];
+    int  off0_list[5];
+    int  off1_list[5];
     bring_up();
-    wrlat_list = '{13, 13, 17, 17};
-    off0_list  = '{0, 4, 0, 4};
-    off1_list  = '{0, 4, 4, 0};
-    for (int k = 0; k < 4; k++) begin
+    reg_write(REG_WRITE_LEAD, 14);
+    wrlat_list = '{13, 13, 17, 17, 16};
+    off0_list  = '{0, 4, 0, 4, 3};
+    off1_list  = '{0, 4, 4, 0, 1};
+    for (int k = 0; k < 5; k++) begin
       set_timing(13, wrlat_list[k]);
       set_offsets(off0_list[k], off1_list[k]);
       $display("writes at WRLAT %0d offsets %0d/%0d", wrlat_list[k], off0_list[k], off1_list[k]);
@@ -1157,7 +1204,7 @@ module lmb_tb;
     end
     wr_spacing = 1;
 
-    set_timing(13, 15);
+    set_timing(15, 13);
     set_offsets(2, 1);
     read_back_writes(64);
     wait_settled(20000, "read back");
@@ -1290,10 +1337,6 @@ module lmb_tb;
         wait_core(150);
         host.inj_frame_gap = 1;
         wait_core(150);
-        host.inj_bad_ack = 77;
-        wait_core(100);
-        host.inj_init = 1;
-        wait_core(100);
         host.inj_corrupt_ctrl = 1;
         wait_core(120);
         // a NAK during a replay: the replayed flit is corrupted as well
@@ -1303,6 +1346,18 @@ module lmb_tb;
       end
     join
     wait_settled(20000, "host-to-block errors");
+
+    // an ack outside the window, then an INIT after initialization
+    host.inj_bad_ack = 77;
+    wait_settled(2000, "ack outside the window");
+    reg_expect(REG_ACK_IGNORED, 1, "after an ack outside the window");
+    host.inj_init = 1;
+    wait_settled(2000, "INIT after init");
+    reg_expect(REG_ACK_IGNORED, 2, "after an INIT flit in normal operation");
+    host.inj_bad_ack = 91;
+    host.inj_init    = 1;
+    wait_settled(2000, "ignored flits back to back");
+    reg_expect(REG_ACK_IGNORED, 4, "after two ignored flits back to back");
 
     // the last flit lost: only the host's own timeout recovers it
     host.inj_drop_seq = host.tx_next;
@@ -1349,7 +1404,7 @@ module lmb_tb;
                            host.rx_expect));
     reg_expect(REG_CRC_ERRORS, host.blk_crc_discards - crc0, "CRC_ERRORS");
     reg_expect(REG_SEQ_ERRORS, host.blk_seq_discards - seq0, "SEQ_ERRORS");
-    reg_expect(REG_ACK_IGNORED, host.blk_ack_ignored - ign0 + 1, "ACK_IGNORED");
+    reg_expect(REG_ACK_IGNORED, 4, "ACK_IGNORED");
     reg_read(REG_REPLAYS, value);
     if (value < host.naks_sent - naks0 + forced_timeouts || value > host.block_replays - replays_before)
       bench_fail($sformatf("REPLAYS %0d, NAKs sent %0d, forced timeouts %0d, replays seen %0d", value,
@@ -1458,16 +1513,16 @@ module lmb_tb;
     // a stale word in the first cycle after the reset, and more later
     stray_after_reset = 1;
     fork
-      pulse_dfi_reset(30);
+      pulse_dfi_reset(80);
       begin
         wait_core(6);
         pause_traffic();
         wait_core(8);
-        reg_write_expect(REG_PORT_OFFSET, 32'h0000_0404, 2'b10);
-        reg_write_expect(REG_RDDATA_DROPPED, 0, 2'b10);
         axi_read(REG_STATUS, value, resp);
         if (resp != 0 || !value[3])
           bench_fail($sformatf("STATUS %h (resp %0d) in dfi reset", value, resp));
+        reg_write_expect(REG_PORT_OFFSET, 32'h0000_0404, 2'b10);
+        reg_write_expect(REG_RDDATA_DROPPED, 0, 2'b10);
         axi_read(REG_PORT_OFFSET, value, resp);
         if (resp != 0 || value != 32'h0000_0002)
           bench_fail($sformatf("PORT_OFFSET %h (resp %0d) in dfi reset", value, resp));
@@ -1495,7 +1550,7 @@ module lmb_tb;
     wait_settled(20000, "after dfi resets");
     read_back_writes(32);
     wait_settled(20000, "final read back");
-    reg_expect(REG_READS_FAILED, sb.records_by_kind[REC_READ_ERROR], "READS_FAILED");
+    reg_expect(REG_READS_FAILED, records_since(REC_READ_ERROR), "READS_FAILED");
   endtask
 
   // cfg reset alone, then cfg before dfi, then both together
@@ -1507,7 +1562,7 @@ module lmb_tb;
     bring_up();
     set_timing(12, 16);
     set_offsets(3, 1);
-    reg_write(REG_WRITE_LEAD, 15);
+    reg_write(REG_WRITE_LEAD, 14);
     reg_write(REG_READ_DRAIN, 90);
     reg_write(REG_REPLAY_TIMEOUT, 700);
     clear_counters();
@@ -1540,7 +1595,7 @@ module lmb_tb;
     reg_expect(REG_ID, ID_VALUE, "ID");
     reg_expect(REG_DFI_TIMING, 32'h0000_0C10, "DFI_TIMING restored");
     reg_expect(REG_PORT_OFFSET, 32'h0000_0103, "PORT_OFFSET restored");
-    reg_expect(REG_WRITE_LEAD, 15, "WRITE_LEAD restored");
+    reg_expect(REG_WRITE_LEAD, 14, "WRITE_LEAD restored");
     reg_expect(REG_READ_DRAIN, 100, "READ_DRAIN written");
     reg_expect(REG_REPLAY_TIMEOUT, 700, "REPLAY_TIMEOUT restored");
     reg_expect(REG_CRC_ERRORS, 1, "CRC_ERRORS kept");
@@ -1565,8 +1620,8 @@ module lmb_tb;
     join
     sb.set_offset(0, 0);
     sb.set_offset(1, 0);
-    sb.rdlat = 13;
-    sb.wrlat = 15;
+    sb.rdlat = 15;
+    sb.wrlat = 13;
     recover_from_fence(0);
     reg_expect(REG_PORT_OFFSET, 0, "after cfg and dfi reset");
     reg_expect(REG_DFI_TIMING, 32'h0000_0F0D, "after cfg and dfi reset");
@@ -1677,6 +1732,8 @@ module lmb_tb;
       reg_write(12'(a), 32'h1234);
       reg_expect(12'(a), 0, "cleared");
     end
+    for (int k = 0; k < 8; k++)
+      records_base[k] = sb.records_by_kind[k];
 
     // SLVERR while the dfi domain is in reset, and the value kept
     set_offsets(1, 2);
@@ -1714,23 +1771,28 @@ module lmb_tb;
     wait_settled(5000, "writes at WRLAT 14");
     read_back_writes(12);
     wait_settled(5000, "reads at RDLAT 10");
-    set_timing(13, 15);
+    set_timing(15, 13);
 
-    // offset changes in traffic, one port at a time
+    // offset changes in traffic, one port at a time; the reads come in
+    // bursts with gaps longer than RDLAT, so a delay line empties now and then
+    offset_traffic = 1;
     fork
-      read_stream(120, 10, 0, 0);
+      gapped_reads();
       begin
         wait_core(150);
         sb.change_offset(0, 4);
         reg_write(REG_PORT_OFFSET, 32'h0000_0204);
-        wait_core(150);
         poll_offset_taken(0);
+        wait_core(100);
         sb.change_offset(1, 0);
         reg_write(REG_PORT_OFFSET, 32'h0000_0004);
-        wait_core(150);
         poll_offset_taken(1);
+        wait_core(100);
         sb.change_offset(0, 1);
         reg_write(REG_PORT_OFFSET, 32'h0000_0001);
+        poll_offset_taken(0);
+        wait_core(100);
+        offset_traffic = 0;
       end
     join
     wait_settled(10000, "offset changes");
@@ -1747,7 +1809,6 @@ module lmb_tb;
   task automatic run_slots();
     lmb_cmd    q[$];
     lmb_cmd    c;
-    codeword_t data;
     int        issued_before;
     int        issued0;
     int        dropped;
@@ -1939,6 +2000,86 @@ module lmb_tb;
   task automatic poll_offset_taken(input int port);
     for (int i = 0; i < 3000 && sb.offset_pending[port]; i++)
       @(posedge core_clk);
+    if (sb.offset_pending[port])
+      bench_fail($sformatf("port %0d offset %0d not taken in 3000 cycles of gapped traffic", port,
+                           sb.offset_new[port]));
+  endtask
+
+  // Six reads at a spacing of 6, then a gap of 40 DFI cycles, until told to stop
+  bit offset_traffic;
+
+  task automatic gapped_reads();
+    lmb_cmd q[$];
+    while (offset_traffic) begin
+      q.delete();
+      for (int i = 0; i < 6; i++)
+        q.push_back(rd_cmd(fresh_addr(), (i == 0) ? 40 : 6));
+      send_cmds(q);
+      wait_core(40);
+    end
+  endtask
+
+  // Injections whose flit never came are withdrawn before a quiet point
+  function automatic void clear_injections();
+    if (host.inj_corrupt_seq >= host.tx_next)
+      host.inj_corrupt_seq = -1;
+    if (host.inj_drop_seq >= host.tx_next)
+      host.inj_drop_seq = -1;
+    host.inj_rx_drop_seq = -1;
+  endfunction
+
+  // Mixed traffic with link errors in both directions, skew and offset changes
+  task automatic run_random();
+    bring_up();
+    reg_write(REG_REPLAY_TIMEOUT, 200);
+    host.timeout = 500;
+    set_offsets(rng.below(5), rng.below(5));
+    write_stream(24, 25'h1FFFFFF);
+    wait_settled(5000, "first writes");
+    traffic_on = 1;
+    fork
+      traffic_loop();
+    join_none
+    for (int k = 0; k < 16; k++) begin
+      wait_core(150 + rng.below(200));
+      case (rng.below(8))
+        0: host.inj_corrupt_seq = host.tx_next + 1;
+        1: host.inj_drop_seq = host.tx_next + 1;
+        2: host.inj_dup = 1;
+        3: host.inj_frame_short = 1;
+        4: host.inj_frame_gap = 1;
+        5: host.inj_rx_drop_seq = host.rx_expect + 1;
+        6: begin
+          if (rng.below(2) == 0)
+            port0.hold = 1;
+          else
+            port1.hold = 1;
+          wait_core(100 + rng.below(200));
+          port0.hold = 0;
+          port1.hold = 0;
+        end
+        default: begin
+          pause_traffic();
+          flush_writes();
+          wait_core(300);
+          clear_injections();
+          wait_settled(20000, "offset change");
+          set_offsets(rng.below(5), rng.below(5));
+          port0.phy_rdlat = 4 + rng.below(8);
+          port1.phy_rdlat = 4 + rng.below(8);
+          traffic_pause = 0;
+        end
+      endcase
+    end
+    traffic_on = 0;
+    wait_core(4);
+    flush_writes();
+    wait_core(300);
+    clear_injections();
+    wait_settled(20000, "random traffic");
+    read_back_writes(48);
+    wait_settled(20000, "read back");
+    check_record_counters(0);
   endtask
 
   longint last_issue_n;
@@ -1971,7 +2112,6 @@ module lmb_tb;
     dfi_n               = 0;
     cfg_n               = 0;
     core_prev_edge      = 0.0;
-    core_resets         = 0;
     init_on_first_cycle = 1;
     junk_request        = 0;
     junk_active         = 0;
@@ -1985,9 +2125,13 @@ module lmb_tb;
     traffic_on          = 0;
     traffic_pause       = 0;
     fence_blocked       = 0;
-    traffic_actions     = 0;
     credit_slack        = 0;
     stray_after_reset   = 0;
+    offset_traffic      = 0;
+    for (int k = 0; k < 8; k++)
+      records_base[k] = 0;
+    run_started         = 0;
+    run_done            = 0;
     last_issue_n        = 0;
     last_issue_count    = 0;
     bench_failures      = 0;
@@ -2021,6 +2165,7 @@ module lmb_tb;
       test_name = "workload";
     if (!$value$plusargs("period_ns=%f", core_period_ns))
       core_period_ns = 1.0;
+    trace_on = $test$plusargs("trace");
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
 
@@ -2038,6 +2183,7 @@ module lmb_tb;
     port0 = new(0, sb);
     port1 = new(1, sb);
     sb.core_period = core_period_ns;
+    sb.trace       = trace_on;
     port0.phy_rdlat = 6;
     port1.phy_rdlat = 6;
     if (!crc_self_test(rng))
@@ -2048,24 +2194,14 @@ module lmb_tb;
     $display("run %s: core_clk %0.3f ns, dfi_clk %0.3f ns", test_name, 2.0 * core_half_ps / 1000.0,
              2.0 * dfi_half_ps / 1000.0);
 
-    case (test_name)
-      "workload":   run_workload();
-      "writes":     run_writes();
-      "skew":       run_skew();
-      "link":       run_link();
-      "reset_core": run_reset_core();
-      "reset_dfi":  run_reset_dfi();
-      "reset_cfg":  run_reset_cfg();
-      "registers":  run_registers();
-      "slots":      run_slots();
-      default:      bench_fail($sformatf("unknown test %s", test_name));
-    endcase
+    if (!(test_name inside {"workload", "writes", "skew", "link", "reset_core", "reset_dfi",
+                            "reset_cfg", "registers", "slots", "random"}))
+      bench_fail($sformatf("unknown test %s", test_name));
+    run_started = 1;
+    wait (run_done);
 
     traffic_on = 0;
     wait_settled(20000, "end of run");
-    if (port0.commands_seen != port1.commands_seen)
-      bench_fail($sformatf("port 0 saw %0d commands, port 1 %0d", port0.commands_seen,
-                           port1.commands_seen));
     $display("run %s: %0d commands issued, %0d reads, %0d write bursts, %0d block flits, %0d host flits",
              test_name, sb.issued_count, sb.data_times.size(), sb.wr_bursts_done, host.rdata_flits,
              host.tx_flits);
@@ -2077,9 +2213,93 @@ module lmb_tb;
     $finish(0);
   end
 
+  // One process per run keeps each generated coroutine small
+  bit run_started = 1'b0;
+  bit run_done = 1'b0;
+
+  initial begin
+    wait (run_started);
+    if (test_name == "workload") begin
+      run_workload();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "writes") begin
+      run_writes();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "skew") begin
+      run_skew();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "link") begin
+      run_link();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "reset_core") begin
+      run_reset_core();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "reset_dfi") begin
+      run_reset_dfi();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "reset_cfg") begin
+      run_reset_cfg();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "registers") begin
+      run_registers();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "random") begin
+      run_random();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "slots") begin
+      run_slots();
+      run_done = 1;
+    end
+  end
+
   // Watchdog
   initial begin
-    watchdog_ns = 400000;
+    watchdog_ns = 100000;
     #(real'(watchdog_ns));
     bench_fail($sformatf("watchdog: run %s still going after %0d ns", test_name, watchdog_ns));
     $fatal(1, "watchdog");

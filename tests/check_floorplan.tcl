@@ -111,6 +111,27 @@ if {[llength $macros] != 10} {
   fail "[llength $macros] macros, expected 10"
 }
 
+# A narrow gap to the core edge is accepted only where a placement blockage
+# fills it, so that it holds no logic
+proc blocked {inst edge} {
+  set box  [$inst getBBox]
+  set core [$::block getCoreArea]
+  switch $edge {
+    west  { set gap [list [$core xMin] [$box yMin] [$box xMin] [$box yMax]] }
+    east  { set gap [list [$box xMax] [$box yMin] [$core xMax] [$box yMax]] }
+    south { set gap [list [$box xMin] [$core yMin] [$box xMax] [$box yMin]] }
+    north { set gap [list [$box xMin] [$box yMax] [$box xMax] [$core yMax]] }
+  }
+  lassign $gap x0 y0 x1 y1
+  foreach blockage [$::block getBlockages] {
+    set b [$blockage getBBox]
+    if {[$b xMin] <= $x0 && [$b yMin] <= $y0 && [$b xMax] >= $x1 && [$b yMax] >= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set bands {}
 foreach inst $macros {
   set name   [$inst getName]
@@ -126,14 +147,14 @@ foreach inst $macros {
                            north [um [expr {[$core yMax] - [$box yMax]}]]] {
     if {$gap < -0.001} {
       fail "$name lies outside the core on the $edge"
-    } elseif {$gap > 0.05 && $gap < $clearance} {
+    } elseif {$gap > 0.05 && $gap < $clearance && ![blocked $inst $edge]} {
       fail [format "%s is %.2f um from the %s core edge" $name $gap $edge]
     }
   }
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} break
   }
-  if {[[$iterm getBBox] xCenter] < [$box xCenter]} {
+  if {[[$iterm getBBox] xCenter] < ([$box xMin] + [$box xMax]) / 2} {
     lappend bands [list $name [expr {[$box xMin] - round($band * $dbu)}] [$box yMin] [$box xMin] [$box yMax]]
   } else {
     lappend bands [list $name [$box xMax] [$box yMin] [expr {[$box xMax] + round($band * $dbu)}] [$box yMax]]
