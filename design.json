@@ -21,32 +21,90 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "dfi_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "cfg_clk", "period_ns": 2.0, "target_ns": 2.0},
-    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "dfi_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "dfi_rst_n", "active": "low", "sync": false},
-    {"port": "cfg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "dfi_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "lmb_tb",
-    "files": ["tb/lmb_ref_pkg.sv", "tb/lmb_tb.sv"],
+    "files": [
+      "tb/lmb_ref_pkg.sv",
+      "tb/lmb_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=writes",
+      "+test=skew",
+      "+test=link",
+      "+test=reset_core",
+      "+test=reset_dfi",
+      "+test=reset_cfg",
+      "+test=registers",
+      "+test=slots",
+      "+test=random",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/lmb_ref_pkg.sv",
-  "macros": ["fakeram7_64x256", "fakeram_256x128", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x128",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/lmb_func.sdc"]},
-  "goal": {"figure": "bench_read_latency_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": [
-    "Protocol for a Simplified Processor-Memory Interface Using High-Speed Serial Link",
-    "Embedded Test for a New Memory-Card Architecture"
-  ]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/lmb_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_read_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Protocol for a Simplified Processor-Memory Interface Using High-Speed Serial Link",
+      "Embedded Test for a New Memory-Card Architecture"
+    ]
+  }
 }
