@@ -405,7 +405,7 @@ Offset   Name              Access  Domain Reset     Fields
 0x01C    READ_DRAIN        RW      dfi    64        [7:0] cycles of read data discarded after a reset
 0x020    REPLAY_TIMEOUT    RW      core   512       [11:0] cycles without ack progress before replay
 0x040    CRC_ERRORS        RC      core   0         Flits discarded for CRC or framing
-0x044    SEQ_ERRORS        RC      core   0         Flits discarded for sequence
+0x044    SEQ_ERRORS        RC      core   0         Flits NAKed for sequence (duplicates not counted)
 0x048    REPLAYS           RC      core   0         Replays started by NAK or timeout
 0x04C    ACK_IGNORED       RC      core   0         Ack or INIT flits ignored
 0x050    SLOT_ERRORS       RC      core   0         Records of kinds 2, 3 and 6

@@ -359,7 +359,7 @@ module lmb_link_rx
       rx_nak_req       <= nak_needed & ~nak_sent;
       peer_ack_valid   <= link_up & flit_good & (type_sequenced | (header_type == TYPE_CTRL));
       cnt_crc_error    <= event_valid & ~flit_good;
-      cnt_seq_error    <= link_up & flit_good & type_sequenced & ~seq_match;
+      cnt_seq_error    <= link_up & flit_good & type_sequenced & ~seq_match & ~seq_duplicate;
       cnt_init_ignored <= link_up & flit_good & (header_type == TYPE_INIT);
 
       if (~link_up & flit_good & (header_type == TYPE_INIT)) begin

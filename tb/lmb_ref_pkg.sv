@@ -1033,9 +1033,9 @@ package lmb_ref_pkg;
         b.cmd     = c;
         b.started = 0;
         b.start   = 0;
+        // an offset never changes while an enable is scheduled, so the burst
+        // keeps the command's own offset
         b.cand.push_back(base + 2 * ((c.opcode == OP_RD) ? sb.rdlat : sb.wrlat));
-        if (sb.offset_pending[port])
-          b.cand.push_back(b.cand[0] + sb.offset_new[port] - sb.offset_cur[port]);
         if (c.opcode == OP_RD) begin
           b.data = read_mem(c.addr);
           rd_q.push_back(b);
@@ -1208,6 +1208,14 @@ package lmb_ref_pkg;
   // ==========================================================================
   // Host side of the link
   // ==========================================================================
+  typedef struct {
+    longint cycle;
+    int     kind;
+    int     seq;
+    int     ack;
+    bit     nak;
+  } blk_flit_t;
+
   localparam int SLOT_FREE    = 0;
   localparam int SLOT_HELD    = 1;
   localparam int SLOT_WRITING = 2;
@@ -1246,6 +1254,9 @@ package lmb_ref_pkg;
     bit        ack_dirty;
     bit        nak_pending;
     int        naks_sent;
+    int        naks_received;
+    int        block_nak_ack;
+    longint    replay_pick_first;
     int        last_ack_sent;
     int        tx_flits;
 
@@ -1257,6 +1268,8 @@ package lmb_ref_pkg;
     int        blk_seq_discards;
     int        blk_accepted;
     int        blk_ack_ignored;
+    int        blk_dup_discards;
+    longint    blk_dup_cycle;
 
     // receive
     int        rx_expect;
@@ -1292,6 +1305,13 @@ package lmb_ref_pkg;
     longint    wdata_a_cycles[$];
     longint    last_nak_sent_cycle;
     int        replay_delay_max;
+    longint    blk_prev_start;
+    int        rx_dups;
+    int        replay_start_count;
+    int        watch_seq;
+    int        watch_seq_hits;
+    bit        log_on;
+    blk_flit_t blk_log[$];
 
     // slots and tags
     int        slot_state [SLOTS];
@@ -1304,6 +1324,10 @@ package lmb_ref_pkg;
     int        inj_corrupt_bit;
     int        inj_drop_seq;
     bit        inj_dup;
+    int        inj_dup_count;
+    int        inj_seq_ahead;
+    int        inj_rx_discard_ack;
+    bit        defer_replay;
     bit        inj_frame_short;
     bit        inj_frame_gap;
     int        inj_rx_drop_seq;
@@ -1311,6 +1335,7 @@ package lmb_ref_pkg;
     int        inj_bad_ack;
     bit        inj_init;
     bit        inj_corrupt_ctrl;
+    bit        inj_lose_acks;
 
     function new(lmb_scoreboard sb);
       this.sb                  = sb;
@@ -1319,6 +1344,9 @@ package lmb_ref_pkg;
       this.timeout             = 600;
       this.host_timeouts       = 0;
       this.naks_sent           = 0;
+      this.naks_received       = 0;
+      this.block_nak_ack       = -1;
+      this.replay_pick_first   = 0;
       this.block_replays       = 0;
       this.rdata_flits         = 0;
       this.replay_delay_max    = 0;
@@ -1328,6 +1356,15 @@ package lmb_ref_pkg;
       this.inj_corrupt_bit     = -1;
       this.inj_drop_seq        = -1;
       this.inj_dup             = 0;
+      this.inj_dup_count       = -1;
+      this.inj_seq_ahead       = -1;
+      this.inj_rx_discard_ack  = -1;
+      this.defer_replay        = 0;
+      this.rx_dups             = 0;
+      this.replay_start_count  = -1;
+      this.watch_seq           = -1;
+      this.watch_seq_hits      = 0;
+      this.log_on              = 0;
       this.inj_frame_short     = 0;
       this.inj_frame_gap       = 0;
       this.inj_rx_drop_seq     = -1;
@@ -1335,6 +1372,7 @@ package lmb_ref_pkg;
       this.inj_bad_ack         = -1;
       this.inj_init            = 0;
       this.inj_corrupt_ctrl    = 0;
+      this.inj_lose_acks       = 0;
       this.cur_active          = 0;
       this.cur_beat            = 0;
       this.cur_beats           = 4;
@@ -1372,6 +1410,9 @@ package lmb_ref_pkg;
       blk_seq_discards = 0;
       blk_accepted     = 0;
       blk_ack_ignored  = 0;
+      blk_dup_discards = 0;
+      blk_dup_cycle    = -1000;
+      blk_prev_start   = 0;
       rx_expect        = 0;
       rx_max           = -1;
       rx_last          = -1;
@@ -1552,7 +1593,9 @@ package lmb_ref_pkg;
         start_flit(flit_seal(f), 4);
         return;
       end
-      if (replay_request) begin
+      // a deferred replay lets the new flits go first while the window allows
+      if (replay_request
+          && !(defer_replay && new_q.size() > 0 && tx_next - (tx_acked + 1) < WINDOW)) begin
         replay_request = 0;
         if (replay_from < tx_next) begin
           replaying  = 1;
@@ -1562,6 +1605,8 @@ package lmb_ref_pkg;
       if (replaying && replay_ptr < tx_next) begin
         count = replay_ptr;
         f     = tx_store[count % 256];
+        if (count == replay_from)
+          replay_pick_first = cycle;
         replay_ptr++;
         if (replay_ptr >= tx_next)
           replaying = 0;
@@ -1573,6 +1618,21 @@ package lmb_ref_pkg;
         f       = tx_store[count % 256];
         sequenced = 1;
         is_dup  = 1;
+      end
+      else if (inj_dup_count >= 0) begin
+        count         = inj_dup_count;
+        f             = tx_store[count % 256];
+        inj_dup_count = -1;
+        sequenced     = 1;
+        is_dup        = 1;
+      end
+      else if (inj_seq_ahead >= 0) begin
+        // a copy of the newest flit under a sequence number not yet used
+        count         = inj_seq_ahead;
+        f             = tx_store[(tx_next - 1) % 256];
+        f[10:3]       = 8'(count % 256);
+        inj_seq_ahead = -1;
+        sequenced     = 1;
       end
       else if (new_q.size() > 0 && tx_next - (tx_acked + 1) < WINDOW) begin
         count = tx_next;
@@ -1626,7 +1686,7 @@ package lmb_ref_pkg;
         corrupt         = 1;
         inj_corrupt_seq = -1;
       end
-      if (!sequenced && inj_corrupt_ctrl && hdr_type(f) == FLIT_CTRL) begin
+      if (!sequenced && (inj_corrupt_ctrl || inj_lose_acks) && hdr_type(f) == FLIT_CTRL) begin
         corrupt          = 1;
         inj_corrupt_ctrl = 0;
       end
@@ -1648,8 +1708,11 @@ package lmb_ref_pkg;
       end
       if (corrupt || inj_frame_short || inj_frame_gap)
         blk_discard_crc();
-      else if (sequenced)
+      else if (sequenced) begin
+        if (count < blk_expect)
+          blk_dup_cycle = cycle + 4;
         blk_receive(count);
+      end
       if (inj_frame_short) begin
         inj_frame_short = 0;
         start_flit(f, 2);
@@ -1684,7 +1747,7 @@ package lmb_ref_pkg;
         blk_nak_sent = 0;
       end
       else if (count < blk_expect && blk_expect - count <= WINDOW)
-        blk_seq_discards++;
+        blk_dup_discards++;
       else begin
         blk_seq_discards++;
         if (!blk_nak_sent) begin
@@ -1769,6 +1832,21 @@ package lmb_ref_pkg;
         bench_fail("INIT flit from the block after initialization");
         return;
       end
+      if (log_on)
+        blk_log.push_back('{rx_cycle, kind, hdr_seq(f), hdr_ack(f), hdr_nak(f)});
+      if (kind == FLIT_RDATA && hdr_seq(f) == watch_seq)
+        watch_seq_hits++;
+
+      // block flits taken as corrupted until one carries the given ack_seq
+      if (inj_rx_discard_ack >= 0) begin
+        if (hdr_ack(f) == inj_rx_discard_ack)
+          inj_rx_discard_ack = -1;
+        if (!rx_nak_blocked) begin
+          rx_nak_blocked = 1;
+          nak_pending    = 1;
+        end
+        return;
+      end
 
       // host-side loss of a block flit
       if ((kind == FLIT_RDATA && hdr_seq(f) == (inj_rx_drop_seq & 255) && inj_rx_drop_seq >= 0
@@ -1785,11 +1863,15 @@ package lmb_ref_pkg;
         return;
       end
 
-      // live fields, from every good flit
+      // live fields, from every good flit. A duplicate that reached the block
+      // after its previous flit left also owes an ack.
       if (kind == FLIT_CTRL) begin
-        if (have_live && !first_after_init && !hdr_nak(f) && hdr_live(f) == last_live)
-          bench_fail("CTRL flit with nothing new in ack, fence, credit or slot toggles");
+        if (have_live && !first_after_init && !hdr_nak(f) && hdr_live(f) == last_live
+            && blk_dup_cycle < blk_prev_start - 8)
+          bench_fail({"CTRL flit with nothing new in ack, fence, credit or slot toggles, ",
+                      "and no duplicate to answer"});
       end
+      blk_prev_start   = rx_cycle;
       first_after_init = 0;
       have_live = 1;
       last_live = hdr_live(f);
@@ -1815,6 +1897,7 @@ package lmb_ref_pkg;
         bench_fail($sformatf("block skipped from seq %0d to %0d", rx_max & 255, s));
       if (count <= rx_max && count != rx_last + 1) begin
         block_replays++;
+        replay_start_count = count;
         if (last_nak_sent_cycle > last_replay_seen && rx_cycle - last_nak_sent_cycle > replay_delay_max)
           replay_delay_max = int'(rx_cycle - last_nak_sent_cycle);
         last_replay_seen = rx_cycle;
@@ -1842,7 +1925,12 @@ package lmb_ref_pkg;
           rx_copy.delete(count - 70);
         take_records(f, rx_time);
       end
-      else if (count > rx_expect) begin
+      else if (count < rx_expect) begin
+        rx_dups++;
+        ack_dirty     = 1;
+        inj_lose_acks = 0;
+      end
+      else begin
         if (rx_gap_from < 0)
           bench_fail($sformatf("block seq %0d arrived while %0d was expected, with no flit lost",
                                s, rx_expect & 255));
@@ -1881,6 +1969,8 @@ package lmb_ref_pkg;
         timer    = 0;
       end
       if (nak) begin
+        naks_received++;
+        block_nak_ack = ack;
         if (blk_nak_acks.size() == 0)
           bench_fail($sformatf("NAK from the block (ack %0d) with no error on the link", ack));
         else begin
@@ -1975,7 +2065,8 @@ package lmb_ref_pkg;
     function bit idle();
       return link_up && new_q.size() == 0 && !replaying && !replay_request && !cur_active
              && tx_acked + 1 == tx_next && !rx_active && rx_gap_from < 0 && grp_expect == PHASE_A
-             && !ack_dirty && !nak_pending && !inj_dup && inj_bad_ack < 0 && !inj_init
+             && !ack_dirty && !nak_pending && !inj_dup && inj_dup_count < 0 && inj_seq_ahead < 0
+             && inj_rx_discard_ack < 0 && !inj_lose_acks && inj_bad_ack < 0 && !inj_init
              && !inj_corrupt_ctrl && inj_corrupt_seq < 0 && inj_drop_seq < 0 && inj_rx_drop_seq < 0
              && blk_nak_acks.size() == 0;
     endfunction

@@ -13,6 +13,7 @@ module lmb_tb;
   real    core_period_ns;
   real    dfi_period_ns;
   int     seed;
+  int     depth;
   int     core_half_ps = 0;
   int     dfi_half_ps = 0;
   longint watchdog_ns;
@@ -198,10 +199,15 @@ module lmb_tb;
   // ==========================================================================
   // Core domain: host link
   // ==========================================================================
-  longint core_n;
-  bit     trace_on;
-  real    core_prev_edge;
-  bit     link_judge;
+  longint    core_n;
+  bit        trace_on;
+  real       core_prev_edge;
+  int        tx_cur_type;
+  int        tx_cur_seq;
+  bit        tx_log_on;
+  blk_flit_t tx_starts[$];
+  longint    nak_edge;
+  int        nak_block_seq;
 
   always @(posedge core_clk) begin
     bit         v;
@@ -223,6 +229,19 @@ module lmb_tb;
     else begin
       core_high++;
       core_low = 0;
+    end
+
+    // block flit on the link and host NAKs, both at the edge the receiver samples
+    if (link_tx_valid === 1'b1 && link_tx_first === 1'b1) begin
+      tx_cur_type = int'(link_tx_data[2:0]);
+      tx_cur_seq  = int'(link_tx_data[10:3]);
+      if (tx_cur_type == FLIT_RDATA && tx_log_on)
+        tx_starts.push_back('{core_n, tx_cur_type, tx_cur_seq, int'(link_tx_data[18:11]),
+                              link_tx_data[20]});
+    end
+    if (link_rx_valid === 1'b1 && link_rx_first === 1'b1 && link_rx_data[20] === 1'b1) begin
+      nak_edge      = core_n;
+      nak_block_seq = (link_tx_valid === 1'b1 && tx_cur_type == FLIT_RDATA) ? tx_cur_seq : -1;
     end
 
     if (trace_on && link_tx_valid === 1'b1 && link_tx_first === 1'b1)
@@ -403,7 +422,7 @@ module lmb_tb;
   // Inputs change at the falling edge and outputs are looked at there too, so
   // a transfer happens at the next rising edge when valid and ready are high.
   task automatic axi_write(input bit [11:0] addr, input bit [31:0] data, output bit [1:0] resp,
-                           input bit now = 0);
+                           input bit now = 0, input bit [3:0] strobe = 4'hF);
     int waited;
     if (!now)
       @(posedge cfg_clk);
@@ -412,7 +431,7 @@ module lmb_tb;
     axi_awaddr  = addr;
     axi_wvalid  = 1;
     axi_wdata   = data;
-    axi_wstrb   = 4'hF;
+    axi_wstrb   = strobe;
     axi_bready  = 1;
     waited = 0;
     while (!(axi_awready === 1'b1 && axi_wready === 1'b1)) begin
@@ -488,6 +507,15 @@ module lmb_tb;
     axi_write(addr, data, resp);
     if (resp != 2'b00)
       bench_fail($sformatf("AXI write %h to %h: response %0d, expected OKAY", data, addr, resp));
+  endtask
+
+  task automatic reg_write_strobe(input bit [11:0] addr, input bit [31:0] data,
+                                  input bit [3:0] strobe);
+    bit [1:0] resp;
+    axi_write(addr, data, resp, 0, strobe);
+    if (resp != 2'b00)
+      bench_fail($sformatf("AXI write %h strobe %b to %h: response %0d, expected OKAY", data,
+                           strobe, addr, resp));
   endtask
 
   task automatic reg_read(input bit [11:0] addr, output bit [31:0] data);
@@ -958,12 +986,15 @@ module lmb_tb;
     restart();
   endtask
 
-  // One RD, one DRAM and one WR while fenced: each is rejected with its record
+  // One RD, one DRAM, a WR to a full slot and one to an empty slot while
+  // fenced: each is rejected with its record
   task automatic fenced_probe();
     lmb_cmd q[$];
     lmb_cmd c;
     int     slot;
-    slot = pick_slot(25'h1FFFFFF, -1);
+    int     empty_slot;
+    slot       = pick_slot(25'h1FFFFFF, -1);
+    empty_slot = pick_slot(25'h1FFFFFF, slot);
     fill_slot(slot, rng.codeword());
     c = rd_cmd(fresh_addr(), 4);
     c.may_skip      = 1;
@@ -975,6 +1006,9 @@ module lmb_tb;
     q.push_back(c);
     c = wr_cmd(fresh_addr(), slot, 2);
     c.may_skip      = 1;
+    c.expect_reject = 1;
+    q.push_back(c);
+    c = wr_cmd(fresh_addr(), empty_slot, 2);
     c.expect_reject = 1;
     q.push_back(c);
     send_cmds(q);
@@ -1059,6 +1093,204 @@ module lmb_tb;
         worst_real = sb.latency_list[i];
     worst = int'($ceil(worst_real - 0.001));
     $display("isolated reads: worst %0.3f core cycles over %0d reads", worst_real, count);
+  endtask
+
+  // ==========================================================================
+  // Model check cases
+  // ==========================================================================
+  // Cycles after a NAK's last beat at the pins from which no new flit may
+  // start: CRC check, hand-over to TX and replay select, then the packer's
+  // header, CRC and output stages, with two cycles to spare.
+  localparam int NAK_REACTION = 8;
+
+  // L2: a full window whose first flit is corrupted, replayed after the NAK,
+  // then a duplicate 64 behind and a flit 63 ahead of the expected seq
+  task automatic case_l2();
+    lmb_cmd    q[$];
+    lmb_cmd    c;
+    int        naks0;
+    int        crc0;
+    longint    t_dup;
+    bit        answered;
+    bit [31:0] value;
+    if (host.tx_next != 0 || host.rx_expect != 0)
+      bench_fail("model case L2 must start on a fresh link");
+    naks0 = host.naks_received;
+    crc0  = host.blk_crc_discards;
+
+    // seq 0 ends the fence, seq 1 to 50 fill every slot, seq 51 to 63 write 13 of them
+    host.timeout         = 3000;
+    host.defer_replay    = 1;
+    host.inj_corrupt_seq = 0;
+    port0.lenient = 0;
+    port1.lenient = 0;
+    fence_blocked = 0;
+    q.push_back(restart_cmd());
+    host.queue_cmd_flit(q);
+    for (int s = 0; s < SLOTS; s++)
+      fill_slot(s, rng.codeword());
+    for (int s = 0; s < 13; s++) begin
+      q.delete();
+      c = wr_cmd(fresh_addr(), s, 1);
+      writes_sent.push_back(c);
+      q.push_back(c);
+      host.queue_cmd_flit(q);
+    end
+    for (int i = 0; i < 4000 && host.tx_acked != 63; i++)
+      @(posedge core_clk);
+    host.defer_replay = 0;
+    if (host.tx_acked != 63 || host.tx_next != 64)
+      bench_fail($sformatf("model case L2: window of 64 not acknowledged (acked %0d, sent %0d)",
+                           host.tx_acked, host.tx_next));
+    if (host.naks_received - naks0 != 1 || host.block_nak_ack != 255)
+      bench_fail($sformatf("model case L2: %0d NAKs for the corrupted seq 0, the last naming %0d",
+                           host.naks_received - naks0, host.block_nak_ack));
+    reg_expect(REG_SEQ_ERRORS, 63, "L2 window after seq 0");
+
+    // 64 behind: a duplicate, answered by an ack and no NAK
+    wait_core(40);
+    host.log_on = 1;
+    host.blk_log.delete();
+    t_dup = core_n;
+    host.inj_dup_count = 0;
+    wait_core(100);
+    answered = 0;
+    foreach (host.blk_log[i])
+      if (host.blk_log[i].cycle > t_dup && host.blk_log[i].ack == 63 && !host.blk_log[i].nak)
+        answered = 1;
+    if (!answered)
+      bench_fail("model case L2: no ack_seq 63 from the block after a duplicate of seq 0");
+    if (host.naks_received - naks0 != 1)
+      bench_fail("model case L2: a NAK for the duplicate of seq 0");
+
+    // 63 ahead: one NAK naming 63
+    reg_read(REG_SEQ_ERRORS, value);
+    host.inj_seq_ahead = 127;
+    wait_settled(3000, "L2 seq 127");
+    host.log_on = 0;
+    if (host.naks_received - naks0 != 2 || host.block_nak_ack != 63)
+      bench_fail($sformatf("model case L2: %0d NAKs after seq 127, the last naming %0d",
+                           host.naks_received - naks0 - 1, host.block_nak_ack));
+
+    // the slots still full
+    q.delete();
+    for (int s = 13; s < SLOTS; s++) begin
+      c = wr_cmd(fresh_addr(), s, 1);
+      writes_sent.push_back(c);
+      q.push_back(c);
+    end
+    send_cmds(q);
+    wait_settled(5000, "L2 writes");
+    reg_expect(REG_CRC_ERRORS, host.blk_crc_discards - crc0, "CRC_ERRORS after L2");
+    reg_expect(REG_SEQ_ERRORS, value + 1, "SEQ_ERRORS after seq 127");
+    reg_expect(REG_REPLAYS, 0, "REPLAYS after L2");
+    reg_expect(REG_ACK_IGNORED, 0, "ACK_IGNORED after L2");
+    host.timeout = 400;
+  endtask
+
+  // R1 and R2: the host loses the first flit of a group and NAKs it while the
+  // next flit is on the link. The replay must start at the NAK's ack_seq + 1.
+  task automatic case_replay(input string name);
+    lmb_cmd q[$];
+    int     k;
+    int     naks0;
+    longint nak_end;
+    longint replay_edge;
+    int     late_flits;
+    k     = host.rx_expect - 1;
+    naks0 = host.naks_sent;
+    host.watch_seq      = k & 255;
+    host.watch_seq_hits = 0;
+    host.replay_start_count = -1;
+    host.inj_rx_drop_seq    = host.rx_expect;
+    tx_starts.delete();
+    tx_log_on = 1;
+    nak_block_seq = -1;
+    q.push_back(rd_cmd(fresh_addr(), 4));
+    q.push_back(rd_cmd(fresh_addr(), 4));
+    send_cmds(q);
+    wait_settled(3000, name);
+    tx_log_on = 0;
+    host.watch_seq = -1;
+
+    if (host.naks_sent - naks0 != 1)
+      bench_fail($sformatf("%s: host sent %0d NAKs", name, host.naks_sent - naks0));
+    if (nak_block_seq != ((k + 2) & 255))
+      bench_fail($sformatf("%s: NAK sent while block flit seq %0d was on the link, intended %0d",
+                           name, nak_block_seq, (k + 2) & 255));
+    if (host.replay_start_count != k + 1)
+      bench_fail($sformatf("%s: replay started at seq %0d after a NAK naming %0d", name,
+                           host.replay_start_count & 255, k & 255));
+    if (host.watch_seq_hits != 0)
+      bench_fail($sformatf("%s: block sent seq %0d, the NAK's own ack_seq, again", name, k & 255));
+
+    // the flit under way is finished, then the replay follows
+    nak_end     = nak_edge + 3;
+    replay_edge = -1;
+    late_flits  = 0;
+    foreach (tx_starts[i]) begin
+      if (replay_edge < 0 && tx_starts[i].cycle > nak_edge && tx_starts[i].seq == ((k + 1) & 255))
+        replay_edge = tx_starts[i].cycle;
+      else if (replay_edge < 0 && tx_starts[i].cycle > nak_end + NAK_REACTION)
+        late_flits++;
+    end
+    $display("%s: NAK ack_seq %0d over block seq %0d, last beat at %0d, replay of seq %0d from %0d",
+             name, k & 255, nak_block_seq, nak_end, (k + 1) & 255, replay_edge);
+    if (replay_edge < 0)
+      bench_fail($sformatf("%s: no replay of seq %0d", name, (k + 1) & 255));
+    else if (late_flits > 0 || replay_edge > nak_end + NAK_REACTION + 4)
+      bench_fail($sformatf("%s: replay %0d cycles after the NAK, %0d new flits started in between",
+                           name, replay_edge - nak_end, late_flits));
+  endtask
+
+  // L1: the block's ack is lost, the host NAKs what it took for a corrupted
+  // flit, times out and replays, and the duplicates must draw the ack again
+  task automatic case_l1();
+    bit [31:0] crc0;
+    bit [31:0] seq0;
+    bit [31:0] replays0;
+    bit [31:0] ignored0;
+    int        timeouts0;
+    int        naks0;
+    int        dups0;
+    bit        answered;
+    if (host.tx_next != 0 || host.rx_expect != 0)
+      bench_fail("model case L1 must start on a fresh link");
+    reg_read(REG_CRC_ERRORS, crc0);
+    reg_read(REG_SEQ_ERRORS, seq0);
+    reg_read(REG_REPLAYS, replays0);
+    reg_read(REG_ACK_IGNORED, ignored0);
+    timeouts0 = host.host_timeouts;
+    naks0     = host.naks_sent;
+    dups0     = host.blk_dup_discards;
+    host.timeout            = 300;
+    host.inj_rx_discard_ack = 1;
+    host.log_on = 1;
+    host.blk_log.delete();
+    fill_slot(0, rng.codeword());
+    wait_settled(3000, "model case L1");
+    host.log_on = 0;
+
+    if (host.host_timeouts - timeouts0 != 1)
+      bench_fail($sformatf("model case L1: %0d host timeouts, expected one",
+                           host.host_timeouts - timeouts0));
+    if (host.naks_sent - naks0 != 1)
+      bench_fail($sformatf("model case L1: host sent %0d NAKs for the lost ack",
+                           host.naks_sent - naks0));
+    if (host.blk_dup_discards - dups0 != 2)
+      bench_fail($sformatf("model case L1: %0d duplicates reached the block, expected seq 0 and 1",
+                           host.blk_dup_discards - dups0));
+    answered = 0;
+    foreach (host.blk_log[i])
+      if (host.blk_log[i].cycle > host.replay_pick_first + 4 && host.blk_log[i].kind == FLIT_CTRL
+          && host.blk_log[i].ack == 1 && !host.blk_log[i].nak)
+        answered = 1;
+    if (!answered)
+      bench_fail("model case L1: no CTRL flit with ack_seq 1 and nak 0 after the replayed flits");
+    reg_expect(REG_CRC_ERRORS, crc0, "CRC_ERRORS after L1");
+    reg_expect(REG_REPLAYS, replays0, "REPLAYS after a NAK with nothing to replay");
+    reg_expect(REG_ACK_IGNORED, ignored0, "ACK_IGNORED after a NAK naming 255");
+    reg_expect(REG_SEQ_ERRORS, seq0, "SEQ_ERRORS after L1");
   endtask
 
   // ==========================================================================
@@ -1147,20 +1379,44 @@ module lmb_tb;
   task automatic run_writes();
     real link_rate;
     real dfi_rate;
-    int  wrlat_list[5];
-    int  off0_list[5];
-    int  off1_list[5];
+    int  lead_list[$];
+    int  wrlat_list[$];
+    int  off0_list[$];
+    int  off1_list[$];
+    int  lead;
     bring_up();
-    reg_write(REG_WRITE_LEAD, 14);
-    wrlat_list = '{13, 13, 17, 17, 16};
-    off0_list  = '{0, 4, 0, 4, 3};
-    off1_list  = '{0, 4, 4, 0, 1};
-    for (int k = 0; k < 5; k++) begin
+
+    // the reset lead, WRLAT at both DDR5-4000 ends and below the lead, offsets at both ends
+    reg_expect(REG_WRITE_LEAD, 10, "reset value");
+    lead_list  = '{10, 10, 10, 10, 10, 10};
+    wrlat_list = '{13, 13, 17, 17, 16, 8};
+    off0_list  = '{0, 4, 0, 4, 3, 4};
+    off1_list  = '{0, 4, 4, 0, 1, 0};
+
+    // a longer lead only where the FIFO depth keeps a cycle of margin for it
+    if (depth >= 7) begin
+      lead = (depth == 7) ? 11 : 12;
+      lead_list.push_back(lead);
+      wrlat_list.push_back(13);
+      off0_list.push_back(0);
+      off1_list.push_back(4);
+      lead_list.push_back(lead);
+      wrlat_list.push_back(17);
+      off0_list.push_back(4);
+      off1_list.push_back(0);
+    end
+
+    foreach (lead_list[k]) begin
+      reg_write(REG_WRITE_LEAD, lead_list[k]);
       set_timing(13, wrlat_list[k]);
       set_offsets(off0_list[k], off1_list[k]);
-      $display("writes at WRLAT %0d offsets %0d/%0d", wrlat_list[k], off0_list[k], off1_list[k]);
+      $display("writes at WRITE_LEAD %0d WRLAT %0d offsets %0d/%0d", lead_list[k], wrlat_list[k],
+               off0_list[k], off1_list[k]);
       measure_writes(48, 25'h1FFFFFF, link_rate, dfi_rate);
     end
+    reg_write(REG_WRITE_LEAD, 10);
+    set_timing(13, 13);
+    set_offsets(0, 4);
 
     // even slots only keep one macro from taking every access
     $display("writes to even slots only");
@@ -1301,7 +1557,7 @@ module lmb_tb;
     check_record_counters(0);
   endtask
 
-  // Link errors in both directions and sequence wrap
+  // Link errors in both directions, sequence wrap and the model check cases
   task automatic run_link();
     bit [31:0] value;
     int        replays_before;
@@ -1311,8 +1567,12 @@ module lmb_tb;
     int        naks0;
     int        forced_timeouts;
     longint    t0;
-    bring_up();
+    bring_up(0);
     reg_write(REG_REPLAY_TIMEOUT, 150);
+    case_l2();
+    case_replay("model case R1");
+    reg_expect(REG_REPLAYS, 1, "after model case R1");
+    reg_expect(REG_ACK_IGNORED, 0, "after model case R1");
     clear_counters();
     host.timeout = 400;
     crc0  = host.blk_crc_discards;
@@ -1330,9 +1590,7 @@ module lmb_tb;
         host.inj_corrupt_seq = host.tx_next + 2;
         wait_core(150);
         host.inj_drop_seq = host.tx_next + 1;
-        wait_core(150);
-        host.inj_dup = 1;
-        wait_core(100);
+        wait_core(250);
         host.inj_frame_short = 1;
         wait_core(150);
         host.inj_frame_gap = 1;
@@ -1398,6 +1656,27 @@ module lmb_tb;
     if (host.replay_delay_max > 80)
       bench_fail($sformatf("block took %0d cycles from a NAK to the replay", host.replay_delay_max));
 
+    // R2: replay rows that an earlier flit of the same row also wrote
+    if (host.rx_expect < 260)
+      bench_fail($sformatf("model case R2 needs 256 block flits, only %0d sent", host.rx_expect));
+    case_replay("model case R2");
+
+    // every ack of the host lost: the block's timeout replays flits that the
+    // host has taken, and the duplicates make the host ack again
+    begin
+      lmb_cmd q[$];
+      int     dups0;
+      dups0 = host.rx_dups;
+      host.inj_lose_acks = 1;
+      forced_timeouts++;
+      q.push_back(rd_cmd(fresh_addr(), 4));
+      q.push_back(rd_cmd(fresh_addr(), 4));
+      send_cmds(q);
+      wait_settled(3000, "host acks lost");
+      if (host.rx_dups == dups0)
+        bench_fail("no block replay after every host ack was lost");
+    end
+
     // sequence numbers wrapped in both directions
     if (host.tx_next < 280 || host.rx_expect < 280)
       bench_fail($sformatf("sequence did not wrap: host sent %0d, block sent %0d", host.tx_next,
@@ -1410,6 +1689,12 @@ module lmb_tb;
       bench_fail($sformatf("REPLAYS %0d, NAKs sent %0d, forced timeouts %0d, replays seen %0d", value,
                            host.naks_sent - naks0, forced_timeouts, host.block_replays - replays_before));
     check_record_counters(0);
+
+    // L1 on a fresh link
+    init_on_first_cycle = 1;
+    pulse_core_reset(8);
+    wait_link_up(600);
+    case_l1();
   endtask
 
   // Core reset alone, twice
@@ -1562,7 +1847,8 @@ module lmb_tb;
     bring_up();
     set_timing(12, 16);
     set_offsets(3, 1);
-    reg_write(REG_WRITE_LEAD, 14);
+    // lead 9 keeps a beat present a cycle before it is due and the FIFO below six beats
+    reg_write(REG_WRITE_LEAD, 9);
     reg_write(REG_READ_DRAIN, 90);
     reg_write(REG_REPLAY_TIMEOUT, 700);
     clear_counters();
@@ -1595,7 +1881,7 @@ module lmb_tb;
     reg_expect(REG_ID, ID_VALUE, "ID");
     reg_expect(REG_DFI_TIMING, 32'h0000_0C10, "DFI_TIMING restored");
     reg_expect(REG_PORT_OFFSET, 32'h0000_0103, "PORT_OFFSET restored");
-    reg_expect(REG_WRITE_LEAD, 14, "WRITE_LEAD restored");
+    reg_expect(REG_WRITE_LEAD, 9, "WRITE_LEAD restored");
     reg_expect(REG_READ_DRAIN, 100, "READ_DRAIN written");
     reg_expect(REG_REPLAY_TIMEOUT, 700, "REPLAY_TIMEOUT restored");
     reg_expect(REG_CRC_ERRORS, 1, "CRC_ERRORS kept");
@@ -1625,7 +1911,7 @@ module lmb_tb;
     recover_from_fence(0);
     reg_expect(REG_PORT_OFFSET, 0, "after cfg and dfi reset");
     reg_expect(REG_DFI_TIMING, 32'h0000_0F0D, "after cfg and dfi reset");
-    reg_expect(REG_WRITE_LEAD, 14, "after cfg and dfi reset");
+    reg_expect(REG_WRITE_LEAD, 10, "after cfg and dfi reset");
     reg_expect(REG_READ_DRAIN, 64, "after cfg and dfi reset");
     reg_expect(REG_REPLAY_TIMEOUT, 700, "core value kept");
     traffic_pause = 0;
@@ -1645,6 +1931,7 @@ module lmb_tb;
     int        unlisted[8];
     lmb_cmd    q[$];
     int        slot;
+    int        seq_before;
 
     // reset values before the link is up
     bring_up(0);
@@ -1654,7 +1941,7 @@ module lmb_tb;
       bench_fail($sformatf("STATUS %h after init, expected link up and fenced", value));
     reg_expect(REG_DFI_TIMING, 32'h0000_0F0D, "reset value");
     reg_expect(REG_PORT_OFFSET, 0, "reset value");
-    reg_expect(REG_WRITE_LEAD, 14, "reset value");
+    reg_expect(REG_WRITE_LEAD, 10, "reset value");
     reg_expect(REG_READ_DRAIN, 64, "reset value");
     reg_expect(REG_REPLAY_TIMEOUT, 512, "reset value");
     for (int a = REG_CRC_ERRORS; a <= REG_RDDATA_DROPPED; a += 4)
@@ -1664,15 +1951,16 @@ module lmb_tb;
     fenced_probe();
     reg_expect(REG_READS_FAILED, 1, "fenced RD");
     reg_expect(REG_CMD_REJECTED, 1, "fenced DRAM");
-    reg_expect(REG_WRITES_DROPPED, 1, "fenced WR");
+    reg_expect(REG_WRITES_DROPPED, 1, "fenced WR to a full slot");
+    reg_expect(REG_SLOT_ERRORS, 1, "fenced WR to an empty slot");
     restart();
     wait_fence(0, 500);
     reg_expect(REG_STATUS, 32'h1, "after RESTART");
 
-    // read-only and reserved bits
+    // read-only and reserved bits; writes to ID and STATUS are ignored with OKAY
     reg_write(REG_ID, 32'h0);
     reg_expect(REG_ID, ID_VALUE, "after a write");
-    axi_write(REG_STATUS, 32'hFFFF_FFFF, resp);
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
     reg_expect(REG_STATUS, 32'h1, "after a write");
     reg_write(REG_DFI_TIMING, 32'hFFFF_FFFF);
     reg_expect(REG_DFI_TIMING, 32'h0000_1F1F, "all ones");
@@ -1682,6 +1970,8 @@ module lmb_tb;
     reg_expect(REG_PORT_OFFSET, 32'h0000_0404, "5 and 6");
     reg_write(REG_WRITE_LEAD, 32'hFFFF_FFFF);
     reg_expect(REG_WRITE_LEAD, 32'h1F, "all ones");
+    reg_write(REG_WRITE_LEAD, 32'h0000_0035);
+    reg_expect(REG_WRITE_LEAD, 32'h15, "bit 5 set");
     reg_write(REG_READ_DRAIN, 32'hFFFF_FFFF);
     reg_expect(REG_READ_DRAIN, 32'hFF, "all ones");
     reg_write(REG_REPLAY_TIMEOUT, 32'hFFFF_FFFF);
@@ -1695,8 +1985,40 @@ module lmb_tb;
     reg_expect(REG_READ_DRAIN | 12'h3, 72, "low address bits");
     reg_expect(REG_ID | 12'h2, ID_VALUE, "low address bits");
     reg_write(REG_DFI_TIMING, 32'h0000_0F0D);
-    reg_write(REG_WRITE_LEAD, 14);
+    reg_write(REG_WRITE_LEAD, 10);
     reg_write(REG_REPLAY_TIMEOUT, 512);
+    set_offsets(0, 0);
+
+    // byte strobes: only the selected bytes change
+    reg_write_strobe(REG_REPLAY_TIMEOUT, 32'hFFFF_FF34, 4'b0001);
+    reg_expect(REG_REPLAY_TIMEOUT, 32'h234, "byte 0 written");
+    reg_write_strobe(REG_REPLAY_TIMEOUT, 32'hFFFF_FAFF, 4'b0010);
+    reg_expect(REG_REPLAY_TIMEOUT, 32'hA34, "byte 1 written");
+    reg_write_strobe(REG_REPLAY_TIMEOUT, 32'h0000_0000, 4'b1100);
+    reg_expect(REG_REPLAY_TIMEOUT, 32'hA34, "bytes 2 and 3 written");
+    reg_write_strobe(REG_REPLAY_TIMEOUT, 32'h0000_0000, 4'b0000);
+    reg_expect(REG_REPLAY_TIMEOUT, 32'hA34, "no byte written");
+    reg_write_strobe(REG_DFI_TIMING, 32'h0000_1F0E, 4'b0001);
+    reg_expect(REG_DFI_TIMING, 32'h0000_0F0E, "WRLAT byte only");
+    reg_write_strobe(REG_DFI_TIMING, 32'h0000_0C1F, 4'b0010);
+    reg_expect(REG_DFI_TIMING, 32'h0000_0C0E, "RDLAT byte only");
+    reg_write_strobe(REG_WRITE_LEAD, 32'h0000_001F, 4'b1110);
+    reg_expect(REG_WRITE_LEAD, 10, "byte 0 not selected");
+    set_offsets(1, 2);
+    reg_write_strobe(REG_PORT_OFFSET, 32'h0000_0300, 4'b0010);
+    reg_expect(REG_PORT_OFFSET, 32'h0000_0301, "port 1 byte only");
+    reg_write_strobe(REG_PORT_OFFSET, 32'h0000_0404, 4'b0001);
+    reg_expect(REG_PORT_OFFSET, 32'h0000_0304, "port 0 byte only");
+    sb.set_offset(0, 4);
+    sb.set_offset(1, 3);
+    sb.rdlat = 12;
+    sb.wrlat = 14;
+    write_stream(6, 25'h1FFFFFF);
+    wait_settled(5000, "writes after strobed writes");
+    read_back_writes(6);
+    wait_settled(5000, "reads after strobed writes");
+    reg_write(REG_REPLAY_TIMEOUT, 512);
+    set_timing(15, 13);
     set_offsets(0, 0);
 
     // unlisted addresses
@@ -1707,27 +2029,38 @@ module lmb_tb;
     end
 
     // counters count one event each and clear on any write
+    clear_counters();
     host.inj_corrupt_seq = host.tx_next;
     send_one(dram_cmd(CA_MRW, 1, 2'b01));
     wait_settled(3000, "CRC error");
     reg_expect(REG_CRC_ERRORS, 1, "one CRC error");
+    seq_before = host.blk_seq_discards;
+    host.inj_drop_seq = host.tx_next;
+    send_one(dram_cmd(CA_MRW, 1, 2'b01));
+    send_one(dram_cmd(CA_MRW, 1, 2'b01));
+    wait_settled(3000, "flit after a lost one");
+    reg_expect(REG_SEQ_ERRORS, host.blk_seq_discards - seq_before, "flits after a lost one");
+    reg_expect(REG_REPLAYS, 0, "no block replay yet");
     host.inj_dup = 1;
     wait_settled(3000, "duplicate");
-    reg_expect(REG_SEQ_ERRORS, 1, "one duplicate");
-    reg_expect(REG_REPLAYS, 0, "no block replay yet");
+    reg_expect(REG_REPLAYS, 0, "after a duplicate");
     host.inj_bad_ack = 200;
     wait_settled(3000, "bad ack");
     reg_expect(REG_ACK_IGNORED, 1, "one ignored ack");
+
+    // the flit that starts the record is lost once, so the record is sent twice
+    host.inj_rx_drop_seq = host.rx_expect;
     send_one(wr_cmd(fresh_addr(), pick_slot(25'h1FFFFFF, -1), 2));
     wait_settled(3000, "WRITE_EMPTY");
-    reg_expect(REG_SLOT_ERRORS, 1, "one WRITE_EMPTY");
+    reg_expect(REG_SLOT_ERRORS, 1, "one WRITE_EMPTY, replayed once");
+    reg_expect(REG_REPLAYS, 1, "one NAK");
     port0.stray(2 * dfi_n + 20);
     wait_core(60);
     reg_expect(REG_RDDATA_DROPPED, 1, "one stray word");
     host.inj_rx_drop_seq = host.rx_expect + 3;
     read_stream(12, 4, 0, 0);
     wait_settled(5000, "block replay");
-    reg_expect(REG_REPLAYS, 1, "one NAK");
+    reg_expect(REG_REPLAYS, 2, "two NAKs");
     for (int a = REG_CRC_ERRORS; a <= REG_RDDATA_DROPPED; a += 4) begin
       reg_write(12'(a), 32'h1234);
       reg_expect(12'(a), 0, "cleared");
@@ -1934,22 +2267,31 @@ module lmb_tb;
     end
     wait_settled(3000, "credits");
 
-    // a host that ignores its credits: the excess may be dropped and counted
+    // a host that ignores its credits: with the command FIFO full, sixteen
+    // commands fit in the RX command queue and run, and the next flit finds
+    // the queue full and loses nearly all of its commands
     clear_counters();
     q.delete();
-    for (int i = 0; i < 40; i++) begin
-      c = dram_cmd(CA_MRW, 30, 2'b01);
-      if (i >= CREDITS) begin
+    for (int i = 0; i < CREDITS; i++)
+      q.push_back(dram_cmd(CA_MRW, 150, 2'b01));
+    issued0 = sb.issued_count;
+    send_cmds(q);
+    wait_core(40);
+    for (int i = 0; i < CREDITS; i += CMD_FLIT_MAX) begin
+      lmb_cmd part[$];
+      for (int k = i; k < i + CMD_FLIT_MAX && k < CREDITS; k++)
+        part.push_back(dram_cmd(CA_MRW, 150, 2'b01));
+      host.queue_cmd_flit(part);
+    end
+    wait_core(40);
+    begin
+      lmb_cmd part[$];
+      for (int k = 0; k < CMD_FLIT_MAX; k++) begin
+        c = dram_cmd(CA_MRW, 150, 2'b01);
         c.may_skip = 1;
         c.silent   = 1;
+        part.push_back(c);
       end
-      q.push_back(c);
-    end
-    issued0 = sb.issued_count;
-    for (int i = 0; i < 40; i += CMD_FLIT_MAX) begin
-      lmb_cmd part[$];
-      for (int k = i; k < i + CMD_FLIT_MAX && k < 40; k++)
-        part.push_back(q[k]);
       host.queue_cmd_flit(part);
     end
     begin
@@ -1958,17 +2300,18 @@ module lmb_tb;
       while (!(waited > 1500 && last_issue_quiet(400) && host.idle())) begin
         @(posedge core_clk);
         waited++;
-        if (waited > 8000) begin
+        if (waited > 12000) begin
           bench_fail("commands beyond the credits still issuing");
           break;
         end
       end
     end
-    dropped = 40 - (sb.issued_count - issued0);
+    dropped = 2 * CREDITS + CMD_FLIT_MAX - (sb.issued_count - issued0);
     credit_slack = dropped;
-    $display("credit overflow: %0d of 40 commands dropped", dropped);
-    if (dropped == 0)
-      bench_fail("40 commands with 16 credits: none dropped");
+    $display("credit overflow: %0d of the last %0d commands dropped", dropped, CMD_FLIT_MAX);
+    if (dropped < CMD_FLIT_MAX - 4)
+      bench_fail($sformatf("%0d of %0d commands sent to a full RX command queue dropped", dropped,
+                           CMD_FLIT_MAX));
     reg_expect(REG_CMD_REJECTED, dropped, "CMD_OVERFLOW drops");
     if (host.retired != host.cmds_taken - dropped)
       bench_fail($sformatf("credit field returned %0d of %0d issued commands", host.retired,
@@ -2112,6 +2455,11 @@ module lmb_tb;
     dfi_n               = 0;
     cfg_n               = 0;
     core_prev_edge      = 0.0;
+    tx_cur_type         = -1;
+    tx_cur_seq          = -1;
+    tx_log_on           = 0;
+    nak_edge            = 0;
+    nak_block_seq       = -1;
     init_on_first_cycle = 1;
     junk_request        = 0;
     junk_active         = 0;
@@ -2168,6 +2516,9 @@ module lmb_tb;
     trace_on = $test$plusargs("trace");
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    // write FIFO depth of the build, given by the depth test; 6 allows only the default lead
+    if (!$value$plusargs("depth=%d", depth))
+      depth = 6;
 
     // dfi_clk runs 0.6% off core_clk: faster in some runs, slower in others
     if (test_name == "workload" || test_name == "writes" || test_name == "reset_core"

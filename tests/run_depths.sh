@@ -4,7 +4,9 @@
 # ============================================================================
 # Each depth gets its own copy of rtl/lmb.sv with the default value of
 # WRITE_FIFO_DEPTH changed, built with the unchanged bench. The runs are the
-# depth-sensitive ones: writes (R1, R2, R5, R14, S1) and the workload.
+# depth-sensitive ones: writes (R1, R2, R5, R14, S1) and the workload. The
+# bench is told the depth, because only depths 7 and 8 leave room for a write
+# lead above the reset value of 10.
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -34,7 +36,7 @@ for depth in 6 7 8; do
     continue
   fi
 
-  if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+  if ! verilator --binary --timing --assert -j 3 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
          --top-module lmb_tb -Mdir "$work/obj" \
          rtl/lmb_crc_pkg.sv $rtl_rest "$work/lmb.sv" $models tb/lmb_ref_pkg.sv tb/lmb_tb.sv \
          > "$work/build.log" 2>&1; then
@@ -45,7 +47,7 @@ for depth in 6 7 8; do
 
   for run in writes workload; do
     log=$work/$run.log
-    timeout 120 "$work/obj/Vlmb_tb" +test=$run +period_ns=$period_ns > "$log" 2>&1
+    timeout 120 "$work/obj/Vlmb_tb" +test=$run +depth=$depth +period_ns=$period_ns > "$log" 2>&1
     status=$?
     if [ $status -eq 0 ] && grep -q '^BENCH PASS$' "$log" && ! grep -q 'BENCH FAIL' "$log"; then
       echo "depth $depth $run: pass"

@@ -573,6 +573,7 @@ module link_rx_wb_tb;
     logic [1279:0] data1;
     int            mark;
     int            mark_seq;
+    int            mark_accept;
     int            mark_nak;
 
     // CRC routine against the CRC-32/BZIP2 check value of "123456789"
@@ -689,10 +690,12 @@ module link_rx_wb_tb;
     mark_nak = count_nak;
     cmds.delete();
     cmds.push_back(random_command());
+    mark_accept = count_accept;
     send_flit(cmd_flit(host_seq - 8'd1, cmds));
     send_flit(cmd_flit(host_seq - 8'd40, cmds));
     idle(6);
-    expect_int("sequence errors for duplicates", count_seq - mark_seq, 2);
+    expect_int("sequence errors for duplicates", count_seq - mark_seq, 0);
+    expect_int("acks owed for duplicates", count_accept - mark_accept, 2);
     expect_int("NAKs for duplicates", count_nak - mark_nak, 0);
     check_drained("duplicates");
 
