@@ -21,26 +21,26 @@ The following table lists every finding with its fix and coverage.
 =====  ========  ==============================================  ==============================================  ==========================================
 Ref    Severity  Failing case                                    Fix                                             Covered by
 =====  ========  ==============================================  ==============================================  ==========================================
-R1     serious   Write FIFOs loaded before the WR and drained    Fetch requested a fixed lead before the data    bench runs r1_r2_r5 at depths 6, 7 and 8
+R1     serious   Write FIFOs loaded before the WR and drained    Fetch requested a fixed lead before the data    bench run writes; depth test at 6, 7, 8
                  at WRLAT plus offset hold each entry too long,  is due, offsets limited to 0 to 4 phases, WR    (tests/run_depths.sh), offsets 0 and 4,
                  one codeword per 11.5 cycles at depth 8         waits when WRLAT is below the lead              WRLAT at both ends
-R2     serious   Two WRs at tCCD leave later beats of the        wrdata_en only for beats present, arrival       bench run r1_r2_r5, beat-by-beat check at
+R2     serious   Two WRs at tCCD leave later beats of the        wrdata_en only for beats present, arrival       bench run writes, beat-by-beat check at
                  second write behind, DRAM gets stale data       bound proved in plan 6.2                        each depth
-R3     serious   A 128-row queue at 32 bursts of skew            Ring of 36 bursts, read limit of 32 enforced    bench run skew_limit
+R3     serious   A 128-row queue at 32 bursts of skew            Ring of 36 bursts, read limit of 32 enforced    bench run skew
                  overwrites a paired burst; a dropped burst      at decode, in-order READ_ERROR on dfi reset
                  misaligns all later pairs
-R4     serious   Release pauses inside a flit; latency budget    Release one beat ahead of the packer, TX beat   bench figure read_latency_cycles, dfi_clk
-                 of 16 cycles                                    built from the release register, idle between   faster and slower than core_clk
+R4     serious   Release pauses inside a flit; latency budget    Release one beat ahead of the packer, TX beat   bench figure read_latency_cycles
+                 of 16 cycles                                    built from the release register, idle between   (workload), run skew with a slower dfi_clk
                                                                  flits
-R5     minor     Binary-to-Gray pointer over 12 codes changes    Cyclic Gray sequence of 2 x depth codes         bench run r1_r2_r5 at depths 6, 7, 8
+R5     minor     Binary-to-Gray pointer over 12 codes changes    Cyclic Gray sequence of 2 x depth codes         bench run writes; depth test at 6, 7, 8
                  three bits at the wrap
-R6     serious   A corrupted slot field writes another slot      RX stages every flit until CRC and sequence     bench run link_errors
+R6     serious   A corrupted slot field writes another slot      RX stages every flit until CRC and sequence     bench runs slots and link
                                                                  checks pass
 R7     serious   Reads in flight across a short reset pair       Reset handshake flushes both sides, read        bench runs reset_core, reset_dfi
                  with the next tag                               drain after the reset
 R8     serious   Working copies lost on their own domain's       Reload from the file before leaving reset,      bench runs reset_dfi, reset_cfg,
                  reset; AXI writes during a reset lost           reads return copies, SLVERR during reset        registers
-R9     serious   NAK for a content error loops forever           NAK only for CRC or sequence; content errors    bench run link_errors
+R9     serious   NAK for a content error loops forever           NAK only for CRC or sequence; content errors    bench runs slots and link
                                                                  acked and answered with an error record
 R10    minor     Offset change lets a later RD pass an earlier   New offset taken only with the port's delay     bench run registers
                  one                                             line empty
@@ -51,20 +51,20 @@ R12    serious   Late offsets push insertion past 350 ps         Early offsets o
 R13    serious   Rotated replay RAM supply stripes parallel to   Trial showed M6 straps fix the supply but a     runs/r13-rotated-ram-trial.rst, then grid
                  M5 get too few vias                             rotated RAM's pins get no router access, so     and ir of the first full run
                                                                  every macro stands upright
-R14    minor     Even slots only keep one write buffer macro     Rows alternate macros; pool row alternates      bench run s1_s2_s3_r14
+R14    minor     Even slots only keep one write buffer macro     Rows alternate macros; pool row alternates      bench run writes
                  busy every cycle
-S1     serious   16 WRs at 4-cycle spacing need 80 gearbox       WR held until 6 DFI cycles after the previous   bench run s1_s2_s3_r14
+S1     serious   16 WRs at 4-cycle spacing need 80 gearbox       WR held until 6 DFI cycles after the previous   bench run writes
                  cycles for 64 DFI cycles of data; FIFO          WR
                  underruns inside a burst
-S2     serious   Alternating three-row slots overflow macro A    Two fixed rows per macro and slot, fifth row    bench run s1_s2_s3_r14
+S2     serious   Alternating three-row slots overflow macro A    Two fixed rows per macro and slot, fifth row    bench run slots
                  (69 rows needed) with 25 slots in use           from a 14-row pool per macro
-S3     serious   The host cannot tell when a slot may be         slot_toggle bit per slot in every TX header;    bench run s1_s2_s3_r14
+S3     serious   The host cannot tell when a slot may be         slot_toggle bit per slot in every TX header;    bench run slots
                  refilled; new data overwrites a waiting WR's    data for a slot that is not free is dropped
                                                                  with SLOT_BUSY
-S4     serious   Nothing bounds queued commands, so accepted     16 command credits, returned through the        bench run s4_s5_s6
+S4     serious   Nothing bounds queued commands, so accepted     16 command credits, returned through the        bench run slots
                  commands can be lost during a long spacing      credit field, restored at initialization
-S5     serious   After a dfi or core reset, flushed PRE/ACT      Fence after either reset: DRAM commands are     bench runs reset_core, reset_dfi, s4_s5_s6
+S5     serious   After a dfi or core reset, flushed PRE/ACT      Fence after either reset: DRAM commands are     bench runs reset_core, reset_dfi
                  leave the wrong row open for a later WR         rejected until RESTART
-S6     serious   cfg reset then dfi reset reloads defaults       After a cfg reset alone the file is restored    bench run s4_s5_s6
+S6     serious   cfg reset then dfi reset reloads defaults       After a cfg reset alone the file is restored    bench run reset_cfg
                  into the trained offsets                        from the working copies before AXI opens
 =====  ========  ==============================================  ==============================================  ==========================================

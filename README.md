@@ -1,0 +1,104 @@
+# Leafhopper-LMB
+
+Leafhopper-LMB (`lmb`) is the lockstep memory buffer of a DDR5 buffer chip.
+It terminates the host link (256-bit PHY, 128-byte flits, CRC-32, go-back-N
+replay) and executes the host's DRAM commands on two lockstep DDR5-4000 ports
+through DFI 5.0, with a codeword of 128 bytes plus 32 check bytes split across
+both ports in one BL16 burst. It is one flat block in ASAP7 at 1.0 GHz with
+four clocks (core_clk, dfi_clk, cfg_clk, scan_clk), about 73,000 cells and 10
+SRAM macros, implemented with the team's own Yosys and OpenROAD Tcl.
+
+![Placed lmb](doc/images/lmb_place.png)
+
+The picture is the placed design of run place-first (second run), drawn by
+`make picture` (flow/picture.py): queue RFs at both ends of the south edge,
+write buffer macros at mid-length, replay RAMs upright in the TX half, pins
+in red.
+
+## Status
+
+The block has a specification, RTL of every unit at full size, a passing
+self-checking testbench, model-checked link protocol, constraints for both
+modes and a flow through placement with timing met at SS. It is not signed
+off: clock tree, routing, GDS and the full sign-off run are the next work.
+The figures below come from commit `c738dc1` (bench and mutants) and from the
+place-first run on that RTL, unless the table says otherwise.
+
+The following table gives each target against its measured figure.
+
+| Target | Limit | Measured | Run | State |
+|---|---|---|---|---|
+| Sustained reads | at most 6.0 core cycles per codeword | 6.0 | signoff bench, workload | met |
+| Sustained writes | at most 6.0 core cycles per codeword | 6.0 | signoff bench, workload | met |
+| Read latency | at most 15 core cycles | 11 (13 with a slow dfi_clk) | signoff bench, workload and skew | met |
+| Size | about 50,000 instances, ceiling 100,000 | 72,860 cells after synthesis, 76,982 placed | synth-first, place-first | under the ceiling, 46% over the plan |
+| Setup at SS, placed, ideal clocks | WNS no worse than -50 ps (core, dfi), -100 ps (cfg) | +4.6 ps core, +40.6 ps dfi, +173.1 ps cfg | place-first | met |
+| Outline | 4:1 at 52% starting utilization | 367.25 x 91.80 um core, 51.9% | place-first | met |
+| Vt mix | SLVT at most 28% of cells | 14.9% placed | place-first | met at placement |
+| Routing layers | M1 to M7 | flow limited to M2 to M7 | flow settings, check-floorplan | set |
+| Bench, sign-off | all runs pass | 17 of 17 items | signoff --only bench | met |
+| Coverage | 90% of lines and branches | pass | signoff --only coverage | met |
+| Mutants | 26 of 30, 14 of 20 in control | 24 of 30, 18 of 20 | signoff --only mutants | open |
+| Early sign-off on the placed database | lock, sdc, constrained, exceptions, taps | PARTIAL, every judged check passes | make early | met |
+| Uncertainty, port budgets, derates | as the limits file | judged by signoff sdc | make early | met |
+| Insertion delay, skew, offsets | 350 ps, 80 ps, 150 ps | not built yet | | open |
+| Hold buffers | under 10% of cell area | not built yet | | open |
+| Static IR drop | 3% per rail | not run yet | | open |
+| Timing with parasitics, both modes, SS and FF | no negative slack | not run yet | | open |
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| doc/ | plan.rst (the specification), interface.rst (ports, formats, registers), design_review.rst, model.rst |
+| rtl/ | the RTL, one module per file |
+| tb/ | the testbench and its reference model |
+| model/ | Murphi models of the link (`make model`) and the project's own macro models under model/macros |
+| constraints/ | lmb_func.sdc and lmb_shift.sdc |
+| flow/ | one Yosys or OpenROAD script per stage, settings in flow/config.mk |
+| signoff/ | the sign-off configuration and the locked limits |
+| runs/ | runs.csv and a record of each run that decided something |
+| tests/ | unit benches, the write FIFO depth test, the four-state check, the floorplan check, CI steps |
+
+## Tools
+
+The project needs the machine's `signoff` command (the sign-off), Yosys with
+read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout and the ASAP7
+platform of OpenROAD-flow-scripts ($FLOW_HOME). `make model` also needs rumur
+(`apt-get install rumur`), and stops with a message when it is missing.
+
+## Commands
+
+| Command | What it does |
+|---|---|
+| `.ci/run` | the test command: runs `make ci` (tests/ci.sh), whose steps are listed below |
+| `make synth floorplan scan pdn place` | the flow stages, each saved as build/lmb/STAGE.odb (synthesis writes synth.v) |
+| `make report picture` | timing, congestion and area reports of the placed design, and its picture |
+| `make early` | `signoff run signoff/lmb.toml --early build/lmb/place.odb` |
+| `make check-floorplan` | holds the placed design and the flow settings to the floorplan and scan targets |
+| `make model` | the Murphi model checks, outside CI |
+
+CI (`make ci`) runs `signoff run signoff/lmb.toml --only lock,design,bench`,
+the unit benches, the write FIFO depth test at depths 6, 7 and 8, the
+four-state check, the flow through placement, the early sign-off on the
+placed database, and the floorplan check together with its failing case. It
+ends with a line `ci: N passed, N failed`.
+
+Stages are redone when the content of their inputs changes: each stage keeps
+a key file with the hashes of its inputs and settings. build/ should be a link
+to a folder outside the checkout (for example under /var/cache), but works as
+a plain folder too.
+
+## Open items
+
+- Mutants: 24 of 30 caught over all modules, two short of the bar; the
+  survivors are listed in signoff/pending and get better tests next.
+- Clock tree, routing, ECO stage, GDS and the full sign-off in both modes are
+  not built yet, so insertion delay, skew, hold buffers, IR drop and timing
+  with parasitics are unmeasured.
+- Scan flops are swapped but the 16 chains are not stitched yet.
+- Size is 46% over the plan's estimate of 50,000 instances, within the
+  100,000 ceiling. WRITE_FIFO_DEPTH stays at 6, the depth nearest the plan's
+  size.
+- The protocol models ran beside the link RTL rather than before it; the one
+  fault they found (no repeated ack) was fixed in the RTL afterwards.
