@@ -511,9 +511,24 @@ delay commands.
 -------------------------------------------------------------------------------
 
 The die is a 4:1 strip whose core area gives 52% utilization (standard cells
-plus macros over the core). The outline is recomputed from the measured area
-at each synthesis until RTL freeze; the figures of the latest run are in the
-README.
+plus macros over the core). The floorplan script computes it from the
+synthesized netlist's cell area and the macros' LEF area, so the outline
+follows every synthesis until RTL freeze. The first placed run
+(runs/place-first.rst) gives the following figures.
+
+==============================  ================
+Figure                          Value
+==============================  ================
+Standard cell area              9,891 um2
+Macro area                      7,607 um2
+Core area at 52%                33,650 um2
+Core, 4:1                       367.25 x 91.80 um
+Die                             369.41 x 93.96 um
+==============================  ================
+
+A core of 91.8 um leaves 7.8 um beside an upright replay RAM (84 um), which
+is less than the 10 um clearance, so the sliver is blocked and counts as the
+RAMs' footprint.
 
 7 Floorplan
 ===============================================================================
