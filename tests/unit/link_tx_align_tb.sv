@@ -558,7 +558,8 @@ module link_tx_align_tb;
     core_rst <= 1'b0;
     @(posedge dfi_clk);
     dfi_rst <= 1'b0;
-    repeat (4) @(posedge dfi_clk);
+    // The reset bridge keeps each flush at least 12 cycles past its reset
+    repeat (12) @(posedge dfi_clk);
     dfi_flush <= 1'b0;
     @(posedge core_clk);
     core_flush <= 1'b0;
