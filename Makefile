@@ -28,8 +28,8 @@ SDC_FUNC  := constraints/lmb_func.sdc
 SDC_SHIFT := constraints/lmb_shift.sdc
 export SDC_FILE := $(CURDIR)/$(SDC_FUNC)
 
-.PHONY: all synth floorplan scan pdn place trial early picture check-floorplan \
-        check-floorplan-fails trial-r13 clean FORCE
+.PHONY: all synth floorplan scan pdn place report trial early picture check-floorplan \
+        check-floorplan-fails trial-r13 clean ci FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -91,18 +91,26 @@ pdn: $(BUILD)/pdn.odb
 # Placement
 # ----------------------------------------------------------------------------
 $(BUILD)/place.key: $(BUILD)/pdn.odb FORCE
-	$(call key,$@,$(BUILD)/pdn.odb flow/place.tcl flow/report.tcl flow/libraries.tcl $(SDC_FUNC),$(PLACE_SETTINGS))
+	$(call key,$@,$(BUILD)/pdn.odb flow/place.tcl flow/libraries.tcl $(SDC_FUNC),$(PLACE_SETTINGS))
 
 $(BUILD)/place.odb: $(BUILD)/place.key
 	STAGE_IN=$(BUILD)/pdn.odb STAGE_OUT=$@ $(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/place.log
 
-place trial: $(BUILD)/place.odb
+place: $(BUILD)/place.odb
+
+# Timing by path group, worst paths, area and a global route for congestion
+$(REPORTS)/place_summary.txt: $(BUILD)/place.odb flow/report.tcl
+	STAGE_IN=$(BUILD)/place.odb REPORT_STAGE=place $(OPENROAD) flow/report.tcl 2>&1 | tee $(LOGS)/report_place.log
+
+report: $(REPORTS)/place_summary.txt
+
+trial: place report picture
 
 # ----------------------------------------------------------------------------
 # Picture and checks
 # ----------------------------------------------------------------------------
 $(BUILD)/place.png: $(BUILD)/place.odb flow/picture.py
-	klayout -b -r flow/picture.py -rd def=$(BUILD)/place.def -rd out=$@ \
+	klayout -b -r flow/picture.py -rd layout=$(BUILD)/place.def -rd out=$@ \
 	  -rd lefs="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" 2>&1 | tee $(LOGS)/picture.log
 
 picture: $(BUILD)/place.png
@@ -119,7 +127,7 @@ check-floorplan-fails:
 	grep "FAIL pin link_tx_valid on the south edge, expected north" $(SCRATCH)/check_case.log
 
 early: $(BUILD)/place.odb
-	signoff run signoff/lmb.toml --early $(BUILD)/place.odb
+	signoff run signoff/lmb.toml -j $(NUM) --out $(BUILD)/signoff-early --early $(BUILD)/place.odb
 
 # ----------------------------------------------------------------------------
 # Rotated replay RAM trial
@@ -145,3 +153,11 @@ trial-r13:
 
 clean:
 	rm -rf $(BUILD)
+
+# ----------------------------------------------------------------------------
+# Continuous integration and the model checks
+# ----------------------------------------------------------------------------
+ci:
+	bash tests/ci.sh
+
+include model/model.mk

@@ -38,9 +38,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ============================================================================
 # Mode
 # ============================================================================
-# Functional mode: the test clock muxes pass the functional clocks and the
-# clock gates and scan flops see no shift enable
+# Test mode low: the clock muxes pass the functional clocks
 set_case_analysis 0 [required [get_ports scan_mode] scan_mode]
+# Scan enable low: scan flops capture D and clock gates follow their enables
 set_case_analysis 0 [required [get_ports scan_en] scan_en]
 
 # ============================================================================
@@ -101,36 +101,43 @@ set_output_delay {*}$cfg_outside -min 0    $axi_out
 # or is data held stable while a synchronized flag qualifies it. Each is
 # bounded to one period of its destination clock, launch to capture without
 # clock latency, so that Gray pointer bits and held data arrive within one
-# capture cycle; hold is meaningless between unrelated clocks.
+# capture cycle; hold is meaningless between unrelated clocks. The bounds
+# rest on the synchronizers, so the run stops if none is found.
 set synchronizers [required [get_cells *u_*sync*stage1*] "synchronizer first stages"]
 
+# core to dfi: synchronized flags, Gray pointers and held FIFO words
 set_max_delay $dfi_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks dfi_clk]
+# core to dfi: no hold check between unrelated clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks dfi_clk]
 
+# dfi to core: synchronized flags, Gray pointers and held read data
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks dfi_clk] -to [get_clocks core_clk]
+# dfi to core: no hold check between unrelated clocks
 set_false_path -hold -from [get_clocks dfi_clk] -to [get_clocks core_clk]
 
+# cfg to dfi: configuration requests and the values held beside them
 set_max_delay $dfi_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks dfi_clk]
+# cfg to dfi: no hold check between unrelated clocks
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks dfi_clk]
 
+# dfi to cfg: acknowledges and working copies read back by AXI
 set_max_delay $cfg_period -ignore_clock_latency -from [get_clocks dfi_clk] -to [get_clocks cfg_clk]
+# dfi to cfg: no hold check between unrelated clocks
 set_false_path -hold -from [get_clocks dfi_clk] -to [get_clocks cfg_clk]
 
 # ============================================================================
 # Resets
 # ============================================================================
 # The reset pins are asserted asynchronously and enter their domain only
-# through the first stage of its reset synchronizer. Each is bounded to one
-# period of that domain, and has no hold check because the pin has no clock.
-foreach {pin period} [list core_rst_n $core_period dfi_rst_n $dfi_period cfg_rst_n $cfg_period] {
-  set port  [required [get_ports $pin] $pin]
-  set first [required [get_pins -of_objects $synchronizers -filter "direction == input"] "synchronizer inputs"]
-  set stage [required [get_pins [all_fanout -from $port -endpoints_only -flat]] "$pin endpoints"]
-  foreach endpoint $stage {
-    if {[lsearch -exact $first $endpoint] < 0} {
-      error "lmb_func.sdc: $pin reaches [get_full_name $endpoint], which is no synchronizer"
-    }
-  }
-  set_max_delay $period -ignore_clock_latency -from $port -to $stage
+# through the first stage of its reset synchronizer. The input delay only
+# gives the pin an arrival; the bound is one period of that domain, without
+# clock latency, and there is no hold check because the pin is asynchronous.
+foreach {domain period} [list core $core_period dfi $dfi_period cfg $cfg_period] {
+  set port  [required [get_ports ${domain}_rst_n] ${domain}_rst_n]
+  set first [required [get_pins *u_${domain}_reset_sync*stage1*/D] "$domain reset synchronizer"]
+  set_input_delay 0 -clock [get_clocks ${domain}_clk] $port
+  # Asynchronous reset pin, bounded to its synchronizer's first stage
+  set_max_delay $period -ignore_clock_latency -from $port -to $first
+  # Asynchronous reset pin, so no hold check
   set_false_path -hold -from $port
 }

@@ -31,9 +31,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ============================================================================
 # Mode
 # ============================================================================
-# Shift: scan_mode selects scan_clk at every clock root and scan_en turns
-# every scan flop and clock gate to the chains
+# Test mode high: scan_clk drives every clock root through its mux
 set_case_analysis 1 [required [get_ports scan_mode] scan_mode]
+# Scan enable high: every scan flop shifts and every clock gate is open
 set_case_analysis 1 [required [get_ports scan_en] scan_en]
 
 # ============================================================================

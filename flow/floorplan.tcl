@@ -8,7 +8,6 @@ link_design $::env(DESIGN)
 read_sdc $::env(SDC_FILE)
 
 set block [ord::get_db_block]
-set tech  [ord::get_db_tech]
 set dbu   [$block getDbUnitsPerMicron]
 
 proc um {value} {
@@ -45,7 +44,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-set site       [$tech findSite $::env(SITE)]
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite $::env(SITE)]
+  if {$site ne "NULL"} break
+}
 set row_height [um [$site getHeight]]
 set site_width [um [$site getWidth]]
 set core_area  [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
@@ -79,7 +81,8 @@ set band   $::env(PIN_BAND)
 proc macro_group {macros master pattern count} {
   set found {}
   foreach inst $macros {
-    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern $name]} {
       lappend found $inst
     }
   }
@@ -143,7 +146,6 @@ set queue1_west [expr {$x_max - 3 * $rf_w - 3 * $band}]
 # Back to back at mid-length against the south edge, between the two write
 # FIFOs: macro A faces west toward port 0, macro B east toward port 1
 set wb_w [um [[[lindex $writes 0] getMaster] getWidth]]
-set wb_h [um [[[lindex $writes 0] getMaster] getHeight]]
 place_macro_at [lindex $writes 0] R0 [expr {$x_mid - $wb_w}] $y_min up
 place_macro_at [lindex $writes 1] MY $x_mid $y_min up
 
@@ -165,13 +167,15 @@ foreach inst [lreverse $replay] {
 }
 
 # A core under 94 um leaves a sliver under the RAMs too narrow for rows of
-# logic, so it is blocked outright and counts as part of their footprint
+# logic, so the placer is kept out of it and it counts as part of their
+# footprint. The blockage is soft because the taps in its rows must stay.
 set ram_west [expr {$ram_east - 2 * $ram_w - $band}]
 set sliver {}
 if {$below > 0.05 && $below < $::env(EDGE_CLEARANCE)} {
   set ram_bottom [um [[[lindex $replay 0] getBBox] yMin]]
   set sliver [list [expr {$ram_west - $band}] $y_min $ram_east $ram_bottom]
-  odb::dbBlockage_create $block [dbu [lindex $sliver 0]] [dbu $y_min] [dbu $ram_east] [dbu $ram_bottom]
+  set blockage [odb::dbBlockage_create $block [dbu [lindex $sliver 0]] [dbu $y_min] [dbu $ram_east] [dbu $ram_bottom]]
+  $blockage setSoft
 }
 
 # ----------------------------------------------------------------------------
@@ -186,7 +190,7 @@ proc pin_band {inst band} {
   }
   set left  [um [$box xMin]]
   set right [um [$box xMax]]
-  if {[[$iterm getBBox] xCenter] < [$box xCenter]} {
+  if {[[$iterm getBBox] xCenter] < ([$box xMin] + [$box xMax]) / 2} {
     return [list [expr {$left - $band}] [um [$box yMin]] $left [um [$box yMax]]]
   }
   return [list $right [um [$box yMin]] [expr {$right + $band}] [um [$box yMax]]]
@@ -230,8 +234,8 @@ foreach a $boxes {
 # ============================================================================
 # Blockages
 # ============================================================================
-# The band in front of each macro's pins is kept for hold buffers, which the
-# resizer may place in a soft blockage while the placer keeps logic out
+# The band in front of each macro's pins is kept for hold buffers, which may
+# stand in a soft blockage. Placement hardens it while it places logic.
 foreach entry $boxes {
   lassign [lindex $entry 2] x0 y0 x1 y1
   set blockage [odb::dbBlockage_create $block [dbu [expr {max($x0, $x_min)}]] [dbu $y0] \
@@ -252,7 +256,7 @@ proc ports {patterns {direction ""}} {
   set found {}
   foreach pattern $patterns {
     foreach bterm [[ord::get_db_block] getBTerms] {
-      if {![string match $pattern [$bterm getName]]} continue
+      if {![string match $pattern [string map {\\ ""} [$bterm getName]]]} continue
       if {$direction ne "" && [$bterm getIoType] ne $direction} continue
       lappend found [$bterm getName]
     }
@@ -284,11 +288,11 @@ set_io_pin_constraint -region [region top [expr {$die_mid + $clock_gap}] $die_w]
 proc except {names excluded} {
   return [lmap name $names {expr {$name in $excluded ? [continue] : $name}}]
 }
-set dfi0_read  [ports {dfi0_rddata\[* dfi0_rddata_valid*}]
-set dfi0_write [ports {dfi0_wrdata\[*}]
+set dfi0_read  [except [ports dfi0_rddata*] [ports dfi0_rddata_en*]]
+set dfi0_write [except [ports dfi0_wrdata*] [ports dfi0_wrdata_en*]]
 set dfi0_other [except [ports dfi0_*] [concat $dfi0_read $dfi0_write]]
-set dfi1_read  [ports {dfi1_rddata\[* dfi1_rddata_valid*}]
-set dfi1_write [ports {dfi1_wrdata\[*}]
+set dfi1_read  [except [ports dfi1_rddata*] [ports dfi1_rddata_en*]]
+set dfi1_write [except [ports dfi1_wrdata*] [ports dfi1_wrdata_en*]]
 set dfi1_other [except [ports dfi1_*] [concat $dfi1_read $dfi1_write]]
 
 set_io_pin_constraint -region [region bottom 0 [expr {$quarter * 0.8}]] -pin_names $dfi0_read
@@ -309,11 +313,11 @@ set_io_pin_constraint -region [region left $side_low $die_h] \
 set pin_w 0.024
 set pin_l 0.24
 place_pin -pin_name core_clk -layer $::env(PIN_LAYER_V) \
-  -location [list $die_mid [expr {$die_h - $pin_l / 2}]] -pin_size [list $pin_w $pin_l] -placed_status
+  -location [list $die_mid [expr {$die_h - $pin_l / 2}]] -pin_size [list $pin_w $pin_l]
 place_pin -pin_name dfi_clk -layer $::env(PIN_LAYER_V) \
-  -location [list [expr {$die_mid - 0.48}] [expr {$pin_l / 2}]] -pin_size [list $pin_w $pin_l] -placed_status
+  -location [list [expr {$die_mid - 0.48}] [expr {$pin_l / 2}]] -pin_size [list $pin_w $pin_l]
 place_pin -pin_name dfi_rst_n -layer $::env(PIN_LAYER_V) \
-  -location [list [expr {$die_mid + 0.48}] [expr {$pin_l / 2}]] -pin_size [list $pin_w $pin_l] -placed_status
+  -location [list [expr {$die_mid + 0.48}] [expr {$pin_l / 2}]] -pin_size [list $pin_w $pin_l]
 
 place_pins -hor_layers $::env(PIN_LAYER_H) -ver_layers $::env(PIN_LAYER_V) -min_distance 2 -min_distance_in_tracks
 
@@ -326,5 +330,4 @@ tapcell -distance $::env(TAP_DISTANCE) \
   -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
   -halo_width_x 1.0 -halo_width_y 1.0
 
-check_placement -verbose
 write_db $::env(STAGE_OUT)

@@ -1,26 +1,68 @@
 # ============================================================================
-# picture.py : placed layout picture from the DEF
+# picture.py : placement picture drawn from the DEF
 # ============================================================================
-# klayout -b -r flow/picture.py -rd def=DEF -rd out=PNG -rd lefs="LEF ..."
+# klayout -b -r flow/picture.py -rd layout=DEF -rd out=PNG -rd lefs="LEF ..."
 
 import pya
 
 options = pya.LoadLayoutOptions()
 options.lefdef_config.lef_files = lefs.split()
 options.lefdef_config.read_lef_with_def = False
-options.lefdef_config.produce_cell_outlines = True
-options.lefdef_config.cell_outline_layer = "OUTLINE"
+# Macros are drawn from their LEF, since the kit's RAMs have FOREIGN cells
+# without layout
+options.lefdef_config.macro_resolution_mode = 1
+
+source = pya.Layout()
+source.read(layout, options)
+top = source.top_cell()
+
+# Redrawn on a few layers of its own: logic, flops, macros, blockages, pins
+picture = pya.Layout()
+picture.dbu = source.dbu
+canvas = picture.create_cell(top.name)
+style = [
+    ("die", 0xffffff, 0x000000, 1),
+    ("logic", 0xb8b8b8, 0xb8b8b8, 0),
+    ("flops", 0x707070, 0x707070, 0),
+    ("macros", 0x3a6ea5, 0x1c3d66, 0),
+    ("blockages", 0xf0b040, 0xc08000, 5),
+    ("pins", 0xd00000, 0xd00000, 0),
+]
+layers = {name: picture.layer(index, 0) for index, (name, _, _, _) in enumerate(style)}
+
+for instance in top.each_inst():
+    name = instance.cell.name
+    if name.startswith("fake"):
+        kind = "macros"
+    elif name.startswith(("SDF", "DFF")):
+        kind = "flops"
+    elif name.startswith(("TAPCELL", "FILLER", "DECAP")):
+        continue
+    else:
+        kind = "logic"
+    canvas.shapes(layers[kind]).insert(instance.bbox())
+
+for info_index in source.layer_indexes():
+    info = source.get_info(info_index)
+    if info.name == "PLACEMENT_BLK":
+        canvas.shapes(layers["blockages"]).insert(top.shapes(info_index))
+    elif info.name in ("M4.PIN", "M5.PIN"):
+        for shape in top.shapes(info_index).each():
+            canvas.shapes(layers["pins"]).insert(shape.bbox().enlarged(300, 300))
+canvas.shapes(layers["die"]).insert(top.bbox())
 
 view = pya.LayoutView()
-view.load_layout(def_file if "def_file" in globals() else globals()["def"], options, True)
-view.max_hier()
-
-# Cell outlines and pins over faint routing layers, supply straps on top
-layout = view.cellview(0).layout()
-for props in view.each_layer():
-    name = props.source_name if hasattr(props, "source_name") else props.source
-    props.transparent = True
-    props.dither_pattern = 1
 view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+view.show_layout(picture, False)
+view.max_hier()
+view.add_missing_layers()
+for layer in view.each_layer():
+    name, fill, frame, dither = style[layer.source_layer]
+    layer.fill_color = fill
+    layer.frame_color = frame
+    layer.dither_pattern = dither
+    layer.transparent = False
 view.zoom_fit()
-view.save_image(out, 2400, 700)
+view.save_image(out, 2400, 650)

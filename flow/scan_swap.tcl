@@ -39,16 +39,22 @@ foreach inst [$block getInsts] {
   if {$twin eq "NULL"} {
     error "no scan twin for $name"
   }
-  set output [[$inst findITerm QN] getNet]
-  if {![$inst swapMaster $twin]} {
-    error "swapMaster failed on [$inst getName]"
+  # The scan flop has two more pins, so it replaces the flop under its name
+  set name   [$inst getName]
+  set nets   [dict create]
+  foreach pin {CLK D QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set inst [odb::dbInst_create $block $twin $name]
+  dict for {pin net} $nets {
+    if {$net ne "NULL"} {
+      [$inst findITerm $pin] connect $net
+    }
   }
   [$inst findITerm SE] connect $scan_en
-  if {$output ne "NULL"} {
-    [$inst findITerm SI] connect $output
-  } else {
-    [$inst findITerm SI] connect $scan_en
-  }
+  set output [dict get $nets QN]
+  [$inst findITerm SI] connect [expr {$output ne "NULL" ? $output : $scan_en}]
   incr swapped
 }
 

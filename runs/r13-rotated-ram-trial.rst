@@ -14,7 +14,8 @@ cases get the flow's own grid (flow/pdn.tcl), then placement, global and
 detailed routing on M2 to M7. The kit's stock grid
 (grid_strategy-M1-M2-M5-M6.tcl) is also built on the rotated case for
 comparison. The scripts are flow/trials/r13_floorplan.tcl,
-r13_stock_grid.tcl and r13_route.tcl, run by ``make trial-r13`` (outputs in
+r13_stock_grid.tcl and r13_route.tcl, run by ``make trial-r13 NUM=6`` (six
+threads, because a synthesis held the other cores; outputs in
 build/flowdev/r13).
 
 2 Power grid

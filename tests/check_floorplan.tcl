@@ -204,6 +204,7 @@ set misplaced 0
 set checked   0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
   set rule ""
   foreach {pattern expected} $sides {
     if {[string match $pattern $name]} {

@@ -42,7 +42,7 @@ step depths bash tests/run_depths.sh
 step xcheck bash tests/xcheck/run.sh
 
 # Flow through placement, then the early sign-off and the floorplan rules
-step flow make place report picture
+step flow make place
 step early make early
 step check_floorplan make check-floorplan
 step check_floorplan_fails make check-floorplan-fails

@@ -10,8 +10,8 @@ SRAM macros, implemented with the team's own Yosys and OpenROAD Tcl.
 
 ![Placed lmb](doc/images/lmb_place.png)
 
-The picture is the placed design of run place-first (second run), drawn by
-`make picture` (flow/picture.py): queue RFs at both ends of the south edge,
+The picture is the placed design of run place-3 (runs/place-first.rst), drawn
+by `make picture` (flow/picture.py) and scaled to 1600 pixels: queue RFs at both ends of the south edge,
 write buffer macros at mid-length, replay RAMs upright in the TX half, pins
 in red.
 
@@ -21,8 +21,9 @@ The block has a specification, RTL of every unit at full size, a passing
 self-checking testbench, model-checked link protocol, constraints for both
 modes and a flow through placement with timing met at SS. It is not signed
 off: clock tree, routing, GDS and the full sign-off run are the next work.
-The figures below come from commit `c738dc1` (bench and mutants) and from the
-place-first run on that RTL, unless the table says otherwise.
+The bench, coverage and mutant figures come from commit `c738dc1`, and the
+flow figures from run place-3 (runs/runs.csv), made on the RTL of commit
+`c738dc1` with the flow scripts of the commit that adds this README line.
 
 The following table gives each target against its measured figure.
 
@@ -31,10 +32,11 @@ The following table gives each target against its measured figure.
 | Sustained reads | at most 6.0 core cycles per codeword | 6.0 | signoff bench, workload | met |
 | Sustained writes | at most 6.0 core cycles per codeword | 6.0 | signoff bench, workload | met |
 | Read latency | at most 15 core cycles | 11 (13 with a slow dfi_clk) | signoff bench, workload and skew | met |
-| Size | about 50,000 instances, ceiling 100,000 | 72,860 cells after synthesis, 76,982 placed | synth-first, place-first | under the ceiling, 46% over the plan |
-| Setup at SS, placed, ideal clocks | WNS no worse than -50 ps (core, dfi), -100 ps (cfg) | +4.6 ps core, +40.6 ps dfi, +173.1 ps cfg | place-first | met |
-| Outline | 4:1 at 52% starting utilization | 367.25 x 91.80 um core, 51.9% | place-first | met |
-| Vt mix | SLVT at most 28% of cells | 14.9% placed | place-first | met at placement |
+| Size | about 50,000 instances, ceiling 100,000 | 72,860 cells after synthesis, 77,242 placed | synth-first, place-3 | under the ceiling, 46% over the plan |
+| Setup at SS, placed, ideal clocks | WNS no worse than -50 ps (core, dfi), -100 ps (cfg) | +17.1 ps core, +119.1 ps dfi, +243.4 ps cfg, TNS 0 | place-3 | met |
+| Hold at SS, placed, ideal clocks | no negative slack | +17.6 ps | place-3 | met before the tree |
+| Outline | 4:1 at 52% starting utilization | 367.25 x 91.80 um core, 51.9% | place-3 | met |
+| Vt mix | SLVT at most 28% of cells | 14.5% placed | place-3 | met at placement |
 | Routing layers | M1 to M7 | flow limited to M2 to M7 | flow settings, check-floorplan | set |
 | Bench, sign-off | all runs pass | 17 of 17 items | signoff --only bench | met |
 | Coverage | 90% of lines and branches | pass | signoff --only coverage | met |
