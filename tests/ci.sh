@@ -32,7 +32,7 @@ step() {
 }
 
 # Function: lock, design description and every bench run under sign-off
-step signoff_bench signoff run signoff/lmb.toml --only "${CI_SIGNOFF_CHECKS:-lock,design,bench}" --out build/ci/signoff
+step signoff_bench signoff run signoff/lmb.toml --only "${CI_SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants}" --out build/ci/signoff
 
 # Project tests
 for unit in link_rx_wb link_tx_align write_fifo cmd_path regs; do
