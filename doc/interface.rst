@@ -39,7 +39,7 @@ scan_out      out   16     Scan chain outputs
 Each reset must be held low for at least 4 cycles of its own clock. The reset
 takes effect on the third rising edge of the clock after the pin falls and
 ends on the third rising edge after the pin rises (two-flop synchronizer plus
-one register). Resets are described in section 5 of the plan.
+one register), so outputs show their reset values from the fourth edge. Resets are described in section 5 of the plan.
 
 In functional mode scan_mode and scan_en are 0. In shift mode both are 1 and
 only scan_clk toggles. The scan chains are stitched after placement. In the
@@ -97,7 +97,9 @@ rddata             in    160    Read data, phase 0 word in [79:0], phase 1 word 
 rddata_valid       in    2      Read data valid per phase word
 =================  ====  =====  ======================================================
 
-When no command is issued, cs_n is 2'b11 and address holds its last value.
+A command drives both CA words in its cycle, whatever cs selects. When no
+command is issued, cs_n is 2'b11 and each half of address holds its own last
+value.
 Outputs are idle (cs_n high, every enable low) while the dfi domain is in
 reset and for the first cycle after it.
 
@@ -136,7 +138,8 @@ axi_rresp      out   2      OKAY (0) or SLVERR (2)
 The slave handles one write and one read at a time. It accepts a write
 address and its data together (awready and wready rise in the same cycle,
 once both valids are high) and then holds both low until bready has taken the
-response. A read address is accepted when no read response is waiting. The
+response. A read address is accepted when no read response is waiting, which
+includes the cycle in which the previous response is taken. The
 low two address bits are ignored. While cfg_rst_n is in effect awready, wready
 and arready are low and bvalid and rvalid are low.
 
@@ -335,7 +338,9 @@ answered with READ_ERROR, a WR to a full slot with WRITE_DROPPED (its slot is
 released), a WR to a slot that is not full with WRITE_EMPTY, and a DRAM
 command with COMMAND_REJECTED. The fence bit in every header shows the
 state. RESTART ends the fence for the commands after it. The host sends
-RESTART once it has set up the bank state again.
+RESTART once it has set up the bank state again. A RESTART that reaches
+command decode while a dfi reset is in progress waits until the reset
+handshake has finished, and then ends the fence.
 
 3.5 Read limit and ordering
 -------------------------------------------------------------------------------

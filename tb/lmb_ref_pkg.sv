@@ -414,6 +414,7 @@ package lmb_ref_pkg;
     int        offset_cur [2];
     int        offset_new [2];
     bit        offset_pending [2];
+    int        offset_epoch [2];
     int        rdlat;
     int        wrlat;
     longint    last_issue;
@@ -445,6 +446,8 @@ package lmb_ref_pkg;
       offset_new[1]     = 0;
       offset_pending[0] = 0;
       offset_pending[1] = 0;
+      offset_epoch[0]   = 0;
+      offset_epoch[1]   = 0;
       rdlat             = 15;
       wrlat             = 13;
       last_issue        = 0;
@@ -497,6 +500,7 @@ package lmb_ref_pkg;
     function void set_offset(int port, int value);
       offset_cur[port]     = value;
       offset_pending[port] = 0;
+      offset_epoch[port]++;
     endfunction
 
     function void change_offset(int port, int value);
@@ -504,6 +508,13 @@ package lmb_ref_pkg;
         return;
       offset_new[port]     = value;
       offset_pending[port] = 1;
+      offset_epoch[port]++;
+    endfunction
+
+    // The idle address of a port is known again only after its next command
+    function void offset_written();
+      offset_epoch[0]++;
+      offset_epoch[1]++;
     endfunction
 
     // A dfi reset leaves every command that has not gone out on both ports
@@ -541,6 +552,17 @@ package lmb_ref_pkg;
         port_ptr[0] = port_ptr[1];
       else
         port_ptr[1] = port_ptr[0];
+    endfunction
+
+    // At a quiet point no record is on its way, so a WR that a reset may
+    // have dropped and that drew no WRITE_DROPPED was written after all
+    function void expire_allowed();
+      for (int i = first_open; i < dfi_cmds.size(); i++) begin
+        lmb_cmd c = dfi_cmds[i];
+        if (c.opcode == OP_WR && c.state == ST_ISSUED && c.may_fail && !c.answered)
+          c.answered = 1;
+      end
+      err_allowed.delete();
     endfunction
 
     function void restart_sent();
@@ -803,6 +825,18 @@ package lmb_ref_pkg;
     endfunction
 
     function void write_dropped(int slot);
+      // a WR that was never issued must get this record; an older issued WR
+      // that a reset may have cut can only have been released without one,
+      // because its slot was filled again
+      for (int i = first_open; i < dfi_cmds.size(); i++) begin
+        lmb_cmd c = dfi_cmds[i];
+        if (c.opcode == OP_WR && c.id == slot && !c.answered && c.may_skip
+            && (c.state == ST_SENT || c.state == ST_SKIPPED)) begin
+          c.state    = ST_REJECTED;
+          c.answered = 1;
+          return;
+        end
+      end
       for (int i = first_open; i < dfi_cmds.size(); i++) begin
         lmb_cmd c = dfi_cmds[i];
         if (c.opcode == OP_WR && c.id == slot && !c.answered) begin
@@ -935,6 +969,21 @@ package lmb_ref_pkg;
     longint        last_phase;
     bit            lenient;
     int            bursts_cut;
+    int            stray_tail;
+
+    // pins of the last phases, checked a few phases late
+    bit            pin_valid [8];
+    longint        pin_phase [8];
+    bit            pin_cs_n [8];
+    bit [13:0]     pin_ca [8];
+    bit            pin_owned [8];
+    int            pin_epoch [8];
+    bit            pin_unsure [8];
+    bit            held_known [2];
+    bit [13:0]     held_ca [2];
+    int            held_epoch;
+    int            idle_checked;
+    int            owned_checked;
 
     function new(int port, lmb_scoreboard sb);
       this.port           = port;
@@ -952,6 +1001,18 @@ package lmb_ref_pkg;
       this.last_phase     = 0;
       this.lenient        = 0;
       this.bursts_cut     = 0;
+      this.stray_tail     = 0;
+      this.held_epoch     = -1;
+      this.idle_checked   = 0;
+      this.owned_checked  = 0;
+      pins_forget();
+    endfunction
+
+    function void pins_forget();
+      for (int i = 0; i < 8; i++)
+        pin_valid[i] = 0;
+      held_known[0] = 0;
+      held_known[1] = 0;
     endfunction
 
     function half_t read_mem(int addr);
@@ -967,6 +1028,7 @@ package lmb_ref_pkg;
       rd_q.delete();
       wr_q.delete();
       asm_open = 0;
+      pins_forget();
     endfunction
 
     // One phase of sampled outputs
@@ -974,6 +1036,7 @@ package lmb_ref_pkg;
                         bit rd_en, real t);
       lmb_cmd c;
       last_phase = p;
+      pin_record(p, cs_n, ca);
       // an active phase waits for the next one: together they may be one
       // two-phase command, else the first is a one-phase command
       if (asm_open) begin
@@ -1005,6 +1068,77 @@ package lmb_ref_pkg;
       end
       read_enable(p, rd_en);
       write_enable(p, wr_en, wr_word, t);
+      pin_check(p - 4);
+    endfunction
+
+    // ---- command and address per phase -----------------------------------
+    // At offset k the pins show the zero-offset stream k phases late. In the
+    // issue cycle both CA words are driven whatever cs selects, and in every
+    // other phase the address half holds what it showed last. The held value
+    // is learned again after a reset or an offset write.
+    function void pin_record(longint p, bit cs_n, bit [13:0] ca);
+      int i;
+      i = int'(p % 8);
+      pin_valid[i]  = 1;
+      pin_phase[i]  = p;
+      pin_cs_n[i]   = cs_n;
+      pin_ca[i]     = ca;
+      pin_owned[i]  = 0;
+      pin_epoch[i]  = sb.offset_epoch[port];
+      pin_unsure[i] = sb.offset_pending[port];
+    endfunction
+
+    function void pin_claim(lmb_cmd c, longint base);
+      longint    q;
+      int        i;
+      bit [13:0] want;
+      for (int h = 0; h < 2; h++) begin
+        q = base + h;
+        i = int'(q % 8);
+        if (!pin_valid[i] || pin_phase[i] != q)
+          continue;
+        want = h ? c.ca1 : c.ca0;
+        pin_owned[i] = 1;
+        owned_checked++;
+        if (pin_cs_n[i] != !c.cs[h])
+          bench_fail($sformatf("port %0d phase %0d: cs_n %0d in phase %0d of %s (cs %b)", port, q,
+                               pin_cs_n[i], h, c.name(), c.cs));
+        if (pin_ca[i] != want)
+          bench_fail($sformatf("port %0d phase %0d: address %h in phase %0d of %s (cs %b), expected %h",
+                               port, q, pin_ca[i], h, c.name(), c.cs, want));
+      end
+    endfunction
+
+    function void pin_check(longint p);
+      int i;
+      int h;
+      i = int'(p % 8);
+      h = int'(p % 2);
+      if (p < 0 || !pin_valid[i] || pin_phase[i] != p)
+        return;
+      pin_valid[i] = 0;
+      if (pin_epoch[i] != held_epoch) begin
+        held_known[0] = 0;
+        held_known[1] = 0;
+        held_epoch    = pin_epoch[i];
+      end
+      if (pin_owned[i]) begin
+        held_ca[h]    = pin_ca[i];
+        held_known[h] = !pin_unsure[i];
+        return;
+      end
+      if (!pin_cs_n[i])
+        return;
+      if (pin_unsure[i]) begin
+        held_known[h] = 0;
+        return;
+      end
+      if (held_known[h]) begin
+        idle_checked++;
+        if (pin_ca[i] != held_ca[h])
+          bench_fail($sformatf("port %0d phase %0d: address half %0d changed to %h with no command, held %h",
+                               port, p, h, pin_ca[i], held_ca[h]));
+      end
     endfunction
 
     function string next_name();
@@ -1019,6 +1153,7 @@ package lmb_ref_pkg;
       int       code;
       sb.seen(port, c, p);
       commands_seen++;
+      pin_claim(c, p - c.first_adjust());
       code = int'(c.first_ca() >> 11);
       if ((c.opcode == OP_RD) != (code == CA_RD) || (c.opcode == OP_WR) != (code == CA_WR))
         bench_fail($sformatf("port %0d: %s carries DRAM code %0d", port, c.name(), code));
@@ -1111,6 +1246,10 @@ package lmb_ref_pkg;
       ret_word.push_back(b.data[80*j +: 80]);
       ret_cmd.push_back(b.cmd);
       ret_index.push_back(j);
+      if (j == 7 && stray_tail > 0) begin
+        stray_tail--;
+        stray(p + 2 * phy_rdlat + 1);
+      end
     endfunction
 
     function void write_enable(longint p, bit en, bit [79:0] word, real t);

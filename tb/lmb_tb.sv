@@ -208,6 +208,9 @@ module lmb_tb;
   blk_flit_t tx_starts[$];
   longint    nak_edge;
   int        nak_block_seq;
+  bit        fence_log_on;
+  longint    fence_log_cycle[$];
+  bit        fence_log_value[$];
 
   always @(posedge core_clk) begin
     bit         v;
@@ -238,6 +241,10 @@ module lmb_tb;
       if (tx_cur_type == FLIT_RDATA && tx_log_on)
         tx_starts.push_back('{core_n, tx_cur_type, tx_cur_seq, int'(link_tx_data[18:11]),
                               link_tx_data[20]});
+    end
+    if (fence_log_on && link_tx_valid === 1'b1 && link_tx_first === 1'b1) begin
+      fence_log_cycle.push_back(core_n);
+      fence_log_value.push_back(link_tx_data[19]);
     end
     if (link_rx_valid === 1'b1 && link_rx_first === 1'b1 && link_rx_data[20] === 1'b1) begin
       nak_edge      = core_n;
@@ -385,11 +392,20 @@ module lmb_tb;
   // ==========================================================================
   // cfg domain: AXI4-Lite master and protocol checks
   // ==========================================================================
-  longint cfg_n;
-  int     axi_writes_open;
-  int     axi_reads_open;
+  longint    cfg_n;
+  int        axi_writes_open;
+  int        axi_reads_open;
+  bit        r_waiting;
+  bit [31:0] r_waiting_data;
+  bit [1:0]  r_waiting_resp;
+  bit        b_waiting;
+  bit [1:0]  b_waiting_resp;
 
   always @(posedge cfg_clk) begin
+    if (trace_on && (axi_arvalid || axi_rvalid === 1'b1 || axi_awvalid || axi_bvalid === 1'b1))
+      $display("cfg %0d: ar %b/%b %h r %b/%b %h %0d aw %b/%b b %b/%b %0d", cfg_n, axi_arvalid, axi_arready,
+               axi_araddr, axi_rvalid, axi_rready, axi_rdata, axi_rresp, axi_awvalid, axi_awready,
+               axi_bvalid, axi_bready, axi_bresp);
     cfg_n++;
     if (!cfg_rst_n) begin
       cfg_low++;
@@ -402,6 +418,8 @@ module lmb_tb;
       cfg_low = 0;
     end
     if (cfg_was_reset && ((!cfg_rst_n && cfg_low >= 5) || (cfg_rst_n && cfg_high <= 4))) begin
+      r_waiting = 0;
+      b_waiting = 0;
       if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0
           || axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0)
         bench_fail($sformatf("AXI ready or valid high in cfg reset: awready %b wready %b arready %b bvalid %b rvalid %b",
@@ -416,6 +434,25 @@ module lmb_tb;
         bench_fail("rvalid with no read accepted");
       if (axi_awready === 1'b1 && axi_writes_open != 0)
         bench_fail("awready while a write response is waiting");
+      if (axi_arvalid && axi_arready === 1'b1 && axi_rvalid === 1'b1 && !axi_rready)
+        bench_fail("read address accepted while a read response is waiting");
+
+      // a response stays until it is taken
+      if (r_waiting && (axi_rvalid !== 1'b1 || axi_rdata !== r_waiting_data || axi_rresp !== r_waiting_resp))
+        bench_fail($sformatf("read response %h/%0d withdrawn or changed before rready: rvalid %b rdata %h rresp %0d",
+                             r_waiting_data, r_waiting_resp, axi_rvalid, axi_rdata, axi_rresp));
+      if (b_waiting && (axi_bvalid !== 1'b1 || axi_bresp !== b_waiting_resp))
+        bench_fail($sformatf("write response %0d withdrawn or changed before bready: bvalid %b bresp %0d",
+                             b_waiting_resp, axi_bvalid, axi_bresp));
+      r_waiting      = axi_rvalid === 1'b1 && !axi_rready;
+      r_waiting_data = axi_rdata;
+      r_waiting_resp = axi_rresp;
+      b_waiting      = axi_bvalid === 1'b1 && !axi_bready;
+      b_waiting_resp = axi_bresp;
+    end
+    else begin
+      r_waiting = 0;
+      b_waiting = 0;
     end
   end
 
@@ -424,6 +461,8 @@ module lmb_tb;
   task automatic axi_write(input bit [11:0] addr, input bit [31:0] data, output bit [1:0] resp,
                            input bit now = 0, input bit [3:0] strobe = 4'hF);
     int waited;
+    if (addr[11:2] == REG_PORT_OFFSET[11:2])
+      sb.offset_written();
     if (!now)
       @(posedge cfg_clk);
     @(negedge cfg_clk);
@@ -461,6 +500,8 @@ module lmb_tb;
     @(negedge cfg_clk);
     axi_writes_open--;
     axi_bready = 0;
+    if (addr[11:2] == REG_PORT_OFFSET[11:2])
+      sb.offset_written();
   endtask
 
   task automatic axi_read(input bit [11:0] addr, output bit [31:0] data, output bit [1:0] resp,
@@ -541,6 +582,60 @@ module lmb_tb;
                            expected));
   endtask
 
+  // Reads back to back. Read i waits rwait[i] cycles with rready low once
+  // rvalid is up. With overlap[i] the next address is offered while read i
+  // is open, else it is offered in the cycle that takes response i.
+  task automatic axi_read_chain(input bit [11:0] addrs[$], input int rwait[$], input bit overlap[$],
+                                output bit [31:0] data[$], output bit [1:0] resp[$]);
+    int issued;
+    int taken;
+    int waited;
+    int stall;
+    bit ar_fire;
+    bit r_fire;
+    bit offer;
+    data.delete();
+    resp.delete();
+    issued = 0;
+    taken  = 0;
+    waited = 0;
+    stall  = 0;
+    @(posedge cfg_clk);
+    @(negedge cfg_clk);
+    while (taken < addrs.size()) begin
+      axi_rready = (axi_rvalid === 1'b1 && stall >= rwait[taken]);
+      if (axi_rvalid === 1'b1 && !axi_rready)
+        stall++;
+      offer = issued < addrs.size()
+              && (issued == taken || (issued == taken + 1 && (overlap[taken] || axi_rready)));
+      axi_arvalid = offer;
+      axi_araddr  = offer ? addrs[issued] : 12'h0;
+      ar_fire = offer && axi_arready === 1'b1;
+      r_fire  = axi_rready && axi_rvalid === 1'b1;
+      if (r_fire) begin
+        data.push_back(axi_rdata);
+        resp.push_back(axi_rresp);
+        taken++;
+        stall = 0;
+      end
+      if (ar_fire) begin
+        issued++;
+        axi_reads_open++;
+      end
+      @(posedge cfg_clk);
+      @(negedge cfg_clk);
+      if (r_fire)
+        axi_reads_open--;
+      waited++;
+      if (waited > 4000) begin
+        bench_fail($sformatf("read chain stuck with %0d of %0d reads answered", taken, addrs.size()));
+        break;
+      end
+    end
+    axi_arvalid = 0;
+    axi_rready  = 0;
+  endtask
+
   // ==========================================================================
   // Commands
   // ==========================================================================
@@ -583,6 +678,16 @@ module lmb_tb;
     dram_serial++;
     c = new(OP_DRAM, spacing, cs, {3'(code), 11'(dram_serial)}, {3'(code), 11'(dram_serial)}, 0);
     c.ca_code = code;
+    return c;
+  endfunction
+
+  // Different CA words on the two phases, so a swapped or dropped phase shows
+  function automatic lmb_cmd phase_cmd(int spacing, bit [1:0] cs);
+    lmb_cmd c;
+    dram_serial++;
+    c = new(OP_DRAM, spacing, cs, {3'(CA_ACT), 11'(dram_serial)},
+            {3'(CA_MRW), 11'(dram_serial) ^ 11'h5A5}, 0);
+    c.ca_code = cs[0] ? CA_ACT : CA_MRW;
     return c;
   endfunction
 
@@ -1386,12 +1491,13 @@ module lmb_tb;
     int  lead;
     bring_up();
 
-    // the reset lead, WRLAT at both DDR5-4000 ends and below the lead, offsets at both ends
+    // the reset lead, WRLAT at both DDR5-4000 ends and below the lead, offsets
+    // at both ends, and lead 9, which leaves a beat one cycle of margin
     reg_expect(REG_WRITE_LEAD, 10, "reset value");
-    lead_list  = '{10, 10, 10, 10, 10, 10};
-    wrlat_list = '{13, 13, 17, 17, 16, 8};
-    off0_list  = '{0, 4, 0, 4, 3, 4};
-    off1_list  = '{0, 4, 4, 0, 1, 0};
+    lead_list  = '{10, 10, 10, 10, 10, 10, 9, 9};
+    wrlat_list = '{13, 13, 17, 17, 16, 8, 7, 6};
+    off0_list  = '{0, 4, 0, 4, 3, 4, 1, 4};
+    off1_list  = '{0, 4, 4, 0, 1, 0, 2, 3};
 
     // a longer lead only where the FIFO depth keeps a cycle of margin for it
     if (depth >= 7) begin
@@ -1417,6 +1523,7 @@ module lmb_tb;
     reg_write(REG_WRITE_LEAD, 10);
     set_timing(13, 13);
     set_offsets(0, 4);
+    fetch_wait_steps();
 
     // even slots only keep one macro from taking every access
     $display("writes to even slots only");
@@ -1465,6 +1572,189 @@ module lmb_tb;
     read_back_writes(64);
     wait_settled(20000, "read back");
     check_record_counters(0);
+  endtask
+
+  // ==========================================================================
+  // dfi register reads back to back
+  // ==========================================================================
+  bit [31:0] dfi_shadow [bit [11:0]];
+
+  task automatic shadow_write(input bit [11:0] addr, input bit [31:0] data, input bit [31:0] value,
+                              input bit now = 1);
+    bit [1:0] resp;
+    axi_write(addr, data, resp, now);
+    if (resp != 2'b00)
+      bench_fail($sformatf("AXI write %h to %h: response %0d", data, addr, resp));
+    dfi_shadow[addr] = value;
+  endtask
+
+  task automatic chain_expect(input bit [11:0] addrs[$], input int rwait[$], input bit overlap[$],
+                              input string what);
+    bit [31:0] data[$];
+    bit [1:0]  resp[$];
+    axi_read_chain(addrs, rwait, overlap, data, resp);
+    foreach (data[i])
+      if (resp[i] != 2'b00 || data[i] != dfi_shadow[addrs[i]])
+        bench_fail($sformatf("%s: read %0d of %h gives %h resp %0d, expected %h", what, i, addrs[i],
+                             data[i], resp[i], dfi_shadow[addrs[i]]));
+  endtask
+
+  task automatic dfi_register_reads();
+    bit [11:0] all_regs[$];
+    bit [11:0] addrs[$];
+    int        rwait[$];
+    bit        overlap[$];
+    wait_settled(3000, "before dfi register reads");
+    all_regs = '{REG_DFI_TIMING, REG_PORT_OFFSET, REG_WRITE_LEAD, REG_READ_DRAIN, REG_RDDATA_DROPPED};
+
+    // a different value in every register
+    shadow_write(REG_DFI_TIMING, 32'hFFFF_EB11, 32'h0000_0B11, 0);
+    shadow_write(REG_PORT_OFFSET, 32'h0000_0302, 32'h0000_0302);
+    shadow_write(REG_WRITE_LEAD, 32'h0000_000C, 32'h0000_000C);
+    shadow_write(REG_READ_DRAIN, 32'h0000_015A, 32'h0000_005A);
+    shadow_write(REG_RDDATA_DROPPED, 32'h0, 32'h0);
+    port0.stray(2 * dfi_n + 20);
+    port1.stray(2 * dfi_n + 23);
+    port1.stray(2 * dfi_n + 24);
+    wait_core(40);
+    dfi_shadow[REG_RDDATA_DROPPED] = 3;
+
+    // every register, rready held low for up to seven cycles
+    addrs   = '{REG_DFI_TIMING, REG_PORT_OFFSET, REG_WRITE_LEAD, REG_READ_DRAIN, REG_RDDATA_DROPPED,
+                REG_DFI_TIMING, REG_RDDATA_DROPPED, REG_READ_DRAIN, REG_PORT_OFFSET, REG_WRITE_LEAD};
+    rwait   = '{3, 0, 5, 1, 2, 7, 0, 4, 1, 3};
+    overlap = '{1, 0, 1, 1, 0, 0, 1, 0, 1, 0};
+    chain_expect(addrs, rwait, overlap, "dfi registers with rready stalls");
+
+    // a write to each register in turn, then reads of it and its neighbours
+    foreach (all_regs[r]) begin
+      bit [11:0] a;
+      bit [31:0] value;
+      a = all_regs[r];
+      case (r)
+        0:       value = 32'h0000_0C0E;
+        1:       value = 32'h0000_0104;
+        2:       value = 32'h0000_000B;
+        3:       value = 32'h0000_0033;
+        default: value = 32'h0;
+      endcase
+      shadow_write(a, value, value);
+      addrs   = '{a, all_regs[(r + 1) % 5], a, all_regs[(r + 3) % 5]};
+      rwait   = '{r, 0, 6 - r, 2};
+      overlap = '{r % 2, 1, 0, (r + 1) % 2};
+      chain_expect(addrs, rwait, overlap, $sformatf("after a write to %h", a));
+    end
+
+    // reads at full rate, and reads beside writes to other registers
+    addrs   = '{REG_READ_DRAIN, REG_DFI_TIMING, REG_WRITE_LEAD, REG_PORT_OFFSET, REG_RDDATA_DROPPED,
+                REG_READ_DRAIN};
+    rwait   = '{0, 0, 0, 0, 0, 0};
+    overlap = '{1, 1, 1, 1, 1, 1};
+    chain_expect(addrs, rwait, overlap, "dfi registers at full rate");
+    addrs   = '{REG_DFI_TIMING, REG_WRITE_LEAD, REG_DFI_TIMING, REG_RDDATA_DROPPED, REG_WRITE_LEAD};
+    rwait   = '{2, 0, 4, 1, 0};
+    overlap = '{0, 1, 1, 0, 1};
+    fork
+      chain_expect(addrs, rwait, overlap, "dfi registers beside writes");
+      begin
+        shadow_write(REG_PORT_OFFSET, 32'h0000_0201, 32'h0000_0201, 0);
+        shadow_write(REG_READ_DRAIN, 32'h0000_0047, 32'h0000_0047);
+      end
+    join
+    addrs   = '{REG_PORT_OFFSET, REG_READ_DRAIN, REG_PORT_OFFSET};
+    rwait   = '{5, 5, 0};
+    overlap = '{0, 1, 0};
+    chain_expect(addrs, rwait, overlap, "after writes beside reads");
+
+    // a read of one dfi register started at every offset from a write to another
+    for (int k = 0; k < 20; k++) begin
+      bit [11:0] target;
+      target  = (k % 2) ? REG_WRITE_LEAD : REG_READ_DRAIN;
+      addrs   = '{(k % 2) ? REG_DFI_TIMING : REG_PORT_OFFSET, REG_RDDATA_DROPPED,
+                  (k % 2) ? REG_PORT_OFFSET : REG_DFI_TIMING};
+      rwait   = '{k % 3, 0, 1};
+      overlap = '{1, k % 2, 0};
+      fork
+        begin
+          repeat (k / 2) @(posedge cfg_clk);
+          chain_expect(addrs, rwait, overlap, $sformatf("reads from %0d cycles after a write", k - 10));
+        end
+        begin
+          repeat (10 - k / 2) @(posedge cfg_clk);
+          shadow_write(target, 8 + k, 8 + k, 0);
+        end
+      join
+      addrs[1] = target;
+      chain_expect(addrs, rwait, overlap, $sformatf("after write %0d beside a read", k));
+    end
+  endtask
+
+  // Single-phase and two-phase commands at every pair of offsets, with
+  // neighbours one DFI cycle apart so that their phases touch
+  task automatic phase_sweep();
+    lmb_cmd    q[$];
+    bit [1:0]  cs_list[$];
+    int        spacing_list[$];
+    int        owned0;
+    int        idle0;
+    cs_list      = '{2'b01, 2'b10, 2'b01, 2'b11, 2'b10, 2'b11, 2'b01, 2'b10, 2'b11, 2'b01, 2'b10};
+    spacing_list = '{2, 1, 1, 1, 1, 1, 1, 3, 1, 4, 2};
+    owned0 = port0.owned_checked + port1.owned_checked;
+    idle0  = port0.idle_checked + port1.idle_checked;
+    for (int k0 = 0; k0 <= 4; k0++)
+      for (int k1 = 0; k1 <= 4; k1++) begin
+        set_offsets(k0, k1);
+        q.delete();
+        foreach (cs_list[i])
+          q.push_back(phase_cmd(spacing_list[i], cs_list[i]));
+        send_cmds(q);
+        wait_settled(3000, $sformatf("cs phases at offsets %0d/%0d", k0, k1));
+      end
+    $display("phase sweep: %0d command phases and %0d idle phases checked",
+             port0.owned_checked + port1.owned_checked - owned0,
+             port0.idle_checked + port1.idle_checked - idle0);
+    if (port0.idle_checked + port1.idle_checked - idle0 < 1000)
+      bench_fail("phase sweep checked too few idle phases");
+  endtask
+
+  // A WR with WRLAT below WRITE_LEAD waits WRITE_LEAD - WRLAT cycles after
+  // its fetch request. The fetch time is not seen at the pins, so the WR
+  // follows a DRAM command that holds the queue, and every step of WRLAT must
+  // move the WR by exactly one DFI cycle.
+  task automatic fetch_wait_steps();
+    int     wrlat_list[$];
+    int     base;
+    int     gap;
+    lmb_cmd q[$];
+    lmb_cmd hold;
+    lmb_cmd wr;
+    int     slot;
+    reg_write(REG_WRITE_LEAD, 10);
+    wrlat_list = '{9, 8, 7, 6, 5, 4, 3, 2, 7, 4};
+    base = -100;
+    foreach (wrlat_list[i]) begin
+      set_timing(13, wrlat_list[i]);
+      slot = pick_slot(25'h1FFFFFF, -1);
+      fill_slot(slot, rng.codeword());
+      wait_settled(3000, "slot for the fetch wait");
+      q.delete();
+      q.push_back(dram_cmd(CA_ACT, 1, 2'b11));
+      hold = dram_cmd(CA_PRE, 40, 2'b01);
+      q.push_back(hold);
+      wr = wr_cmd(fresh_addr(), slot, 1);
+      writes_sent.push_back(wr);
+      q.push_back(wr);
+      send_cmds(q);
+      wait_settled(3000, "fetch wait");
+      gap = int'(wr.issue_cycle - hold.issue_cycle);
+      $display("WRITE_LEAD 10 WRLAT %0d: WR %0d DFI cycles after the command ahead", wrlat_list[i], gap);
+      if (base == -100)
+        base = gap - (10 - wrlat_list[i]);
+      else if (gap - (10 - wrlat_list[i]) != base)
+        bench_fail($sformatf("WR at WRLAT %0d issued %0d cycles after the command ahead, %0d expected from WRLAT %0d",
+                             wrlat_list[i], gap, base + 10 - wrlat_list[i], wrlat_list[0]));
+    end
+    set_timing(13, 13);
   endtask
 
   // R3, R4 with a slower dfi_clk, refresh gaps
@@ -1554,7 +1844,128 @@ module lmb_tb;
     wait_settled(10000, "refresh gaps");
     port0.refresh_gap = 0;
     port1.refresh_gap = 0;
+    stray_words();
     check_record_counters(0);
+  endtask
+
+  // ==========================================================================
+  // Read data with no burst expected
+  // ==========================================================================
+  int strays_expected;
+
+  task automatic wait_port_quiet(input lmb_port port, input int commands, input int limit);
+    int waited;
+    waited = 0;
+    while (port.commands_seen < commands || port.busy() || port.pending_words() > 0) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        bench_fail($sformatf("port %0d still returning read data", port.port));
+        return;
+      end
+    end
+    wait_core(12);
+  endtask
+
+  task automatic expect_dropped(input int words, input string what);
+    strays_expected += words;
+    wait_core(40);
+    reg_expect(REG_RDDATA_DROPPED, strays_expected, what);
+  endtask
+
+  // Stray words on one port, one phase, both phases and both ports, then
+  // reads whose data and pairing must be untouched
+  task automatic stray_words();
+    lmb_cmd q[$];
+    longint base;
+    int     seen0;
+    wait_settled(5000, "before stray words");
+    reg_write(REG_RDDATA_DROPPED, 0);
+    strays_expected = 0;
+
+    // one word at a time
+    port0.stray(2 * dfi_n + 20);
+    expect_dropped(1, "port 0 phase 0 word");
+    port0.stray(2 * dfi_n + 21);
+    expect_dropped(1, "port 0 phase 1 word");
+    port1.stray(2 * dfi_n + 20);
+    expect_dropped(1, "port 1 phase 0 word");
+    port1.stray(2 * dfi_n + 21);
+    expect_dropped(1, "port 1 phase 1 word");
+    send_one(rd_cmd(fresh_addr(), 4));
+    wait_settled(3000, "read after single stray words");
+
+    // words in one DFI cycle count one each
+    base = 2 * dfi_n + 20;
+    port1.stray(base);
+    port1.stray(base + 1);
+    expect_dropped(2, "port 1 phase 0 and 1 words in one cycle");
+    base = 2 * dfi_n + 20;
+    port0.stray(base);
+    port1.stray(base);
+    expect_dropped(2, "phase 0 words of both ports in one cycle");
+    base = 2 * dfi_n + 21;
+    port0.stray(base - 1);
+    port0.stray(base);
+    port1.stray(base);
+    expect_dropped(3, "three words in one cycle");
+    base = 2 * dfi_n + 21;
+    for (int k = 0; k < 3; k++)
+      port0.stray(base + k);
+    port1.stray(base + 4);
+    expect_dropped(4, "three port 0 words across a cycle boundary");
+    q.delete();
+    for (int i = 0; i < 4; i++)
+      q.push_back(rd_cmd(fresh_addr(), 4));
+    send_cmds(q);
+    wait_settled(3000, "reads after words in one cycle");
+
+    // a word in the phase right behind the last word of a burst
+    port0.stray_tail = 1;
+    send_one(rd_cmd(fresh_addr(), 4));
+    wait_settled(3000, "stray behind a port 0 burst");
+    expect_dropped(1, "word behind a port 0 burst");
+    port1.stray_tail = 1;
+    send_one(rd_cmd(fresh_addr(), 4));
+    wait_settled(3000, "stray behind a port 1 burst");
+    expect_dropped(1, "word behind a port 1 burst");
+    port0.stray_tail = 1;
+    port1.stray_tail = 1;
+    port0.phy_rdlat  = 7;
+    send_one(rd_cmd(fresh_addr(), 4));
+    wait_settled(3000, "strays behind both bursts");
+    port0.phy_rdlat  = 6;
+    expect_dropped(2, "words behind both bursts");
+
+    // port 1 owes bursts while port 0 owes none, then the other way round
+    for (int held = 1; held >= 0; held--) begin
+      lmb_port waiting;
+      lmb_port free;
+      waiting = held ? port1 : port0;
+      free    = held ? port0 : port1;
+      waiting.hold = 1;
+      q.delete();
+      for (int i = 0; i < 3; i++)
+        q.push_back(rd_cmd(fresh_addr(), 4));
+      seen0 = free.commands_seen;
+      send_cmds(q);
+      wait_port_quiet(free, seen0 + 3, 3000);
+      base = 2 * dfi_n + 20;
+      free.stray(base);
+      free.stray(base + 7);
+      free.stray(base + 8);
+      wait_core(30);
+      if (sb.reads.size() != 3)
+        bench_fail($sformatf("%0d of 3 reads answered while port %0d held its data",
+                             3 - sb.reads.size(), waiting.port));
+      waiting.hold = 0;
+      wait_settled(3000, $sformatf("strays while port %0d owes bursts", waiting.port));
+      expect_dropped(3, $sformatf("words on port %0d while port %0d owes bursts", free.port,
+                                  waiting.port));
+    end
+    read_stream(24, 4, 0, 0);
+    wait_settled(5000, "reads after stray words");
+    reg_expect(REG_RDDATA_DROPPED, strays_expected, "after the last reads");
   endtask
 
   // Link errors in both directions, sequence wrap and the model check cases
@@ -1776,6 +2187,7 @@ module lmb_tb;
     wait_settled(20000, "after second core reset");
     read_back_writes(32);
     wait_settled(20000, "final read back");
+    core_reset_no_dfi_event();
   endtask
 
   // dfi reset alone, twice
@@ -1836,6 +2248,415 @@ module lmb_tb;
     read_back_writes(32);
     wait_settled(20000, "final read back");
     reg_expect(REG_READS_FAILED, records_since(REC_READ_ERROR), "READS_FAILED");
+    dfi_reads_across_reset();
+    quiet_dfi_resets();
+  endtask
+
+  // ==========================================================================
+  // Fence bit in the headers
+  // ==========================================================================
+  // Flits that start in [from, to): every header shows value, or with
+  // change set the old value up to one flit and the new value from there on.
+  // Returns the cycle of the first flit with the new value, -1 if none.
+  function automatic longint fence_span(longint from, longint to, bit value, bit change,
+                                        string what);
+    longint first_new;
+    bit     seen_new;
+    int     flits;
+    first_new = -1;
+    seen_new  = 0;
+    flits     = 0;
+    foreach (fence_log_cycle[i]) begin
+      if (fence_log_cycle[i] < from || fence_log_cycle[i] >= to)
+        continue;
+      flits++;
+      if (!change && fence_log_value[i] != value)
+        bench_fail($sformatf("%s: flit at core cycle %0d has fence %0d", what, fence_log_cycle[i],
+                             fence_log_value[i]));
+      if (change) begin
+        if (fence_log_value[i] == value && !seen_new) begin
+          seen_new  = 1;
+          first_new = fence_log_cycle[i];
+        end
+        else if (fence_log_value[i] != value && seen_new)
+          bench_fail($sformatf("%s: flit at core cycle %0d has fence %0d again, after %0d at cycle %0d",
+                               what, fence_log_cycle[i], fence_log_value[i], value, first_new));
+      end
+    end
+    if (flits == 0)
+      bench_fail($sformatf("%s: no flit between core cycles %0d and %0d", what, from, to));
+    if (change && !seen_new)
+      bench_fail($sformatf("%s: fence never became %0d", what, value));
+    return first_new;
+  endfunction
+
+  // A dfi reset with nothing outstanding, a second one right after RESTART
+  // and a RESTART while the dfi domain is still in reset
+  task automatic quiet_dfi_resets();
+    longint t_fall;
+    longint t_fenced;
+    longint t_restart;
+    longint t_open;
+    longint t_end;
+    lmb_cmd q[$];
+    wait_settled(20000, "before quiet dfi resets");
+    sb.expire_allowed();
+    clear_counters();
+    fence_log_cycle.delete();
+    fence_log_value.delete();
+    fence_log_on = 1;
+    t_open = core_n;
+    send_one(phase_cmd(1, 2'b01));
+    wait_settled(2000, "unfenced command");
+
+    for (int round = 0; round < 2; round++) begin
+      // the second reset follows the RESTART at once, so no flit may lie between
+      t_fall = core_n;
+      if (round == 0)
+        void'(fence_span(t_open, t_fall, 0, 0, "dfi reset 0, before it"));
+      pulse_dfi_reset(6);
+      wait_fence(1, 400);
+      fence_blocked = 1;
+      fenced_probe();
+      q.delete();
+      for (int k = 0; k < 3; k++) begin
+        lmb_cmd c;
+        c = phase_cmd(1 + k, 2'(k + 1));
+        c.may_skip      = 1;
+        c.expect_reject = 1;
+        q.push_back(c);
+      end
+      send_cmds(q);
+      wait_settled(3000, "commands rejected after a quiet dfi reset");
+      t_restart = core_n;
+      t_fenced = fence_span(t_fall, t_restart, 1, 1, $sformatf("dfi reset %0d", round));
+      if (t_fenced - t_fall > 120)
+        bench_fail($sformatf("dfi reset %0d: fence shown %0d core cycles after the pin fell", round,
+                             t_fenced - t_fall));
+      restart();
+      wait_fence(0, 500);
+      t_open = core_n;
+      void'(fence_span(t_restart, t_open + 1, 0, 1, $sformatf("RESTART after dfi reset %0d", round)));
+    end
+
+    // RESTART sent while the dfi domain is still in reset. It may wait for the
+    // reset to end, but the end of the reset must not fence the block again.
+    send_one(phase_cmd(1, 2'b10));
+    wait_settled(2000, "command after the second RESTART");
+    t_fall = core_n;
+    void'(fence_span(t_open, t_fall, 0, 0, "long dfi reset, before it"));
+    fork
+      pulse_dfi_reset(300);
+      begin
+        wait_fence(1, 400);
+        t_restart = core_n;
+        restart();
+        if (dfi_rst_n !== 1'b0)
+          bench_fail("long dfi reset over before RESTART was sent");
+      end
+    join
+    wait_fence(0, 400);
+    t_end = core_n;
+    q.delete();
+    for (int k = 0; k < 6; k++)
+      q.push_back(phase_cmd(1 + k % 2, 2'(1 + k % 3)));
+    q.push_back(rd_cmd(fresh_addr(), 4));
+    send_cmds(q);
+    write_stream(4, 25'h1FFFFFF);
+    wait_settled(5000, "after RESTART during a dfi reset");
+    void'(fence_span(t_fall, t_restart, 1, 1, "long dfi reset"));
+    void'(fence_span(t_restart, t_end, 0, 1, "RESTART during a dfi reset"));
+    void'(fence_span(t_end, core_n, 0, 0, "after the long dfi reset"));
+    fence_log_on = 0;
+    reg_expect(REG_READS_FAILED, 2, "two fenced RDs");
+    reg_expect(REG_WRITES_DROPPED, 2, "two fenced WRs to full slots");
+    reg_expect(REG_CMD_REJECTED, 8, "eight fenced DRAM commands");
+    check_record_counters(0);
+  endtask
+
+  // dfi register reads back to back while the dfi domain goes into reset and
+  // out again. Each read gives the working copy or, in reset, the register
+  // file, and both hold the same value here.
+  task automatic dfi_reads_across_reset();
+    bit [11:0] regs[$];
+    bit [11:0] addrs[$];
+    int        rwait[$];
+    bit        overlap[$];
+    wait_settled(20000, "before reads across a dfi reset");
+    set_timing(14, 12);
+    set_offsets(3, 1);
+    reg_write(REG_WRITE_LEAD, 9);
+    reg_write(REG_READ_DRAIN, 80);
+    dfi_shadow[REG_DFI_TIMING]  = 32'h0000_0E0C;
+    dfi_shadow[REG_PORT_OFFSET] = 32'h0000_0103;
+    dfi_shadow[REG_WRITE_LEAD]  = 32'h0000_0009;
+    dfi_shadow[REG_READ_DRAIN]  = 32'h0000_0050;
+    regs = '{REG_DFI_TIMING, REG_PORT_OFFSET, REG_WRITE_LEAD, REG_READ_DRAIN};
+    for (int round = 0; round < 12; round++) begin
+      addrs.delete();
+      rwait.delete();
+      overlap.delete();
+      for (int i = 0; i < 24; i++) begin
+        addrs.push_back(regs[(i + round) % 4]);
+        rwait.push_back((i * 7 + round) % 4);
+        overlap.push_back(((i + round) % 3) != 0);
+      end
+      fork
+        chain_expect(addrs, rwait, overlap, $sformatf("dfi register reads across dfi reset %0d", round));
+        begin
+          wait_core(40 + 3 * round);
+          pulse_dfi_reset(6 + 4 * (round % 4));
+        end
+      join
+      recover_from_fence(0);
+      chain_expect(addrs, rwait, overlap, $sformatf("dfi register reads after dfi reset %0d", round));
+    end
+    send_one(rd_cmd(fresh_addr(), 4));
+    write_stream(2, 25'h1FFFFFF);
+    wait_settled(5000, "traffic after reads across dfi resets");
+    set_timing(15, 13);
+    set_offsets(2, 0);
+    reg_write(REG_WRITE_LEAD, 10);
+    reg_write(REG_READ_DRAIN, 64);
+  endtask
+
+  // A core reset with reads in flight, RESTART as soon as the link is up and
+  // traffic at once: the fence must stay down and no read or write may fail
+  task automatic core_reset_no_dfi_event();
+    lmb_cmd q[$];
+    longint t_restart;
+    longint t_end;
+    wait_settled(20000, "before the quiet core reset");
+    clear_counters();
+    q.delete();
+    for (int i = 0; i < 8; i++)
+      q.push_back(rd_cmd(fresh_addr(), 4));
+    send_cmds(q);
+    wait_core(30);
+    init_on_first_cycle = 1;
+    pulse_core_reset(6);
+    wait_link_up(200);
+    fence_log_cycle.delete();
+    fence_log_value.delete();
+    fence_log_on = 1;
+    t_restart = core_n;
+    restart();
+    read_stream(12, 4, 0, 0);
+    write_stream(6, 25'h1FFFFFF);
+    read_back_writes(6);
+    wait_settled(8000, "traffic right after a core reset");
+    t_end = core_n;
+    void'(fence_span(t_restart, t_end, 0, 1, "RESTART after a core reset"));
+    fence_log_on = 0;
+    reg_expect(REG_READS_FAILED, 0, "after a core reset alone");
+    reg_expect(REG_WRITES_DROPPED, 0, "after a core reset alone");
+    reg_expect(REG_CMD_REJECTED, 0, "after a core reset alone");
+    if (records_since(REC_READ_ERROR) != 0 || records_since(REC_WRITE_DROPPED) != 0)
+      bench_fail($sformatf("%0d READ_ERROR and %0d WRITE_DROPPED records after a core reset alone",
+                           records_since(REC_READ_ERROR), records_since(REC_WRITE_DROPPED)));
+  endtask
+
+  // ==========================================================================
+  // cfg reset edges at the pins
+  // ==========================================================================
+  // A write goes to an unlisted address and a read to ID, so a transfer that
+  // the reset cuts leaves no trace in the register file.
+  task automatic channel_valid(input bit is_write, input bit value);
+    if (is_write) begin
+      axi_awvalid = value;
+      axi_wvalid  = value;
+      axi_awaddr  = 12'h008;
+      axi_wdata   = 32'h5A5A_A5A5;
+      axi_wstrb   = 4'hF;
+      axi_bready  = 1;
+    end
+    else begin
+      axi_arvalid = value;
+      axi_araddr  = REG_ID;
+      axi_rready  = 1;
+    end
+  endtask
+
+  function automatic bit channel_ready(bit is_write);
+    if (is_write)
+      return axi_awready === 1'b1 && axi_wready === 1'b1;
+    return axi_arready === 1'b1;
+  endfunction
+
+  // From the negedge at which ready is seen: the transfer, then its response
+  task automatic channel_finish(input bit is_write, input string what);
+    int waited;
+    @(posedge cfg_clk);
+    @(negedge cfg_clk);
+    if (is_write)
+      axi_writes_open++;
+    else
+      axi_reads_open++;
+    channel_valid(is_write, 0);
+    waited = 0;
+    while ((is_write ? axi_bvalid : axi_rvalid) !== 1'b1) begin
+      @(negedge cfg_clk);
+      waited++;
+      if (waited > 200) begin
+        bench_fail($sformatf("%s: no response", what));
+        break;
+      end
+    end
+    if (is_write && axi_bresp !== 2'b00)
+      bench_fail($sformatf("%s: write response %0d", what, axi_bresp));
+    if (!is_write && (axi_rresp !== 2'b00 || axi_rdata !== ID_VALUE))
+      bench_fail($sformatf("%s: read of ID gives %h resp %0d", what, axi_rdata, axi_rresp));
+    @(posedge cfg_clk);
+    @(negedge cfg_clk);
+    if (is_write) begin
+      axi_writes_open--;
+      axi_bready = 0;
+    end
+    else begin
+      axi_reads_open--;
+      axi_rready = 0;
+    end
+  endtask
+
+  // Cycles from valid to ready on an idle port
+  task automatic ready_latency(input bit is_write, output int latency);
+    @(posedge cfg_clk);
+    @(negedge cfg_clk);
+    channel_valid(is_write, 1);
+    latency = 0;
+    while (!channel_ready(is_write)) begin
+      @(negedge cfg_clk);
+      latency++;
+      if (latency > 100) begin
+        bench_fail($sformatf("%s never ready", is_write ? "write" : "read"));
+        break;
+      end
+    end
+    channel_finish(is_write, "latency probe");
+  endtask
+
+  // Edge k is the k-th cfg_clk rising edge after the pin changes, and the
+  // outputs seen between edges k and k+1 were launched at edge k. The reset
+  // register changes at edge 3, so the port runs through edge 3 and is reset
+  // from edge 4. The valid is raised so that ready is due at edge 3.
+  task automatic cfg_reset_edge(input bit is_write, input int latency, input int low_cycles);
+    string name;
+    bit    ready;
+    int    rise_edge;
+    name = is_write ? "awready" : "arready";
+    if (latency > 8) begin
+      bench_fail($sformatf("cfg reset: %s latency %0d too long for the edge check", name, latency));
+      return;
+    end
+    for (int j = -6; j <= low_cycles + 3; j++) begin
+      @(posedge cfg_clk);
+      if (j == 0) begin
+        #(core_period_ns * 0.6);
+        cfg_rst_n = 0;
+      end
+      if (j == low_cycles) begin
+        #(core_period_ns * 0.8);
+        cfg_rst_n = 1;
+      end
+      @(negedge cfg_clk);
+      if (j == 3 - latency)
+        channel_valid(is_write, 1);
+      ready = channel_ready(is_write);
+      if (j >= 3 - latency && j < 3 && ready)
+        bench_fail($sformatf("cfg reset: %s at edge %0d, before its latency of %0d", name, j, latency));
+      if (j == 3 && !ready)
+        bench_fail($sformatf("cfg reset: %s low at edge 3 after the pin fell, the port must still run",
+                             name));
+      if (j >= 4 && ready)
+        bench_fail($sformatf("cfg reset: %s high at edge %0d after the pin fell (pin rose after edge %0d)",
+                             name, j, low_cycles));
+    end
+
+    // ready again only once the register file is restored
+    rise_edge = 3;
+    while (!channel_ready(is_write)) begin
+      @(negedge cfg_clk);
+      rise_edge++;
+      if (rise_edge > 300) begin
+        bench_fail($sformatf("cfg reset: %s not back %0d cycles after the reset", name, rise_edge));
+        channel_valid(is_write, 0);
+        return;
+      end
+    end
+    $display("cfg reset: %s at edge 3 after the fall, low from edge 4, back at edge %0d after the rise",
+             name, rise_edge);
+    channel_finish(is_write, $sformatf("first %s transfer after the cfg reset", is_write ? "write" : "read"));
+  endtask
+
+  // A read of a dfi register is under way when the cfg pin falls. Its
+  // response may be lost, and the register file restored after the reset
+  // must still hold every dfi working copy.
+  task automatic cfg_reset_mid_read(input bit [11:0] addr, input int delay);
+    bit        open;
+    int        waited;
+    bit [11:0] addrs[$];
+    int        rwait[$];
+    bit        overlap[$];
+    @(posedge cfg_clk);
+    @(negedge cfg_clk);
+    axi_arvalid = 1;
+    axi_araddr  = addr;
+    axi_rready  = 1;
+    waited = 0;
+    while (axi_arready !== 1'b1) begin
+      @(negedge cfg_clk);
+      waited++;
+      if (waited > 200) begin
+        bench_fail($sformatf("read of %h not accepted before a cfg reset", addr));
+        break;
+      end
+    end
+    @(posedge cfg_clk);
+    @(negedge cfg_clk);
+    axi_arvalid = 0;
+    axi_reads_open++;
+    open = 1;
+    for (int k = 0; k < delay; k++) begin
+      if (open && axi_rvalid === 1'b1) begin
+        if (axi_rresp !== 2'b00 || axi_rdata !== dfi_shadow[addr])
+          bench_fail($sformatf("read of %h before a cfg reset gives %h resp %0d", addr, axi_rdata,
+                               axi_rresp));
+        @(posedge cfg_clk);
+        @(negedge cfg_clk);
+        axi_reads_open--;
+        open = 0;
+      end
+      else begin
+        @(posedge cfg_clk);
+        @(negedge cfg_clk);
+      end
+    end
+    pulse_cfg_reset(5);
+    axi_rready = 0;
+    if (open)
+      axi_reads_open--;
+    addrs   = '{REG_DFI_TIMING, REG_PORT_OFFSET, REG_WRITE_LEAD, REG_READ_DRAIN, addr, addr};
+    rwait   = '{0, 2, 0, 1, 3, 0};
+    overlap = '{1, 0, 1, 1, 0, 1};
+    chain_expect(addrs, rwait, overlap, $sformatf("after a cfg reset %0d cycles into a read of %h",
+                                                  delay, addr));
+  endtask
+
+  task automatic cfg_reset_edges();
+    int latency[2];
+    int again;
+    for (int w = 0; w < 2; w++) begin
+      ready_latency(w, latency[w]);
+      ready_latency(w, again);
+      if (again != latency[w])
+        bench_fail($sformatf("%s ready latency %0d then %0d on an idle port", w ? "write" : "read",
+                             latency[w], again));
+    end
+    $display("cfg reset: ready latency %0d (read) and %0d (write) cycles", latency[0], latency[1]);
+    cfg_reset_edge(0, latency[0], 5);
+    wait_core(40);
+    cfg_reset_edge(1, latency[1], 4);
+    wait_core(40);
   endtask
 
   // cfg reset alone, then cfg before dfi, then both together
@@ -1856,6 +2677,15 @@ module lmb_tb;
     send_one(dram_cmd(CA_MRW, 2, 2'b01));
     wait_settled(3000, "one CRC error");
     reg_expect(REG_CRC_ERRORS, 1, "CRC_ERRORS");
+    cfg_reset_edges();
+    dfi_shadow[REG_DFI_TIMING]  = 32'h0000_0C10;
+    dfi_shadow[REG_PORT_OFFSET] = 32'h0000_0103;
+    dfi_shadow[REG_WRITE_LEAD]  = 32'h0000_0009;
+    dfi_shadow[REG_READ_DRAIN]  = 32'h0000_005A;
+    for (int delay = 0; delay < 12; delay++)
+      cfg_reset_mid_read((delay % 2) ? REG_PORT_OFFSET : REG_READ_DRAIN, delay);
+    reg_expect(REG_DFI_TIMING, 32'h0000_0C10, "DFI_TIMING after the cfg resets");
+    reg_expect(REG_CRC_ERRORS, 1, "CRC_ERRORS after the cfg resets");
 
     traffic_on = 1;
     fork
@@ -1977,6 +2807,8 @@ module lmb_tb;
     reg_write(REG_REPLAY_TIMEOUT, 32'hFFFF_FFFF);
     reg_expect(REG_REPLAY_TIMEOUT, 32'hFFF, "all ones");
 
+    dfi_register_reads();
+
     // two writes in a row: the later stands; low address bits ignored
     reg_write(REG_READ_DRAIN, 80);
     reg_write(REG_READ_DRAIN, 70);
@@ -2097,6 +2929,8 @@ module lmb_tb;
     end
     send_cmds(q);
     wait_settled(3000, "exact spacing");
+    phase_sweep();
+    set_offsets(1, 2);
 
     // other DFI timing
     set_timing(10, 14);
@@ -2136,6 +2970,132 @@ module lmb_tb;
     write_stream(12, 25'h1FFFFFF);
     wait_settled(5000, "writes at new offsets");
     check_record_counters(0);
+  endtask
+
+  // ==========================================================================
+  // Pool rows of the write buffer
+  // ==========================================================================
+  // Macro 0 is the one that gives the first slot of the pattern its pool row,
+  // so the model needs no knowledge of the state before it.
+  localparam int POOL_ROWS = 14;
+
+  int pool_of [SLOTS];
+  int pool_used [2];
+  int pool_prev;
+  int pool_peak [2];
+  int pool_addrs[$];
+
+  function automatic void pool_take(int slot);
+    int m;
+    if (pool_prev < 0)
+      m = 0;
+    else if (pool_used[0] < POOL_ROWS && pool_used[1] < POOL_ROWS)
+      m = 1 - pool_prev;
+    else
+      m = (pool_used[0] < POOL_ROWS) ? 0 : 1;
+    pool_of[slot] = m;
+    pool_used[m]++;
+    pool_prev = m;
+    if (pool_used[m] > pool_peak[m])
+      pool_peak[m] = pool_used[m];
+  endfunction
+
+  task automatic pool_fill(input int slots[$]);
+    foreach (slots[i]) begin
+      fill_slot(slots[i], rng.codeword());
+      pool_take(slots[i]);
+    end
+    wait_settled(8000, "pool slots filled");
+  endtask
+
+  task automatic pool_write(input int slots[$]);
+    lmb_cmd q[$];
+    foreach (slots[i]) begin
+      lmb_cmd c;
+      c = wr_cmd(fresh_addr(), slots[i], 1);
+      writes_sent.push_back(c);
+      pool_addrs.push_back(c.addr);
+      q.push_back(c);
+    end
+    send_cmds(q);
+    wait_settled(8000, "pool slots written");
+    foreach (slots[i]) begin
+      pool_used[pool_of[slots[i]]]--;
+      pool_of[slots[i]] = -1;
+    end
+  endtask
+
+  // count slots whose pool row is in one macro: ascending, descending or shuffled
+  function automatic void pool_pick(int macro, int count, int order, output int slots[$]);
+    int all[$];
+    slots.delete();
+    for (int s = 0; s < SLOTS; s++)
+      if (pool_of[s] == macro)
+        all.push_back(s);
+    if (order == 1)
+      all.reverse();
+    if (order == 2)
+      for (int i = all.size() - 1; i > 0; i--) begin
+        int j;
+        int t;
+        j      = rng.below(i + 1);
+        t      = all[i];
+        all[i] = all[j];
+        all[j] = t;
+      end
+    for (int i = 0; i < count && i < all.size(); i++)
+      slots.push_back(all[i]);
+  endfunction
+
+  // Every slot full, then writes that free rows of one macro only and refills
+  // that drive the other macro to all 14 of its rows, several times over
+  task automatic pool_pattern();
+    int slots[$];
+    int macro_list[$];
+    int count_list[$];
+    int order_list[$];
+    if (host.free_slots() != SLOTS)
+      bench_fail($sformatf("pool pattern starts with %0d free slots", host.free_slots()));
+    for (int s = 0; s < SLOTS; s++)
+      pool_of[s] = -1;
+    pool_used[0] = 0;
+    pool_used[1] = 0;
+    pool_peak[0] = 0;
+    pool_peak[1] = 0;
+    pool_prev    = -1;
+    pool_addrs.delete();
+
+    slots.delete();
+    for (int s = 0; s < SLOTS; s++)
+      slots.push_back(s);
+    pool_fill(slots);
+
+    macro_list = '{1, 0, 1, 0, 1, 0};
+    count_list = '{2, 5, 6, 7, 9, 4};
+    order_list = '{1, 2, 0, 2, 1, 2};
+    foreach (macro_list[r]) begin
+      pool_pick(macro_list[r], count_list[r], order_list[r], slots);
+      pool_write(slots);
+      if (r % 2)
+        slots.reverse();
+      pool_fill(slots);
+      $display("pool round %0d: %0d slots of macro %0d rewritten, rows in use %0d/%0d", r,
+               slots.size(), macro_list[r], pool_used[0], pool_used[1]);
+    end
+    if (pool_peak[0] != POOL_ROWS || pool_peak[1] != POOL_ROWS)
+      bench_fail($sformatf("pool pattern reached only %0d/%0d rows", pool_peak[0], pool_peak[1]));
+
+    // empty the buffer in a shuffled order and read every codeword back
+    pool_pick(0, SLOTS, 2, slots);
+    begin
+      int other[$];
+      pool_pick(1, SLOTS, 2, other);
+      foreach (other[i])
+        slots.insert(rng.below(slots.size() + 1), other[i]);
+    end
+    pool_write(slots);
+    read_addrs(pool_addrs, 4);
+    wait_settled(20000, "pool read back");
   endtask
 
   // R6, R9, S2, S3, S4
@@ -2203,6 +3163,7 @@ module lmb_tb;
     wait_settled(8000, "all slots written");
     read_back_writes(64);
     wait_settled(8000, "read back");
+    pool_pattern();
 
     // SLOT_BUSY: data for a full slot, a pending slot, and a second WR
     fill_slot(5, rng.codeword());
@@ -2460,6 +3421,7 @@ module lmb_tb;
     tx_log_on           = 0;
     nak_edge            = 0;
     nak_block_seq       = -1;
+    fence_log_on        = 0;
     init_on_first_cycle = 1;
     junk_request        = 0;
     junk_active         = 0;
