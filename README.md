@@ -21,7 +21,7 @@ The block has a specification, RTL of every unit at full size, a passing
 self-checking testbench, model-checked link protocol, constraints for both
 modes and a flow through placement with timing met at SS. It is not signed
 off: clock tree, routing, GDS and the full sign-off run are the next work.
-The bench, coverage and mutant figures come from commit `c738dc1`, and the
+The bench, coverage and mutant figures come from commit `c686c5c`, and the
 flow figures from run place-3 (runs/runs.csv), made on the RTL of commit
 `c738dc1` with the flow scripts of the commit that adds this README line.
 
@@ -39,8 +39,8 @@ The following table gives each target against its measured figure.
 | Vt mix | SLVT at most 28% of cells | 14.5% placed | place-3 | met at placement |
 | Routing layers | M1 to M7 | flow limited to M2 to M7 | flow settings, check-floorplan | set |
 | Bench, sign-off | all runs pass | 17 of 17 items | signoff --only bench | met |
-| Coverage | 90% of lines and branches | pass | signoff --only coverage | met |
-| Mutants | 26 of 30, 14 of 20 in control | 24 of 30, 18 of 20 | signoff --only mutants | open |
+| Coverage | 90% of lines and branches | 99.0% of lines, 96.7% of branches | signoff --only coverage | met |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | signoff --only mutants | met |
 | Early sign-off on the placed database | lock, sdc, constrained, exceptions, taps | PARTIAL, every judged check passes | make early | met |
 | Uncertainty, port budgets, derates | as the limits file | judged by signoff sdc | make early | met |
 | Insertion delay, skew, offsets | 350 ps, 80 ps, 150 ps | not built yet | | open |
@@ -93,8 +93,18 @@ a plain folder too.
 
 ## Open items
 
-- Mutants: 24 of 30 caught over all modules, two short of the bar; the
-  survivors are listed in signoff/pending and get better tests next.
+- The crossing check (run on the placed database, runs/crossings-first.rst)
+  finds the write fetch slot only flagged valid by its synchronized toggle;
+  capturing it with the toggle as enable is the next RTL change, and it moves
+  the write lead derivation of plan 6.2 by one cycle.
+- A RESTART that the host sent before a dfi reset, and that is decoded after
+  the reset, ends the fence that the reset set. A reset count carried in
+  RESTART would close this; the specification does not have one yet.
+- At depth 6 the write lead of 10 leaves the FIFO exactly full in the worst
+  case (plan 6.2), so the margin against an early beat is nil there.
+- Four mutants survive (27 of 30 and 19 of 20 are caught); the bench found no
+  pin that changes for three of them, and the fourth only moves the fence by a
+  cycle, which the specification does not bound.
 - Clock tree, routing, ECO stage, GDS and the full sign-off in both modes are
   not built yet, so insertion delay, skew, hold buffers, IR drop and timing
   with parasitics are unmeasured.
