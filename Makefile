@@ -121,6 +121,7 @@ check-floorplan: $(BUILD)/place.odb
 
 # The case puts link_tx_valid on the south edge, which the check must refuse
 check-floorplan-fails:
+	@mkdir -p $(SCRATCH)
 	CHECK_LAYOUT=tests/cases/pin_on_wrong_edge.def CHECK_SETTINGS=flow/config.mk \
 	  $(OPENROAD) tests/check_floorplan.tcl > $(SCRATCH)/check_case.log 2>&1 \
 	  && { echo "check_floorplan passed a pin on the wrong edge"; exit 1; } || true
