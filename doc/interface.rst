@@ -392,12 +392,12 @@ Registers are 32 bits at word addresses. Unlisted addresses read 0 and
 writes to them, and to ID and STATUS, are ignored with OKAY. Reserved bits
 read 0. Byte strobes select the bytes written. Counters are 16 bits, saturate
 at 0xFFFF, and clear when written with any value. A record counter counts each
-error record once when it is first sent, not its replays. The domain
+error record once when it is first sent, not its replays. The clock
 column tells which clock domain uses the value. For core and dfi registers
 the domain keeps a working copy, and AXI reads return the working copy.
 
 =======  ================  ======  =====  ========  ===================================================
-Offset   Name              Access  Domain Reset     Fields
+Offset   Name              Access  Clock  Reset     Fields
 =======  ================  ======  =====  ========  ===================================================
 0x000    ID                RO      cfg    4C4D4201  Block identifier
 0x004    STATUS            RO      cfg    0         [0] link up, [1] fenced, [2] core in reset,

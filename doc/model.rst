@@ -140,7 +140,8 @@ The scenario in host-to-block terms, with W = 2 in link.m, is the following:
    has not advanced, no CTRL flit.
 5. Steps 3 and 4 repeat without end.
 
-The proposed fix, which both models use by default (DUPLICATE_ACK), is that a
+The fix, which both models use by default (DUPLICATE_ACK) and which the
+interface now states (section 3.1), is that a
 receiver that discards a duplicate owes an ack. The block then sends its
 ack_seq in the next flit it sends, as a CTRL flit if no sequenced flit is
 waiting. One CTRL flit answers any number of duplicates received before it
@@ -150,7 +151,7 @@ leaves. With this rule both models pass.
 ===============================================================================
 
 The models take the following decisions where the interface is silent or
-unclear. Each must be stated in the interface before the link RTL is written.
+unclear. Each is now stated in the interface (section 3.1).
 
 ======================================  =========================================================
 Case                                    Decision in the models
@@ -196,7 +197,7 @@ Case  Stimulus                                                                  
 ====  ==========================================================================  ========================================
 L1    After initialization the host sends WDATA phase A and B for slot 0 as seq   After the replayed flits the block sends
       0 and 1. The host model discards the block's next flit (CTRL, ack_seq 1)    a CTRL flit with ack_seq 1 and nak 0
-      as corrupted, waits REPLAY_TIMEOUT and replays seq 0 and 1.                 (proposed rule). SEQ_ERRORS and
+      as corrupted, waits REPLAY_TIMEOUT and replays seq 0 and 1.                 (duplicate rule). SEQ_ERRORS and
                                                                                   CRC_ERRORS stay 0.
 L2    The host sends seq 0 to 63 with seq 0 corrupted, then replays 0 to 63       One NAK with ack_seq 255, all 64 flits
       after the NAK. It then sends seq 0 again (64 behind the expected seq 64)    accepted once in order. Seq 0 is

@@ -137,13 +137,13 @@ lmb_write_buffer       25 slots over two macros, slot states, row writes, readou
 lmb_cmd_path           command decode and fence, core-to-dfi command FIFO, issue on both   none
                        ports with spacing, write fetch timing, per-port offset delay
                        lines, fetch request crossing
-lmb_write_fifo         WRITE_FIFO_DEPTH x 160-bit flop FIFO, core to dfi (one per port)   none
+lmb_write_fifo         WRITE_FIFO_DEPTH x 160-bit flop FIFO, core to dfi, one per port     none
 lmb_read_align         read data capture and drain, per port a packed ring of three RFs,   6 x fakeregfile_128x64
                        pointer crossing, tag FIFO, pairing and release register
 lmb_link_tx            record packer, error record queue, header and CRC-32, replay        2 x fakeram_256x128
                        buffer and control, output register
-lmb_regs               AXI4-Lite slave, register file, working copies, counters, cfg      none
-                       restore
+lmb_regs               AXI4-Lite slave, register file, working copies, counters,           none
+                       cfg restore
 lmb_reset_bridge       reset handshake between core and dfi                                none
 lmb_sram_64x256        wrapper of fakeram7_64x256                                          1
 lmb_sram_256x128       wrapper of fakeram_256x128                                          1
@@ -345,7 +345,7 @@ slot_full                        25     write_buffer     cmd_path         slot i
 wr_accept, wr_accept_slot        1, 5   cmd_path         write_buffer     pulse: WR decoded for a FULL slot
 wr_drop, wr_drop_slot            1, 5   cmd_path         write_buffer     pulse: fenced WR for a FULL slot, release it
 fetch_valid, fetch_slot          1, 5   cmd_path         write_buffer     core pulse: start the slot's readout
-wf_push, wf_data                 1, 320 write_buffer     write_fifo0/1    beat: fifo0 takes [159:0], fifo1 [319:160]
+wf_push, wf_data                 1/320  write_buffer     write_fifo0/1    beat: fifo0 takes [159:0], fifo1 [319:160]
 wf_pop                           1      cmd_path         write_fifo0/1    dfi: pop the due beat
 wf0_data, wf1_data               160    write_fifo0/1    cmd_path         dfi: head beat
 wf0_empty, wf1_empty             1      write_fifo0/1    cmd_path         dfi: no beat present
@@ -353,9 +353,9 @@ slot_toggle                      25     write_buffer     link_tx          releas
 tag_push, tag_id                 1, 6   cmd_path         read_align       core pulse: RD accepted with this tag
 rd_outstanding                   6      read_align       cmd_path         tags in the tag FIFO (0 to 32)
 rd_issue                         1      cmd_path         read_align       dfi pulse: RD issued, one burst per port due
-err_rx_valid/ready/kind/id       1/1/3/6 link_rx         link_tx          error record push
-err_wb_valid/ready/kind/id       1/1/3/6 write_buffer    link_tx          error record push
-err_cmd_valid/ready/kind/id      1/1/3/6 cmd_path        link_tx          error record push
+err_rx_valid/ready/kind/id       1..6   link_rx         link_tx          error record push (1, 1, 3, 6 bits)
+err_wb_valid/ready/kind/id       1..6   write_buffer    link_tx          error record push (1, 1, 3, 6 bits)
+err_cmd_valid/ready/kind/id      4 sig. cmd_path        link_tx          error record push (1, 1, 3, 6 bits)
 credit                           6      cmd_path         link_tx          retired commands modulo 64
 fenced                           1      cmd_path         link_tx, regs    fence state
 cfg_wrlat, cfg_rdlat             5, 5   regs             cmd_path         dfi working copies
@@ -449,14 +449,14 @@ the cycle in which the first beat is taken from the write FIFOs, which is
 three cycles after WRITE_LEAD because the output stage and the pin register
 follow the pop. The following table gives the path of beat ``b``.
 
-==========================================================  ==================
-Step                                                        Cycle
-==========================================================  ==================
-Fetch toggle synchronizer and edge detect (core side)       F + 2 to F + 3
-Write buffer pushes beat ``b`` (4 + ``b`` after the request)   F + 6 + ``b`` to F + 7 + ``b``
-Write pointer synchronizer and compare (dfi side)           F + 9 + ``b`` to F + 11 + ``b``
-Beat popped                                                 F + WRITE_LEAD + 3 + ``b``
-==========================================================  ==================
+==============================================================  ==============================
+Step                                                            Cycle
+==============================================================  ==============================
+Fetch toggle synchronizer and edge detect (core side)           F + 2 to F + 3
+Write buffer pushes beat ``b`` (4 + ``b`` after the request)    F + 6 + ``b`` to F + 7 + ``b``
+Write pointer synchronizer and compare (dfi side)               F + 9 + ``b`` to F + 11 + ``b``
+Beat popped                                                     F + WRITE_LEAD + 3 + ``b``
+==============================================================  ==============================
 
 A beat must be present when it is popped, so WRITE_LEAD + 3 must be at least
 11, and a beat stays in its FIFO from its push to its pop, at most

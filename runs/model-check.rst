@@ -72,7 +72,7 @@ The MODEL_BUG=2 runs follow the receiver rule exactly as the interface states
 it, and both fail. A receiver that discards a duplicate sends nothing, so when
 the last flit that carries an ack is lost and the receiving side has nothing
 else to send, the sender's timeout replays draw no answer. The default models
-use the proposed fix (a duplicate owes an ack, sent in a CTRL flit if nothing
+use the fix (a duplicate owes an ack, sent in a CTRL flit if nothing
 else is waiting) and pass. The interface is unchanged. The fix and the
 scenario are described in the link model document (section 3).
 

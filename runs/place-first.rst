@@ -112,7 +112,7 @@ Cells (no macros)            76,982              77,242
 Cell area                    11,115 um2          11,174 um2
 Utilization (cells, taps)    55.5%               55.7%
 SLVT share of cells          14.9%               14.5%
-Global route overflow        0 (11 extra rounds) 0 (12 extra rounds)
+Global route overflow        0, 11 extra rounds  0, 12 extra rounds
 Global route wire length     960,329 um          956,515 um
 Slew violations              14,025              1
 Logic cells in pin bands     44                  0

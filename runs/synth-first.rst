@@ -51,16 +51,16 @@ that synthesis finds equal across module boundaries. The written netlist
 
 The following table compares the netlist with the plan's estimates.
 
-==============================  ===========  =================================
-Figure                          Netlist      Plan
-==============================  ===========  =================================
-Standard cells                  72,860       about 50,000 (ceiling 100,000)
-Flops                           13,943       about 12,000
-Cell area (LEF)                 9,912 um2    about 7,000 um2
-Macro area (LEF)                7,607 um2    7,600 um2
-Buffers and inverters           14,009       (ABC's buffering at 1000 ps)
-Vt mix by cell count            LVT 22.7%, RVT 55.6%, SLVT 21.7%  (SLVT at most 28%)
-==============================  ===========  =================================
+==============================  ====================================  =================================
+Figure                          Netlist                               Plan
+==============================  ====================================  =================================
+Standard cells                  72,860                                about 50,000 (ceiling 100,000)
+Flops                           13,943                                about 12,000
+Cell area (LEF)                 9,912 um2                             about 7,000 um2
+Macro area (LEF)                7,607 um2                             7,600 um2
+Buffers and inverters           14,009                                (ABC's buffering at 1000 ps)
+Vt mix by cell count            LVT 22.7%, RVT 55.6%, SLVT 21.7%      SLVT at most 28%
+==============================  ====================================  =================================
 
 The instance count is 46% over the plan's 50,000 and under the ceiling.
 link_rx is the largest unit (19,593 cells against 13,000 estimated), then
