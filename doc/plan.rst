@@ -353,9 +353,9 @@ slot_toggle                      25     write_buffer     link_tx          releas
 tag_push, tag_id                 1, 6   cmd_path         read_align       core pulse: RD accepted with this tag
 rd_outstanding                   6      read_align       cmd_path         tags in the tag FIFO (0 to 32)
 rd_issue                         1      cmd_path         read_align       dfi pulse: RD issued, one burst per port due
-err_rx_valid/ready/kind/id       1..6   link_rx         link_tx          error record push (1, 1, 3, 6 bits)
-err_wb_valid/ready/kind/id       1..6   write_buffer    link_tx          error record push (1, 1, 3, 6 bits)
-err_cmd_valid/ready/kind/id      4 sig. cmd_path        link_tx          error record push (1, 1, 3, 6 bits)
+err_rx_valid/ready/kind/id       1..6   link_rx          link_tx          error record push (1, 1, 3, 6 bits)
+err_wb_valid/ready/kind/id       1..6   write_buffer     link_tx          error record push (1, 1, 3, 6 bits)
+err_cmd_valid/ready/kind/id      1..6   cmd_path         link_tx          error record push (1, 1, 3, 6 bits)
 credit                           6      cmd_path         link_tx          retired commands modulo 64
 fenced                           1      cmd_path         link_tx, regs    fence state
 cfg_wrlat, cfg_rdlat             5, 5   regs             cmd_path         dfi working copies
