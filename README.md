@@ -11,9 +11,9 @@ SRAM macros, implemented with the team's own Yosys and OpenROAD Tcl.
 ![Placed lmb](doc/images/lmb_place.png)
 
 The picture is the placed design of run place-3 (runs/place-first.rst), drawn
-by `make picture` (flow/picture.py) and scaled to 1600 pixels: queue RFs at both ends of the south edge,
-write buffer macros at mid-length, replay RAMs upright in the TX half, pins
-in red.
+by `make picture` (flow/picture.py) and scaled to 1600 pixels. It shows the
+queue RFs at both ends of the south edge, the write buffer macros at
+mid-length, the replay RAMs upright in the TX half and the pins in red.
 
 ## Status
 
@@ -21,9 +21,11 @@ The block has a specification, RTL of every unit at full size, a passing
 self-checking testbench, model-checked link protocol, constraints for both
 modes and a flow through placement with timing met at SS. It is not signed
 off: clock tree, routing, GDS and the full sign-off run are the next work.
-The bench, coverage and mutant figures come from commit `c686c5c`, and the
-flow figures from run place-3 (runs/runs.csv), made on the RTL of commit
-`c738dc1` with the flow scripts of the commit that adds this README line.
+The bench, coverage and mutant figures come from commit `c686c5c`. The flow
+figures come from run place-3 (runs/runs.csv), made on the RTL of commit
+`c738dc1` (unchanged since) with the flow of commit `9cfa521`. A CI run of
+the same RTL and flow from a clean clone ended placement at +11.8 ps on
+core_clk, so the figure moves by a few picoseconds between runs.
 
 The following table gives each target against its measured figure.
 
