@@ -62,7 +62,12 @@ Buffers and inverters           14,009                                (ABC's buf
 Vt mix by cell count            LVT 22.7%, RVT 55.6%, SLVT 21.7%      SLVT at most 28%
 ==============================  ====================================  =================================
 
-The instance count is 46% over the plan's 50,000 and under the ceiling.
+The instance count is 46% over the plan's 50,000 and under the ceiling. The
+two write FIFOs hold 1,966 flops at depth 6, and each entry more adds two
+160-bit rows with their gates, so depths 7 and 8 only move the count further
+from 50,000. WRITE_FIFO_DEPTH therefore stays at 6, the depth nearest the
+plan's size, which the write lead derivation (plan 6.2) and the depth test
+support.
 link_rx is the largest unit (19,593 cells against 13,000 estimated), then
 cmd_path (12,243 against 5,000) and read_align (11,301 against 4,500). The
 cell area sets the outline: at 52% the core is 367.25 x 91.80 um, below the
