@@ -5,3 +5,4 @@ synth-first,synthesis,,,,,,9912
 place-1,placement,4.6,0,17.6,0,,11115
 place-2,placement (DPL-0036),,,,,,
 place-3,placement,17.1,0,17.6,0,,11174
+ci-clean-clone,placement,11.8,0,,,,

@@ -86,8 +86,9 @@ CI (`make ci`) runs `signoff run signoff/lmb.toml --only lock,design,bench`,
 the unit benches, the write FIFO depth test at depths 6, 7 and 8, the
 four-state check, the flow through placement, the early sign-off on the
 placed database, and the floorplan check together with its failing case. It
-ends with a line `ci: N passed, N failed`. A run on a clean clone took about
-35 minutes, most of it in placement (21 minutes) and the depth test (5).
+ends with a line `ci: N passed, N failed`. A run on a clean clone with an empty
+HOME passed all 12 steps in about 45 minutes, most of it in synthesis and
+placement (18 minutes) and the depth test (10).
 
 Stages are redone when the content of their inputs changes: each stage keeps
 a key file with the hashes of its inputs and settings. build/ should be a link
