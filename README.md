@@ -104,6 +104,12 @@ a plain folder too.
 - A RESTART that the host sent before a dfi reset, and that is decoded after
   the reset, ends the fence that the reset set. A reset count carried in
   RESTART would close this; the specification does not have one yet.
+- A codeword that read release has started when a dfi reset cuts its burst
+  short is finished from the queue rows it has, so its last beats are stale
+  and still go out as DATA. No bench case covers it yet.
+- A write beat missing at its due cycle, which the timing proof of plan 6.2
+  rules out, would only raise an RTL assertion and misalign the rest of that
+  burst.
 - At depth 6 the write lead of 10 leaves the FIFO exactly full in the worst
   case (plan 6.2), so the margin against an early beat is nil there.
 - Four mutants survive (27 of 30 and 19 of 20 are caught); the bench found no
