@@ -83,7 +83,9 @@ export MIN_CLK_ROUTING_LAYER := M4
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-export PLACE_DENSITY         := 0.70
+# The padded cells fill 62% of the free rows (GPL-0019). At a target of
+# 0.70, run route-1 had 50 bins of 5 x 5 um over 80% cell area after repair.
+export PLACE_DENSITY         := 0.65
 export SETUP_SLACK_MARGIN_PS := 0
 
 # ----------------------------------------------------------------------------
@@ -114,7 +116,10 @@ export HOLD_CELLS            := HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-export GRT_LAYER_ADJUSTMENTS := M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.10 M7 0.10
+# M2 carries the cells' pin access. Run route-1 (0.25 on M2 and M3) left
+# most of its first-pass markers on M2; 0.50 and 0.30 moved 28% of the M2
+# demand upward and still routed its database with no overflow.
+export GRT_LAYER_ADJUSTMENTS := M2 0.50 M3 0.30 M4 0.15 M5 0.15 M6 0.10 M7 0.10
 export DROUTE_END_ITER       := 64
 export ANTENNA_ROUNDS        := 3
 export ECO_SLACK_PS          := 0

@@ -68,7 +68,6 @@ if {$failing > 0} {
     -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
   set_dont_use $::env(HOLD_CELLS)
   detailed_placement -max_displacement {60 30}
-  filler_placement $::env(FILL_CELLS)
 
   set dirty [dict create]
   foreach inst [$block getInsts] {
@@ -103,6 +102,8 @@ if {$failing > 0} {
   }
   check_antennas -report_file $::env(REPORT_DIR)/eco_antennas.rpt
 
+  # Fill again after routing, as in the route stage
+  filler_placement $::env(FILL_CELLS)
   check_placement -verbose
   global_connect
   if {![design_is_routed]} {

@@ -1,5 +1,5 @@
 # ============================================================================
-# route.tcl : detailed route, antenna repair and filler cells
+# route.tcl : detailed route, antenna repair, then filler cells
 # ============================================================================
 
 source $::env(FLOW_DIR)/corners.tcl
@@ -14,15 +14,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 if {![grt::have_routes]} {
   error "the database holds no global route"
 }
-
-# ----------------------------------------------------------------------------
-# Filler cells
-# ----------------------------------------------------------------------------
-# Decap cells put in after routing can break spacing to the wires, so the
-# fill goes in first and the router works around it.
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-global_connect
 
 # ----------------------------------------------------------------------------
 # Detailed route
@@ -45,6 +36,15 @@ for {set round 0} {$round < $::env(ANTENNA_ROUNDS)} {incr round} {
   detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORT_DIR)/route_antennas.rpt
+
+# ----------------------------------------------------------------------------
+# Filler cells
+# ----------------------------------------------------------------------------
+# Fill goes in after routing, as in the stock flow. Placed before it (run
+# route-1), the 110,017 filler and decap cells doubled the instances that
+# the router holds, and its first pass used 31 GB.
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
 global_connect
 
 if {![design_is_routed]} {
