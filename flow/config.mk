@@ -27,7 +27,10 @@ cell_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(2)_$(1)_nldm_211120.lib.gz \
 
 export SS_LIBS       := $(foreach vt,LVT RVT SLVT,$(call cell_libs,SS,$(vt)))
 export FF_LIBS       := $(foreach vt,LVT RVT SLVT,$(call cell_libs,FF,$(vt)))
-export FILL_CELLS    := $(foreach vt,$(VT_TAGS),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
+# Fill goes in after routing. The kit's filler cells draw only their rails;
+# its decap cells draw M1 inside, which can break spacing to routed wires,
+# so the block carries no decap cells.
+export FILL_CELLS    := $(foreach vt,$(VT_TAGS),$(foreach cell,FILLERxp5 FILLER,$(cell)_ASAP7_75t_$(vt)))
 
 # ----------------------------------------------------------------------------
 # Synthesis

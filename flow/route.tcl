@@ -40,7 +40,8 @@ check_antennas -report_file $::env(REPORT_DIR)/route_antennas.rpt
 # ----------------------------------------------------------------------------
 # Filler cells
 # ----------------------------------------------------------------------------
-# Fill goes in after routing, as in the stock flow. Placed before it (run
+# Fill goes in after routing, as in the stock flow, and only the kit's
+# filler cells, which draw nothing but their rails. Placed before it (run
 # route-1), the 110,017 filler and decap cells doubled the instances that
 # the router holds, and its first pass used 31 GB.
 filler_placement $::env(FILL_CELLS)
