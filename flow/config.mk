@@ -123,7 +123,11 @@ export HOLD_CELLS            := HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_
 # most of its first-pass markers on M2; 0.50 and 0.30 moved 28% of the M2
 # demand upward and still routed its database with no overflow.
 export GRT_LAYER_ADJUSTMENTS := M2 0.50 M3 0.30 M4 0.15 M5 0.15 M6 0.10 M7 0.10
-export DROUTE_END_ITER       := 64
+# Detailed routing runs one pass on 12 threads. Run route-1's first pass
+# took 72 minutes on 8 threads and its second ran at about two hours, so the
+# markers that one pass leaves stand open for the next runs.
+export DROUTE_END_ITER       := 1
+export ROUTE_THREADS         := 12
 export ANTENNA_ROUNDS        := 3
 export ECO_SLACK_PS          := 0
 
@@ -152,7 +156,7 @@ CTS_SETTINGS       := $(CORNER_SETTINGS) PNR_DONT_USE MIN_ROUTING_LAYER MAX_ROUT
                       CTS_GATE_CELL CTS_BALANCE_PERCENTILE CTS_BALANCE_TOLERANCE_PS CTS_DELAY_CELL HOLD_SLACK_MARGIN_PS HOLD_BUFFER_PERCENT HOLD_CELLS \
                       SETUP_SLACK_MARGIN_PS
 GRT_SETTINGS       := $(CTS_SETTINGS) GRT_LAYER_ADJUSTMENTS CONGESTION_ITERATIONS
-ROUTE_SETTINGS     := $(CORNER_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
+ROUTE_SETTINGS     := $(CORNER_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER ROUTE_THREADS \
                       DROUTE_END_ITER ANTENNA_ROUNDS FILL_CELLS
 ECO_SETTINGS       := $(GRT_SETTINGS) $(ROUTE_SETTINGS) ECO_SLACK_PS
 FINAL_SETTINGS     := $(CORNER_SETTINGS)

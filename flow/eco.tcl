@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/corners.tcl
+set_thread_count $::env(ROUTE_THREADS)
 read_db $::env(STAGE_IN)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
