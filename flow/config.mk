@@ -123,10 +123,12 @@ export HOLD_CELLS            := HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_
 # most of its first-pass markers on M2; 0.50 and 0.30 moved 28% of the M2
 # demand upward and still routed its database with no overflow.
 export GRT_LAYER_ADJUSTMENTS := M2 0.50 M3 0.30 M4 0.15 M5 0.15 M6 0.10 M7 0.10
-# Detailed routing runs one pass on 12 threads. Run route-1's first pass
-# took 72 minutes on 8 threads and its second ran at about two hours, so the
-# markers that one pass leaves stand open for the next runs.
-export DROUTE_END_ITER       := 1
+# Detailed routing runs its first pass only (the router counts passes from
+# 0 and stops after the one named here), on 12 threads. Run route-1's first
+# pass took 72 minutes on 8 threads and its second ran at about two hours;
+# route-3's first took 48 minutes on 12 and its second was at 10% after 8.
+# The markers that one pass leaves stand open for the next runs.
+export DROUTE_END_ITER       := 0
 export ROUTE_THREADS         := 12
 export ANTENNA_ROUNDS        := 3
 export ECO_SLACK_PS          := 0
