@@ -56,6 +56,50 @@ proc snapshot {block} {
   return $cells
 }
 
+# The router can stop with DRT-1231 on a pin that lost its access point to
+# the new cells, on a net that the round did not touch (run route-3: three
+# register D and SI pins). The wires of those pins' nets are destroyed and
+# the route runs again, for at most three more rounds. The pins are read
+# from the error and from this stage's log, where every worker's message
+# stands.
+proc eco_route {block route_args} {
+  set log [file join [file dirname $::env(REPORT_DIR)] logs eco.log]
+  for {set round 0} {1} {incr round} {
+    if {![catch {detailed_route {*}$route_args} message]} {
+      return
+    }
+    set text $message
+    if {[file readable $log]} {
+      set file [open $log]
+      append text "\n" [read $file]
+      close $file
+    }
+    set pins [lmap {match pin} [regexp -all -inline -- {Pin (\S+) does not have access point} $text] {set pin}]
+    set pins [lsort -unique $pins]
+    if {![string match "*DRT-1231*" $message] && ![string match "*access point*" $message]} {
+      error $message
+    }
+    if {$round >= 3 || [llength $pins] == 0} {
+      error "detailed route still stops on pins without access points after $round rounds: $message"
+    }
+    set destroyed 0
+    foreach pin $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {\\ ""} $pin]]
+      }
+      if {$iterm eq "NULL"} {
+        error "DRT-1231 names $pin, which the database does not hold"
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+    puts "ECO: DRT-1231 on [llength $pins] pins, $destroyed wires destroyed, route round [expr {$round + 2}]"
+  }
+}
+
 if {$failing > 0} {
   remove_fillers
   set cells [snapshot $block]
@@ -95,11 +139,11 @@ if {$failing > 0} {
     -output_drc $::env(REPORT_DIR)/eco_drc.rpt \
     -droute_end_iter $::env(DROUTE_END_ITER) \
     -verbose 1]
-  detailed_route {*}$route_args
+  eco_route $block $route_args
   for {set round 0} {$round < $::env(ANTENNA_ROUNDS)} {incr round} {
     if {[check_antennas] == 0} break
     repair_antennas
-    detailed_route {*}$route_args
+    eco_route $block $route_args
   }
   check_antennas -report_file $::env(REPORT_DIR)/eco_antennas.rpt
 
