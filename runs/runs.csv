@@ -13,3 +13,8 @@ route-1-cts,clock tree,-8.0,-8.0,-22.1,,,
 route-1-grt,global route,-16.3,-74.4,-4.2,0,,12672
 route-1-drt,detailed route (first pass; later passes unfinished),,,,0,36294,
 route-2-grt,global route (stopped in hold repair),0.8,,,0,,
+route-3-place,placement (density 0.65),-16.1,-44.4,,,,
+route-3-cts,clock tree,-42.2,-155.5,1.9,,,
+route-3-grt,global route,-73.4,-264.4,5.0,0,,
+route-3-drt,detailed route (one pass),,,,0,29081,20176
+route-3-final,final (ECO held off; signoff full run),-82.2,-2431.0,-32.3,0,29081,20176

@@ -8,65 +8,67 @@ both ports in one BL16 burst. It is one flat block in ASAP7 at 1.0 GHz with
 four clocks (core_clk, dfi_clk, cfg_clk, scan_clk), about 73,000 cells and 10
 SRAM macros, implemented with the team's own Yosys and OpenROAD Tcl.
 
-![lmb after global routing](doc/images/lmb_grt.png)
+![lmb after detailed routing](doc/images/lmb_route.png)
 
-The picture is run route-1 after repair at global routing
-(runs/route-first.rst), drawn by flow/picture.py from that stage's DEF, with
-the clock trees, delay cells and hold buffers placed. It shows the queue RFs
-at both ends of the south edge, the write buffer macros at mid-length, the
-replay RAMs upright in the TX half and the pins in red. Detailed routing did
-not finish in this work, so no routed picture exists yet (`make
-picture-final` draws one with its wires). The placed picture of run place-3
-is doc/images/lmb_place.png.
+The picture is run route-3 after detailed routing (runs/route-3.rst), drawn
+by flow/picture.py from the final DEF (`make picture-final`), with its
+wires. It shows the queue RFs at both ends of the south edge, the write
+buffer macros at mid-length, the replay RAMs upright in the TX half and the
+pins in red. The picture of run route-1 at global routing is
+doc/images/lmb_grt.png, and the placed picture of run place-3 is
+doc/images/lmb_place.png.
 
 ## Status
 
-The flow has a script for every stage from RTL to a routed, filled and
-extracted database and its GDS (`make gds`), and `make signoff` adds the
-sign-off and the project's own checks. In this work the block was taken
-through scan stitching, the clock trees and global routing, and detailed
-routing had not finished when the work stopped, so the GDS and the full
-sign-off have not run. It is not signed off. The misses measured so far stand
-in signoff/pending and in the table below.
+The block reaches GDS from a clean checkout by `make signoff`, which also
+runs the whole sign-off and the project's own checks. Run route-3
+(runs/route-3.rst) took it there with the flow of commit `6ae42d1`: placed
+at density 0.65, stitched, clock trees, shift-mode hold, global routing
+with no overflow, one pass of detailed routing (29,081 router markers left),
+the ECO stage held off (it passes the routed database through), extraction
+and the KLayout GDS. `signoff run signoff/lmb.toml` ran in full, both modes
+at every corner, on that GDS. The block is not signed off: the misses below
+stand in signoff/pending, each with its figure.
 
 The bench, coverage and mutant figures come from commit `cb6c762` (RTL
-unchanged since). The layout figures come from run route-1
-(runs/route-first.rst), whose stages up to global routing ran with the flow
-of commit `d620143` and the global-route layer adjustments of `085cda1`.
-Its detailed routing runs the script of `7a9f4b6`. The committed settings
-of `085cda1` (hold margin 5 ps and the write buffer clock offset) were tried
-in run route-2 only as far as global-route repair. The functional SDC has
-budgeted the stitched scan ports since `d1f1a8d`, after route-1 was placed.
+unchanged since) and were measured again in the full run. The layout and
+timing figures come from run route-3, whose stages ran with the flow of
+`f2530c0` up to global routing, `336da85` for detailed routing and
+`6ae42d1` for the ECO and final stages (the commits in between changed only
+later stages). Figures marked route-1 are from runs/route-first.rst.
 
-The following table gives each target against its measured figure. "grt"
-figures come from run route-1 after repair at global route, with
-global-route parasitics for setup and hold and placement parasitics for the
-clock checks, all at SS unless noted.
+The following table gives each target against its measured figure. Timing
+figures are signoff's, on the extracted final database, at SS for setup and
+FF for hold unless noted.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Sustained reads | at most 6.0 core cycles per codeword | 6.0 | signoff bench, workload | met |
 | Sustained writes | at most 6.0 core cycles per codeword | 6.0 | signoff bench, workload | met |
 | Read latency | at most 15 core cycles | 11 (13 with a slow dfi_clk) | signoff bench, workload and skew | met |
-| Bench, coverage, mutants | all runs; 90% lines and branches; 26/30 and 14/20 | 17 of 17 items; 99.0% and 96.7%; 27/30 and 19/20 | signoff --only (CI) | met |
-| Crossings | every crossing listed with its structure | 7 of 7 items on the floorplan database | signoff --only crossings, scratch configuration | met before layout |
-| Size | about 50,000 instances, ceiling 100,000 | 73,503 cells after synthesis, 84,445 at grt (10,314 hold buffers) | synthesis, route-1 | under the ceiling, 47% over the plan |
+| Bench, coverage, mutants | all runs; 90% lines and branches; 26/30 and 14/20 | 17 of 17 items; 99.0% and 96.7%; 27/30 and 19/20 | signoff (CI and the full run) | met |
+| Crossings | every crossing listed with its structure | 3 unlisted in func mode: dfi_clk chain ends to scan_out ports timed on core_clk | signoff full run, route-3 | missed, in signoff/pending |
+| Size | about 50,000 instances, ceiling 100,000 | 73,503 cells after synthesis | synthesis | under the ceiling, 47% over the plan |
 | Outline | 4:1 at 52% starting utilization | 367.25 x 91.80 um core (4.001:1), 51.8% | `make check-outline` | met |
-| Scan chains | 16, balanced within one flop | 16 of 871 or 872 flops, 2 lockup latches | route-1, stitch stage | met |
-| Scan shift | every chain shifts at 10 ns | 16 of 16 chains, 2,808 shift cycles | `tests/scan/run.sh` on the route-1 grt netlist | met before routing |
-| Four-state | no unknown control output after reset | XCHECK PASS | `make xcheck` (CI) | met |
-| Setup, grt | no negative slack | WNS -16.3 ps, TNS -74.4 ps | route-1 | open, for the ECO stage |
-| Hold, grt | no negative slack | WNS -4.2 ps | route-1 | open, for the ECO stage |
-| Global route | no overflow | 0 | route-1 | met |
-| Insertion delay | at most 350 ps at the latest sink | 406.0 ps core_clk, 392.1 ps dfi_clk (nominal 323.9 and 327.7 ps) | `check-clocks`, route-1 grt | missed, in signoff/pending |
-| Port-register skew | at most 80 ps per interface, 50 ps from the mean | 33.2, 21.0, 19.4, 24.1, 3.3 ps; at most 32.5 ps from the mean | `check-clocks`, route-1 grt | met |
-| Other sinks | within 150 ps of nominal | at most 82.1 ps | `check-clocks`, route-1 grt | met |
-| Hold buffers | under 10% of cell area | 8.3% (1,052 of 12,672 um2) | `check-hold-area`, route-1 grt | met at grt |
-| Vt mix | SLVT at most 28% of cells | 15.1% | `check-vt`, route-1 grt | met at grt |
-| Early sign-off | lock, placement, sdc, constrained, exceptions | PARTIAL, every judged check passes | `make early` on the stitched database | met |
-| Detailed routing, GDS, full sign-off in both modes, IR drop, DRC, LVS, views | as the limits file | not reached in this work (see below) | | open |
-
-
+| Scan chains | 16, balanced within one flop | 16 of 871 or 872 flops, 2 lockup latches | route-3, stitch stage | met |
+| Setup, func | no negative slack | WNS -82.2 ps, 157 endpoints, -2.431 ns in all (port 0 queue RF read enables) | signoff, route-3 | missed, in signoff/pending |
+| Hold, func | no negative slack | -32.3 ps at FF (495 endpoints), -17.8 at TT, -7.6 at SS | signoff, route-3 | missed, in signoff/pending |
+| Hold, shift | no negative slack | -33.7 ps at FF (725 endpoints) | signoff, route-3 | missed, in signoff/pending |
+| Slew | at most 320 ps | 222 pins over at SS, worst 536.6 ps (a scan-in pin) | signoff, route-3 | missed, in signoff/pending |
+| Global route | no overflow | 0 | route-3 | met |
+| Detailed route | no marker, no open or short | 29,081 router markers after one pass; 1,150 shorts in the GDS trace | route-3, signoff routing and lvs | missed, in signoff/pending |
+| Insertion delay | at most 350 ps at the latest sink | 426.7 ps core_clk, 401.7 ps dfi_clk | `check-clocks`, route-3 final (SPEF) | missed, in signoff/pending |
+| Port-register skew | at most 80 ps per interface, 50 ps from the mean | 16.9, 10.9, 25.6, 38.2, 5.0 ps; at most 26.9 ps from the mean | `check-clocks`, route-3 final | met |
+| Scheduled offsets | within 150 ps of nominal, on target within 30 ps | write buffer macros 16.8 ps from nominal, 53.7 ps from their -50 ps target | `check-clocks`, route-3 final | target missed, in signoff/pending |
+| Other sinks | within 150 ps of nominal | at most 63.4 ps | `check-clocks`, route-3 final | met |
+| Clock slew | at most 60 ps at TT | 32 of 13,943 clock pins over, worst 78.5 ps | signoff clocks, route-3 | missed, in signoff/pending |
+| Hold buffers | under 10% of cell area | 6.8% (8,266 buffers, 843.6 um2) | `check-hold-area`, route-3 final | met |
+| Vt mix | SLVT at most 28% of cells | 15.6% | `check-vt`, route-3 final | met |
+| Gate-level simulation | bench passes on both netlists | 22 of 22 items | signoff gatesim, route-3 | met |
+| Equivalence | final netlist equals the synthesized one | 6 of 6 items (scan held off) | signoff equiv, route-3 | met |
+| IR drop, power | at most 5% drop | passed (2 of 2, 6 of 6) | signoff ir and power, route-3 | met, with typical-only macro power |
+| DRC | the kit's deck finds nothing | 19 of 22 rule groups fail in 74 of 370 windows | signoff drc, route-3 | missed, in signoff/pending |
+| Hand-off views | GDS, LEF, Liberty SS and FF, netlists, SPEF, SDC for func and shift | all 9 written; `make check-views` 27 checks, 0 failures | `make views`, route-3 | written |
 ## Layout of the repository
 
 | Folder | Contents |
@@ -141,24 +143,42 @@ following figures.
 
 ## Open items
 
-- Detailed routing of run route-1 did not finish: its first pass took 72
-  minutes on 8 threads, beside other runs, and left 36,294 violations, and
-  the second pass, at about two hours a pass, was stopped at 10%. The ECO
-  stage, the final stage, the GDS, the hand-off views and `signoff run` on
-  the GDS have therefore not run on this design, and setup and hold with
-  extracted parasitics, IR drop, DRC and LVS are unmeasured. The scripts for
-  all of them are in place (`make signoff`, `make views`) but have run only
-  up to global routing here.
-- Insertion delay misses the 350 ps limit (406 and 392 ps at global route,
-  signoff/pending). The local trees behind the clock gates and the leaves
-  that hold repair loaded end last. Reordering the chains by clock gate would
-  take most hold buffers off the scan paths between local trees.
-- The committed settings (hold margin 5 ps, write buffer macros 50 ps early)
-  are those of run route-2, which reached global-route repair only (+0.8 ps
-  setup after its setup repair). Run route-1 had neither, so `check-clocks`
-  on route-1 also reports the write buffer offset as missed.
-- The SI pins of the scan flops keep their hold checks in functional mode;
-  most of the 10,314 hold buffers sit on scan paths between local trees.
+- Detailed routing runs one pass. Run route-3's pass left 29,081 router
+  markers (M2 end-of-line keep-out 7,869, rechecks on M2 and M3 7,475),
+  spread evenly over the logic area, and the GDS trace finds 1,150 shorts.
+  The router's second pass runs at about 80 minutes on 12 threads, and
+  route-1's second pass ran at about two hours on 8, so a clean route needs
+  either several hours of routing or a placement and layer setup that
+  leaves the first pass far fewer markers. The placement density (0.70 to
+  0.65) and the M2/M3 global-route adjustments (0.25 to 0.50/0.30) cut the
+  first pass's markers by 20% only.
+- The ECO stage is held off (threshold -1000 ps). Its round on route-3
+  (1,189 cells, 4,823 nets) made the router redo a whole first pass and stop
+  on four register pins without access points (DRT-1231). The retry that
+  destroys those nets' wires is scripted (fe39d90) but has not run to the
+  end, so setup, hold and slew misses stand as routed.
+- Setup misses by 82.2 ps at SS on the port 0 queue RFs' read enables, on
+  paths of 27 cells from the link TX acknowledge registers across the strip.
+  A late clock offset on those RFs would meet them, but the design review
+  keeps offsets early only (R12) and the rclk pins already arrive after
+  350 ps. Cutting that path in the RTL, from this report line, is the
+  remaining fix.
+- Hold misses at FF in both modes (495 and 725 endpoints, at most 33.7 ps)
+  sit mostly on scan-in pins. The chains, stitched by location before the
+  tree is built, pass from one leaf buffer to the next; ordering each chain
+  by leaf net after the tree would take most of these paths, and most of
+  the 7,538 hold buffers of the tree stage, away.
+- Insertion delay misses the 350 ps limit (signoff/pending); the latest
+  local trees sit behind the clock gates and the balance aims at their 90th
+  percentile.
+- The crossings check finds three chains whose last flop is on dfi_clk
+  while the functional SDC budgets scan_out against core_clk.
+- The structure check lists constant and unread AXI pins that the interface
+  specification defines (reserved register bits read 0, bresp is OKAY or
+  SLVERR, the low two address bits are ignored); they are not yet listed
+  under [[allow]] in signoff/lmb.toml.
+- The block carries no decap cells: the kit's decap cells draw M1 inside
+  and are not placed after routing.
 - A RESTART that the host sent before a dfi reset, and that is decoded after
   the reset, ends the fence that the reset set. A reset count carried in
   RESTART would close this; the specification does not have one yet.
