@@ -250,3 +250,29 @@ Run by make on the final database and its SPEF, beside the full sign-off:
    PASS slvt_cell_percent                                          15.6         28
    PASS core_aspect                                               4.001   4+-0.020
    PASS start_utilization                                          51.8  52+-0.500
+
+The rest of the run:
+
+.. code-block:: text
+
+   FAIL  rtl          5 of 6 items passed, 2602 s
+           fail registers: 10 of 14023 registers' next states differ from the RTL: u_cmd_path.line_slot_q[1][0], u_cmd_path.line_slot_q[1][1], u_cmd_path.line_slot_q[1][2], u_cmd_path.line_slot_q[1][3], u_cmd_path.line_slot_q[1][4] and 5 more
+           note: 42 registers of the final netlist have no partner: scan_lockup_0_0, scan_lockup_3_1, u_cmd_path.line_slot_q[0][5], u_cmd_path.line_slot_q[0][6], u_cmd_path.line_slot_q[0][7] and 37 more
+   FAIL  routing      4 of 47 items passed, 2836 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for lmb: run once with --record, and commit it
+   SIGNOFF FAIL lmb (not signed off): 19 passed; failed: rtl, structure, crossings, routing, drc, lvs, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Figures of the run: cell area 12,426 um2, wire length 853,970 um, power
+106.77 mW, IR drop 1.12% (VDD) and 1.34% (VSS) against 3%.
+
+The shift simulation (`make check-scan`) passed 16 of 16 chains on the final
+netlist at 10 ns, `check-scan-trace` traced every chain through the final
+database, and `offset-table` wrote the table (build/lmb/reports). The own
+checks' bad-input twins and `make xcheck` were not run again on this
+database; tests/signoff.sh runs them after the sign-off, and had not reached
+them when this record was written.

@@ -28,7 +28,10 @@ with no overflow, one pass of detailed routing (29,081 router markers left),
 the ECO stage held off (it passes the routed database through), extraction
 and the KLayout GDS. `signoff run signoff/lmb.toml` ran in full, both modes
 at every corner, on that GDS. The block is not signed off: the misses below
-stand in signoff/pending, each with its figure.
+stand in signoff/pending, each with its figure. The run's last line was
+`SIGNOFF FAIL lmb (not signed off): 19 passed; failed: rtl, structure,
+crossings, routing, drc, lvs, slack, clocks, electrical, record`; the
+pending rows were written after it.
 
 The bench, coverage and mutant figures come from commit `cb6c762` (RTL
 unchanged since) and were measured again in the full run. The layout and
@@ -66,7 +69,11 @@ FF for hold unless noted.
 | Vt mix | SLVT at most 28% of cells | 15.6% | `check-vt`, route-3 final | met |
 | Gate-level simulation | bench passes on both netlists | 22 of 22 items | signoff gatesim, route-3 | met |
 | Equivalence | final netlist equals the synthesized one | 6 of 6 items (scan held off) | signoff equiv, route-3 | met |
-| IR drop, power | at most 5% drop | passed (2 of 2, 6 of 6) | signoff ir and power, route-3 | met, with typical-only macro power |
+| RTL match | final netlist matches the RTL | 5 of 6 items: 10 registers of u_cmd_path.line_slot_q differ, by names of an unpacked array | signoff rtl, route-3 | missed, in signoff/pending |
+| Scan shift | every chain shifts at 10 ns | 16 of 16 chains on the final netlist | `check-scan`, route-3 | met |
+| IR drop, power | drop at most 3% | VDD 1.12%, VSS 1.34%; 106.77 mW on the workload | signoff ir and power, route-3 | met, an estimate: the macros have typical-only views |
+| Routing check | no router marker, open or short | 43 of 47 items fail | signoff routing, route-3 | missed, in signoff/pending |
+| Early sign-off | lock, placement, sdc, constrained, exceptions | PARTIAL, every judged check passes | `make early` on the stitched database (CI) | met |
 | DRC | the kit's deck finds nothing | 19 of 22 rule groups fail in 74 of 370 windows | signoff drc, route-3 | missed, in signoff/pending |
 | Hand-off views | GDS, LEF, Liberty SS and FF, netlists, SPEF, SDC for func and shift | all 9 written; `make check-views` 27 checks, 0 failures | `make views`, route-3 | written |
 ## Layout of the repository
@@ -116,10 +123,10 @@ lock,design,bench,coverage,mutants`, the unit benches, the write FIFO depth
 test at depths 6, 7 and 8, the four-state check, the flow through placement
 and scan stitching, the early sign-off on the stitched database, and the
 floorplan check together with its failing case. It ends with a line
-`ci: N passed, N failed`. A run on a clean clone of commit `d1f1a8d` with
-an empty HOME passed all 13 steps in about 57 minutes beside the routing
-run, most of it in synthesis and placement (29 minutes) and the depth test
-(16 minutes).
+`ci: N passed, N failed`. A run on a clean clone of commit `f141006` (the
+CI steps' inputs are unchanged since) with an empty HOME passed all 13 steps
+in about 64 minutes beside the detailed-routing run, most of it in
+synthesis and placement (35 minutes) and the depth test (16 minutes).
 
 Stages are redone when the content of their inputs changes: each stage keeps
 a key file with the hashes of its inputs and settings. build/ should be a link
