@@ -51,7 +51,7 @@ FF for hold unless noted.
 | Read latency | at most 15 core cycles | 11 (13 with a slow dfi_clk) | signoff bench, workload and skew | met |
 | Bench, coverage, mutants | all runs; 90% lines and branches; 26/30 and 14/20 | 17 of 17 items; 99.0% and 96.7%; 27/30 and 19/20 | signoff (CI and the full run) | met |
 | Crossings | every crossing listed with its structure | 3 unlisted in func mode: dfi_clk chain ends to scan_out ports timed on core_clk | signoff full run, route-3 | missed, in signoff/pending |
-| Size | about 50,000 instances, ceiling 100,000 | 73,503 cells after synthesis | synthesis | under the ceiling, 47% over the plan |
+| Size | about 50,000 instances, ceiling 100,000 | 72,275 cells in the synthesized netlist; 12,426 um2 of cells at the final stage | signoff size and placement, route-3 | under the ceiling, 45% over the plan |
 | Outline | 4:1 at 52% starting utilization | 367.25 x 91.80 um core (4.001:1), 51.8% | `make check-outline` | met |
 | Scan chains | 16, balanced within one flop | 16 of 871 or 872 flops, 2 lockup latches | route-3, stitch stage | met |
 | Setup, func | no negative slack | WNS -82.2 ps, 157 endpoints, -2.431 ns in all (port 0 queue RF read enables) | signoff, route-3 | missed, in signoff/pending |
@@ -75,7 +75,9 @@ FF for hold unless noted.
 | Routing check | no router marker, open or short | 43 of 47 items fail | signoff routing, route-3 | missed, in signoff/pending |
 | Early sign-off | lock, placement, sdc, constrained, exceptions | PARTIAL, every judged check passes | `make early` on the stitched database (CI) | met |
 | DRC | the kit's deck finds nothing | 19 of 22 rule groups fail in 74 of 370 windows | signoff drc, route-3 | missed, in signoff/pending |
+| Structure | no unlisted constant output or unread input | 12 constant AXI outputs and 25 unread AXI inputs that the interface defines, not yet listed under [[allow]] | signoff structure, route-3 | missed, in signoff/pending |
 | Hand-off views | GDS, LEF, Liberty SS and FF, netlists, SPEF, SDC for func and shift | all 9 written; `make check-views` 27 checks, 0 failures | `make views`, route-3 | written |
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -200,7 +202,7 @@ following figures.
 - Four mutants survive (27 of 30 and 19 of 20 are caught); the bench found no
   pin that changes for three of them, and the fourth only moves the fence by a
   cycle, which the specification does not bound.
-- Size is 47% over the plan's estimate of 50,000 instances, within the
+- Size is 45% over the plan's estimate of 50,000 instances, within the
   100,000 ceiling. WRITE_FIFO_DEPTH stays at 6, the depth nearest the plan's
   size.
 - The own-check targets in flow/checks.mk depend on the database they read,
