@@ -276,3 +276,21 @@ database, and `offset-table` wrote the table (build/lmb/reports). The own
 checks' bad-input twins and `make xcheck` were not run again on this
 database; tests/signoff.sh runs them after the sign-off, and had not reached
 them when this record was written.
+
+tests/signoff.sh then ran the own checks beside their bad inputs. Those
+finished when this record was written:
+
+.. code-block:: text
+
+   check-scan          scan shift: 16 passed, 0 failed
+   check-scan-fails    scan shift failed on the broken chain as it must
+   check-scan-trace    Scan stitch: chains of 871 to 872 flops traced and checked
+   check-stitch-fails  the stitch check failed on every fault as it must
+   check-clocks        FAIL (insertion delay and the write buffer offset, as above)
+   check-clocks-fails  FAIL offset/u_no_such_unit*/sinks (the bad input refused)
+   check-hold-area     hold_area: CHECK PASSED
+
+check-hold-area-fails, check-vt and check-outline with their bad inputs,
+offset-table-fails, xcheck and xcheck-fails were still running or queued
+when the work stopped; their by-hand runs on this database (check-vt,
+check-outline, offset-table) passed, and xcheck passed in CI.
