@@ -51,6 +51,24 @@ names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to the next"
 
 # ----------------------------------------------------------------------------
+# Register port bits that the interface defines as fixed or ignored
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp[0]", "axi_rresp", "axi_rdata[17]", "axi_rdata[20]", "axi_rdata[21]", "axi_rdata[23]",
+          "axi_rdata[24]", "axi_rdata[25]", "axi_rdata[28]", "axi_rdata[29]", "axi_rdata[31]"]
+reason = "Leafhopper-LMB interface, sections 1.5 and 5: a response is OKAY (0) or SLVERR (2), so bit 0 is always 0, and no read fails; reserved bits read 0, and these read-data bits are reserved in every register"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_wdata[13]", "axi_wdata[14]",
+          "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]",
+          "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]",
+          "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[2]",
+          "axi_wstrb[3]"]
+reason = "Leafhopper-LMB interface, sections 1.5 and 5: the low two address bits are ignored; no register has a writable bit above bit 12, so those data bits and the strobes of bytes 2 and 3 select nothing"
+
+# ----------------------------------------------------------------------------
 # Clock-domain crossings
 # ----------------------------------------------------------------------------
 [[crossing]]
@@ -68,6 +86,13 @@ from   = ["u_cmd_path.fetch_toggle_q", "u_cmd_path.issue_gray_q", "u_cmd_path.wr
           "u_reset_bridge.core_ack_q", "u_reset_bridge.core_req_q", "u_reset_bridge.dfi_ack_q", "u_reset_bridge.dfi_req_q",
           "u_dfi_reset_sync.rst"]
 reason = "cyclic Gray pointers, request toggles and handshake levels, each into an lmb_sync; the dfi reset state into the register domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["*"]
+to     = ["scan_out"]
+modes  = ["func"]
+reason = "scan_out shows the last flop of its chain, which may sit in the dfi_clk tree; in the functional mode the port carries no function and keeps only the core_clk budget that the functional constraints give it; shift mode times every chain on scan_clk"
 
 [[crossing]]
 scheme = "qualified"
