@@ -118,7 +118,7 @@ $$(BUILD)/$(1).odb: $$(BUILD)/$(1).key
 $(1): $$(BUILD)/$(1).odb
 endef
 
-$(eval $(call stage,cts,$(BUILD)/stitch.odb,flow/cts.tcl flow/clock_taps.tcl flow/clock_trunk.tcl flow/offsets.tcl,$(CTS_SETTINGS),$(SDC_FUNC)))
+$(eval $(call stage,cts,$(BUILD)/stitch.odb,flow/cts.tcl flow/clock_taps.tcl flow/clock_trunk.tcl flow/offsets.tcl flow/scan_stitch.tcl,$(CTS_SETTINGS),$(SDC_FUNC)))
 $(eval $(call stage,hold,$(BUILD)/cts.odb,flow/shift_hold.tcl,$(CTS_SETTINGS),$(SDC_SHIFT)))
 $(eval $(call stage,grt,$(BUILD)/hold.odb,flow/grt.tcl,$(GRT_SETTINGS),$(SDC_FUNC)))
 $(eval $(call stage,route,$(BUILD)/grt.odb,flow/route.tcl,$(ROUTE_SETTINGS),$(SDC_FUNC)))

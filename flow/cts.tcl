@@ -110,6 +110,21 @@ set reach {100 60}
 detailed_placement -max_displacement $reach
 
 # ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+# Each chain keeps its flops and ends, and steps from leaf net to leaf net of
+# the built tree as seldom as it can (scan_stitch.tcl), which rewrites the
+# chain list for the shift simulation. The new scan steps are repaired as
+# free nets, as at the stitch, then held again for functional timing.
+set ::env(SCAN_REORDER) 1
+source $::env(FLOW_DIR)/scan_stitch.tcl
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_mode scan_en}]
+repair_design
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
+detailed_placement -max_displacement $reach
+
+# ----------------------------------------------------------------------------
 # Port budgets against the built tree
 # ----------------------------------------------------------------------------
 set ::clock_tree_built 1

@@ -1,15 +1,24 @@
 # ============================================================================
 # scan_stitch.tcl : scan chains stitched by location
 # ============================================================================
+# Three uses:
+#   run on its own          stitch the placed database, repair, check, write
+#   SCAN_CHECK_ONLY=1       trace and check a stitched database, write nothing
+#   SCAN_REORDER=1          sourced by the clock-tree stage on its open
+#                           database: reorder each chain by clock leaf, then
+#                           trace, check and report as above
 
-source $::env(FLOW_DIR)/libraries.tcl
-read_db $::env(STAGE_IN)
-read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+set reordering [expr {[info exists ::env(SCAN_REORDER)] && $::env(SCAN_REORDER)}]
+if {!$reordering} {
+  source $::env(FLOW_DIR)/libraries.tcl
+  read_db $::env(STAGE_IN)
+  read_sdc $::env(SDC_FILE)
+  source $::env(PLATFORM_DIR)/setRC.tcl
 
-set_dont_use $::env(PNR_DONT_USE)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_dont_use $::env(PNR_DONT_USE)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
 
 set block  [ord::get_db_block]
 set db     [ord::get_db]
@@ -19,7 +28,7 @@ set no_end [concat $::env(SCAN_NO_END)]
 
 # With SCAN_CHECK_ONLY=1 a database stitched before (and perhaps repaired
 # since) is only traced, checked and reported, and nothing is written
-set stitching [expr {!([info exists ::env(SCAN_CHECK_ONLY)] && $::env(SCAN_CHECK_ONLY))}]
+set stitching [expr {!([info exists ::env(SCAN_CHECK_ONLY)] && $::env(SCAN_CHECK_ONLY)) && !$reordering}]
 
 proc um {value} {
   return [expr {$value / double($::dbu)}]
@@ -521,6 +530,187 @@ proc scan_loads {net} {
   return $found
 }
 
+# ----------------------------------------------------------------------------
+# Reorder by clock leaf
+# ----------------------------------------------------------------------------
+# Once the trees are built, a step between flops on two leaf nets of the tree
+# carries the skew between those leaves. In run route-3, stitched by location
+# alone, 9,630 of the 13,925 steps joined two leaves, and hold repair at the
+# fast corner put buffers on 6,400 of them (6,400 of its 7,538 buffers); no
+# step within one leaf needed a buffer. Each run of flops between lockups
+# (one clock root and edge) keeps its members, its first and its last flop;
+# the flops between are visited leaf by leaf, each leaf's flops nearest
+# first, the nearest leaf next, and the last flop's leaf at the end.
+proc leaf_of {inst} {
+  return [[$inst findITerm CLK] getNet]
+}
+
+# Greedy nearest-neighbour walk through insts from a point
+proc nearest_walk {insts x y} {
+  set walk {}
+  set left $insts
+  while {[llength $left] > 0} {
+    set best 0
+    set best_distance inf
+    set i 0
+    foreach inst $left {
+      lassign [center $inst] ix iy
+      set d [expr {abs($ix - $x) + abs($iy - $y)}]
+      if {$d < $best_distance} {
+        set best_distance $d
+        set best $i
+      }
+      incr i
+    }
+    set inst [lindex $left $best]
+    set left [lreplace $left $best $best]
+    lappend walk $inst
+    lassign [center $inst] x y
+  }
+  return $walk
+}
+
+# Flops of one run: first and last stay, the rest go leaf by leaf
+proc leaf_order {run} {
+  if {[llength $run] < 4} {
+    return $run
+  }
+  set first [lindex $run 0]
+  set last  [lindex $run end]
+  set groups [dict create]
+  foreach inst [lrange $run 1 end-1] {
+    dict lappend groups [leaf_of $inst] $inst
+  }
+  set final_leaf [leaf_of $last]
+  lassign [center $first] x y
+  set order [list $first]
+  set start_leaf [leaf_of $first]
+  if {$start_leaf ne $final_leaf && [dict exists $groups $start_leaf]} {
+    set walk [nearest_walk [dict get $groups $start_leaf] $x $y]
+    lappend order {*}$walk
+    lassign [center [lindex $walk end]] x y
+    dict unset groups $start_leaf
+  }
+  while {[dict size $groups] > 0} {
+    set next ""
+    set best_distance inf
+    dict for {leaf members} $groups {
+      if {$leaf eq $final_leaf && [dict size $groups] > 1} continue
+      foreach inst $members {
+        lassign [center $inst] ix iy
+        set d [expr {abs($ix - $x) + abs($iy - $y)}]
+        if {$d < $best_distance} {
+          set best_distance $d
+          set next $leaf
+        }
+      }
+    }
+    set walk [nearest_walk [dict get $groups $next] $x $y]
+    lappend order {*}$walk
+    lassign [center [lindex $walk end]] x y
+    dict unset groups $next
+  }
+  lappend order $last
+  return $order
+}
+
+proc leaf_changes {insts} {
+  set changes 0
+  for {set i 1} {$i < [llength $insts]} {incr i} {
+    if {[leaf_of [lindex $insts $i-1]] ne [leaf_of [lindex $insts $i]]} {
+      incr changes
+    }
+  }
+  return $changes
+}
+
+if {$reordering} {
+  set changes_before 0
+  set changes_after  0
+  set rewired        0
+  set stale          {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    # The chain as it stands, from scan_in to scan_out
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+      error "scan reorder: scan_in\[$chain\] is missing or unconnected"
+    }
+    set net      [$port getNet]
+    set elements {}
+    while {1} {
+      set loads [scan_loads $net]
+      if {[llength $loads] != 1} {
+        error "scan reorder: chain $chain has [llength $loads] scan loads after [llength $elements] elements"
+      }
+      lassign [lindex $loads 0] kind inst inverted
+      if {$kind eq "port"} break
+      lappend elements [list $kind $inst]
+      set net [[$inst findITerm [expr {$kind eq "flop" ? "QN" : "Q"}]] getNet]
+      if {$net eq "NULL"} {
+        error "scan reorder: chain $chain stops at [$inst getName]"
+      }
+    }
+
+    # Runs of flops of one clock root and edge, cut at lockups
+    set runs {}
+    set run  {}
+    set key  ""
+    foreach element $elements {
+      lassign $element kind inst
+      if {$kind eq "lockup"} {
+        if {[llength $run] > 0} { lappend runs $run }
+        set run {}
+        set key ""
+        continue
+      }
+      set this [list $root_of_flop($inst) $falling_of($inst)]
+      if {$this ne $key && [llength $run] > 0} {
+        lappend runs $run
+        set run {}
+      }
+      set key $this
+      lappend run $inst
+    }
+    if {[llength $run] > 0} { lappend runs $run }
+
+    set names {}
+    foreach element $elements {
+      lappend names [[lindex $element 1] getName]
+    }
+    foreach run $runs {
+      set order [leaf_order $run]
+      incr changes_before [leaf_changes $run]
+      incr changes_after  [leaf_changes $order]
+      array unset before
+      for {set i 1} {$i < [llength $run]} {incr i} {
+        set before([lindex $run $i]) [lindex $run $i-1]
+      }
+      for {set i 1} {$i < [llength $order]} {incr i} {
+        set inst [lindex $order $i]
+        set prev [lindex $order $i-1]
+        if {$before($inst) eq $prev} continue
+        set si [$inst findITerm SI]
+        lappend stale [[$si getNet] getName]
+        $si disconnect
+        $si connect [[$prev findITerm QN] getNet]
+        incr rewired
+      }
+      # The plan that the trace below must find
+      set at [lsearch -exact $names [[lindex $run 0] getName]]
+      set names [lreplace $names $at [expr {$at + [llength $run] - 1}] {*}[lmap inst $order {$inst getName}]]
+    }
+    set planned($chain) $names
+  }
+  # Buffers that repair put on the old steps go once nothing is left on them
+  foreach name [lsort -unique $stale] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      drop_dangling $net
+    }
+  }
+  puts "Scan reorder: $rewired scan inputs rewired, steps between clock leaves $changes_before before, $changes_after after"
+}
+
 set failures {}
 foreach inst $flops {
   set in_chain($inst) -1
@@ -610,7 +800,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   if {[matches $last $no_end]} {
     lappend failures "chain $chain ends on synchronizer stage $last"
   }
-  if {$stitching && $names ne $planned($chain)} {
+  if {($stitching || $reordering) && $names ne $planned($chain)} {
     lappend failures "chain $chain differs from its plan"
   }
   set length($chain) [llength $flop_names]
