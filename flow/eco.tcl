@@ -106,7 +106,10 @@ if {$failing > 0} {
   set eco_count [llength [$block getInsts]]
 
   global_route -start_incremental
+  # Scan nets are repaired as free nets, as at global route
+  unset_case_analysis [get_ports {scan_mode scan_en}]
   repair_design
+  set_case_analysis 0 [get_ports {scan_mode scan_en}]
   unset_dont_use $::env(HOLD_CELLS)
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN_PS) -skip_pin_swap -max_passes 4
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN_PS) \

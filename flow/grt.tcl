@@ -31,7 +31,12 @@ report_worst_slack -min -digits 1
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 set reach {100 60}
+# The scan nets switch in shift mode, which case analysis on the test pins
+# hides from repair_design: run route-3 ended with a scan_in net at 524 ps
+# of slew on its first SI pin. They are repaired as free nets here too.
+unset_case_analysis [get_ports {scan_mode scan_en}]
 repair_design
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
 global_route -start_incremental
 detailed_placement -max_displacement $reach
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/grt_congestion_design.rpt

@@ -36,7 +36,10 @@ check() {
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-signoff run signoff/lmb.toml -j "$jobs" 2>&1 | tee "$log_dir/signoff.log"
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
+# the main figures
+# shellcheck disable=SC2086
+signoff run signoff/lmb.toml -j "$jobs" ${SIGNOFF_ARGS:-} 2>&1 | tee "$log_dir/signoff.log"
 verdict=$(tail -n 1 "$log_dir/signoff.log")
 case "$verdict" in
   "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;;
