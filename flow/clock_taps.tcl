@@ -25,6 +25,22 @@ namespace eval clock_taps {
     return $detached
   }
 
+  # Registers with an early scheduled offset come off the tree like the
+  # macros, and are hung on it again at the level that their offset asks for
+  proc detach_register_clocks {block offsets} {
+    set detached {}
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || ![regexp {^(SDF|DFF)} [$master getName]]} continue
+      if {[scheduled_offset [$inst getName] $offsets] >= 0} continue
+      set iterm [$inst findITerm CLK]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      lappend detached [list [$inst getName] CLK [[$iterm getNet] getName]]
+      $iterm disconnect
+    }
+    return $detached
+  }
+
   # Clock buffers and inverters that the tree builder added pass the clock on
   proc passes_clock {inst} {
     set master [[$inst getMaster] getName]
@@ -111,8 +127,9 @@ namespace eval clock_taps {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
 
-  # Each macro clock pin joins the leaf net nearest to it, or the ancestor
-  # of that leaf whose arrival best matches the pin's scheduled offset
+  # Each detached clock pin (a macro's, or a register's with an early
+  # offset) joins the leaf net nearest to it, or the ancestor of that leaf
+  # whose arrival best matches the pin's scheduled offset
   proc attach_macro_clocks {block detached offsets report} {
     set trees [dict create]
     set file [open $report w]

@@ -28,6 +28,8 @@ set block [ord::get_db_block]
 # tree at the level that their scheduled offset asks for.
 set macro_pins [clock_taps::detach_macro_clocks $block]
 puts "Macro clock pins detached: [llength $macro_pins]"
+set register_pins [clock_taps::detach_register_clocks $block $clock_offsets]
+puts "Register clock pins detached for early offsets: [llength $register_pins]"
 
 # ----------------------------------------------------------------------------
 # Clock gates
@@ -54,8 +56,14 @@ puts "Clock gates on $::env(CTS_GATE_CELL): $gates"
 set cts_nets {}
 if {$::env(CTS_TRUNK_LEVELS) > 0} {
   source $::env(FLOW_DIR)/clock_trunk.tcl
+  # Double spacing at the layers' own width. The kit's rules bar a width
+  # that is an even multiple of the minimum (M4.W.3 to M6.W.3), and wide
+  # trunk wires broke its rectangle and bend rules too (route-3 sign-off).
+  # Routing the trunk nets alone on the route-4 tree database, the router
+  # had 184 markers at double width, 163 at triple width and 18 at the
+  # layers' width when 60% through its first pass.
   create_ndr -name clock_trunk \
-    -width   {M4 0.048 M5 0.048 M6 0.064 M7 0.064} \
+    -width   {M4 0.024 M5 0.024 M6 0.032 M7 0.032} \
     -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
   set ndr [$block findNonDefaultRule clock_trunk]
   foreach port $::env(CTS_TRUNK_CLOCKS) {
@@ -88,12 +96,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Macro clock taps
-# ----------------------------------------------------------------------------
-clock_taps::attach_macro_clocks $block $macro_pins $clock_offsets $::env(REPORT_DIR)/macro_clock_taps.rpt
-estimate_parasitics -placement
-
-# ----------------------------------------------------------------------------
 # Balance the local trees
 # ----------------------------------------------------------------------------
 if {[llength $cts_nets] > 0} {
@@ -102,6 +104,17 @@ if {[llength $cts_nets] > 0} {
   puts "Clock delay cells added: $added"
   estimate_parasitics -placement
 }
+
+# ----------------------------------------------------------------------------
+# Macro and early register clock taps
+# ----------------------------------------------------------------------------
+# After the balance, so that each pin's target is read from the arrivals
+# that the balance leaves. Hung before it, in run route-3, the write buffer
+# macros ended at most 17 ps from the mean on the routed database, against
+# an offset of -50 ps.
+clock_taps::attach_macro_clocks $block [concat $macro_pins $register_pins] $clock_offsets \
+  $::env(REPORT_DIR)/macro_clock_taps.rpt
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Legalize the tree
