@@ -31,9 +31,15 @@ $(BUILD)/stitch.odb: $(BUILD)/stitch.key
 
 stitch: $(BUILD)/stitch.odb
 
-# Four faults in a copy of the stitched database, which the trace must name
+# Four faults in a copy of the stitched database, which the trace must name.
+# The faults are placed from that database's own chain list, traced from it
+# first: the clock-tree stage reorders the chains and rewrites
+# reports/scan_chains.json, which then no longer describes stitch.odb.
 check-stitch-fails: $(BUILD)/stitch.odb
-	bash tests/scan/stitch_fails.sh $(BUILD)/stitch.odb $(REPORTS)/scan_chains.json $(SCAN_BENCH)/stitch_faults
+	@mkdir -p $(SCAN_BENCH)/stitch_trace
+	SCAN_CHECK_ONLY=1 STAGE_IN=$(BUILD)/stitch.odb REPORT_DIR=$(CURDIR)/$(SCAN_BENCH)/stitch_trace \
+	  $(OPENROAD) flow/scan_stitch.tcl > $(SCAN_BENCH)/stitch_trace/trace.log 2>&1
+	bash tests/scan/stitch_fails.sh $(BUILD)/stitch.odb $(SCAN_BENCH)/stitch_trace/scan_chains.json $(SCAN_BENCH)/stitch_faults
 
 # The chains traced again on the final database, after clock trees, hold
 # buffers and ECO
