@@ -18,3 +18,11 @@ route-3-cts,clock tree,-42.2,-155.5,1.9,,,
 route-3-grt,global route,-73.4,-264.4,5.0,0,,
 route-3-drt,detailed route (one pass),,,,0,29081,20176
 route-3-final,final (ECO held off; signoff full run),-82.2,-2431.0,-32.3,0,29081,20176
+route-4-cts,clock tree (chains reordered by leaf),-41.8,-143.1,1.9,,,
+route-4-grt,global route,-75.0,-515.5,4.6,0,,
+route-4-drt,detailed route (one pass),,,,0,29266,19623
+route-4-final,final (ECO held off; no sign-off),-87.2,-1085.6,-36.7,0,29266,19623
+route-5-cts,clock tree (acknowledge registers -80 ps; trunk at minimum width),-36.8,-172.7,2.0,,,
+route-5-grt,global route,-56.3,-988.2,-14.2,0,,
+route-5-drt,detailed route (one pass),,,,0,28148,19665
+route-5-final,final (ECO held off; signoff full run),-54.6,-3327.0,-7.0,0,28148,19665
