@@ -586,7 +586,13 @@ core_clk and dfi_clk reach both ends of the strip. Each has a root buffer at
 its test clock mux and a binary trunk along the core's middle row: every
 level halves its stretch of the core, so that each of the 8 taps (about 46 um
 apart) sees the same buffers and the same wire. The trunk nets carry a
-non-default rule of double width and spacing on M4 to M7. Each tap drives the
+non-default rule of double spacing on M4 to M7, at each layer's minimum
+width. The rule had double width as well until run route-3, whose sign-off
+found the trunk wires breaking the kit's width rule (no even multiple of the
+minimum width, M4.W.3 to M6.W.3) and its bend and rectangle rules. Routed
+alone on the tree database of run route-4, the trunk nets left the router
+184 markers at double width, 163 at triple width and 18 at minimum width,
+60% through its first pass. Each tap drives the
 clock gates over its stretch directly and one more buffer for the registers,
 so that a gate stands where a local tree's first buffer stands. The tree
 builder then builds only the local trees under those buffers and under the
@@ -619,11 +625,17 @@ The same, balanced toward the 90th percentile  local tree means 315 to 346
 The tree builder puts macros on a branch of their own, clocked well ahead of
 the registers. Their clock pins are therefore taken off before the tree is
 built and then hung on the leaf net nearest to each pin, or on an ancestor of
-that leaf whose arrival best matches the pin's scheduled offset. The
-scheduled offsets stand in flow/offsets.tcl, and the offset table lists each
-with the paths it serves and their slack at SS and FF. The first candidates
-are the port 0 queue RFs' rclk, the replay RAMs' launch side and the write
-buffer macros.
+that leaf whose arrival best matches the pin's scheduled offset. Registers
+with an early offset are taken off and hung on the tree in the same way, so
+that a capture end that needs more time gets its launch registers clocked
+early from a higher tap. The taps are chosen after the local trees are
+balanced. The scheduled offsets stand in flow/offsets.tcl, and the offset
+table lists each with the paths it serves and their slack at SS and FF. The
+first candidates were the port 0 queue RFs' rclk, the replay RAMs' launch
+side and the write buffer macros. The offsets in use are the write buffer
+macros (-50 ps) and, from run route-5, the link TX acknowledge registers
+(-80 ps), which launch the worst path of run route-3 into the port 0 queue
+RFs' read enables.
 
 9 Test
 ===============================================================================
@@ -651,5 +663,13 @@ Because SDFH has only QN, every flop inverts its chain. The stitch script
 traces each chain from scan_in to scan_out and fails on a broken, unbalanced
 or wrongly ended chain, and the shift simulation (tests/scan/run.sh) shifts
 patterns through every chain of the final netlist at 10 ns. The SI pins keep
-their hold checks in functional mode, and most of the hold buffers sit on the
-scan paths between local clock trees (runs/route-first.rst).
+their hold checks in functional mode, and most of the hold buffers sat on the
+scan paths between local clock trees (runs/route-first.rst; in run route-3,
+6,400 of the tree stage's 7,538 hold buffers, each on a step between two
+leaf nets). Once the trees are built, the clock-tree stage therefore
+reorders each chain by leaf net: every run of flops between lockups keeps
+its members and both ends, and is walked leaf by leaf, nearest flop first
+and nearest leaf next. On the route-3 placement that cut the steps between
+leaves from 9,630 to 1,371, and the tree stage's hold buffers from 7,538 to
+2,037 (run route-4). The chain list for the shift simulation is written
+again from the reordered chains.

@@ -258,9 +258,11 @@ check-clocks, on the final database and its SPEF at SS:
    PASS unscheduled/dfi_clk/from_nominal                           48.3        150
    PASS unscheduled/cfg_clk/from_nominal                           46.6        150
 
-The own port-skew check keeps u_link_tx.acked_seq_q[0] out of the link TX
-port registers, where signoff counts it (section 5); the two disagree on
-that register, and signoff's miss stands in signoff/pending.
+The own port-skew check gives at most 15.2 ps from the mean for the link TX
+port registers, where signoff finds u_link_tx.acked_seq_q[0] 53.1 ps from
+it (section 5), so the own check's set of port registers leaves that
+register out; why was not examined, and signoff's miss stands in
+signoff/pending.
 
 The offset table (build/lmb/reports/offset_table.rst) measured the
 acknowledge registers at -79.7 ps from the core_clk mean at SS (-91.7 to
@@ -272,3 +274,11 @@ the write buffer macros has -54.6 ps at SS.
 Hold buffers: 3,166 (2,308 at the tree stage, 332 for shift mode, 526 at
 global route), 323.1 um2 or 2.7% of the cell area (route-3: 8,266 and 6.8%).
 SLVT cells: 16.5%.
+
+7 Hand-off views
+===============================================================================
+
+`make views` wrote all nine views from this run's final database (each
+Liberty corner in an OpenROAD session of its own), `make check-views` ran
+its 27 checks with no failure, and `make check-views-fails` saw the check
+refuse a folder without lmb_shift.sdc and a LEF with a renamed pin.

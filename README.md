@@ -10,7 +10,7 @@ SRAM macros, implemented with the team's own Yosys and OpenROAD Tcl.
 
 ![lmb after detailed routing](doc/images/lmb_route.png)
 
-The picture is run route-3 after detailed routing (runs/route-3.rst), drawn
+The picture is run route-5 after detailed routing (runs/route-5.rst), drawn
 by flow/picture.py from the final DEF (`make picture-final`), with its
 wires. It shows the queue RFs at both ends of the south edge, the write
 buffer macros at mid-length, the replay RAMs upright in the TX half and the
@@ -21,24 +21,27 @@ doc/images/lmb_place.png.
 ## Status
 
 The block reaches GDS from a clean checkout by `make signoff`, which also
-runs the whole sign-off and the project's own checks. Run route-3
-(runs/route-3.rst) took it there with the flow of commit `6ae42d1`: placed
-at density 0.65, stitched, clock trees, shift-mode hold, global routing
-with no overflow, one pass of detailed routing (29,081 router markers left),
-the ECO stage held off (it passes the routed database through), extraction
-and the KLayout GDS. `signoff run signoff/lmb.toml` ran in full, both modes
-at every corner, on that GDS. The block is not signed off: the misses below
-stand in signoff/pending, each with its figure. The run's last line was
-`SIGNOFF FAIL lmb (not signed off): 19 passed; failed: rtl, structure,
-crossings, routing, drc, lvs, slack, clocks, electrical, record`; the
-pending rows were written after it.
+runs the whole sign-off and the project's own checks. Run route-5
+(runs/route-5.rst) took it there with the flow of commit `fa2020a`, from
+the placement and stitch of run route-4 (runs/route-4.rst): clock trees
+with the scan chains reordered by clock leaf, the link TX acknowledge
+registers clocked 80 ps early, shift-mode hold, global routing with no
+overflow, one pass of detailed routing (28,148 router markers left), the
+ECO stage held off (it passes the routed database through), extraction and
+the KLayout GDS. `signoff run signoff/lmb.toml --record` ran in full, both
+modes at every corner, on that GDS. The block is not signed off: the misses
+below stand in signoff/pending, each with its figure. The run's last line
+was `SIGNOFF FAIL lmb (not signed off): 21 passed; failed: clocks; open:
+rtl, routing, drc, lvs, slack, electrical`: clocks failed on a port-register
+skew miss that the run itself brought (see Open items), whose pending row
+was written after it.
 
 The bench, coverage and mutant figures come from commit `cb6c762` (RTL
 unchanged since) and were measured again in the full run. The layout and
-timing figures come from run route-3, whose stages ran with the flow of
-`f2530c0` up to global routing, `336da85` for detailed routing and
-`6ae42d1` for the ECO and final stages (the commits in between changed only
-later stages). Figures marked route-1 are from runs/route-first.rst.
+timing figures come from run route-5, whose stages from the clock tree on
+ran with the flow of `fa2020a`; its placement and stitch are route-4's
+(flow of `4461540`, placement unchanged since route-3). Figures marked
+route-3 or route-4 are from runs/route-3.rst and runs/route-4.rst.
 
 The following table gives each target against its measured figure. Timing
 figures are signoff's, on the extracted final database, at SS for setup and
@@ -49,34 +52,35 @@ FF for hold unless noted.
 | Sustained reads | at most 6.0 core cycles per codeword | 6.0 | signoff bench, workload | met |
 | Sustained writes | at most 6.0 core cycles per codeword | 6.0 | signoff bench, workload | met |
 | Read latency | at most 15 core cycles | 11 (13 with a slow dfi_clk) | signoff bench, workload and skew | met |
-| Bench, coverage, mutants | all runs; 90% lines and branches; 26/30 and 14/20 | 17 of 17 items; 99.0% and 96.7%; 27/30 and 19/20 | signoff (CI and the full run) | met |
-| Crossings | every crossing listed with its structure | 3 unlisted in func mode: dfi_clk chain ends to scan_out ports timed on core_clk | signoff full run, route-3 | missed, in signoff/pending |
-| Size | about 50,000 instances, ceiling 100,000 | 72,275 cells in the synthesized netlist; 12,426 um2 of cells at the final stage | signoff size and placement, route-3 | under the ceiling, 45% over the plan |
+| Bench, coverage, mutants | all runs; 90% lines and branches; 26/30 and 14/20 | 17 of 17 items; 99.0% and 96.7%; 27/30 and 19/20 | signoff (CI and the full run on route-5) | met |
+| Crossings | every crossing listed with its structure | 3,530 crossings in func mode, every one under an entry; the chain ends that reach scan_out from the dfi_clk tree listed as scheme other (not verified by the tool) | signoff full run, route-5 | met |
+| Size | about 50,000 instances, ceiling 100,000 | 72,275 cells in the synthesized netlist (66,003 without buffers and ties); 77,573 placed cells, 11,914 um2, at the final stage | signoff size and placement, route-5 | under the ceiling, 45% over the plan |
 | Outline | 4:1 at 52% starting utilization | 367.25 x 91.80 um core (4.001:1), 51.8% | `make check-outline` | met |
-| Scan chains | 16, balanced within one flop | 16 of 871 or 872 flops, 2 lockup latches | route-3, stitch stage | met |
-| Setup, func | no negative slack | WNS -82.2 ps, 157 endpoints, -2.431 ns in all (port 0 queue RF read enables) | signoff, route-3 | missed, in signoff/pending |
-| Hold, func | no negative slack | -32.3 ps at FF (495 endpoints), -17.8 at TT, -7.6 at SS | signoff, route-3 | missed, in signoff/pending |
-| Hold, shift | no negative slack | -33.7 ps at FF (725 endpoints) | signoff, route-3 | missed, in signoff/pending |
-| Slew | at most 320 ps | 222 pins over at SS, worst 536.6 ps (a scan-in pin) | signoff, route-3 | missed, in signoff/pending |
-| Global route | no overflow | 0 | route-3 | met |
-| Detailed route | no marker, no open or short | 29,081 router markers after one pass; 1,150 shorts in the GDS trace | route-3, signoff routing and lvs | missed, in signoff/pending |
-| Insertion delay | at most 350 ps at the latest sink | 426.7 ps core_clk, 401.7 ps dfi_clk | `check-clocks`, route-3 final (SPEF) | missed, in signoff/pending |
-| Port-register skew | at most 80 ps per interface, 50 ps from the mean | 16.9, 10.9, 25.6, 38.2, 5.0 ps; at most 26.9 ps from the mean | `check-clocks`, route-3 final | met |
-| Scheduled offsets | within 150 ps of nominal, on target within 30 ps | write buffer macros 16.8 ps from nominal, 53.7 ps from their -50 ps target | `check-clocks`, route-3 final | target missed, in signoff/pending |
-| Other sinks | within 150 ps of nominal | at most 63.4 ps | `check-clocks`, route-3 final | met |
-| Clock slew | at most 60 ps at TT | 32 of 13,943 clock pins over, worst 78.5 ps | signoff clocks, route-3 | missed, in signoff/pending |
-| Hold buffers | under 10% of cell area | 6.8% (8,266 buffers, 843.6 um2) | `check-hold-area`, route-3 final | met |
-| Vt mix | SLVT at most 28% of cells | 15.6% | `check-vt`, route-3 final | met |
-| Gate-level simulation | bench passes on both netlists | 22 of 22 items | signoff gatesim, route-3 | met |
-| Equivalence | final netlist equals the synthesized one | 6 of 6 items (scan held off) | signoff equiv, route-3 | met |
-| RTL match | final netlist matches the RTL | 5 of 6 items: 10 registers of u_cmd_path.line_slot_q differ, by names of an unpacked array | signoff rtl, route-3 | missed, in signoff/pending |
-| Scan shift | every chain shifts at 10 ns | 16 of 16 chains on the final netlist | `check-scan`, route-3 | met |
-| IR drop, power | drop at most 3% | VDD 1.12%, VSS 1.34%; 106.77 mW on the workload | signoff ir and power, route-3 | met, an estimate: the macros have typical-only views |
-| Routing check | no router marker, open or short | 43 of 47 items fail | signoff routing, route-3 | missed, in signoff/pending |
+| Scan chains | 16, balanced within one flop | 16 of 871 or 872 flops, 2 lockup latches; reordered by clock leaf after the tree (1,374 steps between leaves, 9,634 before) | route-5, tree stage | met |
+| Setup, func | no negative slack | WNS -54.6 ps, 179 endpoints, -3.327 ns in all (write buffer queue registers into macro B) | signoff, route-5 | missed, in signoff/pending |
+| Hold, func | no negative slack | -7.0 ps at FF (12 endpoints); met at TT and SS | signoff, route-5 | missed, in signoff/pending |
+| Hold, shift | no negative slack | -15.6 ps at FF (163 endpoints, link_rx_data ports), -7.8 at TT, -6.3 at SS | signoff, route-5 | missed, in signoff/pending |
+| Slew | at most 320 ps | 268 pins over at SS, worst 526.5 ps (chain 1's first SI pin) | signoff, route-5 | missed, in signoff/pending |
+| Global route | no overflow | 0 | route-5 | met |
+| Detailed route | no marker, no open or short | 28,148 router markers after one pass; 1,177 shorts in the GDS trace | route-5, signoff routing and lvs | missed, in signoff/pending |
+| Insertion delay | at most 350 ps at the latest sink | 417.4 ps core_clk, 393.2 ps dfi_clk | `check-clocks`, route-5 final (SPEF) | missed, in signoff/pending |
+| Port-register skew | at most 80 ps per interface, 50 ps from the mean | signoff: 53.1 ps from the mean at SS on core_clk (u_link_tx.acked_seq_q[0], a port register on its -80 ps offset), 47.7 at TT, 45.5 at FF; dfi_clk 25.1 and cfg_clk 3.0 at SS; own check: 12.7, 14.6, 29.7, 45.3 and 5.6 ps per interface, at most 27.5 ps from the mean (it does not count that register) | signoff clocks and `check-clocks`, route-5 | missed at SS on core_clk, in signoff/pending |
+| Scheduled offsets | within 150 ps of nominal, on target within 30 ps | write buffer macros 25.5 ps from nominal, 63.7 ps from their -50 ps target; link TX acknowledge registers 91.7 ps from nominal, 20.5 ps from their -80 ps target | `check-clocks`, route-5 final | write buffer target missed, in signoff/pending |
+| Other sinks | within 150 ps of nominal | at most 52.4 ps (core_clk), 48.3 (dfi_clk), 46.6 (cfg_clk) | `check-clocks`, route-5 final | met |
+| Clock slew | at most 60 ps at TT | 31 of 13,943 clock pins over, worst 72.8 ps | signoff clocks, route-5 | missed, in signoff/pending |
+| Hold buffers | under 10% of cell area | 2.7% (3,166 buffers, 323.1 um2; route-3: 8,266 and 6.8%) | `check-hold-area`, route-5 final | met |
+| Vt mix | SLVT at most 28% of cells | 16.5% | `check-vt`, route-5 final | met |
+| Gate-level simulation | bench passes on both netlists | 22 of 22 items | signoff gatesim, route-5 | met |
+| Equivalence | final netlist equals the synthesized one | 6 of 6 items (scan held off) | signoff equiv, route-5 | met |
+| RTL match | final netlist matches the RTL | 5 of 6 items: 10 registers of u_cmd_path.line_slot_q differ, by names of an unpacked array | signoff rtl, route-5 | missed, in signoff/pending |
+| Scan shift | every chain shifts at 10 ns | 16 of 16 chains on the final netlist, with the reordered chain list | `check-scan`, route-5 | met |
+| IR drop, power | drop at most 3% | VDD 1.12%, VSS 1.34%; 106.76 mW on the workload | signoff ir and power, route-5 | met, an estimate: the macros have typical-only views |
+| Routing check | no router marker, open or short | 39 of 43 items fail | signoff routing, route-5 | missed, in signoff/pending |
 | Early sign-off | lock, placement, sdc, constrained, exceptions | PARTIAL, every judged check passes | `make early` on the stitched database (CI) | met |
-| DRC | the kit's deck finds nothing | 19 of 22 rule groups fail in 74 of 370 windows | signoff drc, route-3 | missed, in signoff/pending |
-| Structure | no unlisted constant output or unread input | 12 constant AXI outputs and 25 unread AXI inputs that the interface defines, not yet listed under [[allow]] | signoff structure, route-3 | missed, in signoff/pending |
-| Hand-off views | GDS, LEF, Liberty SS and FF, netlists, SPEF, SDC for func and shift | all 9 written; `make check-views` 27 checks, 0 failures | `make views`, route-3 | written |
+| DRC | the kit's deck finds nothing | 14 of 17 items fail in 74 of 370 windows (M4 bends and spacing, V4 spacing and more); the width, rectangle and M5 bend rules that the trunk broke in route-3 pass | signoff drc, route-5 | missed, in signoff/pending |
+| Structure | no unlisted constant output or unread input | 12 constant and 25 unread AXI pins, all listed under [[allow]] by the interface's sections 1.5 and 5 | signoff structure, route-5 | met |
+| Record | the main figures within 2% of runs/signoff.csv | 17 figures written by the route-5 run (`--record`) | signoff record | written, compared from the next run on |
+| Hand-off views | GDS, LEF, Liberty SS and FF, netlists, SPEF, SDC for func and shift | all 9 written (Liberty at SS and FF each in a session of its own); `make check-views` 27 checks, 0 failures, and `check-views-fails` refuses its two bad folders | `make views`, route-5 | written |
 
 ## Layout of the repository
 
@@ -152,40 +156,55 @@ following figures.
 
 ## Open items
 
-- Detailed routing runs one pass. Run route-3's pass left 29,081 router
-  markers (M2 end-of-line keep-out 7,869, rechecks on M2 and M3 7,475),
-  spread evenly over the logic area, and the GDS trace finds 1,150 shorts.
-  The router's second pass runs at about 80 minutes on 12 threads, and
-  route-1's second pass ran at about two hours on 8, so a clean route needs
-  either several hours of routing or a placement and layer setup that
-  leaves the first pass far fewer markers. The placement density (0.70 to
-  0.65) and the M2/M3 global-route adjustments (0.25 to 0.50/0.30) cut the
-  first pass's markers by 20% only.
-- The ECO stage is held off (threshold -1000 ps). Its round on route-3
-  (1,189 cells, 4,823 nets) made the router redo a whole first pass and stop
-  on four register pins without access points (DRT-1231). The retry that
-  destroys those nets' wires is scripted (fe39d90) but has not run to the
-  end, so setup, hold and slew misses stand as routed.
-- Setup misses by 82.2 ps at SS on the port 0 queue RFs' read enables, on
-  paths of 27 cells from the link TX acknowledge registers across the strip.
-  A late clock offset on those RFs would meet them, but the design review
-  keeps offsets early only (R12) and the rclk pins already arrive after
-  350 ps. Cutting that path in the RTL, from this report line, is the
-  remaining fix.
-- Hold misses at FF in both modes (495 and 725 endpoints, at most 33.7 ps)
-  sit mostly on scan-in pins. The chains, stitched by location before the
-  tree is built, pass from one leaf buffer to the next; ordering each chain
-  by leaf net after the tree would take most of these paths, and most of
-  the 7,538 hold buffers of the tree stage, away.
+- Detailed routing runs one pass. Run route-5's pass left 28,148 router
+  markers (M2 end-of-line keep-out 8,115, rechecks on M2 and M3 7,604),
+  spread over the logic area, and the GDS trace finds 1,177 shorts. Run
+  route-4 removed 5,700 hold buffers from the same placement and its pass
+  still left 29,266 markers, so the markers do not come from the hold
+  buffers. The router's second pass runs at about 80 minutes on 12 threads,
+  so a clean route needs either several hours of routing or a placement and
+  layer setup that leaves the first pass far fewer markers.
+- The ECO stage is held off (threshold -1000 ps). Its round on route-3 made
+  the router redo a whole first pass and stop on pins without access points
+  (DRT-1231); the retry that destroys those nets' wires is scripted
+  (fe39d90) but has not run to the end. Route-5's misses that it would
+  repair: setup -54.6 ps (179 endpoints), hold -7.0 ps at FF in func mode
+  (12 endpoints) and -15.6 ps in shift mode (163), 268 slew misses.
+- Setup misses by 54.6 ps at SS on the data and address pins of write buffer
+  macro B, from the write buffer queue registers (179 endpoints, -3.327 ns
+  in all, against route-3's 157 and -2.431 ns); the cause is not diagnosed
+  yet. The write buffer macros, whose clock is hung on an early tap for
+  their -50 ps offset, ended at most 25.5 ps from the mean on the routed
+  database, 63.7 ps from that target (`check-clocks`), although route-5
+  chose their taps after the local trees' balance. The port 0 queue RFs'
+  read enables, route-3's worst paths, meet since the link TX acknowledge
+  registers are clocked early (20.5 ps from their -80 ps target).
+- That early clock puts u_link_tx.acked_seq_q[0], which signoff counts as
+  a port register, 53.1 ps ahead of core_clk's mean register arrival at SS,
+  against 50 ps (signoff clocks). The project's own port-skew check gives
+  at most 15.2 ps from the mean for the link TX port registers, so its set
+  of port registers leaves that register out; why the two sets differ was
+  not examined, and signoff's figure stands. Leaving the register out of
+  the offset, or an offset of about -45 ps for it, would meet both.
+- 268 pins miss the 320 ps slew limit at SS; the worst, 526.5 ps, is chain
+  1's first SI pin, at the end of a 290 um net from the scan_in[1] port
+  buffer on the west edge. Freeing the test pins from case analysis at
+  global route (4461540) did not mend it. In a scratch session on route-5's
+  global-route database repair_design buffered that net (198 ps); in the
+  flow, setup repair runs after it at global route and removed 8 buffers,
+  and no electrical repair follows. The stitch also gives chains to the
+  scan_in ports in order, not by distance, so chain 1 starts far from its
+  port. Neither is changed yet.
 - Insertion delay misses the 350 ps limit (signoff/pending); the latest
   local trees sit behind the clock gates and the balance aims at their 90th
-  percentile.
-- The crossings check finds three chains whose last flop is on dfi_clk
-  while the functional SDC budgets scan_out against core_clk.
-- The structure check lists constant and unread AXI pins that the interface
-  specification defines (reserved register bits read 0, bresp is OKAY or
-  SLVERR, the low two address bits are ignored); they are not yet listed
-  under [[allow]] in signoff/lmb.toml.
+  percentile. Clock slew misses 60 ps on 31 leaf pins at TT.
+- The trunk rule keeps double spacing at the layers' minimum width, where
+  the plan asked for non-default width too: double width is an even
+  multiple of the minimum, which the kit's deck bars, and wide trunk wires
+  broke its bend and rectangle rules (plan, section 8.1).
+- flow/scan_stitch.tcl repeats its nearest-flop search in two procedures of
+  the reorder (`duplicates` finds the six lines); it is left as run, so that
+  the committed flow is the one that made route-5.
 - The block carries no decap cells: the kit's decap cells draw M1 inside
   and are not placed after routing.
 - A RESTART that the host sent before a dfi reset, and that is decoded after
