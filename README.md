@@ -111,6 +111,7 @@ platform of OpenROAD-flow-scripts ($FLOW_HOME). `make model` also needs rumur
 | `make synth floorplan scan pdn place stitch` | synthesis and the flow to the stitched scan chains, each stage saved as build/lmb/STAGE.odb |
 | `make cts hold grt route eco final gds` | clock trees, shift-mode hold repair, global and detailed routing, the ECO stage on the routed database, extraction and the GDS |
 | `make signoff` | everything above, then `signoff run signoff/lmb.toml` and every own check beside its bad input (tests/signoff.sh) |
+| `make signoff SIGNOFF_ARGS=--record` | the same, and the run's main figures written to runs/signoff.csv (to be committed after a change that moves them) |
 | `make views` | the hand-off views in build/lmb/views: GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC for func and shift |
 | `make report picture picture-final` | reports of the placed design and the pictures of the placed and routed block |
 | `make early` | `signoff run signoff/lmb.toml --early build/lmb/stitch.odb` |
@@ -129,10 +130,12 @@ lock,design,bench,coverage,mutants`, the unit benches, the write FIFO depth
 test at depths 6, 7 and 8, the four-state check, the flow through placement
 and scan stitching, the early sign-off on the stitched database, and the
 floorplan check together with its failing case. It ends with a line
-`ci: N passed, N failed`. A run on a clean clone of commit `f141006` (the
-CI steps' inputs are unchanged since) with an empty HOME passed all 13 steps
-in about 64 minutes beside the detailed-routing run, most of it in
-synthesis and placement (35 minutes) and the depth test (16 minutes).
+`ci: N passed, N failed`. A run on a clean clone of commit `fa2020a` with
+an empty HOME passed all 13 steps in about 59 minutes beside the sign-off
+run, most of it in synthesis and placement (34 minutes) and the depth test
+(15 minutes). The later commits change records, documents, signoff/pending
+rows of checks that CI does not run, and a flow/scan.mk target that CI does
+not run.
 
 Stages are redone when the content of their inputs changes: each stage keeps
 a key file with the hashes of its inputs and settings. build/ should be a link
