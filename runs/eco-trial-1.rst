@@ -58,3 +58,41 @@ register pins, two of them (in_data_q[61] and prev_row[203]) the same as in
 route-3's ECO round. The stage read the pins from the error and its log,
 destroyed the wires of their five nets and started the route again: the
 retry works as far as this.
+
+The second round ran further, then stopped on five other register pins:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 20% with 0 violations.
+   [ERROR DRT-1231] Pin u_link_rx.g_stage\[1\].g_beat\[3\].beat_q\[76\]$_DFF_P_/SI does not have access point
+   [ERROR DRT-1231] Pin u_link_rx.g_queue\[1\].entry_q\[27\]$_DFF_P_/D does not have access point
+   [ERROR DRT-1231] Pin u_link_rx.g_stage\[0\].g_beat\[3\].beat_q\[148\]$_DFF_P_/D does not have access point
+       Completing 30% with 14885 violations.
+   [ERROR DRT-1231] Pin u_cmd_path.fifo_entry\[428\]$_DFF_P_/D does not have access point
+       Completing 40% with 14885 violations.
+   [ERROR DRT-1231] Pin u_read_align.flush_age_q\[0\]$_SDFFE_PP0N_/D does not have access point
+       Completing 50% with 14885 violations.
+   ECO: DRT-1231 on 10 pins, 5 wires destroyed, route round 3
+
+The third round had started its track assignment when the trial was
+stopped by hand (make terminated), about 45 minutes after the repair, to
+leave the session's time for the records. No ECO database was written, and
+the trial has no extracted timing.
+
+4 Reading
+===============================================================================
+
+- The retry does what it is written for: it reads the pins, destroys their
+  nets' wires and routes again. Each round, though, meets new pins without
+  access points further on in the pass, on nets that the round did not
+  touch, and each costs 10 to 20 minutes before it stops. With at most three
+  more rounds the stage would most likely end in its own error.
+- Every round reruns the router's first pass over the whole block at full
+  pace, since the routed database carries the first pass's markers
+  everywhere. An ECO route is only as quick as the base route is clean.
+- All ten pins are register D or SI pins. Whether they sit next to cells
+  that the repair moved or added was not checked. If they do, the wires
+  that the retry destroys are not what blocks them, and legalising the
+  ECO's cells with padding, or keeping them off the rows where they abut a
+  register, would be the next things to try.

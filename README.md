@@ -167,12 +167,17 @@ following figures.
   buffers. The router's second pass runs at about 80 minutes on 12 threads,
   so a clean route needs either several hours of routing or a placement and
   layer setup that leaves the first pass far fewer markers.
-- The ECO stage is held off (threshold -1000 ps). Its round on route-3 made
-  the router redo a whole first pass and stop on pins without access points
-  (DRT-1231); the retry that destroys those nets' wires is scripted
-  (fe39d90) but has not run to the end. Route-5's misses that it would
-  repair: setup -54.6 ps (179 endpoints), hold -7.0 ps at FF in func mode
-  (12 endpoints) and -15.6 ps in shift mode (163), 268 slew misses.
+- The ECO stage is held off (threshold -1000 ps). Route-5's misses that it
+  would repair: setup -54.6 ps (179 endpoints), hold -7.0 ps at FF in func
+  mode (12 endpoints) and -15.6 ps in shift mode (163), 268 slew misses. A
+  trial of the stage on a copy of route-5's routed database
+  (runs/eco-trial-1.rst) repaired to -2.3 ps setup and -0.9 ps hold by the
+  repairer's estimate (410 cells), but the router stopped on register pins
+  without access points (DRT-1231) in each round: the retry destroyed
+  those nets' wires and routed again, the second round stopped on five
+  other pins, and the trial was stopped by hand in the third. Every round
+  redoes the whole first pass, because the routed database carries its
+  markers everywhere.
 - Setup misses by 54.6 ps at SS on the data and address pins of write buffer
   macro B, from the write buffer queue registers (179 endpoints, -3.327 ns
   in all, against route-3's 157 and -2.431 ns); the cause is not diagnosed
