@@ -46,8 +46,17 @@ export ABC_LOAD_FF   := 3.9
 # Flops without a scan twin, and the kit's weak and scan cells. Scan flops
 # come in only by the swap after floorplan, so placement may size them.
 NO_SCAN_TWIN         := DFFHQx4* DFFLQx4* DFFASRHQNx1*
-export DONT_USE      := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* $(NO_SCAN_TWIN)
-export PNR_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQN* DFFLQN* $(NO_SCAN_TWIN)
+# Cells whose pins the router reaches poorly. In run route-5's first
+# detailed-route report, 16,272 of the 28,028 markers lay on M2, mostly
+# end-of-line keep-outs inside cells; per instance these masters drew 0.4 to
+# 2.3 markers (AO221x1 2.24, AO222x2 1.12, AO32x1 0.92, OA211x2 0.50),
+# against 0.06 for NAND2x1 and 0.28 for the scan flop (the count is
+# flow/trials/marker_masters.py on the routed database and its marker report).
+# The x2 twins share the pin layout.
+PIN_ACCESS_HARD      := AO33x2* AO221x1* AO221x2* AO222x2* AO32x1* AO32x2* OA33x2* \
+                        OA222x2* OA211x2* OA22x2* OR5x1* OR5x2*
+export DONT_USE      := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* $(NO_SCAN_TWIN) $(PIN_ACCESS_HARD)
+export PNR_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQN* DFFLQN* $(NO_SCAN_TWIN) $(PIN_ACCESS_HARD)
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -123,6 +132,10 @@ export HOLD_CELLS            := HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_
 # most of its first-pass markers on M2; 0.50 and 0.30 moved 28% of the M2
 # demand upward and still routed its database with no overflow.
 export GRT_LAYER_ADJUSTMENTS := M2 0.50 M3 0.30 M4 0.15 M5 0.15 M6 0.10 M7 0.10
+# Slew and capacitance margins (percent) of the electrical repair at global
+# route, for the detours of detailed routing
+export GRT_SLEW_MARGIN       := 25
+export GRT_CAP_MARGIN        := 20
 # Detailed routing runs its first pass only (the router counts passes from
 # 0 and stops after the one named here), on 12 threads. Run route-1's first
 # pass took 72 minutes on 8 threads and its second ran at about two hours;
@@ -162,7 +175,7 @@ CTS_SETTINGS       := $(CORNER_SETTINGS) PNR_DONT_USE MIN_ROUTING_LAYER MAX_ROUT
                       CTS_CLUSTER_DIAMETER CTS_TRUNK_LEVELS CTS_TRUNK_CLOCKS CTS_LOCAL_CLOCKS CTS_TRUNK_BUF \
                       CTS_GATE_CELL CTS_BALANCE_PERCENTILE CTS_BALANCE_TOLERANCE_PS CTS_DELAY_CELL HOLD_SLACK_MARGIN_PS HOLD_BUFFER_PERCENT HOLD_CELLS \
                       SETUP_SLACK_MARGIN_PS SCAN_CHAINS SCAN_NO_END
-GRT_SETTINGS       := $(CTS_SETTINGS) GRT_LAYER_ADJUSTMENTS CONGESTION_ITERATIONS
+GRT_SETTINGS       := $(CTS_SETTINGS) GRT_LAYER_ADJUSTMENTS GRT_SLEW_MARGIN GRT_CAP_MARGIN CONGESTION_ITERATIONS
 ROUTE_SETTINGS     := $(CORNER_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER ROUTE_THREADS \
                       DROUTE_END_ITER ANTENNA_ROUNDS FILL_CELLS
 ECO_SETTINGS       := $(GRT_SETTINGS) $(ROUTE_SETTINGS) ECO_SLACK_PS

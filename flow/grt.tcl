@@ -34,9 +34,15 @@ set reach {100 60}
 # The scan nets switch in shift mode, which case analysis on the test pins
 # hides from repair_design: run route-3 ended with a scan_in net at 524 ps
 # of slew on its first SI pin. They are repaired as free nets here too.
-unset_case_analysis [get_ports {scan_mode scan_en}]
-repair_design
-set_case_analysis 0 [get_ports {scan_mode scan_en}]
+# Repair aims a margin under the limits: run route-5 had one slew miss here
+# and 324 after detailed routing (output port buffers' inputs and long nets
+# up to 495 ps against 320).
+proc repair_design_free {} {
+  unset_case_analysis [get_ports {scan_mode scan_en}]
+  repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
+  set_case_analysis 0 [get_ports {scan_mode scan_en}]
+}
+repair_design_free
 global_route -start_incremental
 detailed_placement -max_displacement $reach
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/grt_congestion_design.rpt
@@ -44,6 +50,11 @@ global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/grt_con
 estimate_parasitics -global_routing
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN_PS) -skip_pin_swap -max_passes 4
+# Setup repair removes buffers, the scan_in[1] buffer's among them (route-5
+# ended with 526 ps on chain 1's first SI pin): repair the design again
+# before hold repair
+repair_design_free
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN_PS) \
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 set_dont_use $::env(HOLD_CELLS)

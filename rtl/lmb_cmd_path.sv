@@ -664,7 +664,10 @@ module lmb_cmd_path (
   logic       fetch_event;
   logic [4:0] fetch_event_slot;
   logic [LINE_STAGES-1:0] line_valid_q;
-  logic [4:0]             line_slot_q [LINE_STAGES];
+  // Packed, so that synthesis keeps one register a bit under the array's own
+  // bit names (as an unpacked array it became a memory whose bits the
+  // equivalence check of the final netlist could not pair with the RTL)
+  logic [LINE_STAGES-1:0][4:0] line_slot_q;
   logic [LINE_STAGES-1:0] line_valid_shift;
 
   assign line_valid_shift = {1'b0, line_valid_q[LINE_STAGES-1:1]};
