@@ -17,7 +17,7 @@ set_dont_use $::env(PNR_DONT_USE)
 estimate_parasitics -placement
 report_worst_slack -min -digits 1
 unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN_PS) \
+repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN_PS) \
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 
 detailed_placement -max_displacement {100 60}
