@@ -108,10 +108,14 @@ namespace eval clock_taps {
     return $value
   }
 
+  # The database escapes the brackets of a name (acked_seq_q\[0\]); an
+  # entry matches the name with or without its escapes, as the own checks
+  # read it
   proc scheduled_offset {name offsets} {
+    set plain [string map {\\ ""} $name]
     foreach entry $offsets {
       lassign $entry pattern offset
-      if {[string match $pattern $name]} {
+      if {[string match $pattern $name] || [string match $pattern $plain]} {
         return $offset
       }
     }
