@@ -9,9 +9,12 @@ export SCAN_CHAINS         := 16
 export SCAN_LOCKUP_RISING  := DLLx1_ASAP7_75t_L
 export SCAN_LOCKUP_FALLING := DHLx1_ASAP7_75t_L
 export SCAN_PORT_BUFFER    := BUFx4_ASAP7_75t_L
-# Flops that never drive scan_out: synchronizer first stages and the reset
-# synchronizers
-export SCAN_NO_END         := *u_*sync*stage1* *_reset_sync.*
+# Flops that never drive scan_out: synchronizer first stages, the reset
+# synchronizers, and registers on an early clock offset (flow/offsets.tcl).
+# A chain's last flop is a port register of scan_out in func mode: in run
+# route-5, chain 15 ended on u_link_tx.acked_seq_q[0], whose -80 ps offset
+# put it 53.1 ps from the clock's mean against signoff's 50.
+export SCAN_NO_END         := *u_*sync*stage1* *_reset_sync.* *u_link_tx.acked_seq_q*
 
 STITCH_SETTINGS := $(PLACE_SETTINGS) PIN_BAND SCAN_CHAINS SCAN_LOCKUP_RISING \
                    SCAN_LOCKUP_FALLING SCAN_PORT_BUFFER SCAN_NO_END
