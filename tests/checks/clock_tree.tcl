@@ -86,7 +86,10 @@ foreach clock $clocks {
 # clock's mean register arrival that the port budgets count from
 set skew_limit 80
 set mean_limit 50
-foreach interface {link_rx link_tx dfi0 dfi1 axi} {
+# scan counts too: in func mode each chain's last flop is a register of a
+# scan_out port, and signoff's port skew counts it (run route-5 ended chain
+# 15 on a register clocked 80 ps early, which this check then left out)
+foreach interface {link_rx link_tx dfi0 dfi1 axi scan} {
   lassign [sinks::port_registers ${interface}_* $measured] inputs outputs groups
   if {$inputs + $outputs == 0} {
     result FAIL port_registers/$interface/ports 0 1
