@@ -121,9 +121,13 @@ export CTS_BALANCE_PERCENTILE  := 90
 export CTS_BALANCE_TOLERANCE_PS := 12
 export CTS_DELAY_CELL        := BUFx4_ASAP7_75t_SL
 # Run route-5 lost 12 ps of hold from global route to sign-off in func mode
-# (-7.0 ps at FF) and ended shift mode at -15.6 ps (link_rx_data inputs)
+# (-7.0 ps at FF). Shift mode ended at -15.6 ps (link_rx_data inputs), but
+# its repair does not see func setup: at 25 ps (run route-7, first try) it
+# put 4,525 buffers in, some on func paths into the queue RFs' read enables
+# (a 122 ps HB4 on the worst, -144.5 ps at placement parasitics), and global
+# route began at -233.6 ps. It stays at route-5's 5 ps.
 export HOLD_SLACK_MARGIN_PS  := 15
-export SHIFT_HOLD_MARGIN_PS  := 25
+export SHIFT_HOLD_MARGIN_PS  := 5
 export HOLD_BUFFER_PERCENT   := 10
 # Delay cells for hold repair, otherwise barred as weak cells
 export HOLD_CELLS            := HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
