@@ -516,21 +516,25 @@ The die is a 4:1 strip whose core area gives 52% utilization (standard cells
 plus macros over the core). The floorplan script computes it from the
 synthesized netlist's cell area and the macros' LEF area, so the outline
 follows every synthesis until RTL freeze. The floorplan of the frozen RTL
-(commit cb6c762) gives the following figures, which `make check-outline`
-holds to the targets.
+(commit cb6c762) gave a core of 367.25 x 91.80 um from 9,861 um2 of
+standard cells. Two changes after the freeze resynthesized it (runs
+route-6 and route-7): the packed line_slot_q array, which signoff's rtl
+check called for, and the masters barred for their pin access. The
+floorplan of commit 4754c51 gives the following figures, which `make
+check-outline` holds to the targets.
 
 ==============================  ================
 Figure                          Value
 ==============================  ================
-Standard cell area              9,861 um2
+Standard cell area              10,066 um2
 Macro area                      7,607 um2
-Core area at 52%                33,592 um2
-Core, 4:1                       367.25 x 91.80 um
+Core area at 52%                33,987 um2
+Core, 4:1                       369.36 x 92.34 um
 Starting utilization            51.8%
-Die                             369.41 x 93.96 um
+Die                             371.52 x 94.50 um
 ==============================  ================
 
-A core of 91.8 um leaves 7.8 um beside an upright replay RAM (84 um), which
+A core of 92.3 um leaves 8.3 um beside an upright replay RAM (84 um), which
 is less than the 10 um clearance, so the sliver is blocked and counts as the
 RAMs' footprint.
 
@@ -632,10 +636,19 @@ early from a higher tap. The taps are chosen after the local trees are
 balanced. The scheduled offsets stand in flow/offsets.tcl, and the offset
 table lists each with the paths it serves and their slack at SS and FF. The
 first candidates were the port 0 queue RFs' rclk, the replay RAMs' launch
-side and the write buffer macros. The offsets in use are the write buffer
-macros (-50 ps) and, from run route-5, the link TX acknowledge registers
-(-80 ps), which launch the worst path of run route-3 into the port 0 queue
-RFs' read enables.
+side and the write buffer macros. The offsets in use are write buffer macro
+A (-50 ps, for the hold of its write data and address) and, from run
+route-5, the link TX acknowledge registers (-80 ps), which launch the worst
+path of run route-3 into the port 0 queue RFs' read enables. From run
+route-7, write buffer macro B hangs at its nearest leaf (0 ps): its pins face
+east, away from the write data, whose nets reach them around both macros, so
+its inputs need setup time rather than hold time.
+
+A register with an early offset must not be a port register, whose skew from
+the clock's mean is bounded by 50 ps. In func mode each scan chain's last
+flop is a port register of its scan_out pin, so the stitch keeps the
+acknowledge registers off the chain ends (run route-5 ended chain 15 on one,
+53.1 ps from the mean in signoff's port skew).
 
 9 Test
 ===============================================================================
@@ -643,8 +656,9 @@ RFs' read enables.
 Full scan in 16 chains balanced to within one flop, stitched by location, with
 scan_in and scan_out on the west edge. Plain flops are swapped for SDFH scan
 flops by an odb script. A chain that crosses a clock domain gets a lockup
-latch, and no chain ends on a synchronizer's first stage. Macros are not in
-the chains.
+latch, and no chain ends on a synchronizer's first stage, a reset
+synchronizer or a register with an early clock offset (8.2). Macros are not
+in the chains.
 
 The chains are stitched after placement (flow/scan_stitch.tcl). The flops are
 ordered clock tree by clock tree in narrow columns along the strip and cut

@@ -26,3 +26,8 @@ route-5-cts,clock tree (acknowledge registers -80 ps; trunk at minimum width),-3
 route-5-grt,global route,-56.3,-988.2,-14.2,0,,
 route-5-drt,detailed route (one pass),,,,0,28148,19665
 route-5-final,final (ECO held off; signoff full run),-54.6,-3327.0,-7.0,0,28148,19665
+route-6-cts,clock tree (new synthesis; stopped at global route),-79.7,-164.9,2.8,,,
+route-7-cts,clock tree (chain ends off early registers; func hold margin 15 ps),-79.7,-491.4,13.0,,,
+route-7-grt,global route,-33.3,-176.1,14.8,0,,
+route-7-drt,detailed route (one pass),,,,0,23884,20619
+route-7-final,final (ECO held off; signoff full run),-29.5,-275.0,-9.8,0,23884,20619

@@ -3,16 +3,16 @@ lmb,bench_read_cycles_per_codeword,6
 lmb,bench_read_latency_cycles,11
 lmb,bench_read_latency_slow_dfi_cycles,13
 lmb,bench_write_cycles_per_codeword,6
-lmb,cell_area_um2,11914.3
-lmb,core_area_um2,33713.9
-lmb,die_area_um2,34710.1
+lmb,cell_area_um2,12867.7
+lmb,core_area_um2,34106.7
+lmb,die_area_um2,35108.6
 lmb,excepted_endpoints,1264
 lmb,exceptions,14
-lmb,hold_slack_ns,-0.0156
+lmb,hold_slack_ns,-0.00981
 lmb,max_delays_ns,3
 lmb,period_ns,1
-lmb,power_mw,106.764
-lmb,setup_slack_ns,-0.054552
-lmb,synth_cells,72275
+lmb,power_mw,107.518
+lmb,setup_slack_ns,-0.029504
+lmb,synth_cells,71667
 lmb,timed_endpoints,60616
-lmb,wire_length_um,867451
+lmb,wire_length_um,868496
