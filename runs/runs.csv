@@ -31,3 +31,13 @@ route-7-cts,clock tree (chain ends off early registers; func hold margin 15 ps),
 route-7-grt,global route,-33.3,-176.1,14.8,0,,
 route-7-drt,detailed route (one pass),,,,0,23884,20619
 route-7-final,final (ECO held off; signoff full run),-29.5,-275.0,-9.8,0,23884,20619
+route-8-cts,clock tree (route-7's flow from a clean checkout),-79.7,-491.4,13.0,,,
+route-8-grt,global route,-33.3,-176.1,14.8,0,,
+route-8-drt,detailed route (one pass),,,,0,23884,20619
+route-8-final,final (ECO held off; signoff full run),-29.5,-275.0,-9.8,0,23884,20619
+offset-trial-1-cts,clock tree (read_step registers -40 ps),-79.7,-5681.7,13.0,,,
+offset-trial-1-grt,global route (stopped in repair; figures before repair),-210.5,,-44.3,,,
+hold-trial-1-cts,clock tree (hold repair with 40 ps setup margin),-79.7,-204.0,13.0,,,
+hold-trial-1-grt,global route (not routed),-130.6,,14.8,,,
+hold-trial-2-cts,clock tree (no HB4xp67 hold cells),-79.7,-169.2,10.5,,,
+hold-trial-2-grt,global route (not routed),-72.1,-2496.7,3.6,0,,
