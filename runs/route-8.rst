@@ -120,7 +120,17 @@ The two failures are the clone's pending rows: route-5's rows for the
 registers of line_slot_q and the port-register skew, which the packed array
 and the chain-end rule closed, stood in it and nothing failed under them.
 Route-7's rows (commit 9f06262) no longer have them, and every other miss
-of this run falls under one of them with route-7's figure.
+of this run falls under one of them with route-7's figure. Run with those
+rows on this run's build, `signoff run signoff/lmb.toml --only rtl,clocks -j
+4` gave:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 1119 s
+   OPEN  clocks       14 of 16 items passed, 2066 s
+           fail slew/func/TT: 118.34 ps (at most 60), u_read_align.g_capture[0].write_row_next_q[6]$_SDFFE_PP0P_/CLK;
+                37 of 13943 pins over [open: 37 of 13,943 clock pins over 60 ps at TT, ...]
+           fail slew/shift/TT: the same
 
 4 Own checks
 ===============================================================================

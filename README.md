@@ -10,7 +10,7 @@ SRAM macros, implemented with the team's own Yosys and OpenROAD Tcl.
 
 ![lmb after detailed routing](doc/images/lmb_route.png)
 
-The picture is run route-5 after detailed routing (runs/route-5.rst), drawn
+The picture is run route-8 after detailed routing (runs/route-8.rst), drawn
 by flow/picture.py from the final DEF (`make picture-final`), with its
 wires. It shows the queue RFs at both ends of the south edge, the write
 buffer macros at mid-length, the replay RAMs upright in the TX half and the
@@ -21,25 +21,33 @@ doc/images/lmb_place.png.
 ## Status
 
 The block reaches GDS from a clean checkout by `make signoff`, which also
-runs the whole sign-off and the project's own checks. Run route-7
-(runs/route-7.rst) took it there: synthesis, floorplan and placement with
-the flow of commit `4754c51` (run route-6, runs/route-6.rst), the stitch and
-every later stage with the flow of `96598b5`. It has the packed line_slot_q
-array, nine masters barred for their pin access, chain ends kept off the
-early-clocked acknowledge registers, write buffer macro B at its nearest
-leaf, a 15 ps hold margin in func mode and electrical repair with margins at
-global route. Global routing left no overflow; detailed routing ran one pass
-(23,884 router markers left, 28,148 in route-5); the ECO stage is held off
-(it passes the routed database through). `signoff run signoff/lmb.toml
---record` ran in full, both modes at every corner, on that GDS. Its last
-line was `SIGNOFF OPEN lmb (not signed off): 22 passed; open: routing, drc,
-lvs, slack, clocks, electrical`: no check failed outside signoff/pending,
-and the block is not signed off. rtl and the port-register skew, which
-failed on route-5, pass.
+runs the whole sign-off and the project's own checks. Run route-8
+(runs/route-8.rst) did so on a clean clone of commit `96598b5` with an empty
+build folder: 2 hours 12 minutes to the GDS on 8 threads, 50 minutes of
+sign-off, then the own checks. It repeated run route-7 (runs/route-7.rst),
+which had taken route-6's synthesis and placement, figure for figure. The
+flow has the packed line_slot_q array, nine masters barred for their pin
+access, chain ends kept off the early-clocked acknowledge registers, write
+buffer macro B at its nearest leaf, a 15 ps hold margin in func mode and
+electrical repair with margins at global route. Global routing left no
+overflow; detailed routing ran one pass (23,884 router markers left); the
+ECO stage is held off (it passes the routed database through).
 
-The bench, coverage and mutant figures were measured again in the full run
-on route-7 (RTL of `4754c51`). The layout and timing figures come from run
-route-7 unless the row names another run (runs/route-5.rst).
+`signoff run signoff/lmb.toml --record` ran in full, both modes at every
+corner, on that GDS. Route-7's run ended `SIGNOFF OPEN lmb (not signed off):
+22 passed; open: routing, drc, lvs, slack, clocks, electrical`. Route-8's
+ended `SIGNOFF FAIL ... failed: rtl, clocks`, because the clone carried
+route-5's signoff/pending, whose rows for the line_slot_q registers and the
+port-register skew no longer had anything under them ("remove the row");
+route-7's rows, committed after the clone, do not have them. With those
+rows (commit `9f06262`), `signoff run signoff/lmb.toml --only rtl,clocks`
+on route-8's build gave `PASS rtl 7 of 7 items` and `OPEN clocks 14 of 16
+items` (the clock slew row), so no check of route-8 failed outside
+signoff/pending either. The block is not signed off.
+
+The bench, coverage and mutant figures were measured again in both full
+runs (RTL of `4754c51`). The layout and timing figures come from run
+route-8 (the same as route-7's) unless the row names another run.
 
 The following table gives each target against its measured figure. Timing
 figures are signoff's, on the extracted final database, at SS for setup and
@@ -50,35 +58,35 @@ FF for hold unless noted.
 | Sustained reads | at most 6.0 core cycles per codeword | 6.0 | signoff bench, workload | met |
 | Sustained writes | at most 6.0 core cycles per codeword | 6.0 | signoff bench, workload | met |
 | Read latency | at most 15 core cycles | 11 (13 with a slow dfi_clk) | signoff bench, workload and skew | met |
-| Bench, coverage, mutants | all runs; 90% lines and branches; 26/30 and 14/20 | 17 of 17 items; 99.0% and 96.7%; 27/30 and 19/20 | signoff (CI and the full run on route-7) | met |
-| Crossings | every crossing listed with its structure | 3,531 crossings in func mode, every one under an entry; the chain ends that reach scan_out from the dfi_clk tree listed as scheme other (not verified by the tool) | signoff full run, route-7 | met |
-| Size | about 50,000 instances, ceiling 100,000 | 71,667 cells in the synthesized netlist; 83,256 placed cells, 12,867.7 um2, at the final stage | signoff size and placement, route-7 | under the ceiling, 43% over the plan |
-| Outline | 4:1 at 52% starting utilization | 369.36 x 92.34 um core (4.00:1), 51.8% | floorplan of `4754c51` (route-6); `make check-outline` on route-5's floorplan | met |
-| Scan chains | 16, balanced within one flop | 16 of 871 or 872 flops, 2 lockup latches; reordered by clock leaf after the tree (1,433 steps between leaves, 9,633 before); no chain ends on an early-clocked register | route-7, tree stage | met |
-| Setup, func | no negative slack | WNS -29.5 ps, 42 endpoints, -0.275 ns in all (write buffer read_step registers into macro B's data pins) | signoff, route-7 | missed, in signoff/pending |
-| Hold, func | no negative slack | +9.7 ps at SS, +11.7 at TT, +7.9 at FF | signoff, route-7 | met |
-| Hold, shift | no negative slack | -9.8 ps at SS and -2.7 at TT (scan_in[4] into chain 4's first SI), -9.7 at FF (128 endpoints) | signoff, route-7 | missed, in signoff/pending |
-| Slew | at most 320 ps | 2 pins over at SS, worst 344.2 ps (an output port buffer's input); 4 at FF, at most 321.7 ps | signoff, route-7 | missed, in signoff/pending |
-| Global route | no overflow | 0 | route-7 | met |
-| Detailed route | no marker, no open or short | 23,884 router markers after one pass; 1,079 shorts in the GDS trace | route-7, signoff routing and lvs | missed, in signoff/pending |
-| Insertion delay | at most 350 ps at the latest sink | 450.2 ps core_clk, 439.1 ps dfi_clk | `check-clocks`, route-7 final (SPEF) | missed, in signoff/pending |
-| Port-register skew | at most 80 ps per interface, 50 ps from the mean | signoff: every clock passes, core_clk 23.9 ps from the mean at SS; own check: every interface passes, scan_out's chain ends 11.4 ps from core_clk's mean | signoff clocks and `check-clocks`, route-7 | met |
-| Scheduled offsets | within 150 ps of nominal, on target within 30 ps | write buffer macro A 31.9 ps from its -50 ps target, macro B 23.3 ps from its target (0), link TX acknowledge registers 15.3 ps from their -80 ps target | `check-clocks`, route-7 final | macro A's target missed, in signoff/pending |
-| Other sinks | within 150 ps of nominal | at most 52.4 ps (core_clk), 48.3 (dfi_clk), 46.6 (cfg_clk) | `check-clocks`, route-5 final | met |
-| Clock slew | at most 60 ps at TT | 37 of 13,943 clock pins over, worst 118.3 ps | signoff clocks, route-7 | missed, in signoff/pending |
-| Hold buffers | under 10% of cell area | 2.7% (3,166 buffers, 323.1 um2) | `check-hold-area`, route-5 final | met on route-5 |
-| Vt mix | SLVT at most 28% of cells | 16.5% | `check-vt`, route-5 final | met on route-5 |
-| Gate-level simulation | bench passes on both netlists | 22 of 22 items | signoff gatesim, route-7 | met |
-| Equivalence | final netlist equals the synthesized one | 6 of 6 items (scan held off) | signoff equiv, route-7 | met |
-| RTL match | final netlist matches the RTL | 7 of 7 items | signoff rtl, route-7 | met |
-| Scan shift | every chain shifts at 10 ns | 16 of 16 chains on the final netlist, with the reordered chain list | `check-scan`, route-7 | met |
-| IR drop, power | drop at most 3% | VDD 1.83%, VSS 0.86%; 107.5 mW on the workload | signoff ir and power, route-7 | met, an estimate: the macros have typical-only views |
-| Routing check | no router marker, open or short | 39 of 43 items fail | signoff routing, route-7 | missed, in signoff/pending |
+| Bench, coverage, mutants | all runs; 90% lines and branches; 26/30 and 14/20 | 17 of 17 items; 99.0% and 96.7%; 27/30 and 19/20 | signoff (CI and the full runs on route-7 and route-8) | met |
+| Crossings | every crossing listed with its structure | 3,531 crossings in func mode, every one under an entry; the chain ends that reach scan_out from the dfi_clk tree listed as scheme other (not verified by the tool) | signoff full run, route-8 | met |
+| Size | about 50,000 instances, ceiling 100,000 | 71,667 cells in the synthesized netlist; 83,256 placed cells, 12,867.7 um2, at the final stage | signoff size and placement, route-8 | under the ceiling, 43% over the plan |
+| Outline | 4:1 at 52% starting utilization | 369.36 x 92.34 um core (4.00:1), 51.8% | `make check-outline`, route-8 | met |
+| Scan chains | 16, balanced within one flop | 16 of 871 or 872 flops, 2 lockup latches; reordered by clock leaf after the tree (1,433 steps between leaves, 9,633 before); no chain ends on an early-clocked register | route-8, tree stage | met |
+| Setup, func | no negative slack | WNS -29.5 ps, 42 endpoints, -0.275 ns in all (write buffer read_step registers into macro B's data pins) | signoff, route-8 | missed, in signoff/pending |
+| Hold, func | no negative slack | +9.7 ps at SS, +11.7 at TT, +7.9 at FF | signoff, route-8 | met |
+| Hold, shift | no negative slack | -9.8 ps at SS and -2.7 at TT (scan_in[4] into chain 4's first SI), -9.7 at FF (128 endpoints) | signoff, route-8 | missed, in signoff/pending |
+| Slew | at most 320 ps | 2 pins over at SS, worst 344.2 ps (an output port buffer's input); 4 at FF, at most 321.7 ps | signoff, route-8 | missed, in signoff/pending |
+| Global route | no overflow | 0 | route-8 | met |
+| Detailed route | no marker, no open or short | 23,884 router markers after one pass; 1,079 shorts in the GDS trace | route-8, signoff routing and lvs | missed, in signoff/pending |
+| Insertion delay | at most 350 ps at the latest sink | 450.2 ps core_clk, 439.1 ps dfi_clk | `check-clocks`, route-8 final (SPEF) | missed, in signoff/pending |
+| Port-register skew | at most 80 ps per interface, 50 ps from the mean | signoff: every clock passes, core_clk 23.9 ps from the mean at SS; own check: skew 13.3 (link_rx), 19.2 (link_tx), 23.5 (dfi0), 42.6 (dfi1), 8.0 (axi), 22.6 and 32.0 ps (scan_out's chain ends on core_clk and dfi_clk), at most 26.0 ps from the mean | signoff clocks and `check-clocks`, route-8 | met |
+| Scheduled offsets | within 150 ps of nominal, on target within 30 ps | write buffer macro A 31.9 ps from its -50 ps target, macro B 23.3 ps from its target (0), link TX acknowledge registers 15.3 ps from their -80 ps target | `check-clocks`, route-8 final | macro A's target missed, in signoff/pending |
+| Other sinks | within 150 ps of nominal | at most 69.8 ps (core_clk), 55.1 (dfi_clk), 46.6 (cfg_clk) | `check-clocks`, route-8 final | met |
+| Clock slew | at most 60 ps at TT | 37 of 13,943 clock pins over, worst 118.3 ps | signoff clocks, route-8 | missed, in signoff/pending |
+| Hold buffers | under 10% of cell area | 6.2% (7,855 buffers, 801.2 um2; route-5 with a 5 ps func margin: 2.7%) | `check-hold-area`, route-8 final | met |
+| Vt mix | SLVT at most 28% of cells | 17.4% (14,477 of 83,256 cells) | `check-vt`, route-8 final | met |
+| Gate-level simulation | bench passes on both netlists | 22 of 22 items | signoff gatesim, route-8 | met |
+| Equivalence | final netlist equals the synthesized one | 6 of 6 items (scan held off) | signoff equiv, route-8 | met |
+| RTL match | final netlist matches the RTL | 7 of 7 items (route-8's eighth item is the clone's stale pending row) | signoff rtl, route-7 and route-8 | met |
+| Scan shift | every chain shifts at 10 ns | 16 of 16 chains on the final netlist, with the reordered chain list | `check-scan`, route-8 | met |
+| IR drop, power | drop at most 3% | VDD 1.83%, VSS 0.86%; 107.5 mW on the workload | signoff ir and power, route-8 | met, an estimate: the macros have typical-only views |
+| Routing check | no router marker, open or short | 39 of 43 items fail | signoff routing, route-8 | missed, in signoff/pending |
 | Early sign-off | lock, placement, sdc, constrained, exceptions | PARTIAL, every judged check passes | `make early` on the stitched database (CI) | met |
-| DRC | the kit's deck finds nothing | 14 of 17 items fail (M4 spacing 208 and 131, M4 bends 192, V4 spacing 52 and more) | signoff drc, route-7 | missed, in signoff/pending |
-| Structure | no unlisted constant output or unread input | the constant and unread AXI pins are all listed under [[allow]] by the interface's sections 1.5 and 5 | signoff structure, route-7 | met |
-| Record | the main figures within 2% of runs/signoff.csv | 17 figures written by the route-7 run (`--record`) | signoff record | written |
-| Hand-off views | GDS, LEF, Liberty SS and FF, netlists, SPEF, SDC for func and shift | all 9 written (Liberty at SS and FF each in a session of its own); `make check-views` 27 checks, 0 failures, and `check-views-fails` refuses its two bad folders | `make views`, route-5 | written for route-5 |
+| DRC | the kit's deck finds nothing | 14 of 17 items fail (M4 spacing 208 and 131, M4 bends 192, V4 spacing 52 and more) | signoff drc, route-8 | missed, in signoff/pending |
+| Structure | no unlisted constant output or unread input | the constant and unread AXI pins are all listed under [[allow]] by the interface's sections 1.5 and 5 | signoff structure, route-8 | met |
+| Record | the main figures within 2% of runs/signoff.csv | 17 figures written by route-7's run (`--record`); route-8's run wrote the same 17 values | signoff record | written |
+| Hand-off views | GDS, LEF, Liberty SS and FF, netlists, SPEF, SDC for func and shift | all 9 written (Liberty at SS and FF each in a session of its own); `make check-views` 27 checks, 0 failures, and `check-views-fails` refuses its two bad folders | `make views`, route-8 | written |
 
 ## Layout of the repository
 
@@ -128,12 +136,11 @@ lock,design,bench,coverage,mutants`, the unit benches, the write FIFO depth
 test at depths 6, 7 and 8, the four-state check, the flow through placement
 and scan stitching, the early sign-off on the stitched database, and the
 floorplan check together with its failing case. It ends with a line
-`ci: N passed, N failed`. A run on a clean clone of commit `fa2020a` with
-an empty HOME passed all 13 steps in about 59 minutes beside the sign-off
-run, most of it in synthesis and placement (34 minutes) and the depth test
-(15 minutes). The later commits change records, documents, signoff/pending
-rows of checks that CI does not run, and a flow/scan.mk target that CI does
-not run.
+`ci: N passed, N failed`. A run on a clean clone of commit `96598b5` with
+an empty HOME passed all 13 steps in about 49 minutes, beside run route-8's
+`make signoff`, most of it in synthesis and placement (25 minutes) and the
+depth test (13 minutes). The later commits change records, documents and
+signoff/pending rows of checks that CI does not run.
 
 Stages are redone when the content of their inputs changes: each stage keeps
 a key file with the hashes of its inputs and settings. build/ should be a link
@@ -190,8 +197,19 @@ check-outline`) gives the following figures.
   trial that split each net with a buffer per macro, on route-5's placed
   database, made the placement estimate worse (-11.0 to -35.6 ps) and was
   dropped. Hanging macro B at its nearest leaf (route-7) took the miss
-  from -54.6 ps to -29.5 ps. Turning macro B so its pins face west, or
-  placing its drivers between the macros, is not tried yet.
+  from -54.6 ps to -29.5 ps. On route-8's tree-stage database the worst
+  paths run through the select tree of the write data: four buffer stages
+  of about 70 ps each from u_write_buffer.read_step[1], which also carries
+  a 119.5 ps hold buffer (HB4xp67) for a neighbour register's hold, or from
+  queue_older[1][2], clocked 82 ps after macro B. Three trials beside
+  route-8 were stopped at global route (runs/offset-trial-1.rst,
+  runs/hold-trials.rst): an early clock on read_step (-40 ps) grew the hold
+  buffer and made both macros worse; a 40 ps setup margin for hold repair,
+  and leaving HB4xp67 out of the hold cells, each mended macro A at the
+  tree stage but ended global route 39 to 97 ps worse than route-8. Left:
+  the select tree itself (registers duplicated per macro, or the select
+  decoded next to each macro), turning macro B so its pins face west, or
+  placing its drivers between the macros.
 - Shift-mode hold misses by 9.8 ps at SS (scan_in[4] into chain 4's first
   SI) and 9.7 ps at FF (128 endpoints). Shift-mode repair runs once, at
   placement parasitics, with a 5 ps margin; a 25 ps margin added 4,525
