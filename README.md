@@ -139,8 +139,9 @@ floorplan check together with its failing case. It ends with a line
 `ci: N passed, N failed`. A run on a clean clone of commit `96598b5` with
 an empty HOME passed all 13 steps in about 49 minutes, beside run route-8's
 `make signoff`, most of it in synthesis and placement (25 minutes) and the
-depth test (13 minutes). The later commits change records, documents and
-signoff/pending rows of checks that CI does not run.
+depth test (13 minutes). A second run, on a clean clone of commit
+`a02c1d1` (the records and documents of run route-8 on top), also passed
+all 13 steps. The later commits change only this README.
 
 Stages are redone when the content of their inputs changes: each stage keeps
 a key file with the hashes of its inputs and settings. build/ should be a link
