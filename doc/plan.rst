@@ -628,11 +628,18 @@ The same, balanced toward the 90th percentile  local tree means 315 to 346
 
 The tree builder puts macros on a branch of their own, clocked well ahead of
 the registers. Their clock pins are therefore taken off before the tree is
-built and then hung on the leaf net nearest to each pin, or on an ancestor of
-that leaf whose arrival best matches the pin's scheduled offset. Registers
-with an early offset are taken off and hung on the tree in the same way, so
-that a capture end that needs more time gets its launch registers clocked
-early from a higher tap. The taps are chosen after the local trees are
+built. Each then gets a clock buffer of its own (BUFx24 SLVT) beside its
+pin, driven from the parent of the leaf net nearest to the pin, or from a
+higher ancestor whose arrival best matches the pin's scheduled offset; the
+buffer's stage is taken to cost what the leaf's own stage costs. A macro
+clock pin (25 fF) loads a net like some fifty register clock pins: hung
+straight on leaf nets, as up to run route-12, three macros shared a leaf
+with registers, which then saw up to 113 ps of clock slew at TT against
+60 ps, and the macros were the latest sinks of core_clk and dfi_clk (440.1
+and 426.3 ps at SS). Registers with an early offset are taken off and hung
+straight on the tree, at the ancestor whose arrival best matches, so that a
+capture end that needs more time gets its launch registers clocked early
+from a higher tap. The taps are chosen after the local trees are
 balanced. The scheduled offsets stand in flow/offsets.tcl, and the offset
 table lists each with the paths it serves and their slack at SS and FF. The
 first candidates were the port 0 queue RFs' rclk, the replay RAMs' launch

@@ -132,13 +132,26 @@ namespace eval clock_taps {
   }
 
   # Each detached clock pin (a macro's, or a register's with an early
-  # offset) joins the leaf net nearest to it, or the ancestor of that leaf
-  # whose arrival best matches the pin's scheduled offset
-  proc attach_macro_clocks {block detached offsets report} {
+  # offset) is served from the leaf net nearest to it, or from an ancestor
+  # of that leaf whose arrival best matches the pin's scheduled offset.
+  # A register pin joins the chosen net. A macro pin gets a buffer of its
+  # own (buffer_cell) beside it, driven from an ancestor of the leaf: a
+  # macro clock pin loads a net like some fifty register pins, and hung
+  # straight on leaf nets (run route-12) the macros slowed those leaves to
+  # 113 ps of slew at TT at their registers and were the latest sinks of
+  # core_clk and dfi_clk. The buffer's stage is taken to cost what the
+  # leaf's own stage costs: the leaf's register arrival less the arrival at
+  # its parent net's driver.
+  proc attach_macro_clocks {block detached offsets report buffer_cell} {
     set trees [dict create]
+    set master [[$block getDataBase] findMaster $buffer_cell]
+    if {$master eq "NULL"} {
+      error "macro clock buffer $buffer_cell is not in the libraries"
+    }
+    set buffers 0
     set file [open $report w]
-    puts $file [format "%-48s %-6s %-44s %5s %9s %9s %9s" \
-      instance pin net level target_ps leaf_ps tap_ps]
+    puts $file [format "%-48s %-6s %-44s %5s %9s %9s %9s  %s" \
+      instance pin net level target_ps leaf_ps tap_ps buffer]
     foreach entry $detached {
       lassign $entry inst_name pin_name root_name
       set root [$block findNet $root_name]
@@ -152,6 +165,7 @@ namespace eval clock_taps {
       set inst  [$block findInst $inst_name]
       set iterm [$inst findITerm $pin_name]
       set here  [location $iterm]
+      set is_macro [[$inst getMaster] isBlock]
 
       set leaf ""
       set best 1e30
@@ -176,7 +190,27 @@ namespace eval clock_taps {
       set chosen $leaf
       set level  0
       set tap_arrival $leaf_arrival
-      if {$offset < 0} {
+      set parent [dict get $parents $leaf]
+      if {$is_macro && $parent ne "" && [driver_pin [$block findNet $parent]] ne ""} {
+        # The buffer's stage, from the leaf's own; the first candidate is
+        # the leaf's parent
+        set stage [expr {$leaf_arrival - [arrival [driver_pin [$block findNet $parent]]]}]
+        set chosen ""
+        set net_name $leaf
+        set depth 0
+        while {[dict get $parents $net_name] ne ""} {
+          set net_name [dict get $parents $net_name]
+          incr depth
+          set driver [driver_pin [$block findNet $net_name]]
+          if {$driver eq ""} break
+          set value [expr {[arrival $driver] + $stage}]
+          if {$chosen eq "" || abs($value - $target) < abs($tap_arrival - $target)} {
+            set chosen $net_name
+            set level $depth
+            set tap_arrival $value
+          }
+        }
+      } elseif {$offset < 0} {
         set net_name $leaf
         set depth 0
         while {[dict get $parents $net_name] ne ""} {
@@ -192,11 +226,35 @@ namespace eval clock_taps {
           }
         }
       }
-      $iterm connect [$block findNet $chosen]
-      puts $file [format "%-48s %-6s %-44s %5d %9.1f %9.1f %9.1f" $inst_name $pin_name $chosen \
-        $level $target $leaf_arrival $tap_arrival]
+      set buffer_name "-"
+      if {$is_macro && $level > 0} {
+        set buffer_name clock_macro_$buffers
+        incr buffers
+        set buffer [odb::dbInst_create $block $master $buffer_name]
+        set um [[$block getDataBase] getDbuPerMicron]
+        $buffer setLocation [lindex $here 0] [lindex $here 1]
+        $buffer setPlacementStatus PLACED
+        set out [odb::dbNet_create $block ${buffer_name}_out]
+        $out setSigType CLOCK
+        set in_pin  ""
+        set out_pin ""
+        foreach it [$buffer getITerms] {
+          set mterm [$it getMTerm]
+          if {[$mterm getSigType] in {POWER GROUND}} continue
+          if {[$mterm getIoType] eq "INPUT"} { set in_pin $it }
+          if {[$mterm getIoType] eq "OUTPUT"} { set out_pin $it }
+        }
+        $in_pin connect [$block findNet $chosen]
+        $out_pin connect $out
+        $iterm connect $out
+      } else {
+        $iterm connect [$block findNet $chosen]
+      }
+      puts $file [format "%-48s %-6s %-44s %5d %9.1f %9.1f %9.1f  %s" $inst_name $pin_name $chosen \
+        $level $target $leaf_arrival $tap_arrival $buffer_name]
     }
     close $file
+    return $buffers
   }
 
   # Register clock pins under a net, through the tree's buffers

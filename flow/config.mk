@@ -120,14 +120,20 @@ export CTS_GATE_CELL         := ICGx3_ASAP7_75t_SL
 export CTS_BALANCE_PERCENTILE  := 90
 export CTS_BALANCE_TOLERANCE_PS := 12
 export CTS_DELAY_CELL        := BUFx4_ASAP7_75t_SL
+# Each macro clock pin gets a buffer of its own beside it (clock_taps.tcl)
+export CTS_MACRO_BUF         := BUFx24_ASAP7_75t_SL
 # Run route-5 lost 12 ps of hold from global route to sign-off in func mode
 # (-7.0 ps at FF). Shift mode ended at -15.6 ps (link_rx_data inputs), but
 # its repair does not see func setup: at 25 ps (run route-7, first try) it
 # put 4,525 buffers in, some on func paths into the queue RFs' read enables
 # (a 122 ps HB4 on the worst, -144.5 ps at placement parasitics), and global
-# route began at -233.6 ps. It stays at route-5's 5 ps.
+# route began at -233.6 ps. Route-5's 5 ps left run route-12 with -4.1 ps
+# at FF on 7 endpoints after the ECO stage, behind cells already of the
+# slowest flavour (scan_in[4] and dfi1_rddata port paths); 10 ps from then
+# on (527 buffers in the hold stage on the new tree database, against 321
+# at 5 ps in route-12).
 export HOLD_SLACK_MARGIN_PS  := 15
-export SHIFT_HOLD_MARGIN_PS  := 5
+export SHIFT_HOLD_MARGIN_PS  := 10
 export HOLD_BUFFER_PERCENT   := 10
 # Delay cells for hold repair, otherwise barred as weak cells
 export HOLD_CELLS            := HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
@@ -143,6 +149,9 @@ export GRT_LAYER_ADJUSTMENTS := M2 0.50 M3 0.30 M4 0.15 M5 0.15 M6 0.10 M7 0.10
 # route, for the detours of detailed routing
 export GRT_SLEW_MARGIN       := 25
 export GRT_CAP_MARGIN        := 20
+# Loads a net may drive before the repair at global route splits it
+# (flow/grt.tcl)
+export GRT_MAX_FANOUT        := 64
 # Detailed routing runs passes 0 to 8 at most (the router counts passes
 # from 0 and stops after the one named here), on 14 threads. Run route-1's first pass
 # took 72 minutes on 8 threads; route-8's took 44 minutes on 12 and left
@@ -210,9 +219,9 @@ PLACE_SETTINGS     := $(KIT_SETTINGS) PNR_DONT_USE PLACE_DENSITY SETUP_SLACK_MAR
 CTS_SETTINGS       := $(CORNER_SETTINGS) PNR_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
                       MIN_CLK_ROUTING_LAYER CLOCK_RC_LAYER CTS_ROOT_BUF CTS_BUF_LIST CTS_CLUSTER_SIZE \
                       CTS_CLUSTER_DIAMETER CTS_TRUNK_LEVELS CTS_TRUNK_CLOCKS CTS_LOCAL_CLOCKS CTS_TRUNK_BUF \
-                      CTS_GATE_CELL CTS_BALANCE_PERCENTILE CTS_BALANCE_TOLERANCE_PS CTS_DELAY_CELL HOLD_SLACK_MARGIN_PS SHIFT_HOLD_MARGIN_PS HOLD_BUFFER_PERCENT HOLD_CELLS \
+                      CTS_GATE_CELL CTS_BALANCE_PERCENTILE CTS_BALANCE_TOLERANCE_PS CTS_DELAY_CELL CTS_MACRO_BUF HOLD_SLACK_MARGIN_PS SHIFT_HOLD_MARGIN_PS HOLD_BUFFER_PERCENT HOLD_CELLS \
                       SETUP_SLACK_MARGIN_PS SCAN_CHAINS SCAN_NO_END
-GRT_SETTINGS       := $(CTS_SETTINGS) GRT_LAYER_ADJUSTMENTS GRT_SLEW_MARGIN GRT_CAP_MARGIN CONGESTION_ITERATIONS
+GRT_SETTINGS       := $(CTS_SETTINGS) GRT_LAYER_ADJUSTMENTS GRT_SLEW_MARGIN GRT_CAP_MARGIN GRT_MAX_FANOUT CONGESTION_ITERATIONS
 ROUTE_SETTINGS     := $(CORNER_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER ROUTE_THREADS \
                       DROUTE_END_ITER ANTENNA_ROUNDS FILL_CELLS
 ECO_SETTINGS       := $(GRT_SETTINGS) $(ROUTE_SETTINGS) ECO_ENABLE ECO_MODE ECO_SLVT_MAX_PERCENT ECO_VT_KEEP ECO_HOLD_TARGET_PS ECO_SETUP_MARGIN_PS \

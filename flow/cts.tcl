@@ -112,8 +112,9 @@ if {[llength $cts_nets] > 0} {
 # that the balance leaves. Hung before it, in run route-3, the write buffer
 # macros ended at most 17 ps from the mean on the routed database, against
 # an offset of -50 ps.
-clock_taps::attach_macro_clocks $block [concat $macro_pins $register_pins] $clock_offsets \
-  $::env(REPORT_DIR)/macro_clock_taps.rpt
+set macro_buffers [clock_taps::attach_macro_clocks $block [concat $macro_pins $register_pins] \
+  $clock_offsets $::env(REPORT_DIR)/macro_clock_taps.rpt $::env(CTS_MACRO_BUF)]
+puts "Macro clock buffers: $macro_buffers"
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

@@ -37,6 +37,13 @@ set reach {100 60}
 # Repair aims a margin under the limits: run route-5 had one slew miss here
 # and 324 after detailed routing (output port buffers' inputs and long nets
 # up to 495 ps against 320).
+# A fanout limit of the flow's own (the SDC sets none): the kit's vias cost
+# some 50 ohm each, and a net of many loads climbs and drops through them
+# to every pin. Run route-12's one slew miss was such a net, 76 loads of one
+# buffer within 12 by 10 um: 6.9 kohm in its extracted resistors, 107 ps
+# of wire delay and 328 ps of slew at its far pins at FF, where its driver
+# put out 48 ps.
+set_max_fanout $::env(GRT_MAX_FANOUT) [current_design]
 proc repair_design_free {} {
   unset_case_analysis [get_ports {scan_mode scan_en}]
   repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
