@@ -52,3 +52,6 @@ route-11-eco,ECO stage with threshold swaps only (6de9a14); final stage figures,
 route-12-grt,global route (hold stage with sign-off's reference pin; flow of ff3b547),-61.9,-97.6,10.7,0,,
 route-12-drt,detailed route (passes 0 to 6; clean),,,,0,0,
 route-12-final,final (ECO with threshold swaps and shift repair; signoff full run),5.9,0.0,-4.1,0,0,
+route-13-grt,global route (clean checkout; macro clock buffers; shift hold margin 10 ps; fanout limit 64; flow of 97d0913),-32.6,-64.5,14.6,0,,
+route-13-drt,detailed route (passes 0 to 6; clean),,,,0,0,
+route-13-final,final (ECO with threshold swaps and shift repair; signoff full run),-7.2,-7.2,-1.4,0,0,

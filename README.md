@@ -10,7 +10,7 @@ SRAM macros, implemented with the team's own Yosys and OpenROAD Tcl.
 
 ![lmb after detailed routing](doc/images/lmb_route.png)
 
-The picture is run route-12 after detailed routing (runs/route-12.rst),
+The picture is run route-13 after detailed routing (runs/route-13.rst),
 drawn by flow/picture.py from the final DEF (`make picture-final`), with its
 wires. It shows the queue RFs at both ends of the south edge, the write
 buffer macros at mid-length, the replay RAMs upright in the TX half and the
@@ -20,46 +20,45 @@ doc/images/lmb_place.png.
 
 ## Status
 
-The block reaches GDS by `make signoff`, which also runs the whole
-sign-off and the project's own checks. Run route-11 (runs/route-11.rst)
-ran the flow from an empty build folder on this machine to the routed
-database in 85 minutes (commit `09dd6fa`). Run route-12 (runs/route-12.rst)
-took route-11's stages up to the tree stage with their keys and ran the
-rest on the flow of commit `45582e3`: the hold stage, global and detailed
-routing, the ECO stage, the final stage and the GDS, then `make signoff`
-in full. The committed flow's later commits change records, documents and
-signoff/pending only. The committed flow has therefore run from an empty
-folder only in two parts (route-11 to the tree stage, route-12 from the
-hold stage on, joined by the stage keys); the last single run from a clean
-checkout to sign-off is route-8's, on an older flow.
+The block reaches GDS by `make signoff` from a clean checkout, which also
+runs the whole sign-off and the project's own checks. Run route-13
+(runs/route-13.rst) did so in one run on a clean clone of commit
+`97d0913` (the committed flow; later commits change records, documents,
+signoff/pending and the picture): `make signoff NUM=8
+SIGNOFF_ARGS=--record` took 2 h 24 min on this machine, 1 h 50 min of it
+to the GDS, then `make views NUM=8` wrote the hand-off views.
 
-Detailed routing ran passes 0 to 6 and ended with no marker (23,773 after
-pass 0), in 56 minutes on 14 threads. The ECO stage now swaps threshold
-flavours only (ECO_MODE vt): the kit draws a cell's SL, L and R flavours
-with the same outline and pins, so the routed wires and their extracted
-parasitics stay valid and nothing is rerouted. In route-12 it took setup
-from -14.4 ps to +5.9 ps and func hold from +1.8 ps to +3.6 ps, cut the
-slew misses at SS and FF from 38 to 14, and slowed shift-mode paths in
-sessions of their own.
+Against route-12, the flow gives each macro clock pin a clock buffer of its
+own, repairs shift hold at the hold stage with a 10 ps margin, and repairs
+at global route under a fanout limit of 64. Detailed routing ran passes 0
+to 6 and ended with no marker (22,717 after pass 0), in 60 minutes on 14
+threads. The ECO stage swaps threshold flavours only (ECO_MODE vt): the
+kit draws a cell's SL, L and R flavours with the same outline and pins, so
+the routed wires and their extracted parasitics stay valid and nothing is
+rerouted. In route-13 it took setup from -30.9 ps to -7.3 ps, removed the
+5 slew misses of its view, and left one shift hold endpoint at -1.4 ps at
+FF.
 
 `signoff run signoff/lmb.toml --record` ran in full, both modes at every
-corner, on route-12's GDS and ended `SIGNOFF FAIL lmb (not signed off): 24
-passed; failed: routing, slack; open: clocks, electrical`. Func setup and
-func hold pass at every corner, the routing check finds no marker, open or
-short, and DRC and LVS pass; routing and slack failed only on the pending
-rows of route-9 that had nothing left under them (func setup, func hold
-and the M3 marker). signoff/pending was then rewritten for route-12 (those
-three rows removed, the others given route-12's figures), and `signoff run
-signoff/lmb.toml --only slack,electrical,routing,clocks` on route-12's
-build gave the result in runs/route-12.rst, section 4. The block is not
-signed off: shift-mode hold misses by 2.5 ps at SS and 4.1 ps at FF (7
-endpoints at FF, one of them also at SS; paths from ports), slew by 8.2 ps at FF on 14 pins of one net,
-clock slew at TT on 31 leaf pins, and insertion delay and two macro
-offsets miss their targets.
+corner, on route-13's GDS and ended `SIGNOFF FAIL lmb (not signed off): 24
+passed; failed: slack, clocks, electrical; not applicable: lock, frozen,
+antenna, rebuilt, levels, faults, record` (the clone sat outside the
+project's folder, where no lock lies beside it; `--only lock` in the
+working checkout passes, runs/route-13.rst section 2). Data slew and clock slew now
+pass at every corner (electrical and clocks failed only on route-12's
+pending rows for them, which had nothing left under them), func hold
+passes at every corner, the routing check finds no marker, open or short,
+and DRC and LVS pass. signoff/pending was then rewritten for route-13, and
+`signoff run signoff/lmb.toml --only slack,electrical,clocks` on
+route-13's build gave the result in runs/route-13.rst, section 5. The
+block is not signed off: func setup misses by 7.2 ps at SS on one path
+(scan_in[13] into chain 13's first flop, 338 um from its port), shift-mode
+hold by 1.4 ps at FF on one endpoint (a dfi1_rddata port path), and
+insertion delay misses its own target.
 
 The bench, coverage and mutant figures were measured again in the full
 run (RTL of `4754c51`). The layout and timing figures come from run
-route-12 unless the row names another run.
+route-13 unless the row names another run.
 
 The following table gives each target against its measured figure. Timing
 figures are signoff's, on the extracted final database, at SS for setup and
@@ -70,34 +69,34 @@ FF for hold unless noted.
 | Sustained reads | at most 6.0 core cycles per codeword | 6.0 | signoff bench, workload | met |
 | Sustained writes | at most 6.0 core cycles per codeword | 6.0 | signoff bench, workload | met |
 | Read latency | at most 15 core cycles | 11 (13 with a slow dfi_clk) | signoff bench, workload and skew | met |
-| Bench, coverage, mutants | all runs; 90% lines and branches; 26/30 and 14/20 | 17 of 17 items; 99.0% and 96.7%; 27/30 and 19/20 | signoff (CI and the full runs on route-9 and route-12) | met |
-| Crossings | every crossing listed with its structure | every crossing in func mode under an entry; the chain ends that reach scan_out from the dfi_clk tree listed as scheme other (not verified by the tool) | signoff full run, route-12 (6 of 6 items) | met |
-| Size | about 50,000 instances, ceiling 100,000 | 71,667 cells in the synthesized netlist; 12,860 um2 of cells at the final stage | signoff size, route-12 | under the ceiling, 43% over the plan |
-| Outline | 4:1 at 52% starting utilization | 4.00:1, 51.8% | `make check-outline`, route-12 | met |
-| Scan chains | 16, balanced within one flop | 16 of 871 or 872 flops, 2 lockup latches; reordered by clock leaf after the tree; no chain ends on an early-clocked register | route-11, tree stage | met |
-| Setup, func | no negative slack | +5.9 ps at SS; every corner passes | signoff, route-12 | met |
-| Hold, func | no negative slack | every corner passes (final stage: +3.6 ps) | signoff, route-12 | met |
-| Hold, shift | no negative slack | -2.5 ps at SS (1 endpoint, scan_in[4] into chain 4's first SI), -4.1 ps at FF (7 endpoints, the same and dfi1_rddata into u_read_align.g_capture[1]'s input registers); TT passes | signoff, route-12 | missed, in signoff/pending |
-| Slew | at most 320 ps | SS and TT pass; 14 pins over at FF, worst 328.2 ps, all on net5911 (76 loads) | signoff, route-12 | missed, in signoff/pending |
-| Global route | no overflow | 0 | route-12 | met |
-| Detailed route | no marker, no open or short | 0 markers after pass 6; no short in the GDS trace (lvs) | route-12, signoff routing and lvs | met |
-| Insertion delay | at most 350 ps at the latest sink | 440.1 ps core_clk, 426.3 ps dfi_clk | `check-clocks`, route-12 final (SPEF) | missed, in signoff/pending |
-| Port-register skew | at most 80 ps per interface, 50 ps from the mean | signoff: every clock passes; own check: skew 14.5 (link_rx), 20.9 (link_tx), 28.3 (dfi0), 35.1 (dfi1), 6.7 (axi), 31.7 and 39.1 ps (scan_out's chain ends on dfi_clk and core_clk) | signoff clocks and `check-clocks`, route-12 | met |
-| Scheduled offsets | within 150 ps of nominal, on target within 30 ps | write buffer macro A 58.0 ps from its -50 ps target, macro B 34.9 ps from its target (0), link TX acknowledge registers 19.1 ps from their -80 ps target; all within 62.4 ps of nominal | `check-clocks`, route-12 final | macros' targets missed, in signoff/pending |
-| Clock slew | at most 60 ps at TT | 31 of 13,943 clock pins over, worst 113.4 ps | signoff clocks, route-12 | missed, in signoff/pending |
-| Hold buffers | under 10% of cell area | 6.6% (8,271 buffers) | `check-hold-area`, route-12 final | met |
-| Vt mix | SLVT at most 28% of cells | 17.2% (14,396 cells) | `check-vt`, route-12 final | met |
-| Gate-level simulation | bench passes on both netlists | 22 of 22 items | signoff gatesim, route-12 | met |
-| Equivalence | final netlist equals the synthesized one | 6 of 6 items (scan held off) | signoff equiv, route-12 | met |
-| RTL match | final netlist matches the RTL | 7 of 7 items | signoff rtl, route-12 | met |
-| Scan shift | every chain shifts at 10 ns | 16 of 16 chains on the final netlist | `check-scan`, route-12 | met |
-| IR drop, power | drop at most 3% | VDD 1.83%, VSS 0.86%; 107.4 mW on the workload | signoff ir and power, route-12 | met, an estimate: the macros have typical-only views |
-| Routing check | no router marker, open or short | 6 of 6 items pass with route-12's pending rows (the full run's seventh item was route-9's stale M3 row) | signoff routing, route-12 | met |
+| Bench, coverage, mutants | all runs; 90% lines and branches; 26/30 and 14/20 | 17 of 17 items; 99.0% and 96.7%; 27/30 and 19/20 | signoff (CI and the full runs on route-12 and route-13) | met |
+| Crossings | every crossing listed with its structure | every crossing in func mode under an entry; the chain ends that reach scan_out from the dfi_clk tree listed as scheme other (not verified by the tool) | signoff full run, route-13 (6 of 6 items) | met |
+| Size | about 50,000 instances, ceiling 100,000 | 71,667 cells in the synthesized netlist; 13,116 um2 of cells at the final stage | signoff size, route-13 | under the ceiling, 43% over the plan |
+| Outline | 4:1 at 52% starting utilization | 4.00:1, 51.8% | `make check-outline`, route-13 | met |
+| Scan chains | 16, balanced within one flop | 16 of 871 or 872 flops, 2 lockup latches; reordered by clock leaf after the tree; no chain ends on an early-clocked register | route-13, tree stage | met |
+| Setup, func | no negative slack | -7.2 ps at SS (1 endpoint: scan_in[13] into chain 13's first SI); TT +85.8 ps and FF +139.2 ps pass | signoff, route-13 | missed, in signoff/pending |
+| Hold, func | no negative slack | every corner passes (+3.5 ps at FF) | signoff, route-13 | met |
+| Hold, shift | no negative slack | -1.4 ps at FF (1 endpoint, dfi1_rddata[151] into u_read_align.g_capture[1].in_data_q[151]); SS and TT pass | signoff, route-13 | missed, in signoff/pending |
+| Slew | at most 320 ps | every corner passes, worst 310.4 ps at SS (298.1 ps at FF) | signoff, route-13 | met |
+| Global route | no overflow | 0 | route-13 | met |
+| Detailed route | no marker, no open or short | 0 markers after pass 6; no short in the GDS trace (lvs) | route-13, signoff routing and lvs | met |
+| Insertion delay | at most 350 ps at the latest sink | 440.3 ps core_clk, 443.8 ps dfi_clk (nominal 387.0 and 393.2 ps) | `check-clocks`, route-13 final (SPEF) | missed, in signoff/pending |
+| Port-register skew | at most 80 ps per interface, 50 ps from the mean | signoff: every clock passes (dfi_clk 47.6 ps at SS against 50); own check: skew at most 59.5 ps (dfi1), but the dfi1 port registers' mean lies 50.6 ps from dfi_clk's nominal against 50 | signoff clocks and `check-clocks`, route-13 | own check missed by 0.6 ps, in signoff/pending |
+| Scheduled offsets | within 150 ps of nominal, on target within 30 ps | write buffer macro A 21.0 ps from its -50 ps target, macro B 21.0 ps from its target (0), link TX acknowledge registers 22.7 ps from their -80 ps target; all within 58.3 ps of nominal | `check-clocks`, route-13 final | met |
+| Clock slew | at most 60 ps at TT | no clock pin over, worst 56.0 ps | signoff clocks, route-13 | met |
+| Hold buffers | under 10% of cell area | 5.98% (7,688 buffers) | `check-hold-area`, route-13 final | met |
+| Vt mix | SLVT at most 28% of cells | 17.2% (14,492 cells) | `check-vt`, route-13 final | met |
+| Gate-level simulation | bench passes on both netlists | 22 of 22 items | signoff gatesim, route-13 | met |
+| Equivalence | final netlist equals the synthesized one | 6 of 6 items (scan held off) | signoff equiv, route-13 | met |
+| RTL match | final netlist matches the RTL | 7 of 7 items | signoff rtl, route-13 | met |
+| Scan shift | every chain shifts at 10 ns | 16 of 16 chains on the final netlist | `check-scan`, route-13 | met |
+| IR drop, power | drop at most 3% | VDD 1.83%, VSS 1.02%; 107.9 mW on the workload | signoff ir and power, route-13 | met, an estimate: the macros have typical-only views |
+| Routing check | no router marker, open or short | 6 of 6 items | signoff routing, route-13 | met |
 | Early sign-off | lock, placement, sdc, constrained, exceptions | PARTIAL, every judged check passes | `make early` on the stitched database (CI) | met |
-| DRC | the kit's deck finds nothing | every judged rule passes on the 76 of 380 windows the deck ran | signoff drc, route-12 | met on the windows run |
-| Structure | no unlisted constant output or unread input | the constant and unread AXI pins are all listed under [[allow]] by the interface's sections 1.5 and 5 | signoff structure, route-12 | met |
-| Record | the main figures within 2% of runs/signoff.csv | 17 figures written by route-12's run (`--record`) | signoff record | written |
-| Hand-off views | GDS, LEF, Liberty SS and FF, netlists, SPEF, SDC for func and shift | all 9 written (Liberty at SS and FF each in a session of its own); `make check-views` 27 checks, 0 failures, and `check-views-fails` refuses its two bad folders | `make views`, route-12 | written |
+| DRC | the kit's deck finds nothing | every judged rule passes on the 76 of 380 windows the deck ran | signoff drc, route-13 | met on the windows run |
+| Structure | no unlisted constant output or unread input | the constant and unread AXI pins are all listed under [[allow]] by the interface's sections 1.5 and 5 | signoff structure, route-13 | met |
+| Record | the main figures within 2% of runs/signoff.csv | 17 figures written by route-13's run (`--record`) | signoff record | written |
+| Hand-off views | GDS, LEF, Liberty SS and FF, netlists, SPEF, SDC for func and shift | all 9 written (Liberty at SS and FF each in a session of its own); `make check-views` 27 checks, 0 failures, and `check-views-fails` refuses its two bad folders | `make views`, route-13 | written |
 
 ## Layout of the repository
 
@@ -160,7 +159,9 @@ about 44 minutes, beside the runs of runs/route-10.rst section 6; the
 later commits change records, documents and the ECO stage's scripts,
 which CI does not run. A fifth, on a clean clone of commit `dc7d2ab`
 (route-12's flow and route-11's record), passed all 13 steps in about 29
-minutes on this machine, beside route-12's ECO stage and sign-off.
+minutes on this machine, beside route-12's ECO stage and sign-off. A
+sixth, on a clean clone of commit `97d0913` (route-13's flow), passed all
+13 steps in 22 minutes, beside route-13's global and detailed routing.
 
 Stages are redone when the content of their inputs changes: each stage keeps
 a key file with the hashes of its inputs and settings. build/ should be a link
@@ -190,15 +191,19 @@ check-outline`) gives the following figures.
 
 ## Open items
 
-- Shift-mode hold misses by 2.5 ps at SS and 4.1 ps at FF on 7 endpoints
-  (route-12; the SS miss is one of them): scan_in[4] into chain 4's first SI and dfi1_rddata into
-  u_read_align.g_capture[1]'s input registers. Every cell on those paths
-  is already of the slowest flavour, and the ECO stage adds no cell. The
-  hold stage repairs shift hold once, at placement parasitics, with a 5 ps
-  margin; these paths lost it in routing.
-- Slew misses by 8.2 ps at FF on 14 loads of net5911 (76 loads behind one
-  BUFx6f, already SLVT after the ECO stage). A second buffer needs a
-  reroute, which the ECO stage no longer runs.
+- Func setup misses by 7.2 ps at SS on one path (route-13): scan_in[13]
+  into chain 13's first flop, u_read_align.g_capture[1].in_data_q[60]/SI,
+  338 um east of its port. The stitch gives chains to the scan_in ports in
+  index order, not by distance; the port budget counts from the clock's
+  mean arrival, and the last 210 um after the repeater cost 84.6 ps. The
+  ECO stage adds no repeater. In route-12 the same path was the worst
+  func path at TT and FF (+121.4 and +169.6 ps), not at SS.
+- Shift-mode hold misses by 1.4 ps at FF on one endpoint (route-13):
+  dfi1_rddata[151] into u_read_align.g_capture[1].in_data_q[151]/D. Every
+  cell on the path is already of the slowest flavour, and the ECO stage
+  adds no cell. The hold stage repairs shift hold once, at placement
+  parasitics, with a 10 ps margin (route-12 had 5 ps and 7 endpoints at
+  -4.1 ps).
 - The ECO stage's reroute mode (ECO_MODE reroute) is kept but not used:
   in run route-10 its router round took a whole first pass (37 minutes on
   the machine of that run) for 700 touched nets and restarted on pins
@@ -215,7 +220,8 @@ check-outline`) gives the following figures.
   slack and slow arc delay per pin, and an estimate of each swap's cost at
   the slow corner (1.5 times the fast corner's relative increase); the
   final stage's func timing and sign-off are the check of that estimate
-  (route-12: setup +5.9 ps).
+  (route-12: setup +5.9 ps; route-13: -7.3 ps after the func session and
+  -7.3 ps at the final stage).
 - The hold stage and the ECO stage read the shift SDC with the case
   analysis on scan_en skipped (flow/shift_sdc.tcl): the kit's clock gate
   carries a condition on its clock arc that, with SE held at 1, stops the
@@ -226,18 +232,20 @@ check-outline`) gives the following figures.
 - The func session's hold repair for shift-mode items measures the delay it
   adds in func mode, where a register's D pin often has another worst path
   than in shift mode; the shift sessions repair what it leaves.
-- Insertion delay misses the 350 ps limit (440.1 ps on core_clk, 426.3 on
-  dfi_clk in route-12; signoff/pending). The trunk's first hop from the
-  root to the trunk is about 90 ps, the latest local trees sit behind the
-  clock gates, and the balance aims at their 90th percentile. Clock slew
-  misses 60 ps on 31 leaf pins at TT. Write buffer macro A ended 58.0 ps
-  from its -50 ps target and macro B 34.9 ps from its 0 ps target; the
-  macro taps are chosen at the tree stage.
+- Insertion delay misses the 350 ps limit (440.3 ps on core_clk, 443.8 on
+  dfi_clk in route-13; signoff/pending). The clocks' nominal arrivals are
+  already 387.0 and 393.2 ps: the trunk reaches its taps at about 210 ps at
+  SS, the latest local trees sit behind the clock gates, and the balance
+  aims at their 90th percentile. The latest sinks are now registers
+  (scan_lockup_12_0, u_cmd_path.dfi1_wrdata[144]); in route-12 they were
+  queue RF clock pins. The own port check also finds the dfi1 port
+  registers' mean 50.6 ps from dfi_clk's nominal (limit 50).
 - Route-11's detailed routing, stopped after pass 4, left 28 markers in
   one 1 um cluster among write FIFO 1's local clock roots, clock delay
-  cells and clock gates (151.5 to 152.8, 67.8 to 68.2 um). Route-12 may
-  run to pass 8 and ended clean after pass 6; where its last markers lay
-  before that was not read, and the local roots still stand close together.
+  cells and clock gates (151.5 to 152.8, 67.8 to 68.2 um). Route-12 and
+  route-13 may run to pass 8 and ended clean after pass 6; where their last
+  markers lay before that was not read, and the local roots still stand
+  close together.
 - Setup into write buffer macro B (route-9: -36.6 ps at SS, met in
   route-12 after the threshold swaps): the write data and address nets are
   shared by macros A (pins on its west side) and B (mirrored, pins on its
@@ -249,7 +257,8 @@ check-outline`) gives the following figures.
   between the macros. Earlier trials: runs/offset-trial-1.rst,
   runs/hold-trials.rst.
 - The stitch gives chains to the scan_in ports in order, not by distance,
-  so some chains start far from their port.
+  so some chains start far from their port (route-13's func setup miss is
+  one).
 - The trunk rule keeps double spacing at the layers' minimum width, where
   the plan asked for non-default width too: double width is an even
   multiple of the minimum, which the kit's deck bars, and wide trunk wires
