@@ -266,6 +266,11 @@ check-outline`) gives the following figures.
 - flow/scan_stitch.tcl repeats its nearest-flop search in two procedures of
   the reorder (`duplicates` finds the six lines); it is left as run, so that
   the committed flow is the one that made route-7.
+- flow/clock_taps.tcl walks a leaf's ancestors in two branches of
+  attach_macro_clocks, one for macro pins (with the buffer's stage) and one
+  for early registers (`duplicates` finds seven lines of the same shape);
+  it is left as run, so that the committed flow is the one that made
+  route-13.
 - The block carries no decap cells: the kit's decap cells draw M1 inside
   and are not placed after routing.
 - A RESTART that the host sent before a dfi reset, and that is decoded after
