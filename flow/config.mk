@@ -61,8 +61,8 @@ export PNR_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQN* DFFLQN* $(NO_SCAN_
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-export CORE_UTILIZATION := 52
-export ASPECT_RATIO     := 4
+export DIE_WIDTH        := 371.52
+export DIE_HEIGHT       := 94.50
 export CORE_MARGIN      := 1.08
 export SITE             := asap7sc7p5t
 export PIN_BAND         := 5.0
@@ -209,7 +209,7 @@ KIT_SETTINGS       := TECH_LEF SC_LEFS MACRO_LEFS MACRO_LIBS SS_LIBS NUM_THREADS
 CORNER_SETTINGS    := $(KIT_SETTINGS) FF_LIBS
 SYNTH_SETTINGS     := SYNTH_VT SYNTH_LIBS MACRO_LIBS ABC_SCRIPT ABC_PERIOD_PS ABC_DRIVER \
                       ABC_LOAD_FF DONT_USE
-FLOORPLAN_SETTINGS := $(KIT_SETTINGS) CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN SITE PIN_BAND \
+FLOORPLAN_SETTINGS := $(KIT_SETTINGS) DIE_WIDTH DIE_HEIGHT CORE_MARGIN SITE PIN_BAND \
                       EDGE_CLEARANCE TAP_CELL TAP_DISTANCE PIN_LAYER_H PIN_LAYER_V \
                       QUEUE0_MACROS QUEUE1_MACROS WRITE_MACROS REPLAY_MACROS
 SCAN_SETTINGS      := $(KIT_SETTINGS) SCAN_KEEP

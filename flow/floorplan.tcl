@@ -29,7 +29,7 @@ if {![check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -l
 # ============================================================================
 # Outline
 # ============================================================================
-# A 4:1 strip whose core holds the cells and macros at the start utilization
+# The 4:1 die fixed at RTL freeze; a later netlist moves only the utilization
 set cell_area  0.0
 set macro_area 0.0
 set macros     {}
@@ -50,11 +50,14 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set row_height [um [$site getHeight]]
 set site_width [um [$site getWidth]]
-set core_area  [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-set core_h     [expr {sqrt($core_area / $::env(ASPECT_RATIO))}]
-set core_h     [expr {ceil($core_h / $row_height) * $row_height}]
-set core_w     [expr {ceil($::env(ASPECT_RATIO) * $core_h / $site_width) * $site_width}]
 set margin     $::env(CORE_MARGIN)
+set core_w     [expr {$::env(DIE_WIDTH) - 2 * $margin}]
+set core_h     [expr {$::env(DIE_HEIGHT) - 2 * $margin}]
+foreach {size step} [list $core_w $site_width $core_h $row_height] {
+  if {abs($size / $step - round($size / $step)) > 1e-6} {
+    error "core size $size um is not a whole number of $step um steps"
+  }
+}
 
 initialize_floorplan -site $::env(SITE) \
   -die_area  [list 0 0 [expr {$core_w + 2 * $margin}] [expr {$core_h + 2 * $margin}]] \

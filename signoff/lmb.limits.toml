@@ -100,3 +100,10 @@ max    = 6.0
 [[goal]]
 figure = "bench_read_latency_cycles"
 max    = 15
+
+# Outline fixed at RTL freeze: 371.52 x 94.50 um die, 4:1 at 52% starting
+# utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+min    = 35100
+max    = 35110

@@ -35,7 +35,7 @@ proc setting {name} {
   return [dict get $::settings $name]
 }
 
-foreach {name expected} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7 CORE_UTILIZATION 52 ASPECT_RATIO 4} {
+foreach {name expected} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7 DIE_WIDTH 371.52 DIE_HEIGHT 94.50} {
   set value [setting $name]
   if {$value ne $expected} {
     fail "setting $name is '$value', expected $expected"

@@ -1,5 +1,5 @@
 # ============================================================================
-# outline.tcl : core aspect and starting utilization of the floorplan
+# outline.tcl : fixed die, core aspect and utilization
 # ============================================================================
 
 set here [file dirname [info script]]
@@ -25,8 +25,6 @@ set core_h [um [$core dy]]
 if {$core_w <= 0 || $core_h <= 0} {
   abort core "no core area in $::env(CHECK_DB)"
 }
-note die_width  $die_w
-note die_height $die_h
 note die_area   [expr {$die_w * $die_h}]
 note core_width  $core_w
 note core_height $core_h
@@ -61,17 +59,17 @@ note macro_area $macro_area
 note tap_area   $tap_area
 
 # ----------------------------------------------------------------------------
-# Aspect and starting utilization
+# Aspect, fixed die and utilization
 # ----------------------------------------------------------------------------
-# The floorplan rounds the core height up to whole rows and the width to
-# whole sites. On a 92 um core that lowers the utilization by at most 0.3
-# point and moves the aspect by less than 0.001. The tolerances of 0.5 point
-# and 0.02 (half a percent) cover that and still catch a setting that is
-# one point or one tenth of the aspect off.
+# The die is fixed at the RTL freeze outline, so a new netlist moves only
+# the utilization inside it. The core is rounded to whole rows and sites,
+# which moves the aspect by less than 0.001.
 set core_area [expr {$core_w * $core_h}]
 set start [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 within core_aspect [expr {$core_w / $core_h}] 4.0 0.02
-within start_utilization $start 52.0 0.5
+within die_width  $die_w 371.52 0.001
+within die_height $die_h 94.50 0.001
+note start_utilization $start
 note utilization_with_taps [expr {100.0 * ($cell_area + $macro_area + $tap_area) / $core_area}]
 
 # The figure that the floorplan recorded must be the one measured here
