@@ -2250,6 +2250,7 @@ module lmb_tb;
     reg_expect(REG_READS_FAILED, records_since(REC_READ_ERROR), "READS_FAILED");
     dfi_reads_across_reset();
     quiet_dfi_resets();
+    dfi_reset_in_burst();
   endtask
 
   // ==========================================================================
@@ -2454,6 +2455,111 @@ module lmb_tb;
     if (records_since(REC_READ_ERROR) != 0 || records_since(REC_WRITE_DROPPED) != 0)
       bench_fail($sformatf("%0d READ_ERROR and %0d WRITE_DROPPED records after a core reset alone",
                            records_since(REC_READ_ERROR), records_since(REC_WRITE_DROPPED)));
+  endtask
+
+  // ==========================================================================
+  // dfi reset inside a read burst
+  // ==========================================================================
+  // Phase at which a port's read data word 0 of c is due, -1 until known
+  function automatic longint word0_due(lmb_port port, lmb_cmd c);
+    foreach (port.ret_cmd[i])
+      if (port.ret_cmd[i] == c && port.ret_index[i] == 0)
+        return port.ret_due[i];
+    return -1;
+  endfunction
+
+  task automatic wait_dfi_edge(input longint n);
+    while (dfi_n < n) begin
+      @(posedge dfi_clk);
+      #0.05;
+    end
+  endtask
+
+  // Reads at a spacing of eight leave four idle DFI cycles between bursts. The
+  // pin falls so that the later port's burst of the marked read loses its data
+  // from beat 0, 1, 2 or 3 on, or so that the reset lands in the gap after that
+  // burst (position 4). Read data sampled on the third edge after the pin falls
+  // is the first that is lost. RESTART and two RDs follow in the first core
+  // cycle after the reset ends, and a stray word comes in the first DFI cycle.
+  task automatic dfi_reset_in_burst();
+    lmb_cmd q[$];
+    lmb_cmd marked;
+    longint due0;
+    longint due1;
+    longint due;
+    longint first_lost;
+    int     position;
+    int     offset1;
+    int     lost;
+    int     waited;
+    wait_settled(20000, "before dfi resets inside a burst");
+    sb.expire_allowed();
+    set_timing(15, 13);
+    clear_counters();
+    for (int round = 0; round < 20; round++) begin
+      position = round % 5;
+      offset1  = (round / 5) % 2;
+      set_offsets(0, offset1);
+      q.delete();
+      for (int i = 0; i < 12; i++)
+        q.push_back(rd_cmd(fresh_addr(), 8));
+      marked = q[6];
+      send_cmds(q);
+
+      // word 0 of the marked read on both ports, then the later of the two
+      due0   = -1;
+      due1   = -1;
+      waited = 0;
+      while (due0 < 0 || due1 < 0) begin
+        @(posedge dfi_clk);
+        #0.05;
+        due0 = word0_due(port0, marked);
+        due1 = word0_due(port1, marked);
+        waited++;
+        if (waited > 2000) begin
+          bench_fail($sformatf("no read data scheduled for %s", marked.name()));
+          return;
+        end
+      end
+      due        = (due0 > due1) ? due0 : due1;
+      first_lost = (due + 2 * position + 1) / 2;
+      lost       = 0;
+      for (int j = 0; j < 8; j++)
+        if (due + j >= 2 * first_lost)
+          lost++;
+      if (lost != ((position == 4) ? 0 : 8 - 2 * position - int'(due % 2)))
+        bench_fail($sformatf("dfi reset at beat %0d: %0d words of %s would be lost", position, lost,
+                             marked.name()));
+      if (first_lost - 2 <= dfi_n) begin
+        bench_fail($sformatf("dfi reset at beat %0d of %s placed too late", position, marked.name()));
+        return;
+      end
+      $display("dfi reset at beat %0d of %s, port 1 offset %0d: %0d words of the later port lost",
+               position, marked.name(), offset1, lost);
+
+      // the pin falls after edge first_lost - 2
+      wait_dfi_edge(first_lost - 2);
+      #(dfi_period_ns * 0.3 - 0.05);
+      stray_after_reset = 1;
+      dfi_rst_n = 0;
+      repeat (5 + round % 7) @(posedge dfi_clk);
+      #(dfi_period_ns * 0.4);
+      dfi_rst_n = 1;
+
+      // first cycle after the reset ends
+      while (dfi_high < 3)
+        @(posedge core_clk);
+      q.delete();
+      q.push_back(restart_cmd());
+      q.push_back(rd_cmd(fresh_addr(), 4));
+      q.push_back(rd_cmd(fresh_addr(), 4));
+      port0.lenient = 0;
+      port1.lenient = 0;
+      send_cmds(q);
+      wait_settled(20000, $sformatf("dfi reset at beat %0d", position));
+      sb.expire_allowed();
+    end
+    reg_expect(REG_READS_FAILED, records_since(REC_READ_ERROR), "READS_FAILED after resets inside a burst");
   endtask
 
   // ==========================================================================
