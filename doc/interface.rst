@@ -103,6 +103,14 @@ value.
 Outputs are idle (cs_n high, every enable low) while the dfi domain is in
 reset and for the first cycle after it.
 
+Read data sampled on or after the third rising edge of dfi_clk after
+dfi_rst_n falls is discarded, and so is read data up to READ_DRAIN cycles
+after the reset handshake has ended (section 2.4 of the plan). A word sampled
+before that edge still belongs to its burst. The first access that the host
+may make after a dfi reset is RESTART followed by RDs, sent at any time from
+the first core_clk cycle after the reset ends. Such a RD is issued once the
+drain has run and returns DATA.
+
 A burst is 16 transfers of 40 bits, carried as 8 phase words of 80 bits (two
 transfers each). Within a phase word the earlier transfer is in the lower 40
 bits. Four phase-aligned DFI cycles carry one burst as four 160-bit beats.
@@ -345,15 +353,18 @@ handshake has finished, and then ends the fence.
 3.5 Read limit and ordering
 -------------------------------------------------------------------------------
 
-A RD is outstanding from its command until its record has been sent. At most
-32 reads may be outstanding. A RD that arrives with 32 outstanding is not
-issued and is answered with READ_ERROR. The records of issued reads are
-returned in the order of their RD commands, as DATA, or as READ_ERROR when a
-dfi reset lost the read. Every other error record, including the READ_ERROR of
-a RD that was not issued, is sent as soon as the packer can take it and may
-overtake read records. Command errors wait for room in the error record queue
-(8 records), so they are never lost, but their credits return only once
-queued. Errors found in write data (SLOT_BUSY, BAD_COMMAND of a malformed
+A RD is outstanding from its command until its record has been sent. At most 32
+reads may be outstanding. A RD that arrives with 32 outstanding is not issued
+and is answered with READ_ERROR. The records of issued reads are returned in
+the order of their RD commands, as DATA, or as READ_ERROR when a dfi reset lost
+the read. A read whose burst a dfi reset cut short on either port, or whose
+burst had not arrived, always completes as READ_ERROR. A read whose bursts had
+fully arrived completes as DATA with its data if release had started its
+codeword, and otherwise as READ_ERROR. Every other error record, including the
+READ_ERROR of a RD that was not issued, is sent as soon as the packer can take
+it and may overtake read records. Command errors wait for room in the error
+record queue (8 records), so they are never lost, but their credits return only
+once queued. Errors found in write data (SLOT_BUSY, BAD_COMMAND of a malformed
 group) cannot wait: when the queue is full they are lost and counted
 (ERROR_LOST).
 
@@ -383,6 +394,12 @@ Two commands meeting in one DFI cycle                   Cannot happen: spacing i
 WR issued within 6 DFI cycles of the previous WR        The later WR waits until 6 cycles have passed
 AXI access in the cycle after cfg reset ends            Accepted only once the register file has been
                                                         restored (section 5 of the plan)
+A dfi reset inside a read burst (any beat, either       READ_ERROR for that read, in its place in the read order;
+port)                                                   never DATA with the beats that arrived
+A dfi reset after a read's bursts have arrived          DATA with its data if release had started the codeword,
+                                                        else READ_ERROR; in order either way
+RESTART and RD in the first cycle after a dfi reset     RESTART ends the fence once the handshake has finished;
+ends                                                    the RD is issued after the read drain and returns DATA
 ======================================================  ============================================================
 
 5 Registers

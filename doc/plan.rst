@@ -88,7 +88,9 @@ dfi_rst_n   DFI outputs go idle. The crossings are flushed on both sides by the 
             WR pending is released with WRITE_DROPPED. Commands not yet issued are flushed and
             retired without records of their own: an RD among them already has its tag in the tag
             FIFO and gets its READ_ERROR from there, and a WR gets WRITE_DROPPED from its slot's
-            release. The block is fenced.
+            release. The block is fenced. A codeword that release had already started has all
+            of its beats in the queues and completes as DATA, so a read whose burst the reset
+            cut short on either port always completes as READ_ERROR.
             After the reset the dfi side discards all read data and issues no RD for READ_DRAIN
             cycles.
 cfg_rst_n   The AXI port accepts nothing. When the reset ends, the register file is restored from
@@ -280,10 +282,13 @@ the core domain.
 
 Release, in the core domain, pairs the oldest burst of port 0 with the
 oldest burst of port 1 and reads one beat of each port a cycle into the
-320-bit release register. A codeword is offered to the packer only once both
-ports have at least two beats of it present, so that release stays a beat
-ahead of the packer and a synchronizer pause never leaves a hole inside a flit
-(R4). The codeword takes the oldest tag of the tag FIFO.
+320-bit release register. A codeword is started only once all four beats of
+both ports are present. Release then stays a beat ahead of the packer, a
+synchronizer pause never leaves a hole inside a flit (R4), and a dfi reset
+cannot cut short a codeword that has started. The last point matters because
+the packer sends the record kind in the header of the flit's first beat, so a
+started codeword can no longer become READ_ERROR. The codeword takes the oldest
+tag of the tag FIFO.
 
 Read data words that arrive during the drain, or with no burst expected on
 that port, are discarded and counted (RDDATA_DROPPED). With at most 32 reads
@@ -291,7 +296,9 @@ outstanding and RD issue bounded by the tag FIFO, a port's ring never holds
 more than 32 bursts plus the release pipeline, so it cannot overflow (R3).
 
 On dfi_reset_event every tag in the tag FIFO is marked failed. Release sends
-failed tags as READ_ERROR records without reading the queues.
+failed tags as READ_ERROR records without reading the queues. A codeword that
+has started is finished from its own rows after the flush, which the dfi side
+does not overwrite during the read drain.
 
 3.6 Link transmit
 -------------------------------------------------------------------------------
@@ -436,12 +443,16 @@ Step                                                    Cycles
 DFI input register and beat collection                  2
 Queue write and write pointer Gray encode               1
 Two-flop synchronizer and binary compare                3
+Beats 2 and 3 of the later port, before release starts  2
 Release decision and RF read into the release register  2
 Release one beat ahead of the packer                    1
 Packer, header and CRC stages, output register          3
-Total                                                   12
+Total                                                   14
 Limit                                                   15
 ======================================================  ======
+
+Release waits for the whole burst, so that a dfi reset cannot cut short a
+codeword it has started (3.5). That costs the two cycles of beats 2 and 3.
 
 6.2 Write fetch lead and FIFO depth
 -------------------------------------------------------------------------------
