@@ -331,6 +331,7 @@ package lmb_ref_pkg;
     longint    issue_cycle;
     bit        answered;
     bit        cut;
+    bit        burst_lost;
     bit        wr_done [2];
     real       word_time [2];
     bit        word_seen [2];
@@ -358,6 +359,7 @@ package lmb_ref_pkg;
       this.issue_cycle   = 0;
       this.answered      = 0;
       this.cut           = 0;
+      this.burst_lost    = 0;
       for (int p = 0; p < 2; p++) begin
         this.seen[p]      = 0;
         this.skipped[p]   = 0;
@@ -784,6 +786,10 @@ package lmb_ref_pkg;
         bench_fail($sformatf("DATA record for %s, which did not go out on both ports", c.name()));
         return;
       end
+      if (c.burst_lost) begin
+        bench_fail($sformatf("DATA record for %s, whose burst a dfi reset cut short", c.name()));
+        return;
+      end
       for (int j = 0; j < i; j++)
         if (reads[j].state == ST_ISSUED)
           bench_fail($sformatf("DATA for %s overtook issued %s", c.name(), reads[j].name()));
@@ -970,6 +976,9 @@ package lmb_ref_pkg;
     bit            lenient;
     int            bursts_cut;
     int            stray_tail;
+    longint        drive_n;
+    longint        driven_n[$];
+    lmb_cmd        driven_cmd[$];
 
     // pins of the last phases, checked a few phases late
     bit            pin_valid [8];
@@ -1002,6 +1011,7 @@ package lmb_ref_pkg;
       this.lenient        = 0;
       this.bursts_cut     = 0;
       this.stray_tail     = 0;
+      this.drive_n        = 0;
       this.held_epoch     = -1;
       this.idle_checked   = 0;
       this.owned_checked  = 0;
@@ -1021,8 +1031,19 @@ package lmb_ref_pkg;
       return dram_init_half(port, addr);
     endfunction
 
-    // A reset of the dfi side cuts whatever was under way
+    // A reset of the dfi side cuts whatever was under way. It is called on
+    // the fourth edge after the pin falls, so the words driven for the last
+    // two edges were sampled on or after the third one and are lost, as are
+    // the words still to come and the bursts whose enables went out.
     function void cut();
+      foreach (driven_n[i])
+        if (driven_n[i] >= drive_n - 1 && driven_cmd[i] != null)
+          driven_cmd[i].burst_lost = 1;
+      foreach (ret_cmd[i])
+        if (ret_cmd[i] != null)
+          ret_cmd[i].burst_lost = 1;
+      foreach (rd_q[i])
+        rd_q[i].cmd.burst_lost = 1;
       foreach (wr_q[i])
         sb.set_poison(wr_q[i].cmd.addr);
       rd_q.delete();
@@ -1314,8 +1335,13 @@ package lmb_ref_pkg;
     function void drive(longint n, real t, output bit [1:0] valid, output bit [159:0] data);
       longint p;
       lmb_cmd c;
-      valid = 2'b00;
-      data  = '0;
+      valid   = 2'b00;
+      data    = '0;
+      drive_n = n;
+      while (driven_n.size() > 0 && driven_n[0] < n - 3) begin
+        void'(driven_n.pop_front());
+        void'(driven_cmd.pop_front());
+      end
       for (int h = 0; h < 2; h++) begin
         p = 2 * n + h;
         if (!hold && p >= gap_until && ret_due.size() > 0 && ret_due[0] <= p) begin
@@ -1327,6 +1353,8 @@ package lmb_ref_pkg;
             c.word_seen[port] = 1;
           end
           words_returned++;
+          driven_n.push_back(n);
+          driven_cmd.push_back(c);
           void'(ret_due.pop_front());
           void'(ret_word.pop_front());
           void'(ret_cmd.pop_front());
