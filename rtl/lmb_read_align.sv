@@ -310,11 +310,9 @@ module lmb_read_align (
 
   logic [8:0] read_count_q;
   logic       read_step_q;
-  logic       ready1_q [2];
-  logic       ready2_q [2];
-  logic       ready3_q [2];
-  logic       present1 [2];
-  logic       present2 [2];
+  logic       ready4_q [2];
+  logic       ready5_q [2];
+  logic       present4 [2];
 
   for (genvar p = 0; p < 2; p++) begin : g_pointer
     logic [8:0] gray_synced;
@@ -336,19 +334,16 @@ module lmb_read_align (
     // them for a read taken at this edge
     always_ff @(posedge core_clk) begin
       if (core_rst || core_flush) begin
-        ready1_q[p] <= 1'b0;
-        ready2_q[p] <= 1'b0;
-        ready3_q[p] <= 1'b0;
+        ready4_q[p] <= 1'b0;
+        ready5_q[p] <= 1'b0;
       end else begin
-        ready1_q[p] <= (available >= 10'd1);
-        ready2_q[p] <= (available >= 10'd2);
-        ready3_q[p] <= (available >= 10'd3);
+        ready4_q[p] <= (available >= 10'd4);
+        ready5_q[p] <= (available >= 10'd5);
         assert (available <= 10'(RING_BEATS));
       end
     end
 
-    assign present1[p] = read_step_q ? ready2_q[p] : ready1_q[p];
-    assign present2[p] = read_step_q ? ready3_q[p] : ready2_q[p];
+    assign present4[p] = read_step_q ? ready5_q[p] : ready4_q[p];
   end
 
   // ==========================================================================
@@ -440,13 +435,14 @@ module lmb_read_align (
   assign s2_load = s1_valid_q && (!s2_valid_q || rel_ready);
   assign s1_free = !s1_valid_q || s2_load;
 
-  // A codeword starts with two beats present on both ports, and later beats
-  // only check presence; after a flush the codeword in flight is finished
-  // from its own rows without the check.
-  assign next_beat   = active_q && (orphan_q || core_flush || (present1[0] && present1[1]));
+  // A codeword starts only with its whole burst present on both ports,
+  // because the packer sends DATA in the flit's first beat and a dfi reset
+  // must not cut short a codeword that has started. After a flush the
+  // codeword in flight is finished from its own rows.
+  assign next_beat   = active_q;
   assign start_error = !active_q && (tag_count_q != 6'd0) && head_failed;
   assign start_data  = !active_q && (tag_count_q != 6'd0) && !head_failed && !core_flush &&
-                       present2[0] && present2[1];
+                       present4[0] && present4[1];
 
   assign s1_load = s1_free && (next_beat || start_error || start_data);
   assign tag_pop = s1_free && (start_error || start_data);

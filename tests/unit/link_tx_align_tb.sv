@@ -588,8 +588,8 @@ module link_tx_align_tb;
     latency_cycles = real'(latency_tag_time - later_mark) / 1000.0;
     $display("read latency: %0.1f core cycles (later port word 0 at the pins to beat 0 at the TX pins)",
              latency_cycles);
-    if (latency_tag_time == 0 || latency_cycles > 12.0) begin
-      fail($sformatf("read latency %0.1f cycles, budget 12", latency_cycles));
+    if (latency_tag_time == 0 || latency_cycles > 14.0) begin
+      fail($sformatf("read latency %0.1f cycles, budget 14", latency_cycles));
     end
 
     // Port 1 starts on phase 1 and leads port 0 by 37 phase slots
