@@ -8,7 +8,8 @@ Leafhopper-LMB design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and a second time later from the same material.
 Each finding below is a failing case worked through the plan. Findings R1 to
-R14 come from the first review and S1 to S6 from the second. The fixes are
+R14 come from the first review and S1 to S6 from the second. D1 and D2 were
+found later, by a testbench case and by a recount of a margin. The fixes are
 part of the specification, and the last column names the test or run that
 covers each one. A test that is named here but not yet written or not yet
 passing is listed as open in the README.
@@ -67,4 +68,8 @@ S5     serious   After a dfi or core reset, flushed PRE/ACT      Fence after eit
                  leave the wrong row open for a later WR         rejected until RESTART
 S6     serious   cfg reset then dfi reset reloads defaults       After a cfg reset alone the file is restored    bench run reset_cfg
                  into the trained offsets                        from the working copies before AXI opens
+D1     serious   A dfi reset cuts the later port's burst after   Release starts a codeword only with all four    bench run reset_dfi: resets at beats 0 to
+                 three beats; release had started the codeword   beats of both ports present; read latency 13    3 and between bursts, both port phases,
+                 on two, and it goes out as DATA with a stale    cycles against a budget of 14 (plan 6.1)        RESTART and RDs in the first cycle after
+                 beat 3                                                                                          the reset
 =====  ========  ==============================================  ==============================================  ==========================================
