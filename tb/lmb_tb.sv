@@ -12,6 +12,7 @@ module lmb_tb;
   string  test_name;
   real    core_period_ns;
   real    dfi_period_ns;
+  real    dfi_ratio;
   int     seed;
   int     depth;
   int     core_half_ps = 0;
@@ -3594,6 +3595,10 @@ module lmb_tb;
       dfi_period_ns = core_period_ns * 0.994;
     else
       dfi_period_ns = core_period_ns * 1.006;
+
+    // the depth test sets the clock ratio itself, at both ends of the tolerance
+    if ($value$plusargs("dfi_ratio=%f", dfi_ratio))
+      dfi_period_ns = core_period_ns * dfi_ratio;
 
     crc_init();
     rng  = new(64'(seed) ^ 64'(test_name.len()));
