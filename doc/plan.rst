@@ -44,6 +44,12 @@ cfg_clk     2.0 ns   chip divider, east edge                 AXI4-Lite slave and
 scan_clk    10 ns    west edge                               every scan flop in shift mode
 ==========  =======  ======================================  ================================================
 
+core_clk and dfi_clk come from different PLLs. The design assumes that their
+frequencies differ by at most 0.6% either way, so that dfi_clk's period lies
+between 0.994 and 1.006 times core_clk's. That allows for a 0.5% spread
+spectrum on either clock. The write FIFO margins (6.2) are derived at both
+ends of this range, and the testbench runs at them.
+
 cfg_clk is declared as a clock generated from core_clk divided by 2, so the
 cfg/core crossing is a synchronous path timed in both directions. core_clk and
 dfi_clk are asynchronous: every core/dfi and cfg/dfi crossing goes through a
@@ -457,39 +463,71 @@ codeword it has started (3.5). That costs the two cycles of beats 2 and 3.
 6.2 Write fetch lead and FIFO depth
 -------------------------------------------------------------------------------
 
-The lead is counted from the fetch request (cycle ``F`` on the dfi side) to
-the cycle in which the first beat is taken from the write FIFOs, which is
-three cycles after WRITE_LEAD because the output stage and the pin register
-follow the pop. The following table gives the path of beat ``b``.
+Times are counted from the dfi_clk edge ``E`` that ends the cycle of a fetch
+request, at which the fetch toggle changes. The WR's beat ``b`` is popped
+from the write FIFOs at ``E`` + WRITE_LEAD + 1 + ``b`` dfi_clk cycles, and its
+data enable reaches the pins after the output stage that follows. A
+synchronizer takes a change at the first edge of its clock after it, or one
+edge later when that edge falls inside its capture aperture, so every
+crossing below is counted at up to one period late. The ratio ``r`` is
+core_clk's period over dfi_clk's, 0.994 to 1.006 (2.1). The following table
+gives the path of beat ``b``.
 
-==============================================================  ==============================
-Step                                                            Cycle
-==============================================================  ==============================
-Fetch toggle synchronizer and edge detect (core side)           F + 2 to F + 3
-Write buffer pushes beat ``b`` (4 + ``b`` after the request)    F + 6 + ``b`` to F + 7 + ``b``
-Write pointer synchronizer and compare (dfi side)               F + 9 + ``b`` to F + 11 + ``b``
-Beat popped                                                     F + WRITE_LEAD + 3 + ``b``
-==============================================================  ==============================
+============================================================  ==========================================
+Step                                                          Time after ``E``
+============================================================  ==========================================
+Fetch toggle taken by the core side's first stage (``C``)     up to 1 core_clk cycle
+fetch_valid, after the second stage                           ``C`` + 1 core_clk cycle
+Write buffer readout and gearbox, beat ``b`` written          ``C`` + 6 + ``b`` core_clk cycles
+Write pointer taken by the dfi side's first stage (``D``)     up to 1 dfi_clk cycle after the write
+Beat seen by the pop logic, earliest pop                      ``D`` + 2 dfi_clk cycles
+Beat popped                                                   WRITE_LEAD + 1 + ``b`` dfi_clk cycles
+============================================================  ==========================================
 
-A beat must be present when it is popped, so WRITE_LEAD + 3 must be at least
-11, and a beat stays in its FIFO from its push to its pop, at most
-WRITE_LEAD + 3 - 6 cycles. With WRs at least 6 cycles apart, the next WR's
-beat ``j`` is pushed at F + 12 + ``j`` at the earliest, and the FIFO then
-holds the beats of the earlier WR that have not been popped and ``j`` + 1
-beats of the later one. With WRITE_LEAD = 10 that is at most 4 + 2 = 6 beats
-(at ``j`` = 1, when beat 0 of the earlier WR leaves in the same cycle), so
-depth 6 holds, and a beat is present 2 cycles before it is popped. WRITE_LEAD
-therefore defaults to 10. A lead of 11 leaves no margin at depth 6 when the
-fetch crossing takes 2 cycles, and 12 or more overwrites a beat that has not
-been read. Depths 7 and 8 add one and two cycles of margin on that side.
+Beat ``b`` is written by ``E`` + (7 + ``b``) ``r`` dfi_clk cycles, and (7 +
+``b``) ``r`` stays below 8 + ``b`` for every ``b`` up to 3 while ``r`` is
+below 1.1. So ``D`` comes at ``E`` + 8 + ``b`` at the latest and the beat can
+be popped from ``E`` + 10 + ``b``. No beat is missing at its pop when
+WRITE_LEAD is at least 9.
+
+WRs issue at least 6 dfi_clk cycles apart (S1), and so do their fetches. The
+next WR's beat ``j`` is therefore written later than ``E`` + 6 + (6 + ``j``)
+``r`` dfi_clk cycles. A beat of the earlier WR is counted as held unless its
+pop comes before that write, even in the same instant. The FIFO then holds
+``j`` + 1 beats of the later WR and every beat ``b`` of the earlier one with
+WRITE_LEAD + 1 + ``b`` at or above 6 + (6 + ``j``) ``r``. A WR alone can
+hold all four of its beats, so the most held is never below 4. The following
+table gives the result at both ends of the tolerance.
+
+==========  ===================  ===================  ===================  ===================
+Lead        Pop margin, fast     Pop margin, slow     Most held, fast      Most held, slow
+==========  ===================  ===================  ===================  ===================
+9           0 cycles             1 cycle              4                    4
+10          1 cycle              2 cycles             4                    4
+11          2 cycles             3 cycles             4                    5
+12          3 cycles             4 cycles             5                    6
+==========  ===================  ===================  ===================  ===================
+
+Fast and slow refer to dfi_clk (``r`` = 1.006 and 0.994). WRITE_LEAD
+therefore stays at 10. At depth 6 it leaves two entries spare at both ends of
+the tolerance and a beat present one cycle before its pop. Lead 11 would keep
+one entry spare, and lead 12 fills the FIFO exactly when dfi_clk is slow.
+Depths 7 and 8 add one and two entries, so the lead can rise to 11 and 12
+there. Writes keep one codeword per 6 core cycles at every depth, because the
+lead moves no issue.
 
 The FIFO has no full flag: nothing is pushed that this bound does not allow,
 and an RTL assertion compares every push with the read side's own pointer.
-The unit test of the command path with both write FIFOs
-(tests/unit/run_cmd_path.sh, lead set by +lead) was run over the lead with
-dfi_clk 12% slower and faster than core_clk and write buffer latencies of
-4 + ``b`` and 6 + ``b``. The following table gives the leads at which all four
-cases passed.
+The depth test (tests/run_depths.sh) runs writes and the workload at depths
+6, 7 and 8 with dfi_clk at both ends of the tolerance. A check bound into each
+write FIFO counts the entries held after every push against the read side's
+own pointer and fails when none is spare, and the test refuses a run at lead
+12 and depth 6 in which the FIFO fills. The unit test of the command path with
+both write FIFOs (tests/unit/run_cmd_path.sh, lead set by +lead) was run over
+the lead with dfi_clk 12% slower and faster than core_clk and write buffer
+latencies of 4 + ``b`` and 6 + ``b``, far outside the tolerance. The following
+table gives the leads at which all four cases passed, with no check of the
+spare entry.
 
 =====  ============  ==================================================
 Depth  Leads         Failure outside the range
@@ -500,10 +538,7 @@ Depth  Leads         Failure outside the range
 =====  ============  ==================================================
 
 At lead 10 only the case with both a 12% faster dfi_clk and the slower write
-buffer latency fails, which the real write buffer (4 + ``b``) and clocks within
-a fraction of a percent of each other do not reach. The full testbench runs at
-the default with near-equal clocks, and the depth test repeats its write runs
-at depths 6, 7 and 8 (R1, R2).
+buffer latency fails.
 
 6.3 Read queue capacity
 -------------------------------------------------------------------------------
