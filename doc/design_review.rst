@@ -72,4 +72,8 @@ D1     serious   A dfi reset cuts the later port's burst after   Release starts 
                  three beats; release had started the codeword   beats of both ports present; read latency 13    3 and between bursts, both port phases,
                  on two, and it goes out as DATA with a stale    cycles against a budget of 14 (plan 6.1)        RESTART and RDs in the first cycle after
                  beat 3                                                                                          the reset
+D2     minor     Plan 6.2 put the first pop at WRITE_LEAD + 3    Margin derived again from the RTL's pop at      depth test at 6, 7, 8 with dfi_clk 0.6%
+                 after the fetch, where the RTL pops at          WRITE_LEAD + 1, at a stated clock tolerance of  fast and slow, spare-entry check in each
+                 WRITE_LEAD + 1, so it claimed depth 6 full at   0.6%: lead 10 holds at most 4 of 6 entries and  write FIFO; a run at lead 12 and depth 6
+                 lead 10 and stated no clock tolerance           a beat is present a cycle early; lead stays 10  (6 of 6 entries) is refused
 =====  ========  ==============================================  ==============================================  ==========================================
