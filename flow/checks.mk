@@ -18,7 +18,7 @@ CHECK_TIMING     := CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_PARASITI
                     OFFSETS_FILE=$(OFFSETS_FILE)
 
 .PHONY: checks check-clocks check-clocks-fails check-hold-area check-hold-area-fails check-vt \
-        check-vt-fails check-outline check-outline-fails offset-table offset-table-fails
+        check-vt-fails check-outline check-outline-fails offset-table offset-table-fails clock-breakdown
 
 checks: check-clocks check-hold-area check-vt check-outline offset-table
 
@@ -47,6 +47,24 @@ check-clocks-fails: $(CHECK_DB)
 	  && { echo "clock_tree passed unmet clock offsets"; exit 1; } || true
 	grep "^FAIL offset/\*.u_macro/from_target " $(CHECK_CASES)/offsets_unmet.log
 	grep "^FAIL offset/u_no_such_unit\*/sinks " $(CHECK_CASES)/offsets_unmet.log
+
+# ----------------------------------------------------------------------------
+# Clock insertion delay by stage
+# ----------------------------------------------------------------------------
+# A report without a limit. The fast session times the sinks that the slow
+# one found latest.
+BREAKDOWN_REPORT ?= $(REPORTS)/clock_breakdown.rpt
+
+clock-breakdown: $(CHECK_DB)
+	@mkdir -p $(CHECK_DIR) $(REPORTS)
+	$(CHECK_TIMING) CHECK_CORNER=ss BREAKDOWN_REPORT=$(CHECK_DIR)/clock_breakdown_ss.rpt \
+	  BREAKDOWN_LATEST=$(CHECK_DIR)/clock_latest.txt \
+	  $(CHECK_OPENROAD) flow/clock_breakdown.tcl 2>&1 | tee $(CHECK_DIR)/clock_breakdown_ss.log
+	$(CHECK_TIMING) CHECK_CORNER=ff BREAKDOWN_REPORT=$(CHECK_DIR)/clock_breakdown_ff.rpt \
+	  BREAKDOWN_LATEST=$(CHECK_DIR)/clock_latest.txt \
+	  $(CHECK_OPENROAD) flow/clock_breakdown.tcl 2>&1 | tee $(CHECK_DIR)/clock_breakdown_ff.log
+	cat $(CHECK_DIR)/clock_breakdown_ss.rpt $(CHECK_DIR)/clock_breakdown_ff.rpt > $(BREAKDOWN_REPORT)
+	@echo "clock-breakdown: $(BREAKDOWN_REPORT)"
 
 # ----------------------------------------------------------------------------
 # Offset table
