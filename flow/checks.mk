@@ -10,6 +10,8 @@ OFFSETS_FILE     ?= flow/offsets.tcl
 HOLD_PATTERNS    ?= hold[0-9]* eco_hold*
 OFFSET_PATHS     ?= 2
 OFFSET_TABLE     ?= $(REPORTS)/offset_table.rst
+OFFSET_CLOCKS    ?= $(REPORTS)/clock_insertion.rst
+RUN              ?= local
 CHECK_DIR        ?= $(BUILD)/checks
 CHECK_CASES      ?= $(SCRATCH)/check_cases
 
@@ -18,7 +20,8 @@ CHECK_TIMING     := CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_PARASITI
                     OFFSETS_FILE=$(OFFSETS_FILE)
 
 .PHONY: checks check-clocks check-clocks-fails check-hold-area check-hold-area-fails check-vt \
-        check-vt-fails check-outline check-outline-fails offset-table offset-table-fails
+        check-vt-fails check-outline check-outline-fails offset-table offset-table-fails \
+        hold-report hold-report-fails
 
 checks: check-clocks check-hold-area check-vt check-outline offset-table
 
@@ -60,7 +63,8 @@ offset-table: $(CHECK_DB)
 	$(CHECK_TIMING) CHECK_CORNER=ff OFFSET_SELECTED=$(CHECK_DIR)/offsets_ss.tcl \
 	  OFFSET_DATA=$(CHECK_DIR)/offsets_ff.tcl \
 	  $(CHECK_OPENROAD) tests/checks/offset_table.tcl 2>&1 | tee $(CHECK_DIR)/offset_table_ff.log
-	tclsh tests/checks/offset_merge.tcl $(CHECK_DIR)/offsets_ss.tcl $(CHECK_DIR)/offsets_ff.tcl $(OFFSET_TABLE)
+	tclsh tests/checks/offset_merge.tcl $(CHECK_DIR)/offsets_ss.tcl $(CHECK_DIR)/offsets_ff.tcl \
+	  $(OFFSET_TABLE) "$(RUN)" $(OFFSET_CLOCKS)
 
 offset-table-fails: $(CHECK_DB)
 	@mkdir -p $(CHECK_CASES)
@@ -87,6 +91,32 @@ check-hold-area-fails: $(CHECK_DB)
 	  tests/checks/hold_area.tcl > $(CHECK_CASES)/extra_hold.log 2>&1 \
 	  && { echo "hold_area passed a design with extra hold buffers"; exit 1; } || true
 	grep "^FAIL hold_area_percent " $(CHECK_CASES)/extra_hold.log
+
+# ----------------------------------------------------------------------------
+# Hold buffers by stage and path
+# ----------------------------------------------------------------------------
+# The stage databases and logs are those beside the checked database
+HOLD_REPORT ?= $(REPORTS)/hold_buffers.rst
+HOLD_STAGES  = $(dir $(CHECK_DB))
+HOLD_INPUTS  = RUN="$(RUN)" HOLD_PATTERNS="$(HOLD_PATTERNS)" HOLD_LOGS=$(HOLD_STAGES)logs \
+               $(foreach stage,cts hold grt route eco,HOLD_DB_$(shell echo $(stage) | tr a-z A-Z)=$(HOLD_STAGES)$(stage).odb)
+
+hold-report: $(CHECK_DB)
+	@mkdir -p $(CHECK_DIR) $(dir $(HOLD_REPORT))
+	$(CHECK_TIMING) $(HOLD_INPUTS) HOLD_REPORT=$(HOLD_REPORT) $(CHECK_OPENROAD) \
+	  tests/checks/hold_report.tcl 2>&1 | tee $(CHECK_DIR)/hold_report.log
+
+# The case adds hold buffers that no stage database holds
+hold-report-fails: $(CHECK_DB)
+	@mkdir -p $(CHECK_CASES)
+	CASE_IN=$(CHECK_DB) CASE_OUT=$(CHECK_CASES)/extra_hold.odb $(CHECK_OPENROAD) \
+	  tests/cases/extra_hold_buffers.tcl > $(CHECK_CASES)/extra_hold_case.log 2>&1
+	$(CHECK_TIMING) CHECK_DB=$(CHECK_CASES)/extra_hold.odb $(HOLD_INPUTS) \
+	  HOLD_REPORT=$(CHECK_CASES)/hold_buffers.rst $(CHECK_OPENROAD) tests/checks/hold_report.tcl \
+	  > $(CHECK_CASES)/hold_report.log 2>&1 \
+	  && { echo "hold_report passed hold buffers of no stage"; exit 1; } || true
+	grep "^FAIL hold_buffers_without_stage " $(CHECK_CASES)/hold_report.log
+	test ! -e $(CHECK_CASES)/hold_buffers.rst
 
 # ----------------------------------------------------------------------------
 # Threshold voltage mix

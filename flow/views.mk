@@ -83,3 +83,25 @@ check-views-fails: $(VIEW_FILES)
 	$(PYTHON_EXE) tests/checks/check_views.py $(VIEW_CASES)/renamed > $(VIEW_CASES)/renamed.log 2>&1 \
 	  && { echo "check_views passed a LEF with link_tx_valid renamed"; exit 1; } || true
 	grep "FAIL LEF pin link_tx_valid_q is not a netlist port" $(VIEW_CASES)/renamed.log
+
+# ----------------------------------------------------------------------------
+# Integration datasheet and offset table
+# ----------------------------------------------------------------------------
+# RUN names the run whose figures go in. CHECK_DB points at its final
+# database, and its views, reports and sign-off output lie beside it.
+RUN_BUILD      ?= $(patsubst %/,%,$(dir $(CHECK_DB)))
+SIGNOFF_REPORT ?= $(RUN_BUILD)/../signoff/$(DESIGN)/report.json
+DATASHEET      := doc/integration.rst
+
+.PHONY: datasheet handoff-docs
+
+datasheet:
+	$(PYTHON_EXE) flow/datasheet.py --run "$(RUN)" --lef $(RUN_BUILD)/views/$(DESIGN).lef \
+	  --signoff $(SIGNOFF_REPORT) --chains $(RUN_BUILD)/reports/scan_chains.rpt \
+	  --limits signoff/$(DESIGN).limits.toml --pending signoff/pending \
+	  --clocks $(OFFSET_CLOCKS) --hold $(HOLD_REPORT) --doc $(DATASHEET)
+
+handoff-docs:
+	$(MAKE) --no-print-directory offset-table OFFSET_TABLE=doc/offsets.rst
+	$(MAKE) --no-print-directory hold-report
+	$(MAKE) --no-print-directory datasheet
