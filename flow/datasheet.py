@@ -317,13 +317,12 @@ def pending_block(path):
             if line.startswith("#") or not line.strip():
                 continue
             key, text = line.rstrip("\n").split(None, 1)
-            figure, _, cause = text.partition(": ")
-            rows.append([key, figure.strip(), cause.strip()])
+            rows.append([key, text.strip()])
     if not rows:
         return f"No miss of run {RUN} is pending."
     return (f"The following table gives every miss that signoff/pending lists for run {RUN}, "
-            f"with its figure and cause.\n\n"
-            + table(["Key", "Figure", "Cause"], [[k, f, c] for k, f, c in rows], 60))
+            f"with its figure and cause as the file states them.\n\n"
+            + table(["Key", "Figure and cause"], rows, 66))
 
 
 # ----------------------------------------------------------------------------
