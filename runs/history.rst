@@ -1,0 +1,239 @@
+===============================================================================
+Leafhopper-LMB run history
+===============================================================================
+
+1 Latest run of the committed flow
+===============================================================================
+
+Run route-13 (record route-13.rst) took the committed flow of commit
+``97d0913`` from a clean clone to GDS with ``make signoff NUM=8
+SIGNOFF_ARGS=--record``, which also ran the whole sign-off and the project's
+own checks. It took 2 h 24 min on this machine, 1 h 50 min of it to the GDS,
+and ``make views NUM=8`` then wrote the hand-off views. The later commits
+change records, documents, signoff/pending and the picture.
+
+Against route-12, the flow gives each macro clock pin a clock buffer of its
+own, repairs shift hold at the hold stage with a 10 ps margin, and repairs at
+global route under a fanout limit of 64. Detailed routing ran passes 0 to 6
+and ended with no marker (22,717 after pass 0), in 60 minutes on 14 threads.
+The ECO stage swaps threshold flavours only (ECO_MODE vt). The kit draws a
+cell's SL, L and R flavours with the same outline and pins, so the routed
+wires and their extracted parasitics stay valid and nothing is rerouted. In
+route-13 it took setup from -30.9 ps to -7.3 ps, removed the 5 slew misses of
+its view, and left one shift hold endpoint at -1.4 ps at FF.
+
+``signoff run signoff/lmb.toml --record`` ran in full, both modes at every
+corner, on route-13's GDS and ended as follows.
+
+.. code-block:: text
+
+   SIGNOFF FAIL lmb (not signed off): 24 passed; failed: slack, clocks,
+   electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults,
+   record
+
+The clone sat outside the project's folder, where no lock lies beside it, so
+the lock group compared nothing. ``--only lock`` in the working checkout
+passes (route-13.rst, section 2). Data slew and clock slew pass at every
+corner. Electrical and clocks failed only on route-12's pending rows for
+them, which had nothing left under them. Func hold passes at every corner,
+the routing check finds no marker, open or short, and DRC and LVS pass.
+signoff/pending was then rewritten for route-13, and ``signoff run
+signoff/lmb.toml --only slack,electrical,clocks`` on route-13's build gave
+the result in route-13.rst, section 5.
+
+The bench, coverage and mutant figures were measured again in the full run
+(RTL of ``4754c51``).
+
+2 Pictures
+===============================================================================
+
+The picture in the README is run route-13 after detailed routing, drawn by
+flow/picture.py from the final DEF (``make picture-final``) with its wires.
+It shows the queue RFs at both ends of the south edge, the write buffer
+macros at mid-length, the replay RAMs upright in the TX half and the pins in
+red. Two earlier pictures are kept: run route-1 at global routing
+(doc/images/lmb_grt.png) and the placed block of run place-3
+(doc/images/lmb_place.png).
+
+3 CI runs
+===============================================================================
+
+CI (``make ci``) ends with a line ``ci: N passed, N failed``. The following
+table gives the runs on clean clones, each with an empty HOME, with the run
+that shared the machine where the record names one.
+
+===========  =====  =========  ================================================
+Commit       Steps  Time       Notes
+===========  =====  =========  ================================================
+``5df4a7c``  12/12  45 min     most of the time in synthesis and placement
+                               (18 min) and the depth test (10 min); placement
+                               +11.8 ps on core_clk (row ci-clean-clone of
+                               runs.csv)
+``96598b5``  13/13  49 min     beside route-8's ``make signoff``; most of the
+                               time in synthesis and placement (25 min) and
+                               the depth test (13 min)
+``a02c1d1``  13/13  not noted  the records and documents of route-8 on top
+``a2f7f9d``  13/13  47 min     route-9's sign-off recheck and views (route-9's
+                               flow)
+``3f40c71``  13/13  44 min     the runs of route-10.rst, section 6 (the ECO
+                               stage's scripts, held off); later commits change
+                               records, documents and the ECO stage's scripts,
+                               which CI does not run
+``dc7d2ab``  13/13  29 min     route-12's ECO stage and sign-off (route-12's
+                               flow and route-11's record)
+``97d0913``  13/13  22 min     route-13's global and detailed routing
+                               (route-13's flow)
+===========  =====  =========  ================================================
+
+4 RTL freeze
+===============================================================================
+
+The RTL was frozen at commit ``cb6c762``. From there an RTL change needs a
+reason from a report, a review or a failing test. One has been made since.
+Commit ``4754c51`` declares u_cmd_path.line_slot_q as a packed array, because
+signoff's rtl check on run route-5 found 10 of 14,023 registers whose next
+states differ from the RTL (line_slot_q[1][0..4]) and netlist bits
+line_slot_q[0][5..7] without an RTL partner. Synthesis had made the unpacked
+array a memory (route-6.rst). The same commit bars nine masters in synthesis
+for their pin access, so the outline moved with the new netlist. The
+floorplan of ``4754c51`` (build/lmb/floorplan.odb, checked by ``make
+check-outline``) gives the following figures.
+
+==================================  ============================================
+Figure                              Value
+==================================  ============================================
+Standard cell area after synthesis  10,066 um2 (9,861 at ``cb6c762``)
+Macro area (10 macros)              7,607 um2
+Starting utilization                51.8% (52% asked, rounded to whole rows and
+                                    sites)
+Core                                369.36 x 92.34 um (4.00:1), 34,107 um2
+                                    (367.25 x 91.80 at ``cb6c762``)
+Die                                 371.52 x 94.50 um, 35,109 um2 (369.41 x
+                                    93.96 at ``cb6c762``)
+==================================  ============================================
+
+5 Open items in full
+===============================================================================
+
+The README lists every open item in a sentence or two. The following gives
+each with the figures and history that led to it.
+
+Func setup misses by 7.2 ps at SS on one path (route-13): scan_in[13] into
+chain 13's first flop, u_read_align.g_capture[1].in_data_q[60]/SI, 338 um
+east of its port. The stitch gives chains to the scan_in ports in index
+order, not by distance. The port budget counts from the clock's mean arrival,
+and the last 210 um after the repeater cost 84.6 ps. The ECO stage adds no
+repeater. In route-12 the same path was the worst func path at TT and FF
+(+121.4 and +169.6 ps), not at SS.
+
+Shift-mode hold misses by 1.4 ps at FF on one endpoint (route-13):
+dfi1_rddata[151] into u_read_align.g_capture[1].in_data_q[151]/D. Every cell
+on the path is already of the slowest flavour, and the ECO stage adds no
+cell. The hold stage repairs shift hold once, at placement parasitics, with a
+10 ps margin (route-12 had 5 ps and 7 endpoints at -4.1 ps).
+
+The ECO stage's reroute mode (ECO_MODE reroute) is kept but not used. In run
+route-10 its router round took a whole first pass (37 minutes on the machine
+of that run) for 700 touched nets and restarted on pins without access points
+(DRT-1231). Earlier trials are in eco-trial-1.rst, eco-trial-2.rst and
+route-10.rst.
+
+In a session that has made threshold swaps, OpenSTA's kept worst slack read
+-1,155.0 ps where a new session read -138.4 ps, and shift hold slacks read
+after swaps drifted from a new session's (13 against 24 endpoints under
+0 ps). See route-11.rst, sections 2 and 4. The ECO stage reports its figures
+after the swaps by a path search, runs its shift repair twice in new
+sessions, and the final stage and sign-off read the result afresh.
+
+The shift repair guards func setup with the func session's table of slack
+and slow arc delay per pin, and an estimate of each swap's cost at the slow
+corner (1.5 times the fast corner's relative increase). The final stage's
+func timing and sign-off are the check of that estimate (route-12: setup
++5.9 ps; route-13: -7.3 ps after the func session and -7.3 ps at the final
+stage).
+
+The hold stage and the ECO stage read the shift SDC with the case analysis
+on scan_en skipped (flow/shift_sdc.tcl). The kit's clock gate carries a
+condition on its clock arc that, with SE held at 1, stops the clock in
+OpenSTA, and the port budgets' reference pin is chosen when the SDC is read.
+Sign-off's session times the gated registers, because its copy of the kit's
+sequential Liberty has no condition on that arc (route-11.rst, section 4).
+
+The func session's hold repair for shift-mode items measures the delay it
+adds in func mode, where a register's D pin often has another worst path
+than in shift mode. The shift sessions repair what it leaves.
+
+Insertion delay misses the 350 ps limit (440.3 ps on core_clk, 443.8 on
+dfi_clk in route-13, listed in signoff/pending). The clocks' nominal arrivals
+are already 387.0 and 393.2 ps. The trunk reaches its taps at about 210 ps at
+SS, the latest local trees sit behind the clock gates, and the balance aims
+at their 90th percentile. The latest sinks are now registers
+(scan_lockup_12_0, u_cmd_path.dfi1_wrdata[144]). In route-12 they were queue
+RF clock pins. The own port check also finds the dfi1 port registers' mean
+50.6 ps from dfi_clk's nominal (limit 50).
+
+Route-11's detailed routing, stopped after pass 4, left 28 markers in one
+1 um cluster among write FIFO 1's local clock roots, clock delay cells and
+clock gates (151.5 to 152.8, 67.8 to 68.2 um). Route-12 and route-13 may run
+to pass 8 and ended clean after pass 6. Where their last markers lay before
+that was not read, and the local roots still stand close together.
+
+Setup into write buffer macro B was -36.6 ps at SS in route-9 and was met in
+route-12 after the threshold swaps. The write data and address nets are
+shared by macros A (pins on its west side) and B (mirrored, pins on its east
+side) and their drivers sit west of both, so each net runs about 90 um around
+both macros (route-11's global route: a 172.5 ps last wire into wd_in[73]).
+Left for a later change are the select tree itself (registers duplicated per
+macro, or the select decoded next to each macro), turning macro B so its
+pins face west, or placing its drivers between the macros. Earlier trials are
+in offset-trial-1.rst and hold-trials.rst.
+
+The stitch gives chains to the scan_in ports in order, not by distance, so
+some chains start far from their port. Route-13's func setup miss is one.
+
+The trunk rule keeps double spacing at the layers' minimum width, where the
+plan asked for non-default width too. Double width is an even multiple of the
+minimum, which the kit's deck bars, and wide trunk wires broke its bend and
+rectangle rules (specification, section 8.1).
+
+flow/scan_stitch.tcl repeats its nearest-flop search in two procedures of the
+reorder (``duplicates`` finds the six lines). It is left as run, so that the
+committed flow is the one that made route-7.
+
+flow/clock_taps.tcl walks a leaf's ancestors in two branches of
+attach_macro_clocks, one for macro pins (with the buffer's stage) and one for
+early registers (``duplicates`` finds seven lines of the same shape). It is
+left as run, so that the committed flow is the one that made route-13.
+
+The block carries no decap cells. The kit's decap cells draw M1 inside and
+are not placed after routing.
+
+A RESTART that the host sent before a dfi reset, and that is decoded after
+the reset, ends the fence that the reset set. A reset count carried in
+RESTART would close this, and the specification does not have one yet.
+
+A codeword that read release has started when a dfi reset cuts its burst
+short is finished from the queue rows it has, so its last beats are stale and
+still go out as DATA. No bench case covers it yet.
+
+A write beat missing at its due cycle, which the timing proof of the
+specification's section 6.2 rules out, would only raise an RTL assertion and
+misalign the rest of that burst.
+
+At depth 6 the write lead of 10 leaves the FIFO exactly full in the worst
+case (specification, section 6.2), so the margin against an early beat is nil
+there.
+
+Four mutants survive (27 of 30 and 19 of 20 are caught). The bench found no
+pin that changes for three of them, and the fourth only moves the fence by a
+cycle, which the specification does not bound.
+
+Size is 43% over the plan's estimate of 50,000 instances, within the
+100,000 ceiling. WRITE_FIFO_DEPTH stays at 6, the depth nearest the plan's
+size.
+
+The own-check targets in flow/checks.mk depend on the database they read, so
+running one on an older database rebuilds the flow up to it.
+
+The protocol models ran beside the link RTL rather than before it. The one
+fault they found (no repeated ack) was fixed in the RTL afterwards.
