@@ -407,9 +407,12 @@ if {[llength $units]} {
     lie in [join $listed {, }]."] ""
 }
 
-set file [open $report_file w]
-puts -nonewline $file [join $out "\n"]
-close $file
-puts "Wrote $report_file"
+# A failed check leaves no table behind for the datasheet to take
+if {$failures == 0} {
+  set file [open $report_file w]
+  puts -nonewline $file [join $out "\n"]
+  close $file
+  puts "Wrote $report_file"
+}
 
 finish hold_report
