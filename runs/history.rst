@@ -112,7 +112,33 @@ Die                                 371.52 x 94.50 um, 35,109 um2 (369.41 x
                                     93.96 at ``cb6c762``)
 ==================================  ============================================
 
-5 Open items in full
+5 Records of the run table
+===============================================================================
+
+The following table gives the record of each group of rows in runs.csv.
+
+==================================================  ===========================
+Rows of runs.csv                                    Record
+==================================================  ===========================
+r13-trial-r90, r13-trial-upright                    r13-rotated-ram-trial.rst
+synth-first                                         synth-first.rst
+place-1, place-2, place-3                           place-first.rst
+ci-clean-clone                                      section 3 of this file
+cts-stock-trial, cts-trunk-trial-1 and -2           clock-tree-first.rst
+route-1-cts, -grt, -drt, route-2-grt                route-first.rst
+route-3 to route-13 (every stage row)               route-3.rst to route-13.rst
+offset-trial-1-cts, -grt                            offset-trial-1.rst
+hold-trial-1-cts, -grt, hold-trial-2-cts, -grt      hold-trials.rst
+eco-trial-2                                         eco-trial-2.rst
+==================================================  ===========================
+
+Five records have no row in runs.csv: eco-trial-1.rst (the ECO stage on
+route-5's routed database), and crossings-first.rst, model-check.rst,
+mutants-first.rst and write-lead.rst, which record checks and simulations
+rather than layout runs and have no stage, slack or area figures for the
+table.
+
+6 Open items in full
 ===============================================================================
 
 The README lists every open item in a sentence or two. The following gives

@@ -209,8 +209,8 @@ Setup TNS                -751.6 ps        -728.1 ps        -726.9 ps
 =======================  ===============  ===============  ===============
 
 The 15 to 25 ps between the flow's and sign-off's figures for the scan_in
-paths (README, open items) came from the order in which the final stage
-read the SDC and the parasitics.
+paths came from the order in which the final stage read the SDC and the
+parasitics.
 
 The report-capture procedure that flow/eco.tcl and flow/eco_shift.tcl each
 carried then moved to flow/capture.tcl, which both source. `make

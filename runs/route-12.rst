@@ -1,5 +1,5 @@
 ===============================================================================
-Run route-12: the flow again from the hold stage, routed clean, signed off in full
+Run route-12: the flow from the hold stage, routed clean, signed off in full
 ===============================================================================
 
 1 Run

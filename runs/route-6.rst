@@ -22,9 +22,10 @@ u_cmd_path.line_slot_q                 unpacked array      packed array        s
                                                                                line_slot_q[0][5..7] of the netlist
                                                                                have no RTL partner; synthesis had made
                                                                                the array a memory
-Masters barred in synthesis and        none of these       AO221, AO222, AO32, route-5's router markers per instance,
-repair                                                     AO33, OA211, OA22,  section 2
-                                                           OA222, OA33, OR5
+Masters barred in synthesis and        none of these       AO221, AO222,       route-5's router markers per instance,
+repair                                                     AO32, AO33, OA211,  section 2
+                                                           OA22, OA222, OA33,
+                                                           OR5
 acked_seq_q[0] offset                  -80 ps              -55 ps (meant)      signoff port skew 53.1 ps against 50
 Electrical repair at global route      once, no margin     25% slew, 20% cap   route-5: one slew miss at global route,
                                                            margin, and again   324 after detailed routing; setup repair
