@@ -8,7 +8,9 @@ Leafhopper-LMB design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and a second time later from the same material.
 Each finding below is a failing case worked through the plan. Findings R1 to
-R14 come from the first review and S1 to S6 from the second. The fixes are
+R14 come from the first review and S1 to S6 from the second. T1 is a case
+that the fix of S5 left open, worked through the specification in the same
+way. The fixes are
 part of the specification, and the last column names the test or run that
 covers each one. A test that is named here but not yet written or not yet
 passing is listed as open in the README.
@@ -67,4 +69,9 @@ S5     serious   After a dfi or core reset, flushed PRE/ACT      Fence after eit
                  leave the wrong row open for a later WR         rejected until RESTART
 S6     serious   cfg reset then dfi reset reloads defaults       After a cfg reset alone the file is restored    bench run reset_cfg
                  into the trained offsets                        from the working copies before AXI opens
+T1     serious   The host sends RESTART and a dfi or core        6-bit reset count, set by the host's INIT and   bench run stale_restart; link model,
+                 reset comes before its decode. The RESTART      advanced by every dfi reset, shown in every     fence run (MODEL_BUG=3 gives the
+                 ends the fence that the reset set, so the       flit that starts no record. RESTART carries     counterexample)
+                 flushed PRE/ACT leave the wrong row open        it, and a stale one gets RESTART_STALE and
+                 again                                           leaves the fence up
 =====  ========  ==============================================  ==============================================  ==========================================

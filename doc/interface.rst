@@ -179,8 +179,8 @@ Bits      Field         Meaning
 [20]      nak           The sender asks for a replay from ack_seq + 1
 [22:21]   phase         Group phase of WDATA and RDATA flits: 0 A, 1 B, 2 C
 [23]      rec_start     A record starts in this flit
-[26:24]   rec_kind      Kind of the record that starts here (section 2.3)
-[32:27]   rec_id        Tag or slot of that record
+[26:24]   rec_kind      Kind of the record that starts here (section 2.3), else zero
+[32:27]   rec_id        Tag or slot of that record. With rec_start 0: reset_count
 [36:33]   cmd_count     Host to block: number of commands in the flit
 [38:33]   credit        Block to host: commands retired, modulo 64
 [63:39]   slot_toggle   Block to host: bit s flips each time slot s is released
@@ -188,14 +188,22 @@ Bits      Field         Meaning
 
 Host to block, bits [38:37] and [63:39] are zero and are ignored.
 
+In a flit whose rec_start is 0, bits [32:27] carry reset_count instead of a
+record's id. From the block this is its reset count (section 3.4), and every
+CTRL flit and the last flit of every RDATA group carries it. From the host it
+is read only in the INIT flit that ends link initialization (section 3.2) and
+is ignored in every other flit. The host ignores the field in the block's INIT
+flits.
+
 CMD, WDATA and RDATA flits are sequenced: each carries the next sequence
 number of its sender and is kept for replay. CTRL and INIT flits are not
 sequenced, their seq field is ignored, and they are never replayed or
 acknowledged.
 
-The fields ack_seq, nak, fence, credit and slot_toggle are filled in when a
-flit leaves the sender, also when it is a replayed flit. A receiver takes them
-from every flit with a good CRC, whether or not the flit is accepted.
+The fields ack_seq, nak, fence, credit and slot_toggle, and reset_count in a
+flit with rec_start 0, are filled in when a flit leaves the sender, also when
+it is a replayed flit. A receiver takes them from every flit with a good CRC,
+whether or not the flit is accepted.
 
 2.2 Commands
 -------------------------------------------------------------------------------
@@ -213,7 +221,8 @@ Bits         Field       Meaning
 [13:12]      cs          Phases that carry a command (1 selects, so cs_n = ~cs)
 [27:14]      ca_p0       Command/address for phase 0
 [41:28]      ca_p1       Command/address for phase 1
-[47:42]      id          RD: the host's tag. WR: the slot in [46:42], 0 to 24
+[47:42]      id          RD: the host's tag. WR: the slot in [46:42], 0 to 24.
+                         RESTART: the reset count
 [63:48]      reserved    Ignored
 ===========  ==========  =================================================================
 
@@ -222,7 +231,8 @@ with cs_n = ~cs and the two CA words, and then each port delays its own copy
 by its trained offset. The block does not look inside the CA words. RD also
 starts a read burst and WR a write burst (section 4 of the plan).
 
-RESTART is not issued to DRAM. It ends the fence (section 3.4).
+RESTART is not issued to DRAM. It ends the fence when its id equals the
+block's reset count, and is otherwise stale (section 3.4).
 
 2.3 Records
 -------------------------------------------------------------------------------
@@ -245,7 +255,7 @@ A group is a flit in phase A, then B, and C only if B started record 1. The
 flits of a group have consecutive sequence numbers and no other sequenced
 flit comes between them. Payload bits that carry nothing are zero.
 
-The record kinds are the following. Only the block sends kinds 1 to 6. Error
+The record kinds are the following. Only the block sends kinds 1 to 7. Error
 records carry zero data.
 
 =====  ====================  ==============================================================
@@ -258,6 +268,7 @@ Kind   Name                  Meaning
 4      WRITE_DROPPED         The WR to slot id was dropped; the slot is released
 5      COMMAND_REJECTED      A DRAM command was rejected while fenced; id is 0
 6      BAD_COMMAND           A reserved opcode or a malformed group; id is 0
+7      RESTART_STALE         A RESTART carried another reset count; id is the block's count
 =====  ====================  ==============================================================
 
 3 Link protocol
@@ -293,10 +304,10 @@ acknowledged flit is a plain repeat and is not counted.
 
 The block sends a CTRL flit when it has no sequenced flit to send and either
 an ack is owed (its ack_seq has advanced, or a duplicate has arrived, since it
-last sent a flit), a NAK is owed, or fence, credit or slot_toggle has changed
-since it last sent a flit. The host must follow the same rule for its acks, or
-a lost ack can stall the link (section 4 of the model check document). When there is
-nothing to send link_tx_valid is low.
+last sent a flit), a NAK is owed, or fence, reset_count, credit or slot_toggle
+has changed since it last sent a flit. The host must follow the same rule for
+its acks, or a lost ack can stall the link (section 4 of the model check
+document). When there is nothing to send link_tx_valid is low.
 
 3.2 Link initialization
 -------------------------------------------------------------------------------
@@ -305,16 +316,22 @@ After core_rst_n the block is in initialization. It sends an INIT flit every
 256 cycles and discards every flit but INIT. A good INIT flit from the host
 ends initialization: from then the block expects seq 0, sends seq 0 next, has
 all 16 command credits free (credit field 0) and every slot free (slot_toggle
-all zero). The host starts sending after it receives the first non-INIT flit
-from the block, which the block sends at once. An INIT flit received after
-initialization is discarded and counted.
+all zero), and its reset count is the INIT flit's reset_count. The host starts
+sending after it receives the first non-INIT flit from the block, which the
+block sends at once. An INIT flit received after initialization is discarded
+and counted.
+
+The host sets reset_count in its INIT flits to one more, modulo 64, than the
+last reset count it received from the block before initialization began (any
+value after power-on). A RESTART that the host sent before the core reset, and
+sends again after initialization, then carries an old count and is stale.
 
 3.3 Command credits and slot release
 -------------------------------------------------------------------------------
 
 The host holds 16 command credits after initialization. Each command it sends
 takes one. The block retires a command when it is issued on DFI, rejected,
-found bad or, for RESTART, executed, and the credit field counts retired
+found bad or, for RESTART, decoded, and the credit field counts retired
 commands modulo 64. A host that sends a command without a credit breaks the
 protocol: the command is executed if the link RX command queue (16 entries)
 has room, and otherwise dropped and counted in CMD_REJECTED (CMD_OVERFLOW).
@@ -338,9 +355,49 @@ answered with READ_ERROR, a WR to a full slot with WRITE_DROPPED (its slot is
 released), a WR to a slot that is not full with WRITE_EMPTY, and a DRAM
 command with COMMAND_REJECTED. The fence bit in every header shows the
 state. RESTART ends the fence for the commands after it. The host sends
-RESTART once it has set up the bank state again. A RESTART that reaches
-command decode while a dfi reset is in progress waits until the reset
-handshake has finished, and then ends the fence.
+RESTART once it has set up the bank state again.
+
+A reset can fall between the host's RESTART and its decode, and a RESTART
+sent before a reset must not end the fence that the reset set. The block
+therefore keeps a 6-bit reset count, which changes with every fence that a
+reset sets, and a RESTART must carry the current count in its id field. The
+following table gives every event that changes the count.
+
+==================================  ==================================================
+Event                               Reset count
+==================================  ==================================================
+core reset                          0 until link initialization ends
+End of link initialization          reset_count of the host's INIT flit (section 3.2)
+dfi reset, as the core domain       one more, modulo 64, from the cycle that sets the
+sees it start (dfi_reset_event)     fence
+cfg reset                           unchanged
+==================================  ==================================================
+
+A dfi reset seen in the cycle in which initialization ends advances the INIT
+flit's value. One that starts while the core domain is in reset gives no
+dfi_reset_event, and one seen during initialization is overwritten by the
+INIT flit's value. Both lie before anything the host sends after
+initialization, so the INIT covers them.
+
+The block shows the count in reset_count of every flit that starts no record,
+from the same cycle as the fence bit, so no header shows a fence without the
+count that goes with it. The host puts in each RESTART the count of the newest
+block flit that carried one, and that flit must be the one in which it saw
+the fence set or a later one.
+
+At decode, a RESTART whose count equals the block's reset count ends the
+fence, or does nothing when the block is not fenced. A RESTART with any other
+count is stale: the host sent it before it saw a reset. It is retired with a
+RESTART_STALE record whose id is the block's reset count, and the fence stays
+as it was. The host answers by setting up the bank state for the reset it had
+missed and sending RESTART with the new count. A RESTART that reaches command
+decode while a dfi reset is in progress waits until the reset handshake has
+finished, and is then compared with the count, which that reset has already
+advanced.
+
+The count tells resets apart modulo 64. A stale RESTART is caught unless 64
+or more changes of the count (dfi resets and ends of initialization) lie
+between the block flit the host took its count from and the RESTART's decode.
 
 3.5 Read limit and ordering
 -------------------------------------------------------------------------------
@@ -383,6 +440,12 @@ Two commands meeting in one DFI cycle                   Cannot happen: spacing i
 WR issued within 6 DFI cycles of the previous WR        The later WR waits until 6 cycles have passed
 AXI access in the cycle after cfg reset ends            Accepted only once the register file has been
                                                         restored (section 5 of the plan)
+RESTART sent before the host has seen a dfi reset,      Stale: RESTART_STALE with the new count, and the
+decoded after that reset sets the fence                 fence stays up until a RESTART with the new count
+RESTART sent before a core reset and sent again after   Stale: RESTART_STALE, and the fence stays up
+link initialization
+RESTART carrying the count of a dfi reset that is       Waits for the reset handshake, then ends the fence
+still in progress                                       unless a later reset has advanced the count
 ======================================================  ============================================================
 
 5 Registers
@@ -416,7 +479,7 @@ Offset   Name              Access  Clock  Reset     Fields
 0x050    SLOT_ERRORS       RC      core   0         Records of kinds 2, 3 and 6
 0x054    WRITES_DROPPED    RC      core   0         Records of kind 4
 0x058    READS_FAILED      RC      core   0         Records of kind 1
-0x05C    CMD_REJECTED      RC      core   0         Records of kind 5 and CMD_OVERFLOW drops
+0x05C    CMD_REJECTED      RC      core   0         Records of kinds 5 and 7 and CMD_OVERFLOW drops
 0x060    ERROR_LOST        RC      core   0         Error records lost to a full queue
 0x064    RDDATA_DROPPED    RC      dfi    0         Read data words discarded (drain, no read expected)
 =======  ================  ======  =====  ========  ===================================================

@@ -82,18 +82,20 @@ core_rst_n  Link RX and TX return to initialization and restart their sequence n
             emptied. Every core/dfi crossing is flushed on both sides by the reset handshake
             (2.4). The dfi side drops the commands it has not issued and then runs the read drain.
             Reads outstanding at the reset are dropped and counted by the dfi side
-            (RDDATA_DROPPED counts their data). After initialization the block is fenced.
+            (RDDATA_DROPPED counts their data). After initialization the block is fenced
+            and its reset count is the one that the host's INIT flit names.
 dfi_rst_n   DFI outputs go idle. The crossings are flushed on both sides by the handshake. Every
             read in the tag FIFO completes on the link with READ_ERROR, in order. Every slot with a
             WR pending is released with WRITE_DROPPED. Commands not yet issued are flushed and
             retired without records of their own: an RD among them already has its tag in the tag
             FIFO and gets its READ_ERROR from there, and a WR gets WRITE_DROPPED from its slot's
-            release. The block is fenced.
+            release. The block is fenced and its reset count advances by one.
             After the reset the dfi side discards all read data and issues no RD for READ_DRAIN
             cycles.
 cfg_rst_n   The AXI port accepts nothing. When the reset ends, the register file is restored from
             the working copies of every domain that is not in reset, and from the defaults for a
-            domain that is; only then does AXI accept a transfer. Traffic is not disturbed.
+            domain that is; only then does AXI accept a transfer. Traffic is not disturbed, and
+            the reset count is unchanged.
 ==========  ======================================================================================
 
 A core or dfi domain reloads its working copies from the register file before
@@ -119,7 +121,9 @@ that side has flushed. Each domain has a flush signal (``core_flush``,
 So neither side moves a pointer until the other has flushed, and a reset
 pointer can never meet a stale one in a synchronizer. On the core side, the
 rise of the dfi request also gives a one-cycle pulse, ``dfi_reset_event``,
-which fences the block and fails the outstanding reads and pending writes.
+which fences the block, advances the reset count and fails the outstanding
+reads and pending writes. The pulse is not given while the core domain is in
+reset.
 The dfi side runs the read drain whenever it leaves flush.
 
 3 Data flow and units
@@ -225,8 +229,18 @@ data for a slot that is not FREE is dropped and answered with SLOT_BUSY (S3).
 
 Command decode, in the core domain, takes one command a cycle from the
 command queue. It checks the fence, the opcode, the read limit and the slot.
-RESTART clears the fence. A rejected command produces its error record and is
-retired at once. An accepted RD pushes its tag into the tag FIFO. An accepted
+A RESTART whose id equals the reset count clears the fence, and one with any
+other id is stale and produces RESTART_STALE with the count as its id. A
+rejected command produces its error record and is retired at once.
+
+The reset count is a 6-bit register beside the fence. A core reset clears it,
+the end of link initialization loads the host's INIT value from link RX
+(``rx_init_count``, taken in the cycle in which ``rx_link_up`` rises), and
+``dfi_reset_event`` adds one to whichever value it would otherwise take, the
+INIT value included. Decode stalls while ``core_flush`` is high, so a RESTART
+that waits out a dfi reset is compared with the count that the reset has
+already advanced. The count goes to link TX for the headers (review case
+T1). An accepted RD pushes its tag into the tag FIFO. An accepted
 WR moves its slot from FULL to PENDING. Accepted DRAM, RD and WR commands go
 into the core-to-dfi command FIFO, 16 entries with Gray pointers. The credit
 counter counts retired commands: those rejected at decode, and those issued
@@ -302,8 +316,10 @@ starts a group with a record when one is ready, and begins record 1 in flit B
 if another record is ready by then. Every sequenced flit's beats are written
 to the replay buffer: two fakeram_256x128 side by side form 256 rows of 256
 bits, four rows a flit at row ``4 (seq mod 64) + beat``. The live header fields
-(ack_seq, nak, fence, credit, slot_toggle) and the CRC are inserted in the
-last stages before the output register, for new and replayed flits alike.
+(ack_seq, nak, fence, credit, slot_toggle, and the reset count in bits
+[32:27] of a flit whose rec_start is 0) and the CRC are inserted in the last
+stages before the output register, for new and replayed flits alike. The
+fence bit and the reset count are taken from the same cycle.
 
 The replay-select loop turns a NAK, received in the header of a good flit,
 into the replay buffer address in the next cycle. The replay timer counts
@@ -335,6 +351,7 @@ core_flush                       1      reset_bridge     all (core)       hold c
 dfi_flush                        1      reset_bridge     all (dfi)        hold dfi side of every crossing at reset
 dfi_reset_event                  1      reset_bridge     cmd, wb, align   core pulse: the dfi domain has been reset
 rx_link_up                       1      link_rx          link_tx, regs    link initialized
+rx_init_count                    6      link_rx          cmd_path         reset_count of the INIT that ended initialization
 rx_ack_seq                       8      link_rx          link_tx          last accepted seq (255 after init)
 rx_ack_new                       1      link_rx          link_tx          pulse: a flit was accepted
 rx_nak_req                       1      link_rx          link_tx          pulse: send one NAK
@@ -360,6 +377,7 @@ err_wb_valid/ready/kind/id       1..6   write_buffer     link_tx          error 
 err_cmd_valid/ready/kind/id      1..6   cmd_path         link_tx          error record push (1, 1, 3, 6 bits)
 credit                           6      cmd_path         link_tx          retired commands modulo 64
 fenced                           1      cmd_path         link_tx, regs    fence state
+reset_count                      6      cmd_path         link_tx          reset count, in step with fenced
 cfg_wrlat, cfg_rdlat             5, 5   regs             cmd_path         dfi working copies
 cfg_offset0, cfg_offset1         3, 3   regs             cmd_path         dfi working copies (0 to 4)
 cfg_write_lead                   5      regs             cmd_path         dfi working copy
@@ -418,7 +436,8 @@ second review added are stated where they apply: S1 (WR spacing of six DFI
 cycles) in 3.3, S2 (fixed rows and pools) in 3.2, S3 (slot release notice) in
 3.2 and the interface document, S4 (command credits) in 3.3 and the
 interface document, S5 (fence after a reset) in the interface document, and
-S6 (cfg restore) in 2.3.
+S6 (cfg restore) in 2.3. T1 (stale RESTART after a reset) is in 2.3, 2.4,
+3.3 and the interface document.
 
 6 Derived sizes and margins
 ===============================================================================
