@@ -76,20 +76,58 @@ boundary.
 The checks are those of the message model, applied per beat, plus framing at
 the output.
 
-1.3 Sizes
+1.3 Fence layer (model/link.m, fence run)
+-------------------------------------------------------------------------------
+
+With FENCE_LAYER set, link.m also carries the fence of "Leafhopper-LMB
+interface" (section 3.4) above the go-back-N link. A new host flit carries a
+command, RESTART or none, and keeps it in its replay row, so a replay
+delivers the same RESTART again. The block decodes a RESTART when it accepts
+the flit. Every block flit, sequenced or CTRL, carries the fence bit and the
+reset count of the cycle it is sent in, and the host takes both from every
+good block flit. A sequenced block flit stands for a whole RDATA group, whose
+last flit carries the count. The host sends RESTART with the newest count it has seen,
+once for each count, while it sees the fence.
+
+Two resets can fire at any time while the sources run:
+
+* A dfi reset advances the count, sets the fence and makes the block owe a
+  flit.
+* A core reset is taken as one step of link initialization: both directions
+  return to their start, flits in flight are lost, and the block's count
+  becomes the host's INIT value, one more than the last count the host saw.
+  With ``keep`` the host sends an unacknowledged RESTART again after it.
+
+Every RESTART carries a ghost copy of the number of resets, modulo twice the
+count space, that the host knew of when it sent it, and the block keeps the
+true number. The invariant "fence ended only by a current RESTART" fails when
+the fence is down and the RESTART that ended it was sent before the latest
+reset. COUNT_CHECK false lets any RESTART end the fence, as the interface
+stood before the count. The resets are turned like the sequence numbers, so
+that the block's number is 0 in every state.
+
+1.4 Sizes
 -------------------------------------------------------------------------------
 
 The following table gives the sizes of the models as checked.
 
-===========================  ==========  ==========  ==================================
-Size                         link.m      replay.m    Full block
-===========================  ==========  ==========  ==================================
-Sequence space               8           16          256
-Window                       2           4           64
-Beats a flit                 1           4           4
-Flits on the wire            1 each way  pipeline    any
-Headers on the return path   1           2           any
-===========================  ==========  ==========  ==================================
+===========================  ==========  ==========  ==========  ==================================
+Size                         link.m      replay.m    fence run   Full block
+===========================  ==========  ==========  ==========  ==================================
+Sequence space               8           16          2           256
+Window                       2           4           1           64
+Beats a flit                 1           4           1           4
+Flits on the wire            1 each way  pipeline    1 each way  any
+Headers on the return path   1           2           1           any
+Reset count space                                    2           64
+Resets between a RESTART's                           1           63
+send and decode
+===========================  ==========  ==========  ==========  ==================================
+
+The fence run allows a reset only while the host and every RESTART it can
+still deliver know the latest reset, so that one reset at most lies between a
+RESTART's send and its decode. A count of one bit tells exactly that case
+apart. The block's 6-bit count covers 63.
 
 2 Results
 ===============================================================================
@@ -97,9 +135,11 @@ Headers on the return path   1           2           any
 The following table gives the results of ``make model`` (rumur 2025.02.02,
 three threads) and of the variants. The variants are selected by
 ``make model MODEL_BUG=1`` (sequence space equal to the window in link.m,
-replay from ack_seq in replay.m) and ``make model MODEL_BUG=2`` (the receiver
-rule as the interface states it). The ratio runs change SEQ_SPACE in a copy of
-link.m under build/model/.
+replay from ack_seq in replay.m), ``make model MODEL_BUG=2`` (the receiver
+rule as the interface states it) and ``make model MODEL_BUG=3`` (the fence run
+with COUNT_CHECK false). The ratio runs change SEQ_SPACE in a copy of
+link.m under build/model/, and the core reset runs take the dfi reset rule
+out of a copy of the fence run.
 
 =====================================  ========  ==========  ===========  =====  ===========================
 Run                                    Model     States      Rules fired  Time   Result
@@ -112,6 +152,12 @@ MODEL_BUG=1, SEQ_SPACE 2 (ratio 1)     link.m    54 to 472   71 to 922    0 s   
 MODEL_BUG=1, replay from ack_seq       replay.m  153 to 249  276 to 480   0 s    replay reads a free row
 MODEL_BUG=2, no ack for a duplicate    link.m    218,948     1,866,680    13 s   liveness violated
 MODEL_BUG=2, no ack for a duplicate    replay.m  39,997      343,803      8 s    liveness violated
+make model, fence run                  link.m    505,468     4,312,790    31 s   no error
+MODEL_BUG=3, any RESTART ends fence    link.m    101 to 773  144 to       0 s    fence ended by a RESTART
+                                                             1,816               sent before a dfi reset
+Core resets only                       link.m    325,896     2,734,949    17 s   no error
+Core resets only, COUNT_CHECK false    link.m    660         1,457        0 s    fence ended by a RESTART
+                                                                                 sent before a core reset
 =====================================  ========  ==========  ===========  =====  ===========================
 
 A sequence space of twice the window passes. Section 4 of the specification
@@ -170,11 +216,23 @@ Timeout                                 Takes effect at the next flit boundary, 
 Ack in the edge of a window check       Not bypassed. The check uses the registered count.
 ======================================  =========================================================
 
+The fence run at the smallest size finds the fault of review case T1 in
+three steps, and the reset count removes it. In the MODEL_BUG=3 trace the
+host sends RESTART with count 0, a dfi reset advances the block's count and
+sets the fence, and the block then accepts the flit and ends the fence. With
+core resets alone the trace is the host's RESTART, a core reset that keeps
+it, the RESTART sent again after initialization, and its decode.
+
 5 What is left out
 ===============================================================================
 
-Neither model contains link initialization, INIT flits, resets, credits, fence,
-slot_toggle, records and groups, header field insertion or the CRC itself. The
+Neither model contains the INIT exchange itself, credits, slot_toggle,
+records and groups, header field insertion or the CRC itself. The fence run
+takes initialization as one step and answers a stale RESTART with nothing, so
+the RESTART_STALE record is left to the testbench, and it runs only at the
+smallest link. The wait of a RESTART for the reset handshake is not
+modelled: a reset is one step, so a RESTART is decoded either before or after
+it. The
 counter values (SEQ_ERRORS, ACK_IGNORED and the others) are not checked, and an
 ignored ack is an error in the models because it cannot occur on an in-order
 link. In link.m one flit of each direction can be on the wire at a time. With
@@ -208,4 +266,10 @@ R1    After initialization two RD commands make the block send RDATA seq 0 and  
       nak 1 and ack_seq 255 while seq 1 is being sent.                            payload. No flit with seq 255 is sent.
 R2    As R1 after at least 256 sequenced flits, so the NAK's ack_seq is k and     The replay starts at seq k + 1 and reads
       row 4 ((k + 1) mod 64) was written by an earlier flit too.                  that flit's own rows.
+T1    While fenced, the host sends RESTART with the count it has seen, and the    RESTART_STALE with the new count, the
+      link loses the flit. A dfi reset follows, then the host's replay            fence stays up and a DRAM command gets
+      delivers the RESTART (bench run stale_restart, first case).                 COMMAND_REJECTED. A RESTART with the new
+                                                                                  count ends the fence.
+T1    As above, but a core reset follows. After initialization the host sends     The same, with the count named by the
+      the lost RESTART again with its old count (second case).                    host's INIT
 ====  ==========================================================================  ========================================

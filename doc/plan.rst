@@ -422,9 +422,12 @@ models also settled that every seq of the 64 before the expected one is a
 duplicate, that a NAK with nothing unacknowledged starts no replay, and that a
 replay runs to the newest flit even when acks arrive during it. A sequence
 space of twice the window is the least that works, so 256 numbers for a window
-of 64 leave a factor of two. The models leave out initialization, resets,
-credits, fence, records and the CRC, which the testbench covers, and
-link.m has one flit in flight in each direction. The link RTL was written in
+of 64 leave a factor of two. The models leave out credits, records and the
+CRC, which the testbench covers, and link.m has one flit in flight in each
+direction. A fence layer of link.m, run at the smallest link, carries RESTART,
+dfi resets and core resets (initialization taken as one step). Without the
+reset count it finds a RESTART sent before a reset ending that reset's fence
+(review case T1), and with the count it passes. The link RTL was written in
 parallel with the models, and the duplicate-ack rule was added to it after
 the models found the fault.
 

@@ -103,3 +103,65 @@ stall on a lost ack, and the interface needs the duplicate ack rule before the
 link RTL is written. Not checked: link initialization, resets, credits,
 fence, records, header insertion, CRC and counters, and two flits of one
 direction on the wire at once in the message model.
+
+6 Fence layer and reset count
+===============================================================================
+
+Review case T1 is a RESTART that the host sends before a dfi or core reset
+and that the block decodes after it, so that it ends the fence the reset set.
+link.m got a fence layer (FENCE_LAYER), run by ``make model`` as a third run
+named fence at the smallest link (SEQ_SPACE 2, WINDOW 1, one flit each way)
+with a 1-bit reset count. The link and replay runs are unchanged and gave the
+same counts as before. ``make model`` printed the following for the new run
+and ended with ``model: PASS`` after 1 min 31 s of wall time:
+
+.. code-block:: text
+
+   model: checking fence
+   Status:
+           No error found.
+   State Space Explored:
+           505468 states, 4312790 rules fired in 31s.
+
+Before the epochs were turned with the sequence numbers, the same run
+explored 2,021,872 states in 88 s. ``make model MODEL_BUG=3`` runs the fence
+as it stood before the count (any RESTART ends it) and failed at once:
+
+.. code-block:: text
+
+   model: checking fence
+   Status:
+           1 error(s) found.
+   State Space Explored:
+           129 states, 215 rules fired in 0s.
+   model: fence failed, trace in build/model/fence.summary
+   model: FAIL fence
+
+The trace ends in ``invariant "fence ended only by a current RESTART"
+failed`` after three rules: ``host sends RESTART`` (count 0), ``dfi reset``
+and ``deliver, s: 0``, after which the fence is down with the RESTART's ghost
+one reset behind the block. Three runs of the variant stopped at 101, 129 and
+773 states, each on this invariant.
+
+The core reset was checked alone in a copy of the fence run whose dfi reset
+rule is disabled. The following table gives the fence runs.
+
+======================================  ==========  ===========  =====  ==========================================
+Run                                     States      Rules fired  Time   Tool result
+======================================  ==========  ===========  =====  ==========================================
+make model, fence                       505,468     4,312,790    31 s   No error found
+MODEL_BUG=3                             101 to 773  144 to       0 s    invariant "fence ended only by a current
+                                                    1,816               RESTART" failed (dfi reset)
+Core resets only                        325,896     2,734,949    17 s   No error found
+Core resets only, COUNT_CHECK false     660         1,457        0 s    the same invariant failed: host sends
+                                                                        RESTART, core reset (keep), host resends
+                                                                        RESTART, deliver
+======================================  ==========  ===========  =====  ==========================================
+
+With the reset count, the fence is ended only by a RESTART sent after the
+host saw the latest reset, for dfi and core resets, at the checked size. Not
+checked: more than one reset between a RESTART's send and its decode (the
+model allows one, which a 1-bit count covers), the INIT exchange and the
+reset handshake as separate steps, the RESTART_STALE record, and a larger
+link. The two counterexamples are the two cases of the bench run
+stale_restart.
