@@ -79,7 +79,8 @@
       "+test=registers",
       "+test=slots",
       "+test=random",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=stale_restart"
     ]
   },
   "spec": "doc/plan.rst",

@@ -30,6 +30,7 @@ package lmb_ref_pkg;
   localparam int REC_WRITE_DROPPED    = 4;
   localparam int REC_COMMAND_REJECTED = 5;
   localparam int REC_BAD_COMMAND      = 6;
+  localparam int REC_RESTART_STALE    = 7;
 
   localparam int PHASE_A = 0;
   localparam int PHASE_B = 1;
@@ -42,6 +43,7 @@ package lmb_ref_pkg;
   localparam int CMD_FLIT_MAX = 14;
   localparam int C_FLIT_MAX   = 3;
   localparam int WR_GAP       = 6;
+  localparam int COUNT_SPACE  = 64;
 
   // register map
   localparam bit [11:0] REG_ID             = 12'h000;
@@ -220,6 +222,7 @@ package lmb_ref_pkg;
   function automatic bit hdr_rec_start(flit_t f); return f[23];          endfunction
   function automatic int hdr_rec_kind(flit_t f);  return int'(f[26:24]); endfunction
   function automatic int hdr_rec_id(flit_t f);    return int'(f[32:27]); endfunction
+  function automatic int hdr_count(flit_t f);     return int'(f[32:27]); endfunction
   function automatic int hdr_credit(flit_t f);    return int'(f[38:33]); endfunction
   function automatic bit [24:0] hdr_toggles(flit_t f); return f[63:39]; endfunction
 
@@ -227,8 +230,11 @@ package lmb_ref_pkg;
     return f[991:64];
   endfunction
 
-  // Fields that a replay must repeat unchanged: type, seq, phase and record
+  // Fields that a replay must repeat unchanged: type, seq, phase and record.
+  // Without a record start, bits [32:24] hold the live reset count.
   function automatic bit [22:0] hdr_fixed(flit_t f);
+    if (!f[23])
+      return {9'd0, f[23:21], f[10:0]};
     return {f[32:21], f[10:0]};
   endfunction
 
@@ -259,6 +265,7 @@ package lmb_ref_pkg;
       REC_WRITE_DROPPED:    return "WRITE_DROPPED";
       REC_COMMAND_REJECTED: return "COMMAND_REJECTED";
       REC_BAD_COMMAND:      return "BAD_COMMAND";
+      REC_RESTART_STALE:    return "RESTART_STALE";
       default:              return "RESERVED";
     endcase
   endfunction
@@ -325,6 +332,7 @@ package lmb_ref_pkg;
     bit        silent;
     bit        exact;
     bit        expect_reject;
+    bit        stale;
     bit        seen [2];
     bit        skipped [2];
     longint    phase [2];
@@ -355,6 +363,7 @@ package lmb_ref_pkg;
       this.silent        = 0;
       this.exact         = 0;
       this.expect_reject = 0;
+      this.stale         = 0;
       this.issue_cycle   = 0;
       this.answered      = 0;
       this.cut           = 0;
@@ -765,7 +774,8 @@ package lmb_ref_pkg;
         REC_COMMAND_REJECTED: command_rejected(id);
         REC_WRITE_EMPTY,
         REC_SLOT_BUSY,
-        REC_BAD_COMMAND:      listed_error(kind, id);
+        REC_BAD_COMMAND,
+        REC_RESTART_STALE:    listed_error(kind, id);
         default:              bench_fail($sformatf("record of reserved kind %0d, id %0d", kind, id));
       endcase
     endfunction
@@ -1433,6 +1443,11 @@ package lmb_ref_pkg;
     bit [24:0] toggles;
     int        credit_field;
     bit        fence;
+    int        reset_count;
+    bit        count_fresh;
+    int        count_expect;
+    int        init_count;
+    int        restarts_open[$];
     int        retired;
     int        cmds_taken;
     bit        have_live;
@@ -1522,6 +1537,8 @@ package lmb_ref_pkg;
       this.init_request        = 0;
       this.init_sent           = 0;
       this.last_init_sent      = -10000;
+      this.reset_count         = 0;
+      this.init_count          = 0;
       reset_link();
     endfunction
 
@@ -1562,6 +1579,10 @@ package lmb_ref_pkg;
       toggles          = '0;
       credit_field     = 0;
       fence            = 1;
+      count_fresh      = 0;
+      count_expect     = init_count;
+      reset_count      = init_count;
+      restarts_open.delete();
       retired          = 0;
       cmds_taken       = 0;
       have_live        = 0;
@@ -1573,7 +1594,12 @@ package lmb_ref_pkg;
       end
     endfunction
 
+    // After a core reset the INIT names one more than the last count the host
+    // received, so a RESTART from before the reset is stale after it. The
+    // first INIT after power-on names 0.
     function void core_reset();
+      if (epoch > 0)
+        init_count = (reset_count + 1) % COUNT_SPACE;
       epoch++;
       sb.core_reset();
       reset_link();
@@ -1621,8 +1647,19 @@ package lmb_ref_pkg;
     function void take_command(lmb_cmd c);
       sb.add(c);
       cmds_taken++;
-      if (c.opcode == OP_RESTART)
+      if (c.opcode == OP_RESTART && !c.stale)
         sb.restart_sent();
+      if (c.opcode == OP_RESTART)
+        restarts_open.push_back(c.id);
+    endfunction
+
+    // A dfi reset that the core domain sees while the link is up. A RESTART
+    // sent with the old count may now be decoded as stale.
+    function void count_advance();
+      count_expect = (count_expect + 1) % COUNT_SPACE;
+      if (restarts_open.size() > 0)
+        sb.allow_error(REC_RESTART_STALE, count_expect);
+      restarts_open.delete();
     endfunction
 
     // Write data for one or two slots; commands ride in flit C
@@ -1729,6 +1766,7 @@ package lmb_ref_pkg;
         last_init_sent = cycle;
         f[2:0]   = 3'(FLIT_INIT);
         f[18:11] = 8'hFF;
+        f[32:27] = 6'(init_count);
         start_flit(flit_seal(f), 4);
         return;
       end
@@ -2006,10 +2044,11 @@ package lmb_ref_pkg;
       // after its previous flit left also owes an ack.
       if (kind == FLIT_CTRL) begin
         if (have_live && !first_after_init && !hdr_nak(f) && hdr_live(f) == last_live
-            && blk_dup_cycle < blk_prev_start - 8)
-          bench_fail({"CTRL flit with nothing new in ack, fence, credit or slot toggles, ",
-                      "and no duplicate to answer"});
+            && hdr_count(f) == reset_count && blk_dup_cycle < blk_prev_start - 8)
+          bench_fail({"CTRL flit with nothing new in ack, fence, reset count, credit or slot ",
+                      "toggles, and no duplicate to answer"});
       end
+      take_count(f);
       blk_prev_start   = rx_cycle;
       first_after_init = 0;
       have_live = 1;
@@ -2121,6 +2160,24 @@ package lmb_ref_pkg;
         replay_request = 1;
         replay_from    = count + 1;
       end
+    endfunction
+
+    // A header may lag the model by the dfi resets whose event has not
+    // reached the core side yet, but the count never goes back.
+    function void take_count(flit_t f);
+      int value;
+      if (hdr_fence(f) && !fence)
+        count_fresh = 0;
+      if (hdr_rec_start(f))
+        return;
+      value = hdr_count(f);
+      if (hdr_rec_kind(f) != 0)
+        bench_fail($sformatf("block flit without a record start has rec_kind %0d", hdr_rec_kind(f)));
+      if (((value - reset_count) & (COUNT_SPACE - 1)) > ((count_expect - reset_count) & (COUNT_SPACE - 1)))
+        bench_fail($sformatf("block flit shows reset count %0d, expected %0d (last seen %0d)", value,
+                             count_expect, reset_count));
+      reset_count = value;
+      count_fresh = 1;
     endfunction
 
     function void take_credit(int field);

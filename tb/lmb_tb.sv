@@ -691,9 +691,10 @@ module lmb_tb;
     return c;
   endfunction
 
+  // RESTART carries the newest reset count the host has received
   function automatic lmb_cmd restart_cmd();
     lmb_cmd c;
-    c = new(OP_RESTART, 1, 2'b00, 14'h0, 14'h0, 0);
+    c = new(OP_RESTART, 1, 2'b00, 14'h0, 14'h0, host.reset_count);
     return c;
   endfunction
 
@@ -741,10 +742,28 @@ module lmb_tb;
   endtask
 
   task automatic restart();
+    wait_count(2000);
+    if (host.reset_count != host.count_expect)
+      bench_fail($sformatf("RESTART due: block shows reset count %0d, expected %0d", host.reset_count,
+                           host.count_expect));
     port0.lenient = 0;
     port1.lenient = 0;
     send_one(restart_cmd());
     fence_blocked = 0;
+  endtask
+
+  // A reset count no older than the fence the host has seen
+  task automatic wait_count(input int limit);
+    int waited;
+    waited = 0;
+    while (!host.count_fresh) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        bench_fail($sformatf("no reset count from the block %0d cycles after the fence", limit));
+        return;
+      end
+    end
   endtask
 
   // Link up after a reset: wait for the block's first non-INIT flit
@@ -1043,6 +1062,8 @@ module lmb_tb;
     @(posedge dfi_clk);
     #(dfi_period_ns * 0.3);
     dfi_rst_n = 0;
+    if (core_rst_n && host.link_up)
+      host.count_advance();
     if (trace_on)
       $display("dfi_rst_n falls at %0.3f ns", $realtime);
     repeat (cycles) @(posedge dfi_clk);
@@ -1154,7 +1175,8 @@ module lmb_tb;
                + records_since(REC_BAD_COMMAND), "SLOT_ERRORS");
     reg_expect(REG_WRITES_DROPPED, records_since(REC_WRITE_DROPPED), "WRITES_DROPPED");
     reg_expect(REG_READS_FAILED, records_since(REC_READ_ERROR), "READS_FAILED");
-    reg_expect(REG_CMD_REJECTED, records_since(REC_COMMAND_REJECTED) + lost, "CMD_REJECTED");
+    reg_expect(REG_CMD_REJECTED, records_since(REC_COMMAND_REJECTED) + records_since(REC_RESTART_STALE)
+               + lost, "CMD_REJECTED");
     reg_expect(REG_ERROR_LOST, 0, "ERROR_LOST");
   endtask
 
@@ -2457,6 +2479,121 @@ module lmb_tb;
   endtask
 
   // ==========================================================================
+  // Stale RESTART
+  // ==========================================================================
+  // The host's RESTART is lost on the link, and the reset comes before the
+  // host replays it
+  task automatic send_lost_restart(output lmb_cmd c);
+    int waited;
+    c = restart_cmd();
+    c.stale = 1;
+    host.inj_drop_seq = host.tx_next;
+    send_one(c);
+    waited = 0;
+    while (host.inj_drop_seq >= 0) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 200) begin
+        bench_fail("stale RESTART: flit not sent");
+        return;
+      end
+    end
+  endtask
+
+  // The fence must hold a DRAM command sent after the stale RESTART
+  task automatic fence_holds(input longint from, input string what);
+    lmb_cmd probe;
+    probe = dram_cmd(CA_ACT, 2, 2'b11);
+    probe.may_skip      = 1;
+    probe.expect_reject = 1;
+    send_one(probe);
+    wait_settled(3000, what);
+    wait_core(200);
+    void'(fence_span(from, core_n, 1, 0, what));
+    if (probe.state != ST_REJECTED)
+      bench_fail($sformatf("%s: %s was issued (state %0d), the fence must reject it", what, probe.name(),
+                           probe.state));
+    if (host.fence !== 1'b1)
+      bench_fail($sformatf("%s: fence bit %0d", what, host.fence));
+  endtask
+
+  // After the stale RESTART's record, a RESTART with the new count opens the block
+  task automatic fence_opens(input string what);
+    longint t_restart;
+    t_restart = core_n;
+    restart();
+    wait_fence(0, 500);
+    void'(fence_span(t_restart, core_n + 1, 0, 1, what));
+    read_stream(4, 4, 0, 0);
+    wait_settled(5000, what);
+  endtask
+
+  // T1: RESTART sent before a dfi reset and decoded after it
+  task automatic stale_restart_dfi();
+    lmb_cmd stale;
+    longint t_fall;
+    pulse_dfi_reset(6);
+    wait_fence(1, 400);
+    fence_blocked = 1;
+    wait_count(2000);
+    wait_settled(3000, "fence of the first dfi reset");
+    fence_log_cycle.delete();
+    fence_log_value.delete();
+    fence_log_on = 1;
+    send_lost_restart(stale);
+    t_fall = core_n;
+    pulse_dfi_reset(6);
+    sb.expect_error(REC_RESTART_STALE, host.count_expect);
+    fence_holds(t_fall, "RESTART sent before a dfi reset");
+    fence_log_on = 0;
+    if (host.reset_count == stale.id)
+      bench_fail($sformatf("reset count still %0d after the second dfi reset", stale.id));
+    fence_opens("RESTART after the stale one, dfi reset");
+  endtask
+
+  // T1: RESTART sent before a core reset, sent again once the link is up
+  task automatic stale_restart_core();
+    lmb_cmd lost;
+    lmb_cmd again;
+    longint t_up;
+    pulse_dfi_reset(6);
+    wait_fence(1, 400);
+    fence_blocked = 1;
+    wait_count(2000);
+    wait_settled(3000, "fence of the dfi reset before the core reset");
+    send_lost_restart(lost);
+    init_on_first_cycle = 1;
+    pulse_core_reset(6);
+    wait_link_up(600);
+    t_up = core_n;
+    fence_log_cycle.delete();
+    fence_log_value.delete();
+    fence_log_on = 1;
+    wait_count(2000);
+    if (host.reset_count != host.init_count)
+      bench_fail($sformatf("reset count %0d after initialization, the INIT named %0d", host.reset_count,
+                           host.init_count));
+    again = new(OP_RESTART, 1, 2'b00, 14'h0, 14'h0, lost.id);
+    again.stale = 1;
+    sb.expect_error(REC_RESTART_STALE, host.count_expect);
+    send_one(again);
+    fence_holds(t_up, "RESTART sent before a core reset, sent again after initialization");
+    fence_log_on = 0;
+    fence_opens("RESTART after the stale one, core reset");
+  endtask
+
+  task automatic run_stale_restart();
+    bring_up();
+    clear_counters();
+    write_stream(4, 25'h1FFFFFF);
+    read_back_writes(4);
+    wait_settled(5000, "before the stale RESTART cases");
+    stale_restart_dfi();
+    check_record_counters(0);
+    stale_restart_core();
+  endtask
+
+  // ==========================================================================
   // cfg reset edges at the pins
   // ==========================================================================
   // A write goes to an unlisted address and a read to ID, so a transfer that
@@ -3508,7 +3645,7 @@ module lmb_tb;
              2.0 * dfi_half_ps / 1000.0);
 
     if (!(test_name inside {"workload", "writes", "skew", "link", "reset_core", "reset_dfi",
-                            "reset_cfg", "registers", "slots", "random"}))
+                            "reset_cfg", "registers", "slots", "random", "stale_restart"}))
       bench_fail($sformatf("unknown test %s", test_name));
     run_started = 1;
     wait (run_done);
@@ -3606,6 +3743,14 @@ module lmb_tb;
     wait (run_started);
     if (test_name == "slots") begin
       run_slots();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "stale_restart") begin
+      run_stale_restart();
       run_done = 1;
     end
   end
