@@ -70,8 +70,66 @@ S5     serious   After a dfi or core reset, flushed PRE/ACT      Fence after eit
 S6     serious   cfg reset then dfi reset reloads defaults       After a cfg reset alone the file is restored    bench run reset_cfg
                  into the trained offsets                        from the working copies before AXI opens
 T1     serious   The host sends RESTART and a dfi or core        6-bit reset count, set by the host's INIT and   bench run stale_restart; link model,
-                 reset comes before its decode. The RESTART      advanced by every dfi reset, shown in every     fence run (MODEL_BUG=3 gives the
-                 ends the fence that the reset set, so the       flit that starts no record. RESTART carries     counterexample)
-                 flushed PRE/ACT leave the wrong row open        it, and a stale one gets RESTART_STALE and
-                 again                                           leaves the fence up
+                 reset comes before its decode. The RESTART      advanced once by each dfi reset, shown in       fence run (MODEL_BUG=3 gives the
+                 ends the fence that the reset set, so the       every flit that starts no record. RESTART       counterexample); section 3 for the
+                 flushed PRE/ACT leave the wrong row open        carries it, and a stale one gets RESTART_STALE  findings on the change
+                 again                                           and leaves the fence up
 =====  ========  ==============================================  ==============================================  ==========================================
+
+3 Reading of the T1 change
+===============================================================================
+
+Before its RTL was written, the change for T1 (the specification, the fence
+run of the link model and the testbench run stale_restart) was read against
+the requirements and the plan in an independent reading of the change. The
+reading ran the fence run and its MODEL_BUG=3 variant again and found both
+results as recorded. It gave two findings to fix before the RTL, four that
+should be fixed and four notes. The following table gives each finding and
+what was done with it. Sections are those of the interface document unless
+the plan is named.
+
+===  ========  ==============================================  ==============================================
+No.  Class     Finding                                         Action
+===  ========  ==============================================  ==============================================
+1    must fix  When the host sends INIT is not defined. A      The host starts an initialization when it
+               host INIT still on its way at a second core     receives a block INIT, answers it with exactly
+               reset can end that initialization, and a        one INIT, and answers no other for 256 cycles
+               second answer can end a third one with a        unless a non-INIT flit has arrived. A round
+               count that a RESTART already carries            trip must be under 256 cycles (3.2). Answering
+                                                               every block INIT alone was found unsound: the
+                                                               block restarts its INIT period at a core
+                                                               reset. Bench: stale_restart, double core reset
+2    must fix  The order of dfi_reset_event and core_flush     core_flush is high in the cycle of the event,
+               is not stated, so a RESTART could be decoded    decode takes no command then, and the event's
+               in the event cycle                              fence set wins a tie (plan 2.4, 3.3)
+3    should    Two dfi resets in quick succession advance the  A dfi reset advances the count once. Resets
+               count once, which the specification does not    that share one handshake period share one
+               say; a long dfi reset raised the request once   advance (3.4, plan 2.4). The RTL gave a pulse
+               per handshake round                             per round, which could wrap the count during
+                                                               a long reset. Bench: stale_restart, two dfi
+                                                               resets in a row
+4    should    Cases not tested: a RESTART waiting in the      Added to stale_restart: power-on INIT value 62,
+               command queue behind rejected commands while    the wrap from 63 to 0, RESTART while not
+               decode is stalled, RESTART while not fenced,    fenced with both counts, host flits with
+               the wrap from 63 to 0, a power-on INIT other    nonzero bits [32:24], and an INIT after link-up
+               than 0, nonzero [32:27] in host flits, an INIT  with another count. A RESTART behind a full
+               after link-up with another count                record queue is not tested
+5    should    The fence run allows a core reset only while    Not done. The model document (section 5) states
+               the host knows the latest dfi reset and has no  what the fence run leaves out
+               liveness property; the core-only run is manual
+6    should    "Sets up the bank state and sends RESTART"      RESTART first, with the newest count, then the
+               reads as PRE/ACT first, which the fence         setup commands. The RESTART_STALE id is for
+               rejects                                         information only (3.4)
+7    note      INIT flits, the headers that carry no count,    Block INIT flits carry zero in [32:27]. The
+               host flits that break the field rules and the   block ignores [32:24] of a host flit without
+               first flit after initialization are not         rec_start, INIT aside. The first flit after
+               covered                                         initialization carries the INIT value plus any
+                                                               dfi reset seen since (2.1, 3.2, 3.4)
+8    note      rx_link_up also goes to the command path;       Unit table corrected (plan 3.8). The count is
+               STATUS could show the count                     not added to STATUS
+9    note      64 dfi resets fit into one REPLAY_TIMEOUT       Stated, and the risk accepted (3.4)
+10   note      A dfi reset between the end of initialization   The comment is corrected. No run reaches the
+               and the host's link-up would be counted by the  window, and the model is left as it is
+               block and not by the testbench model; a wrong
+               bit range in a testbench comment
+===  ========  ==============================================  ==============================================

@@ -190,10 +190,10 @@ Host to block, bits [38:37] and [63:39] are zero and are ignored.
 
 In a flit whose rec_start is 0, bits [32:27] carry reset_count instead of a
 record's id. From the block this is its reset count (section 3.4), and every
-CTRL flit and the last flit of every RDATA group carries it. From the host it
-is read only in the INIT flit that ends link initialization (section 3.2) and
-is ignored in every other flit. The host ignores the field in the block's INIT
-flits.
+CTRL flit and the last flit of every RDATA group carries it. The block's INIT
+flits carry zero there. From the host the field is read only in the INIT flit
+that ends link initialization (section 3.2). In every other host flit whose
+rec_start is 0 the block ignores bits [32:24].
 
 CMD, WDATA and RDATA flits are sequenced: each carries the next sequence
 number of its sender and is kept for replay. CTRL and INIT flits are not
@@ -312,19 +312,43 @@ document). When there is nothing to send link_tx_valid is low.
 3.2 Link initialization
 -------------------------------------------------------------------------------
 
-After core_rst_n the block is in initialization. It sends an INIT flit every
-256 cycles and discards every flit but INIT. A good INIT flit from the host
-ends initialization: from then the block expects seq 0, sends seq 0 next, has
-all 16 command credits free (credit field 0) and every slot free (slot_toggle
-all zero), and its reset count is the INIT flit's reset_count. The host starts
-sending after it receives the first non-INIT flit from the block, which the
-block sends at once. An INIT flit received after initialization is discarded
-and counted.
+After core_rst_n the block is in initialization. It sends an INIT flit as
+soon as the reset has ended and then every 256 cycles, and discards every
+flit but INIT. A good INIT flit from the host ends initialization: from then
+the block expects seq 0, sends seq 0 next, has all 16 command credits free
+(credit field 0) and every slot free (slot_toggle all zero), and its reset
+count is the INIT flit's reset_count. The block then sends a non-INIT flit at
+once, and the host starts sending after it has received one. That first flit
+carries the INIT flit's count, advanced by any dfi reset that the core domain
+has seen since (section 3.4). An INIT flit received after initialization is
+discarded and counted.
 
-The host sets reset_count in its INIT flits to one more, modulo 64, than the
-last reset count it received from the block before initialization began (any
-value after power-on). A RESTART that the host sent before the core reset, and
-sends again after initialization, then carries an old count and is stale.
+The host starts an initialization when it receives an INIT flit from the
+block, also one that arrives while the host takes the link to be up (the
+block has been reset). It answers with exactly one INIT flit whose
+reset_count is one more, modulo 64, than the last reset count it has received
+from the block. After power-on the value is free. The host takes the block's
+flits in the order in which they arrive, and after sending an INIT it answers
+no block INIT for 256 cycles, unless a non-INIT flit from the block has
+arrived since. A host that learns of a core reset by other means (a shared
+reset) may also start an initialization when the reset ends, once every block
+flit sent before the reset has arrived, under the same 256-cycle rule.
+
+Every round trip of the link must take less than 256 cycles, counted from a
+block INIT leaving the block to the host's answer reaching the block, and from
+a host INIT leaving the host to the block's first non-INIT flit reaching the
+host, including the time that the far side takes to answer. At most one host
+INIT is then on its way at any time, and the INIT that ends an initialization
+was sent after the host had received every block flit sent before the core
+reset. A RESTART that the host sent before the core reset, and sends again
+after initialization, therefore carries an old count and is stale.
+
+The 256-cycle rule is needed because the block starts its INIT period afresh
+at every core reset. If the host answered every block INIT, a second core
+reset while its INIT is on the way would leave two host INITs in flight for
+one count. The first can end the second initialization, and the other can end
+a third one after the host has already received that count and sent a
+RESTART with it.
 
 3.3 Command credits and slot release
 -------------------------------------------------------------------------------
@@ -354,8 +378,10 @@ fenced: every DRAM, RD and WR command is retired without being issued. A RD is
 answered with READ_ERROR, a WR to a full slot with WRITE_DROPPED (its slot is
 released), a WR to a slot that is not full with WRITE_EMPTY, and a DRAM
 command with COMMAND_REJECTED. The fence bit in every header shows the
-state. RESTART ends the fence for the commands after it. The host sends
-RESTART once it has set up the bank state again.
+state. RESTART ends the fence for the commands after it. To recover, the host
+sends RESTART with the newest reset count it has received (see below) and
+then the commands that set up the bank state again, because DRAM commands
+are rejected until the RESTART has been decoded.
 
 A reset can fall between the host's RESTART and its decode, and a RESTART
 sent before a reset must not end the fence that the reset set. The block
@@ -368,36 +394,50 @@ Event                               Reset count
 ==================================  ==================================================
 core reset                          0 until link initialization ends
 End of link initialization          reset_count of the host's INIT flit (section 3.2)
-dfi reset, as the core domain       one more, modulo 64, from the cycle that sets the
-sees it start (dfi_reset_event)     fence
+dfi reset, once the core domain     one more, modulo 64, in the cycle that sets the
+has seen it start                   fence
 cfg reset                           unchanged
 ==================================  ==================================================
 
+A dfi reset advances the count once, however long it lasts. A dfi reset that
+starts before the block has finished the reset handshake of the previous one
+(section 2.4 of the plan) shares that one's advance, so two resets in quick
+succession can advance the count by one. The block decodes no command until
+the handshake has finished, so no RESTART can be decoded between two resets
+that share an advance. The host must therefore follow the count in the
+headers and not count dfi_rst_n assertions.
+
 A dfi reset seen in the cycle in which initialization ends advances the INIT
-flit's value. One that starts while the core domain is in reset gives no
-dfi_reset_event, and one seen during initialization is overwritten by the
-INIT flit's value. Both lie before anything the host sends after
-initialization, so the INIT covers them.
+flit's value. One that starts while the core domain is in reset advances
+nothing, and one seen during initialization is overwritten by the INIT
+flit's value. Both lie before anything the host sends after initialization,
+so the INIT covers them.
 
 The block shows the count in reset_count of every flit that starts no record,
-from the same cycle as the fence bit, so no header shows a fence without the
-count that goes with it. The host puts in each RESTART the count of the newest
-block flit that carried one, and that flit must be the one in which it saw
-the fence set or a later one.
+taken in the same cycle as the fence bit, so a header that carries the count
+never shows a fence without the count that goes with it. The host puts in
+each RESTART the count of the newest block flit that carried one, and that
+flit must be the one in which it saw the fence set or a later one.
 
 At decode, a RESTART whose count equals the block's reset count ends the
 fence, or does nothing when the block is not fenced. A RESTART with any other
 count is stale: the host sent it before it saw a reset. It is retired with a
-RESTART_STALE record whose id is the block's reset count, and the fence stays
-as it was. The host answers by setting up the bank state for the reset it had
-missed and sending RESTART with the new count. A RESTART that reaches command
-decode while a dfi reset is in progress waits until the reset handshake has
-finished, and is then compared with the count, which that reset has already
-advanced.
+RESTART_STALE record whose id is the block's reset count at decode, and the
+fence stays as it was, also when the block is not fenced. The record's id is
+for information only, because a later dfi reset can already have advanced the
+count again. The host answers as for any fence: RESTART with the newest count
+it has received, then the commands that set up the bank state again. A
+RESTART that reaches command decode while a dfi reset is in progress waits
+until the reset handshake has finished, and is then compared with the count,
+which that reset has already advanced.
 
 The count tells resets apart modulo 64. A stale RESTART is caught unless 64
 or more changes of the count (dfi resets and ends of initialization) lie
 between the block flit the host took its count from and the RESTART's decode.
+A dfi reset with its handshake takes about 20 core cycles, so 64 of them
+could fit into one REPLAY_TIMEOUT (up to 4095 cycles) while a lost RESTART
+waits for its replay. That many dfi resets in so short a time are not
+expected in a working system, and the risk is accepted.
 
 3.5 Read limit and ordering
 -------------------------------------------------------------------------------
@@ -446,6 +486,12 @@ RESTART sent before a core reset and sent again after   Stale: RESTART_STALE, an
 link initialization
 RESTART carrying the count of a dfi reset that is       Waits for the reset handshake, then ends the fence
 still in progress                                       unless a later reset has advanced the count
+A second dfi reset before the handshake of the first    One advance of the count for both; no command is
+has finished                                            decoded between them
+A second core reset while the host's INIT is on its     The INIT ends the second initialization or is lost;
+way                                                     either way it names the right count (section 3.2)
+RESTART with the current count while not fenced         Retired with no record and no other effect
+RESTART with another count while not fenced             RESTART_STALE; the block stays unfenced
 ======================================================  ============================================================
 
 5 Registers

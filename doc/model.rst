@@ -232,7 +232,12 @@ takes initialization as one step and answers a stale RESTART with nothing, so
 the RESTART_STALE record is left to the testbench, and it runs only at the
 smallest link. The wait of a RESTART for the reset handshake is not
 modelled: a reset is one step, so a RESTART is decoded either before or after
-it. The
+it. Because initialization is one step, the fence run cannot show a host INIT
+that is still on its way when a second core reset comes. The host's INIT rule
+of the interface (section 3.2) rests on the argument given there and on the
+testbench, not on the model. The fence run also allows a core reset only
+while the host knows the latest dfi reset, and it checks no liveness property
+of the fence. The
 counter values (SEQ_ERRORS, ACK_IGNORED and the others) are not checked, and an
 ignored ack is an error in the models because it cannot occur on an in-order
 link. In link.m one flit of each direction can be on the wire at a time. With

@@ -123,8 +123,16 @@ pointer can never meet a stale one in a synchronizer. On the core side, the
 rise of the dfi request also gives a one-cycle pulse, ``dfi_reset_event``,
 which fences the block, advances the reset count and fails the outstanding
 reads and pending writes. The pulse is not given while the core domain is in
-reset.
-The dfi side runs the read drain whenever it leaves flush.
+reset. The dfi side runs the read drain whenever it leaves flush.
+
+During a long dfi reset the dfi request falls and rises again for every
+round of the handshake, and a dfi reset can start before ``core_flush`` has
+fallen after the previous one. Only the first rise of the request in a period
+of ``core_flush`` gives the pulse, so that such resets advance the reset count
+once between them. ``core_flush`` is high in the cycle of the pulse, because
+both are registered from the same synchronized request, and command decode
+takes no command while ``core_flush`` is high. So no command is decoded in the
+cycle of the pulse, and no RESTART between two resets that share one.
 
 3 Data flow and units
 ===============================================================================
@@ -237,10 +245,13 @@ The reset count is a 6-bit register beside the fence. A core reset clears it,
 the end of link initialization loads the host's INIT value from link RX
 (``rx_init_count``, taken in the cycle in which ``rx_link_up`` rises), and
 ``dfi_reset_event`` adds one to whichever value it would otherwise take, the
-INIT value included. Decode stalls while ``core_flush`` is high, so a RESTART
-that waits out a dfi reset is compared with the count that the reset has
-already advanced. The count goes to link TX for the headers (review case
-T1). An accepted RD pushes its tag into the tag FIFO. An accepted
+INIT value included. The fence and the count change in the same cycle. Decode
+stalls while ``core_flush`` is high, so a RESTART that waits out a dfi reset
+is compared with the count that the reset has already advanced. Should a
+RESTART's decode and ``dfi_reset_event`` ever meet in one cycle, the fence set
+by the event wins. A stale RESTART's credit returns with its record, like
+that of any rejected command. The count goes to link TX for the headers
+(review case T1). An accepted RD pushes its tag into the tag FIFO. An accepted
 WR moves its slot from FULL to PENDING. Accepted DRAM, RD and WR commands go
 into the core-to-dfi command FIFO, 16 entries with Gray pointers. The credit
 counter counts retired commands: those rejected at decode, and those issued
@@ -350,7 +361,7 @@ Signal                           Width  From             To               Meanin
 core_flush                       1      reset_bridge     all (core)       hold core side of every crossing at reset
 dfi_flush                        1      reset_bridge     all (dfi)        hold dfi side of every crossing at reset
 dfi_reset_event                  1      reset_bridge     cmd, wb, align   core pulse: the dfi domain has been reset
-rx_link_up                       1      link_rx          link_tx, regs    link initialized
+rx_link_up                       1      link_rx          tx, cmd, regs    link initialized
 rx_init_count                    6      link_rx          cmd_path         reset_count of the INIT that ended initialization
 rx_ack_seq                       8      link_rx          link_tx          last accepted seq (255 after init)
 rx_ack_new                       1      link_rx          link_tx          pulse: a flit was accepted
