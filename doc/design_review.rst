@@ -103,11 +103,15 @@ No.  Class     Finding                                         Action
                is not stated, so a RESTART could be decoded    decode takes no command then, and the event's
                in the event cycle                              fence set wins a tie (plan 2.4, 3.3)
 3    should    Two dfi resets in quick succession advance the  A dfi reset advances the count once. Resets
-               count once, which the specification does not    that share one handshake period share one
-               say; a long dfi reset raised the request once   advance (3.4, plan 2.4). The RTL gave a pulse
-               per handshake round                             per round, which could wrap the count during
-                                                               a long reset. Bench: stale_restart, two dfi
-                                                               resets in a row
+               count once, which the specification does not    that share one flush period share one advance
+               say                                             (3.4, plan 2.4). Writing the RTL showed that
+                                                               the dfi request rises once per handshake
+                                                               round (13 pulses in a 300-cycle reset), which
+                                                               could wrap the count, and that the core side
+                                                               could leave flush between rounds. The core
+                                                               side now stays flushed on the dfi hold level
+                                                               and gives one pulse per flush period. Bench:
+                                                               stale_restart, two dfi resets in a row
 4    should    Cases not tested: a RESTART waiting in the      Added to stale_restart: power-on INIT value 62,
                command queue behind rejected commands while    the wrap from 63 to 0, RESTART while not
                decode is stalled, RESTART while not fenced,    fenced with both counts, host flits with

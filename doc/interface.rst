@@ -408,10 +408,11 @@ that share an advance. The host must therefore follow the count in the
 headers and not count dfi_rst_n assertions.
 
 A dfi reset seen in the cycle in which initialization ends advances the INIT
-flit's value. One that starts while the core domain is in reset advances
-nothing, and one seen during initialization is overwritten by the INIT
-flit's value. Both lie before anything the host sends after initialization,
-so the INIT covers them.
+flit's value. One that starts while the core domain is in reset, or before
+the handshake that follows a core reset has finished, advances nothing, and
+one seen during initialization is overwritten by the INIT flit's value. These
+lie before any command that the block decodes after initialization, so the
+INIT covers them.
 
 The block shows the count in reset_count of every flit that starts no record,
 taken in the same cycle as the fence bit, so a header that carries the count

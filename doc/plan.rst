@@ -122,17 +122,23 @@ So neither side moves a pointer until the other has flushed, and a reset
 pointer can never meet a stale one in a synchronizer. On the core side, the
 rise of the dfi request also gives a one-cycle pulse, ``dfi_reset_event``,
 which fences the block, advances the reset count and fails the outstanding
-reads and pending writes. The pulse is not given while the core domain is in
-reset. The dfi side runs the read drain whenever it leaves flush.
+reads and pending writes. The dfi side runs the read drain whenever it leaves
+flush.
 
 During a long dfi reset the dfi request falls and rises again for every
-round of the handshake, and a dfi reset can start before ``core_flush`` has
-fallen after the previous one. Only the first rise of the request in a period
-of ``core_flush`` gives the pulse, so that such resets advance the reset count
-once between them. ``core_flush`` is high in the cycle of the pulse, because
-both are registered from the same synchronized request, and command decode
-takes no command while ``core_flush`` is high. So no command is decoded in the
-cycle of the pulse, and no RESTART between two resets that share one.
+round of the handshake. The dfi side holds a level (``dfi_hold``) from the
+start of its reset until its last round, and the core side, which sees it
+through the same synchronizer as the request, stays flushed while it is high,
+so a dfi reset is one period of ``core_flush`` however many rounds it takes.
+A dfi reset can also start before ``core_flush`` has fallen after the previous
+one. Only the first rise of the request in a period of ``core_flush`` gives
+the pulse, so that such resets advance the reset count
+once between them. A period of ``core_flush`` that a core reset began gives no
+pulse at all, because the core reset has already fenced the block and emptied
+what the pulse would fail. ``core_flush`` is high in the cycle of the pulse,
+because both are registered from the same synchronized request, and command
+decode takes no command while ``core_flush`` is high. So no command is decoded
+in the cycle of the pulse, and none between two resets that share one.
 
 3 Data flow and units
 ===============================================================================
