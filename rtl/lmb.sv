@@ -135,6 +135,7 @@ module lmb #(
 
   // Link receive to transmit
   logic         rx_link_up;
+  logic [5:0]   rx_init_count;
   logic [7:0]   rx_ack_seq;
   logic         rx_ack_new;
   logic         rx_nak_req;
@@ -204,6 +205,7 @@ module lmb #(
   logic [5:0]   err_cmd_id;
   logic [5:0]   credit;
   logic         fenced;
+  logic [5:0]   reset_count;
 
   // Configuration working copies
   logic [4:0]   cfg_wrlat;
@@ -239,6 +241,7 @@ module lmb #(
     .link_rx_first     (link_rx_first),
     .link_rx_data      (link_rx_data),
     .rx_link_up        (rx_link_up),
+    .rx_init_count     (rx_init_count),
     .rx_ack_seq        (rx_ack_seq),
     .rx_ack_new        (rx_ack_new),
     .rx_nak_req        (rx_nak_req),
@@ -300,6 +303,8 @@ module lmb #(
     .core_flush      (core_flush),
     .dfi_reset_event (dfi_reset_event),
     .scan_en         (scan_en),
+    .rx_link_up      (rx_link_up),
+    .rx_init_count   (rx_init_count),
     .cmd_valid       (cmd_valid),
     .cmd_ready       (cmd_ready),
     .cmd_data        (cmd_data),
@@ -319,6 +324,7 @@ module lmb #(
     .err_cmd_id      (err_cmd_id),
     .credit          (credit),
     .fenced          (fenced),
+    .reset_count     (reset_count),
     .dfi_clk         (dfi_clock),
     .dfi_rst         (dfi_rst),
     .dfi_flush       (dfi_flush),
@@ -434,6 +440,7 @@ module lmb #(
     .err_cmd_id         (err_cmd_id),
     .credit             (credit),
     .fenced             (fenced),
+    .reset_count        (reset_count),
     .slot_toggle        (slot_toggle),
     .cfg_replay_timeout (cfg_replay_timeout),
     .cnt_replay         (cnt_replay),

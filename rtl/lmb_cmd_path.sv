@@ -9,6 +9,9 @@ module lmb_cmd_path (
   input  logic         dfi_reset_event,
   input  logic         scan_en,
 
+  input  logic         rx_link_up,
+  input  logic [5:0]   rx_init_count,
+
   input  logic         cmd_valid,
   output logic         cmd_ready,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -33,6 +36,7 @@ module lmb_cmd_path (
   output logic [5:0]   err_cmd_id,
   output logic [5:0]   credit,
   output logic         fenced,
+  output logic [5:0]   reset_count,
 
   input  logic         dfi_clk,
   input  logic         dfi_rst,
@@ -77,6 +81,7 @@ module lmb_cmd_path (
   localparam logic [2:0] KIND_WRITE_DROPPED    = 3'd4;
   localparam logic [2:0] KIND_COMMAND_REJECTED = 3'd5;
   localparam logic [2:0] KIND_BAD_COMMAND      = 3'd6;
+  localparam logic [2:0] KIND_RESTART_STALE    = 3'd7;
 
   localparam logic [1:0] CLASS_DRAM = 2'd0;
   localparam logic [1:0] CLASS_RD   = 2'd1;
@@ -183,6 +188,9 @@ module lmb_cmd_path (
   logic        is_bad;
   logic        fence_q;
   logic        fence_now;
+  logic [5:0]  count_q;
+  logic        link_up_seen_q;
+  logic        restart_stale;
   logic        slot_ready;
   logic [31:0] slot_full_wide;
   logic        reads_full;
@@ -203,7 +211,8 @@ module lmb_cmd_path (
   assign is_restart = (decode_op == OP_RESTART);
   assign is_bad     = !(is_dram || is_rd || is_wr || is_restart);
 
-  assign fence_now = fence_q || dfi_reset_event;
+  assign fence_now     = fence_q || dfi_reset_event;
+  assign restart_stale = is_restart && (decode_tag != count_q);
 
   // slot_full follows wr_accept and wr_drop one cycle late
   assign slot_full_wide = {7'd0, slot_full};
@@ -228,7 +237,7 @@ module lmb_cmd_path (
   assign drop_wr      = is_wr && fence_now && slot_ready;
   assign push_command = accept_dram || accept_rd || accept_wr;
   assign need_record  = is_bad || (is_dram && fence_now) || (is_rd && !accept_rd) ||
-                        (is_wr && !accept_wr);
+                        (is_wr && !accept_wr) || restart_stale;
 
   always_comb begin
     record_kind = KIND_BAD_COMMAND;
@@ -241,6 +250,9 @@ module lmb_cmd_path (
       record_id   = {1'b0, decode_slot};
     end else if (is_dram) begin
       record_kind = KIND_COMMAND_REJECTED;
+    end else if (is_restart) begin
+      record_kind = KIND_RESTART_STALE;
+      record_id   = count_q;
     end
   end
 
@@ -256,8 +268,30 @@ module lmb_cmd_path (
   always_ff @(posedge core_clk) begin
     if (core_rst || dfi_reset_event) begin
       fence_q <= 1'b1;
-    end else if (decode_fire && is_restart) begin
+    end else if (decode_fire && is_restart && !restart_stale) begin
       fence_q <= 1'b0;
+    end
+  end
+
+  // Reset count: loaded from the INIT as the link comes up, advanced with
+  // every fence that a dfi reset sets
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      link_up_seen_q <= 1'b0;
+      count_q        <= 6'd0;
+    end else begin
+      link_up_seen_q <= rx_link_up;
+      if (rx_link_up && !link_up_seen_q) begin
+        count_q <= rx_init_count + {5'd0, dfi_reset_event};
+      end else if (dfi_reset_event) begin
+        count_q <= count_q + 6'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst) begin
+      assert (!(decode_fire && dfi_reset_event));
     end
   end
 
@@ -284,6 +318,7 @@ module lmb_cmd_path (
   assign wr_drop        = wr_drop_q;
   assign wr_drop_slot   = slot_taken_id_q;
   assign fenced         = fence_q;
+  assign reset_count    = count_q;
 
   // ==========================================================================
   // Core side: error record queue
@@ -440,7 +475,8 @@ module lmb_cmd_path (
 
   assign issued_new = drop_retire ? (write_ptr_q - issue_ptr_counted_q) :
                       (!core_flush ? (issue_ptr_seen_q - issue_ptr_counted_q) : 5'd0);
-  assign credit_add = {1'b0, issued_new} + {5'd0, record_pop} + {5'd0, decode_fire && is_restart};
+  assign credit_add = {1'b0, issued_new} + {5'd0, record_pop} +
+                      {5'd0, decode_fire && is_restart && !restart_stale};
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin

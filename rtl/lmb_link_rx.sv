@@ -14,6 +14,7 @@ module lmb_link_rx
   input  logic [255:0] link_rx_data,
 
   output logic         rx_link_up,
+  output logic [5:0]   rx_init_count,
   output logic [7:0]   rx_ack_seq,
   output logic         rx_ack_new,
   output logic         rx_nak_req,
@@ -317,6 +318,7 @@ module lmb_link_rx
   // ==========================================================================
 
   logic       link_up;
+  logic [5:0] init_count;
   logic [7:0] expect_seq;
   logic [7:0] accept_seq;
   logic       nak_sent;
@@ -364,6 +366,7 @@ module lmb_link_rx
 
       if (~link_up & flit_good & (header_type == TYPE_INIT)) begin
         link_up    <= 1'b1;
+        init_count <= header_rec_id;
         expect_seq <= 8'd0;
         accept_seq <= 8'd255;
         nak_sent   <= 1'b0;
@@ -384,7 +387,8 @@ module lmb_link_rx
     end
   end
 
-  assign rx_link_up = link_up;
+  assign rx_link_up    = link_up;
+  assign rx_init_count = init_count;
   assign rx_ack_seq = accept_seq;
 
   // ==========================================================================

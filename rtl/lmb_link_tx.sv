@@ -36,6 +36,7 @@ module lmb_link_tx
 
   input  logic [5:0]   credit,
   input  logic         fenced,
+  input  logic [5:0]   reset_count,
   input  logic [24:0]  slot_toggle,
   input  logic [11:0]  cfg_replay_timeout,
 
@@ -82,6 +83,7 @@ module lmb_link_tx
   logic        ack_new_q;
   logic        nak_req_q;
   logic        fenced_q;
+  logic [5:0]  count_q;
   logic [5:0]  credit_q;
   logic [24:0] toggle_q;
 
@@ -92,6 +94,7 @@ module lmb_link_tx
       ack_new_q <= 1'b0;
       nak_req_q <= 1'b0;
       fenced_q  <= 1'b1;
+      count_q   <= 6'd0;
       credit_q  <= 6'd0;
       toggle_q  <= 25'd0;
     end else begin
@@ -100,6 +103,7 @@ module lmb_link_tx
       ack_new_q <= rx_ack_new;
       nak_req_q <= rx_nak_req;
       fenced_q  <= fenced;
+      count_q   <= reset_count;
       credit_q  <= credit;
       toggle_q  <= slot_toggle;
     end
@@ -204,6 +208,7 @@ module lmb_link_tx
   logic        ack_owed_q;
   logic        nak_owed_q;
   logic        sent_fenced_q;
+  logic [5:0]  sent_count_q;
   logic [5:0]  sent_credit_q;
   logic [24:0] sent_toggle_q;
   logic        ctrl_owed;
@@ -230,7 +235,8 @@ module lmb_link_tx
   logic [7:0]  replay_start_seq;
 
   assign ctrl_owed = link_up_ctrl_q || ack_owed_q || nak_owed_q || (fenced_q != sent_fenced_q) ||
-                     (credit_q != sent_credit_q) || (toggle_q != sent_toggle_q);
+                     (count_q != sent_count_q) || (credit_q != sent_credit_q) ||
+                     (toggle_q != sent_toggle_q);
 
   assign record_ready     = error_valid || (rel_valid && rel_first);
   assign new_ready        = window_open && (group_active_q || record_ready);
@@ -741,6 +747,7 @@ module lmb_link_tx
   logic [255:0] final_source;
   logic [255:0] final_beat;
   logic         final_nak;
+  logic         count_shown;
   logic [31:0]  crc_q;
   logic [31:0]  crc_next;
   logic         header_sent;
@@ -750,6 +757,7 @@ module lmb_link_tx
   assign final_source = ram_valid_q ? ram_q : beat_q;
   assign final_nak    = nak_owed_q || nak_req_q;
   assign header_sent  = final_valid && (final_index == 2'd0);
+  assign count_shown  = !final_source[23] && (final_source[2:0] != TYPE_INIT);
 
   always_comb begin
     final_beat = final_source;
@@ -757,6 +765,9 @@ module lmb_link_tx
       final_beat[18:11] = ack_seq_q;
       final_beat[19]    = fenced_q;
       final_beat[20]    = final_nak;
+      if (count_shown) begin
+        final_beat[32:27] = count_q;
+      end
       final_beat[38:33] = credit_q;
       final_beat[63:39] = toggle_q;
     end
@@ -809,6 +820,7 @@ module lmb_link_tx
       ack_owed_q     <= 1'b0;
       nak_owed_q     <= 1'b0;
       sent_fenced_q  <= 1'b1;
+      sent_count_q   <= 6'd0;
       sent_credit_q  <= 6'd0;
       sent_toggle_q  <= 25'd0;
     end else begin
@@ -832,6 +844,9 @@ module lmb_link_tx
         sent_fenced_q <= fenced_q;
         sent_credit_q <= credit_q;
         sent_toggle_q <= toggle_q;
+      end
+      if (header_sent && count_shown) begin
+        sent_count_q <= count_q;
       end
     end
   end

@@ -617,7 +617,8 @@ module lmb_regs (
                                                          (record_kind_q == 3'd6))};
     count_step[CNT_WRITES_DROPPED] = {1'b0, record_q && (record_kind_q == 3'd4)};
     count_step[CNT_READS_FAILED]   = {1'b0, record_q && (record_kind_q == 3'd1)};
-    count_step[CNT_CMD_REJECTED]   = {1'b0, record_q && (record_kind_q == 3'd5)} + {1'b0, overflow_q};
+    count_step[CNT_CMD_REJECTED]   = {1'b0, record_q && ((record_kind_q == 3'd5) ||
+                                                         (record_kind_q == 3'd7))} + {1'b0, overflow_q};
     count_step[CNT_ERROR_LOST]     = {1'b0, lost_rx_q} + {1'b0, lost_wb_q};
   end
 

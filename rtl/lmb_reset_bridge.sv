@@ -32,13 +32,15 @@ module lmb_reset_bridge (
   logic       core_age_done;
   logic       dfi_req_sync;
   logic       dfi_ack_sync;
+  logic       dfi_hold_sync;
   logic       dfi_req_seen_q;
   logic       dfi_event_q;
+  logic       dfi_event_given_q;
 
-  lmb_sync #(.WIDTH(2)) u_core_sync (
+  lmb_sync #(.WIDTH(3)) u_core_sync (
     .clk (core_clk),
-    .d   ({dfi_req_q, dfi_ack_q}),
-    .q   ({dfi_req_sync, dfi_ack_sync})
+    .d   ({dfi_req_q, dfi_ack_q, dfi_hold_q}),
+    .q   ({dfi_req_sync, dfi_ack_sync, dfi_hold_sync})
   );
 
   assign core_age_done = (core_age_q == FLUSH_MIN);
@@ -63,8 +65,10 @@ module lmb_reset_bridge (
     core_ack_q <= core_rst || dfi_req_sync;
   end
 
+  // The dfi hold keeps the core side flushed between the handshake rounds of
+  // a long dfi reset, so no command is decoded until that reset is over.
   always_ff @(posedge core_clk) begin
-    core_flush_q <= core_rst || core_hold_q || core_req_q || dfi_ack_sync ||
+    core_flush_q <= core_rst || core_hold_q || core_req_q || dfi_ack_sync || dfi_hold_sync ||
                     dfi_req_sync || core_ack_q || (core_flush_q && !core_age_done);
   end
 
@@ -76,10 +80,22 @@ module lmb_reset_bridge (
     end
   end
 
-  // dfi reset notice
+  // dfi reset notice. The request rises again for every handshake round of a
+  // long dfi reset, so only its first rise in a flush period gives the event,
+  // and none in a flush that a core reset began.
   always_ff @(posedge core_clk) begin
     dfi_req_seen_q <= dfi_req_sync;
-    dfi_event_q    <= dfi_req_sync && !dfi_req_seen_q && !core_rst;
+    dfi_event_q    <= dfi_req_sync && !dfi_req_seen_q && !dfi_event_given_q && !core_rst;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      dfi_event_given_q <= 1'b1;
+    end else if (!core_flush_q) begin
+      dfi_event_given_q <= 1'b0;
+    end else if (dfi_event_q) begin
+      dfi_event_given_q <= 1'b1;
+    end
   end
 
   assign core_flush      = core_flush_q;

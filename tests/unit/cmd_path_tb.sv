@@ -66,6 +66,9 @@ module cmd_path_tb #(
   logic [5:0]   err_cmd_id;
   logic [5:0]   credit;
   logic         fenced;
+  logic [5:0]   reset_count;
+  logic         rx_link_up = 1'b0;
+  logic [5:0]   rx_init_count = 6'd0;
   logic [4:0]   cfg_wrlat = 5'd9;
   logic [4:0]   cfg_rdlat = 5'd15;
   logic [2:0]   cfg_offset0 = 3'd0;
@@ -560,6 +563,14 @@ module cmd_path_tb #(
     check_pins = 1'b1;
     check(fenced, "fenced after reset");
     check(credit == 6'd0, "credit zero after reset");
+    check(reset_count == 6'd0, "reset count zero after reset");
+
+    // Link up with the INIT's count
+    @(negedge core_clk);
+    rx_init_count = 6'd37;
+    rx_link_up    = 1'b1;
+    core_cycles(2);
+    check(reset_count == 6'd37, "reset count loaded from the INIT");
 
     // ------------------------------------------------------------------------
     // Decode while fenced, then after RESTART
@@ -574,7 +585,8 @@ module cmd_path_tb #(
     source.push_back(command(3'd1, 1, 2'b11, 14'h1, 14'h2, 6'd0));
     source.push_back(command(3'd0, 1, 2'b11, 14'h1, 14'h2, 6'd0));
     source.push_back(command(3'd7, 1, 2'b11, 14'h1, 14'h2, 6'd0));
-    source.push_back(command(3'd4, 1, 2'b11, 14'h1, 14'h2, 6'd0));
+    source.push_back(command(3'd4, 1, 2'b11, 14'h1, 14'h2, 6'd36));
+    source.push_back(command(3'd4, 1, 2'b11, 14'h1, 14'h2, 6'd37));
     source.push_back(command(3'd3, 1, 2'b11, 14'h1, 14'h2, 6'd6));
     expect_record(3'd1, 6'd5, "fenced RD");
     expect_record(3'd4, 6'd3, "fenced WR to a full slot");
@@ -583,6 +595,7 @@ module cmd_path_tb #(
     expect_record(3'd5, 6'd0, "fenced DRAM");
     expect_record(3'd6, 6'd0, "reserved opcode 0");
     expect_record(3'd6, 6'd0, "reserved opcode 7");
+    expect_record(3'd7, 6'd37, "RESTART with an old count");
     expect_record(3'd2, 6'd6, "WR to an empty slot");
     check(!fenced, "RESTART ends the fence");
     @(negedge core_clk);
@@ -608,7 +621,7 @@ module cmd_path_tb #(
     source.push_back(command(3'd5, 1, 2'b11, 14'h1, 14'h2, 6'd0));
     source.push_back(command(3'd7, 1, 2'b11, 14'h1, 14'h2, 6'd0));
     core_cycles(20);
-    check(source.size() == 2 && !cmd_ready && records == 9, "decode waits for record room");
+    check(source.size() == 2 && !cmd_ready && records == 10, "decode waits for record room");
     @(negedge core_clk);
     err_cmd_ready = 1'b1;
     repeat (6) expect_record(3'd6, 6'd0, "held BAD_COMMAND");
@@ -687,6 +700,7 @@ module cmd_path_tb #(
       check(lost_dram > 0, "some DRAM commands were pending at the dfi reset");
       check(records == before_records, "no record for a dropped command");
       check(fenced, "fenced after dfi reset");
+      check(reset_count == 6'd38, "reset count advanced once by the dfi reset");
       check(credit == 6'(sent), "credits after dfi reset");
       $display("dfi reset dropped %0d DRAM commands", lost_dram);
 
@@ -698,7 +712,7 @@ module cmd_path_tb #(
       expect_wen[0].delete();
       expect_wen[1].delete();
       check_pins = 1'b1;
-      source.push_back(command(3'd4, 1, 2'b00, 14'h0, 14'h0, 6'd0));
+      source.push_back(command(3'd4, 1, 2'b00, 14'h0, 14'h0, 6'd38));
       source.push_back(command(3'd2, 1, 2'b11, 14'h3401, 14'h3402, 6'd11));
       wait_quiet();
       check(issues[issues.size() - 1].op_class == 2'd1 &&
@@ -716,6 +730,7 @@ module cmd_path_tb #(
     check_pins = 1'b0;
     @(negedge core_clk);
     core_rst_n = 1'b0;
+    rx_link_up = 1'b0;
     source.delete();
     core_cycles(5);
     core_rst_n = 1'b1;
@@ -723,6 +738,10 @@ module cmd_path_tb #(
     while (core_flush || dfi_flush) core_cycles(1);
     core_cycles(100);
     check(credit == 6'd0 && fenced, "credit zero and fenced after core reset");
+    check(reset_count == 6'd0, "reset count zero after core reset");
+    @(negedge core_clk);
+    rx_init_count = 6'd5;
+    rx_link_up    = 1'b1;
     check(dfi0_cs_n == 2'b11 && dfi1_cs_n == 2'b11, "ports idle after core reset");
     sent = 0;
     expect_ca[0].delete();
@@ -732,7 +751,7 @@ module cmd_path_tb #(
     expect_wen[0].delete();
     expect_wen[1].delete();
     check_pins = 1'b1;
-    source.push_back(command(3'd4, 1, 2'b00, 14'h0, 14'h0, 6'd0));
+    source.push_back(command(3'd4, 1, 2'b00, 14'h0, 14'h0, 6'd5));
     run_batch("after core reset");
     check(credit == 6'(sent), "credits after core reset");
 

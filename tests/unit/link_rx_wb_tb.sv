@@ -80,6 +80,7 @@ module link_rx_wb_tb;
     .link_rx_first     (link_rx_first),
     .link_rx_data      (link_rx_data),
     .rx_link_up        (rx_link_up),
+    .rx_init_count     (),
     .rx_ack_seq        (rx_ack_seq),
     .rx_ack_new        (rx_ack_new),
     .rx_nak_req        (rx_nak_req),

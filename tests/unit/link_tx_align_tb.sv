@@ -148,6 +148,7 @@ module link_tx_align_tb;
     .err_cmd_id         (err_id[2]),
     .credit             (credit),
     .fenced             (fenced),
+    .reset_count        (6'd0),
     .slot_toggle        (slot_toggle),
     .cfg_replay_timeout (cfg_replay_timeout),
     .cnt_replay         (cnt_replay),
