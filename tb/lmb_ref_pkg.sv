@@ -231,7 +231,8 @@ package lmb_ref_pkg;
   endfunction
 
   // Fields that a replay must repeat unchanged: type, seq, phase and record.
-  // Without a record start, bits [32:24] hold the live reset count.
+  // Without a record start, bits [32:27] hold the live reset count and
+  // [26:24] are zero.
   function automatic bit [22:0] hdr_fixed(flit_t f);
     if (!f[23])
       return {9'd0, f[23:21], f[10:0]};
@@ -1444,6 +1445,8 @@ package lmb_ref_pkg;
     int        credit_field;
     bit        fence;
     int        reset_count;
+    int        count_received;
+    bit        junk_count;
     bit        count_fresh;
     int        count_expect;
     int        init_count;
@@ -1539,6 +1542,8 @@ package lmb_ref_pkg;
       this.last_init_sent      = -10000;
       this.reset_count         = 0;
       this.init_count          = 0;
+      this.count_received      = COUNT_SPACE - 1;
+      this.junk_count          = 0;
       reset_link();
     endfunction
 
@@ -1596,10 +1601,11 @@ package lmb_ref_pkg;
 
     // After a core reset the INIT names one more than the last count the host
     // received, so a RESTART from before the reset is stale after it. The
-    // first INIT after power-on names 0.
+    // first INIT after power-on names init_count as the test set it.
     function void core_reset();
-      if (epoch > 0)
-        init_count = (reset_count + 1) % COUNT_SPACE;
+      if (epoch == 0)
+        count_received = (init_count + COUNT_SPACE - 1) % COUNT_SPACE;
+      init_count = (count_received + 1) % COUNT_SPACE;
       epoch++;
       sb.core_reset();
       reset_link();
@@ -1824,7 +1830,9 @@ package lmb_ref_pkg;
       else if (inj_bad_ack >= 0)
         f[2:0] = 3'(FLIT_CTRL);
       else if (inj_init) begin
+        // another count than the block's, which it must not load
         f[2:0]   = 3'(FLIT_INIT);
+        f[32:27] = 6'((count_received + 21) % COUNT_SPACE);
         inj_init = 0;
       end
       else if (ack_dirty || nak_pending || inj_corrupt_ctrl) begin
@@ -1838,6 +1846,8 @@ package lmb_ref_pkg;
       // live header fields
       f[18:11] = 8'(rx_expect - 1);
       f[20]    = nak_pending;
+      if (junk_count && !f[23] && hdr_type(f) != FLIT_INIT)
+        f[32:24] = 9'(9'h15A ^ tx_flits);
       if (inj_bad_ack >= 0 && !sequenced) begin
         // the real ack follows in a later flit
         f[18:11]    = 8'(inj_bad_ack);
@@ -2176,8 +2186,9 @@ package lmb_ref_pkg;
       if (((value - reset_count) & (COUNT_SPACE - 1)) > ((count_expect - reset_count) & (COUNT_SPACE - 1)))
         bench_fail($sformatf("block flit shows reset count %0d, expected %0d (last seen %0d)", value,
                              count_expect, reset_count));
-      reset_count = value;
-      count_fresh = 1;
+      reset_count    = value;
+      count_received = value;
+      count_fresh    = 1;
     endfunction
 
     function void take_credit(int field);

@@ -1058,11 +1058,13 @@ module lmb_tb;
       @(posedge core_clk);
   endtask
 
-  task automatic pulse_dfi_reset(input int cycles);
+  // A reset that starts before the previous one's handshake has finished
+  // shares its advance of the reset count (merged)
+  task automatic pulse_dfi_reset(input int cycles, input bit merged = 0);
     @(posedge dfi_clk);
     #(dfi_period_ns * 0.3);
     dfi_rst_n = 0;
-    if (core_rst_n && host.link_up)
+    if (core_rst_n && host.link_up && !merged)
       host.count_advance();
     if (trace_on)
       $display("dfi_rst_n falls at %0.3f ns", $realtime);
@@ -2521,9 +2523,11 @@ module lmb_tb;
   task automatic fence_opens(input string what);
     longint t_restart;
     t_restart = core_n;
+    fence_log_on = 1;
     restart();
     wait_fence(0, 500);
     void'(fence_span(t_restart, core_n + 1, 0, 1, what));
+    fence_log_on = 0;
     read_stream(4, 4, 0, 0);
     wait_settled(5000, what);
   endtask
@@ -2582,15 +2586,114 @@ module lmb_tb;
     fence_opens("RESTART after the stale one, core reset");
   endtask
 
+  // RESTART while not fenced: the current count changes nothing, an old one
+  // draws RESTART_STALE and the block stays open
+  task automatic restart_unfenced();
+    lmb_cmd old;
+    send_one(restart_cmd());
+    wait_settled(2000, "RESTART with the current count, not fenced");
+    old = new(OP_RESTART, 1, 2'b00, 14'h0, 14'h0, (host.reset_count + COUNT_SPACE - 1) % COUNT_SPACE);
+    old.stale = 1;
+    sb.expect_error(REC_RESTART_STALE, host.count_expect);
+    send_one(old);
+    wait_settled(2000, "RESTART with an old count, not fenced");
+    if (host.fence !== 1'b0)
+      bench_fail($sformatf("fence bit %0d after a stale RESTART while not fenced", host.fence));
+    read_stream(2, 4, 0, 0);
+    wait_settled(5000, "reads after a stale RESTART while not fenced");
+  endtask
+
+  // The second dfi reset starts before the first one's handshake has
+  // finished, so the count advances once for both
+  task automatic stale_restart_merged();
+    pulse_dfi_reset(6);
+    pulse_dfi_reset(6, 1);
+    wait_fence(1, 400);
+    fence_blocked = 1;
+    wait_count(2000);
+    wait_settled(3000, "two dfi resets in a row");
+    restart();
+    wait_fence(0, 500);
+    read_stream(2, 4, 0, 0);
+    wait_settled(5000, "reads after two dfi resets in a row");
+  endtask
+
+  // A second core reset while the host's INIT is on its way. The host names
+  // the same count again, answering the block's INIT only 300 cycles after its
+  // own, so the RESTART sent before the resets stays stale.
+  task automatic stale_restart_double_core();
+    lmb_cmd lost;
+    lmb_cmd again;
+    longint t_up;
+    int     named;
+    bit     in_flight;
+    pulse_dfi_reset(6);
+    wait_fence(1, 400);
+    fence_blocked = 1;
+    wait_count(2000);
+    wait_settled(3000, "fence before the double core reset");
+    send_lost_restart(lost);
+    init_on_first_cycle = 1;
+    pulse_core_reset(6);
+    named     = host.init_count;
+    in_flight = host.cur_active && !host.link_up;
+    if (!in_flight)
+      bench_fail("double core reset: the host's INIT is not on its way at the second reset");
+    init_on_first_cycle = 0;
+    pulse_core_reset(6);
+    if (!host.link_up && host.init_count != named)
+      bench_fail($sformatf("double core reset: INIT names %0d, before the second reset %0d",
+                           host.init_count, named));
+    wait_link_up(1500);
+    t_up = core_n;
+    fence_log_cycle.delete();
+    fence_log_value.delete();
+    fence_log_on = 1;
+    wait_count(2000);
+    if (host.reset_count != host.init_count)
+      bench_fail($sformatf("reset count %0d after the double core reset, the INIT named %0d",
+                           host.reset_count, host.init_count));
+    again = new(OP_RESTART, 1, 2'b00, 14'h0, 14'h0, lost.id);
+    again.stale = 1;
+    sb.expect_error(REC_RESTART_STALE, host.count_expect);
+    send_one(again);
+    fence_holds(t_up, "RESTART sent before two core resets, sent again after initialization");
+    fence_log_on = 0;
+    fence_opens("RESTART after the stale one, double core reset");
+  endtask
+
+  // An INIT after initialization names another count, which must not be loaded
+  task automatic init_after_link_up();
+    int count_then;
+    count_then = host.reset_count;
+    host.inj_init = 1;
+    wait_settled(2000, "INIT with another count after initialization");
+    read_stream(2, 4, 0, 0);
+    wait_settled(5000, "reads after the INIT");
+    if (host.reset_count != count_then)
+      bench_fail($sformatf("reset count %0d after an INIT in normal operation, was %0d", host.reset_count,
+                           count_then));
+  endtask
+
+  // The power-on INIT names 62, so the first case wraps the count from 63 to
+  // 0, and every host flit without a record start carries junk in [32:24]
   task automatic run_stale_restart();
+    host.init_count = 62;
+    host.junk_count = 1;
     bring_up();
     clear_counters();
     write_stream(4, 25'h1FFFFFF);
     read_back_writes(4);
     wait_settled(5000, "before the stale RESTART cases");
     stale_restart_dfi();
+    if (host.reset_count != 0)
+      bench_fail($sformatf("reset count %0d after two dfi resets from 62, expected 0", host.reset_count));
+    restart_unfenced();
+    stale_restart_merged();
     check_record_counters(0);
     stale_restart_core();
+    stale_restart_double_core();
+    init_after_link_up();
   endtask
 
   // ==========================================================================
