@@ -9,7 +9,9 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and a second time later from the same material.
 Each finding below is a failing case worked through the plan. Findings R1 to
 R14 come from the first review and S1 to S6 from the second. D1 and D2 were
-found later, by a testbench case and by a recount of a margin. The fixes are
+found later, by a testbench case and by a recount of a margin. T1 is a case
+that the fix of S5 left open, worked through the specification in the same
+way. The fixes are
 part of the specification, and the last column names the test or run that
 covers each one. A test that is named here but not yet written or not yet
 passing is listed as open in the README.
@@ -76,4 +78,71 @@ D2     minor     Plan 6.2 put the first pop at WRITE_LEAD + 3    Margin derived 
                  after the fetch, where the RTL pops at          WRITE_LEAD + 1, at a stated clock tolerance of  fast and slow, spare-entry check in each
                  WRITE_LEAD + 1, so it claimed depth 6 full at   0.6%: lead 10 holds at most 4 of 6 entries and  write FIFO; a run at lead 12 and depth 6
                  lead 10 and stated no clock tolerance           a beat is present a cycle early; lead stays 10  (6 of 6 entries) is refused
+T1     serious   The host sends RESTART and a dfi or core        6-bit reset count, set by the host's INIT and   bench run stale_restart; link model,
+                 reset comes before its decode. The RESTART      advanced once by each dfi reset, shown in       fence run (MODEL_BUG=3 gives the
+                 ends the fence that the reset set, so the       every flit that starts no record. RESTART       counterexample); section 3 for the
+                 flushed PRE/ACT leave the wrong row open        carries it, and a stale one gets RESTART_STALE  findings on the change
+                 again                                           and leaves the fence up
 =====  ========  ==============================================  ==============================================  ==========================================
+
+3 Reading of the T1 change
+===============================================================================
+
+Before its RTL was written, the change for T1 (the specification, the fence
+run of the link model and the testbench run stale_restart) was read against
+the requirements and the plan in an independent reading of the change. The
+reading ran the fence run and its MODEL_BUG=3 variant again and found both
+results as recorded. It gave two findings to fix before the RTL, four that
+should be fixed and four notes. The following table gives each finding and
+what was done with it. Sections are those of the interface document unless
+the plan is named.
+
+===  ========  ==============================================  ==============================================
+No.  Class     Finding                                         Action
+===  ========  ==============================================  ==============================================
+1    must fix  When the host sends INIT is not defined. A      The host starts an initialization when it
+               host INIT still on its way at a second core     receives a block INIT, answers it with exactly
+               reset can end that initialization, and a        one INIT, and answers no other for 256 cycles
+               second answer can end a third one with a        unless a non-INIT flit has arrived. A round
+               count that a RESTART already carries            trip must be under 256 cycles (3.2). Answering
+                                                               every block INIT alone was found unsound: the
+                                                               block restarts its INIT period at a core
+                                                               reset. Bench: stale_restart, double core reset
+2    must fix  The order of dfi_reset_event and core_flush     core_flush is high in the cycle of the event,
+               is not stated, so a RESTART could be decoded    decode takes no command then, and the event's
+               in the event cycle                              fence set wins a tie (plan 2.4, 3.3)
+3    should    Two dfi resets in quick succession advance the  A dfi reset advances the count once. Resets
+               count once, which the specification does not    that share one flush period share one advance
+               say                                             (3.4, plan 2.4). Writing the RTL showed that
+                                                               the dfi request rises once per handshake
+                                                               round (13 pulses in a 300-cycle reset), which
+                                                               could wrap the count, and that the core side
+                                                               could leave flush between rounds. The core
+                                                               side now stays flushed on the dfi hold level
+                                                               and gives one pulse per flush period. Bench:
+                                                               stale_restart, two dfi resets in a row
+4    should    Cases not tested: a RESTART waiting in the      Added to stale_restart: power-on INIT value 62,
+               command queue behind rejected commands while    the wrap from 63 to 0, RESTART while not
+               decode is stalled, RESTART while not fenced,    fenced with both counts, host flits with
+               the wrap from 63 to 0, a power-on INIT other    nonzero bits [32:24], and an INIT after link-up
+               than 0, nonzero [32:27] in host flits, an INIT  with another count. A RESTART behind a full
+               after link-up with another count                record queue is not tested
+5    should    The fence run allows a core reset only while    Not done. The model document (section 5) states
+               the host knows the latest dfi reset and has no  what the fence run leaves out
+               liveness property; the core-only run is manual
+6    should    "Sets up the bank state and sends RESTART"      RESTART first, with the newest count, then the
+               reads as PRE/ACT first, which the fence         setup commands. The RESTART_STALE id is for
+               rejects                                         information only (3.4)
+7    note      INIT flits, the headers that carry no count,    Block INIT flits carry zero in [32:27]. The
+               host flits that break the field rules and the   block ignores [32:24] of a host flit without
+               first flit after initialization are not         rec_start, INIT aside. The first flit after
+               covered                                         initialization carries the INIT value plus any
+                                                               dfi reset seen since (2.1, 3.2, 3.4)
+8    note      rx_link_up also goes to the command path;       Unit table corrected (plan 3.8). The count is
+               STATUS could show the count                     not added to STATUS
+9    note      64 dfi resets fit into one REPLAY_TIMEOUT       Stated, and the risk accepted (3.4)
+10   note      A dfi reset between the end of initialization   The comment is corrected. No run reaches the
+               and the host's link-up would be counted by the  window, and the model is left as it is
+               block and not by the testbench model; a wrong
+               bit range in a testbench comment
+===  ========  ==============================================  ==============================================

@@ -88,20 +88,22 @@ core_rst_n  Link RX and TX return to initialization and restart their sequence n
             emptied. Every core/dfi crossing is flushed on both sides by the reset handshake
             (2.4). The dfi side drops the commands it has not issued and then runs the read drain.
             Reads outstanding at the reset are dropped and counted by the dfi side
-            (RDDATA_DROPPED counts their data). After initialization the block is fenced.
+            (RDDATA_DROPPED counts their data). After initialization the block is fenced
+            and its reset count is the one that the host's INIT flit names.
 dfi_rst_n   DFI outputs go idle. The crossings are flushed on both sides by the handshake. Every
             read in the tag FIFO completes on the link with READ_ERROR, in order. Every slot with a
             WR pending is released with WRITE_DROPPED. Commands not yet issued are flushed and
             retired without records of their own: an RD among them already has its tag in the tag
             FIFO and gets its READ_ERROR from there, and a WR gets WRITE_DROPPED from its slot's
-            release. The block is fenced. A codeword that release had already started has all
+            release. The block is fenced and its reset count advances by one. A codeword that release had already started has all
             of its beats in the queues and completes as DATA, so a read whose burst the reset
             cut short on either port always completes as READ_ERROR.
             After the reset the dfi side discards all read data and issues no RD for READ_DRAIN
             cycles.
 cfg_rst_n   The AXI port accepts nothing. When the reset ends, the register file is restored from
             the working copies of every domain that is not in reset, and from the defaults for a
-            domain that is; only then does AXI accept a transfer. Traffic is not disturbed.
+            domain that is; only then does AXI accept a transfer. Traffic is not disturbed, and
+            the reset count is unchanged.
 ==========  ======================================================================================
 
 A core or dfi domain reloads its working copies from the register file before
@@ -127,8 +129,24 @@ that side has flushed. Each domain has a flush signal (``core_flush``,
 So neither side moves a pointer until the other has flushed, and a reset
 pointer can never meet a stale one in a synchronizer. On the core side, the
 rise of the dfi request also gives a one-cycle pulse, ``dfi_reset_event``,
-which fences the block and fails the outstanding reads and pending writes.
-The dfi side runs the read drain whenever it leaves flush.
+which fences the block, advances the reset count and fails the outstanding
+reads and pending writes. The dfi side runs the read drain whenever it leaves
+flush.
+
+During a long dfi reset the dfi request falls and rises again for every
+round of the handshake. The dfi side holds a level (``dfi_hold``) from the
+start of its reset until its last round, and the core side, which sees it
+through the same synchronizer as the request, stays flushed while it is high,
+so a dfi reset is one period of ``core_flush`` however many rounds it takes.
+A dfi reset can also start before ``core_flush`` has fallen after the previous
+one. Only the first rise of the request in a period of ``core_flush`` gives
+the pulse, so that such resets advance the reset count
+once between them. A period of ``core_flush`` that a core reset began gives no
+pulse at all, because the core reset has already fenced the block and emptied
+what the pulse would fail. ``core_flush`` is high in the cycle of the pulse,
+because both are registered from the same synchronized request, and command
+decode takes no command while ``core_flush`` is high. So no command is decoded
+in the cycle of the pulse, and none between two resets that share one.
 
 3 Data flow and units
 ===============================================================================
@@ -257,8 +275,21 @@ data for a slot that is not FREE is dropped and answered with SLOT_BUSY (S3).
 
 Command decode, in the core domain, takes one command a cycle from the
 command queue. It checks the fence, the opcode, the read limit and the slot.
-RESTART clears the fence. A rejected command produces its error record and is
-retired at once. An accepted RD pushes its tag into the tag FIFO. An accepted
+A RESTART whose id equals the reset count clears the fence, and one with any
+other id is stale and produces RESTART_STALE with the count as its id. A
+rejected command produces its error record and is retired at once.
+
+The reset count is a 6-bit register beside the fence. A core reset clears it,
+the end of link initialization loads the host's INIT value from link RX
+(``rx_init_count``, taken in the cycle in which ``rx_link_up`` rises), and
+``dfi_reset_event`` adds one to whichever value it would otherwise take, the
+INIT value included. The fence and the count change in the same cycle. Decode
+stalls while ``core_flush`` is high, so a RESTART that waits out a dfi reset
+is compared with the count that the reset has already advanced. Should a
+RESTART's decode and ``dfi_reset_event`` ever meet in one cycle, the fence set
+by the event wins. A stale RESTART's credit returns with its record, like
+that of any rejected command. The count goes to link TX for the headers
+(review case T1). An accepted RD pushes its tag into the tag FIFO. An accepted
 WR moves its slot from FULL to PENDING. Accepted DRAM, RD and WR commands go
 into the core-to-dfi command FIFO, 16 entries with Gray pointers. The credit
 counter counts retired commands: those rejected at decode, and those issued
@@ -339,8 +370,10 @@ starts a group with a record when one is ready, and begins record 1 in flit B
 if another record is ready by then. Every sequenced flit's beats are written
 to the replay buffer: two fakeram_256x128 side by side form 256 rows of 256
 bits, four rows a flit at row ``4 (seq mod 64) + beat``. The live header fields
-(ack_seq, nak, fence, credit, slot_toggle) and the CRC are inserted in the
-last stages before the output register, for new and replayed flits alike.
+(ack_seq, nak, fence, credit, slot_toggle, and the reset count in bits
+[32:27] of a flit whose rec_start is 0) and the CRC are inserted in the last
+stages before the output register, for new and replayed flits alike. The
+fence bit and the reset count are taken from the same cycle.
 
 The replay-select loop turns a NAK, received in the header of a good flit,
 into the replay buffer address in the next cycle. The replay timer counts
@@ -371,7 +404,8 @@ Signal                           Width  From             To               Meanin
 core_flush                       1      reset_bridge     all (core)       hold core side of every crossing at reset
 dfi_flush                        1      reset_bridge     all (dfi)        hold dfi side of every crossing at reset
 dfi_reset_event                  1      reset_bridge     cmd, wb, align   core pulse: the dfi domain has been reset
-rx_link_up                       1      link_rx          link_tx, regs    link initialized
+rx_link_up                       1      link_rx          tx, cmd, regs    link initialized
+rx_init_count                    6      link_rx          cmd_path         reset_count of the INIT that ended initialization
 rx_ack_seq                       8      link_rx          link_tx          last accepted seq (255 after init)
 rx_ack_new                       1      link_rx          link_tx          pulse: a flit was accepted
 rx_nak_req                       1      link_rx          link_tx          pulse: send one NAK
@@ -397,6 +431,7 @@ err_wb_valid/ready/kind/id       1..6   write_buffer     link_tx          error 
 err_cmd_valid/ready/kind/id      1..6   cmd_path         link_tx          error record push (1, 1, 3, 6 bits)
 credit                           6      cmd_path         link_tx          retired commands modulo 64
 fenced                           1      cmd_path         link_tx, regs    fence state
+reset_count                      6      cmd_path         link_tx          reset count, in step with fenced
 cfg_wrlat, cfg_rdlat             5, 5   regs             cmd_path         dfi working copies
 cfg_offset0, cfg_offset1         3, 3   regs             cmd_path         dfi working copies (0 to 4)
 cfg_write_lead                   5      regs             cmd_path         dfi working copy
@@ -441,9 +476,12 @@ models also settled that every seq of the 64 before the expected one is a
 duplicate, that a NAK with nothing unacknowledged starts no replay, and that a
 replay runs to the newest flit even when acks arrive during it. A sequence
 space of twice the window is the least that works, so 256 numbers for a window
-of 64 leave a factor of two. The models leave out initialization, resets,
-credits, fence, records and the CRC, which the testbench covers, and
-link.m has one flit in flight in each direction. The link RTL was written in
+of 64 leave a factor of two. The models leave out credits, records and the
+CRC, which the testbench covers, and link.m has one flit in flight in each
+direction. A fence layer of link.m, run at the smallest link, carries RESTART,
+dfi resets and core resets (initialization taken as one step). Without the
+reset count it finds a RESTART sent before a reset ending that reset's fence
+(review case T1), and with the count it passes. The link RTL was written in
 parallel with the models, and the duplicate-ack rule was added to it after
 the models found the fault.
 
@@ -455,7 +493,8 @@ second review added are stated where they apply: S1 (WR spacing of six DFI
 cycles) in 3.3, S2 (fixed rows and pools) in 3.2, S3 (slot release notice) in
 3.2 and the interface document, S4 (command credits) in 3.3 and the
 interface document, S5 (fence after a reset) in the interface document, and
-S6 (cfg restore) in 2.3.
+S6 (cfg restore) in 2.3. T1 (stale RESTART after a reset) is in 2.3, 2.4,
+3.3 and the interface document.
 
 6 Derived sizes and margins
 ===============================================================================

@@ -692,9 +692,10 @@ module lmb_tb;
     return c;
   endfunction
 
+  // RESTART carries the newest reset count the host has received
   function automatic lmb_cmd restart_cmd();
     lmb_cmd c;
-    c = new(OP_RESTART, 1, 2'b00, 14'h0, 14'h0, 0);
+    c = new(OP_RESTART, 1, 2'b00, 14'h0, 14'h0, host.reset_count);
     return c;
   endfunction
 
@@ -742,10 +743,28 @@ module lmb_tb;
   endtask
 
   task automatic restart();
+    wait_count(2000);
+    if (host.reset_count != host.count_expect)
+      bench_fail($sformatf("RESTART due: block shows reset count %0d, expected %0d", host.reset_count,
+                           host.count_expect));
     port0.lenient = 0;
     port1.lenient = 0;
     send_one(restart_cmd());
     fence_blocked = 0;
+  endtask
+
+  // A reset count no older than the fence the host has seen
+  task automatic wait_count(input int limit);
+    int waited;
+    waited = 0;
+    while (!host.count_fresh) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        bench_fail($sformatf("no reset count from the block %0d cycles after the fence", limit));
+        return;
+      end
+    end
   endtask
 
   // Link up after a reset: wait for the block's first non-INIT flit
@@ -1040,10 +1059,14 @@ module lmb_tb;
       @(posedge core_clk);
   endtask
 
-  task automatic pulse_dfi_reset(input int cycles);
+  // A reset that starts before the previous one's handshake has finished
+  // shares its advance of the reset count (merged)
+  task automatic pulse_dfi_reset(input int cycles, input bit merged = 0);
     @(posedge dfi_clk);
     #(dfi_period_ns * 0.3);
     dfi_rst_n = 0;
+    if (core_rst_n && host.link_up && !merged)
+      host.count_advance();
     if (trace_on)
       $display("dfi_rst_n falls at %0.3f ns", $realtime);
     repeat (cycles) @(posedge dfi_clk);
@@ -1155,7 +1178,8 @@ module lmb_tb;
                + records_since(REC_BAD_COMMAND), "SLOT_ERRORS");
     reg_expect(REG_WRITES_DROPPED, records_since(REC_WRITE_DROPPED), "WRITES_DROPPED");
     reg_expect(REG_READS_FAILED, records_since(REC_READ_ERROR), "READS_FAILED");
-    reg_expect(REG_CMD_REJECTED, records_since(REC_COMMAND_REJECTED) + lost, "CMD_REJECTED");
+    reg_expect(REG_CMD_REJECTED, records_since(REC_COMMAND_REJECTED) + records_since(REC_RESTART_STALE)
+               + lost, "CMD_REJECTED");
     reg_expect(REG_ERROR_LOST, 0, "ERROR_LOST");
   endtask
 
@@ -2561,6 +2585,219 @@ module lmb_tb;
       sb.expire_allowed();
     end
     reg_expect(REG_READS_FAILED, records_since(REC_READ_ERROR), "READS_FAILED after resets inside a burst");
+  // Stale RESTART
+  // ==========================================================================
+  // The host's RESTART is lost on the link, and the reset comes before the
+  // host replays it
+  task automatic send_lost_restart(output lmb_cmd c);
+    int waited;
+    c = restart_cmd();
+    c.stale = 1;
+    host.inj_drop_seq = host.tx_next;
+    send_one(c);
+    waited = 0;
+    while (host.inj_drop_seq >= 0) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 200) begin
+        bench_fail("stale RESTART: flit not sent");
+        return;
+      end
+    end
+  endtask
+
+  // The fence must hold a DRAM command sent after the stale RESTART
+  task automatic fence_holds(input longint from, input string what);
+    lmb_cmd probe;
+    probe = dram_cmd(CA_ACT, 2, 2'b11);
+    probe.may_skip      = 1;
+    probe.expect_reject = 1;
+    send_one(probe);
+    wait_settled(3000, what);
+    wait_core(200);
+    void'(fence_span(from, core_n, 1, 0, what));
+    if (probe.state != ST_REJECTED)
+      bench_fail($sformatf("%s: %s was issued (state %0d), the fence must reject it", what, probe.name(),
+                           probe.state));
+    if (host.fence !== 1'b1)
+      bench_fail($sformatf("%s: fence bit %0d", what, host.fence));
+  endtask
+
+  // After the stale RESTART's record, a RESTART with the new count opens the block
+  task automatic fence_opens(input string what);
+    longint t_restart;
+    t_restart = core_n;
+    fence_log_on = 1;
+    restart();
+    wait_fence(0, 500);
+    void'(fence_span(t_restart, core_n + 1, 0, 1, what));
+    fence_log_on = 0;
+    read_stream(4, 4, 0, 0);
+    wait_settled(5000, what);
+  endtask
+
+  // T1: RESTART sent before a dfi reset and decoded after it
+  task automatic stale_restart_dfi();
+    lmb_cmd stale;
+    longint t_fall;
+    pulse_dfi_reset(6);
+    wait_fence(1, 400);
+    fence_blocked = 1;
+    wait_count(2000);
+    wait_settled(3000, "fence of the first dfi reset");
+    fence_log_cycle.delete();
+    fence_log_value.delete();
+    fence_log_on = 1;
+    send_lost_restart(stale);
+    t_fall = core_n;
+    pulse_dfi_reset(6);
+    sb.expect_error(REC_RESTART_STALE, host.count_expect);
+    fence_holds(t_fall, "RESTART sent before a dfi reset");
+    fence_log_on = 0;
+    if (host.reset_count == stale.id)
+      bench_fail($sformatf("reset count still %0d after the second dfi reset", stale.id));
+    fence_opens("RESTART after the stale one, dfi reset");
+  endtask
+
+  // T1: RESTART sent before a core reset, sent again once the link is up
+  task automatic stale_restart_core();
+    lmb_cmd lost;
+    lmb_cmd again;
+    longint t_up;
+    pulse_dfi_reset(6);
+    wait_fence(1, 400);
+    fence_blocked = 1;
+    wait_count(2000);
+    wait_settled(3000, "fence of the dfi reset before the core reset");
+    send_lost_restart(lost);
+    init_on_first_cycle = 1;
+    pulse_core_reset(6);
+    wait_link_up(600);
+    t_up = core_n;
+    fence_log_cycle.delete();
+    fence_log_value.delete();
+    fence_log_on = 1;
+    wait_count(2000);
+    if (host.reset_count != host.init_count)
+      bench_fail($sformatf("reset count %0d after initialization, the INIT named %0d", host.reset_count,
+                           host.init_count));
+    again = new(OP_RESTART, 1, 2'b00, 14'h0, 14'h0, lost.id);
+    again.stale = 1;
+    sb.expect_error(REC_RESTART_STALE, host.count_expect);
+    send_one(again);
+    fence_holds(t_up, "RESTART sent before a core reset, sent again after initialization");
+    fence_log_on = 0;
+    fence_opens("RESTART after the stale one, core reset");
+  endtask
+
+  // RESTART while not fenced: the current count changes nothing, an old one
+  // draws RESTART_STALE and the block stays open
+  task automatic restart_unfenced();
+    lmb_cmd old;
+    send_one(restart_cmd());
+    wait_settled(2000, "RESTART with the current count, not fenced");
+    old = new(OP_RESTART, 1, 2'b00, 14'h0, 14'h0, (host.reset_count + COUNT_SPACE - 1) % COUNT_SPACE);
+    old.stale = 1;
+    sb.expect_error(REC_RESTART_STALE, host.count_expect);
+    send_one(old);
+    wait_settled(2000, "RESTART with an old count, not fenced");
+    if (host.fence !== 1'b0)
+      bench_fail($sformatf("fence bit %0d after a stale RESTART while not fenced", host.fence));
+    read_stream(2, 4, 0, 0);
+    wait_settled(5000, "reads after a stale RESTART while not fenced");
+  endtask
+
+  // The second dfi reset starts before the first one's handshake has
+  // finished, so the count advances once for both
+  task automatic stale_restart_merged();
+    pulse_dfi_reset(6);
+    pulse_dfi_reset(6, 1);
+    wait_fence(1, 400);
+    fence_blocked = 1;
+    wait_count(2000);
+    wait_settled(3000, "two dfi resets in a row");
+    restart();
+    wait_fence(0, 500);
+    read_stream(2, 4, 0, 0);
+    wait_settled(5000, "reads after two dfi resets in a row");
+  endtask
+
+  // A second core reset while the host's INIT is on its way. The host names
+  // the same count again, answering the block's INIT only 300 cycles after its
+  // own, so the RESTART sent before the resets stays stale.
+  task automatic stale_restart_double_core();
+    lmb_cmd lost;
+    lmb_cmd again;
+    longint t_up;
+    int     named;
+    bit     in_flight;
+    pulse_dfi_reset(6);
+    wait_fence(1, 400);
+    fence_blocked = 1;
+    wait_count(2000);
+    wait_settled(3000, "fence before the double core reset");
+    send_lost_restart(lost);
+    init_on_first_cycle = 1;
+    pulse_core_reset(6);
+    named     = host.init_count;
+    in_flight = host.cur_active && !host.link_up;
+    if (!in_flight)
+      bench_fail("double core reset: the host's INIT is not on its way at the second reset");
+    init_on_first_cycle = 0;
+    pulse_core_reset(6);
+    if (!host.link_up && host.init_count != named)
+      bench_fail($sformatf("double core reset: INIT names %0d, before the second reset %0d",
+                           host.init_count, named));
+    wait_link_up(1500);
+    t_up = core_n;
+    fence_log_cycle.delete();
+    fence_log_value.delete();
+    fence_log_on = 1;
+    wait_count(2000);
+    if (host.reset_count != host.init_count)
+      bench_fail($sformatf("reset count %0d after the double core reset, the INIT named %0d",
+                           host.reset_count, host.init_count));
+    again = new(OP_RESTART, 1, 2'b00, 14'h0, 14'h0, lost.id);
+    again.stale = 1;
+    sb.expect_error(REC_RESTART_STALE, host.count_expect);
+    send_one(again);
+    fence_holds(t_up, "RESTART sent before two core resets, sent again after initialization");
+    fence_log_on = 0;
+    fence_opens("RESTART after the stale one, double core reset");
+  endtask
+
+  // An INIT after initialization names another count, which must not be loaded
+  task automatic init_after_link_up();
+    int count_then;
+    count_then = host.reset_count;
+    host.inj_init = 1;
+    wait_settled(2000, "INIT with another count after initialization");
+    read_stream(2, 4, 0, 0);
+    wait_settled(5000, "reads after the INIT");
+    if (host.reset_count != count_then)
+      bench_fail($sformatf("reset count %0d after an INIT in normal operation, was %0d", host.reset_count,
+                           count_then));
+  endtask
+
+  // The power-on INIT names 62, so the first case wraps the count from 63 to
+  // 0, and every host flit without a record start carries junk in [32:24]
+  task automatic run_stale_restart();
+    host.init_count = 62;
+    host.junk_count = 1;
+    bring_up();
+    clear_counters();
+    write_stream(4, 25'h1FFFFFF);
+    read_back_writes(4);
+    wait_settled(5000, "before the stale RESTART cases");
+    stale_restart_dfi();
+    if (host.reset_count != 0)
+      bench_fail($sformatf("reset count %0d after two dfi resets from 62, expected 0", host.reset_count));
+    restart_unfenced();
+    stale_restart_merged();
+    check_record_counters(0);
+    stale_restart_core();
+    stale_restart_double_core();
+    init_after_link_up();
   endtask
 
   // ==========================================================================
@@ -3619,7 +3856,7 @@ module lmb_tb;
              2.0 * dfi_half_ps / 1000.0);
 
     if (!(test_name inside {"workload", "writes", "skew", "link", "reset_core", "reset_dfi",
-                            "reset_cfg", "registers", "slots", "random"}))
+                            "reset_cfg", "registers", "slots", "random", "stale_restart"}))
       bench_fail($sformatf("unknown test %s", test_name));
     run_started = 1;
     wait (run_done);
@@ -3717,6 +3954,14 @@ module lmb_tb;
     wait (run_started);
     if (test_name == "slots") begin
       run_slots();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "stale_restart") begin
+      run_stale_restart();
       run_done = 1;
     end
   end
