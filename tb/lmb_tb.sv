@@ -2585,6 +2585,9 @@ module lmb_tb;
       sb.expire_allowed();
     end
     reg_expect(REG_READS_FAILED, records_since(REC_READ_ERROR), "READS_FAILED after resets inside a burst");
+  endtask
+
+  // ==========================================================================
   // Stale RESTART
   // ==========================================================================
   // The host's RESTART is lost on the link, and the reset comes before the
