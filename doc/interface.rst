@@ -41,6 +41,15 @@ takes effect on the third rising edge of the clock after the pin falls and
 ends on the third rising edge after the pin rises (two-flop synchronizer plus
 one register), so outputs show their reset values from the fourth edge. Resets are described in section 5 of the plan.
 
+A dfi reset reaches the fence bit (section 3.4) after a fixed number of
+core_clk rising edges. Counted from the fourth dfi_clk rising edge after
+dfi_rst_n falls, every header that leaves the link TX pins from core_clk edge
+7 on shows the fence, and with nothing else to send the block sends a CTRL
+flit that shows it on edge 8. A RESTART that waits for the reset handshake
+clears the fence in the first header on core_clk edge 23 to 25 after the
+dfi_clk edge on which the reset ends. In silicon each synchronizer can add
+one edge to these figures.
+
 In functional mode scan_mode and scan_en are 0. In shift mode both are 1 and
 only scan_clk toggles. The scan chains are stitched after placement. In the
 RTL scan_out is driven low.

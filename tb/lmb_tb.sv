@@ -327,6 +327,11 @@ module lmb_tb;
   longint dfi_n;
   bit     stray_after_reset;
 
+  // Core edges counted at the dfi edge after a dfi reset takes effect, and at
+  // the dfi edge on which it ends
+  longint dfi_request_core_n;
+  longint dfi_end_core_n;
+
   always @(posedge dfi_clk) begin
     bit [1:0]   valid0;
     bit [1:0]   valid1;
@@ -343,6 +348,11 @@ module lmb_tb;
       dfi_high++;
       dfi_low = 0;
     end
+
+    if (!dfi_rst_n && dfi_low == 4)
+      dfi_request_core_n = core_n;
+    if (dfi_rst_n && dfi_high == 3)
+      dfi_end_core_n = core_n;
 
     if (!dfi_rst_n && dfi_low == 4) begin
       if (dfi_was_reset) begin
@@ -1524,6 +1534,7 @@ module lmb_tb;
     set_timing(13, 13);
     set_offsets(0, 4);
     fetch_wait_steps();
+    fetch_lead_long_spacing();
 
     // even slots only keep one macro from taking every access
     $display("writes to even slots only");
@@ -1715,6 +1726,55 @@ module lmb_tb;
              port0.idle_checked + port1.idle_checked - idle0);
     if (port0.idle_checked + port1.idle_checked - idle0 < 1000)
       bench_fail("phase sweep checked too few idle phases");
+  endtask
+
+  // An early fetch leaves WRITE_LEAD - WRLAT cycles ahead of its WR also when
+  // the command ahead is not a WR and the WR's own spacing is long, so the
+  // slot's toggle cannot flip earlier than that
+  task automatic fetch_lead_long_spacing();
+    int     spacing_list[$];
+    int     ahead;
+    int     slot;
+    int     flips;
+    longint issue_n;
+    longint flip_n;
+    lmb_cmd q[$];
+    lmb_cmd wr;
+    ahead = 10 - 8;
+    reg_write(REG_WRITE_LEAD, 10);
+    set_timing(13, 8);
+    spacing_list = '{24, 60, 120};
+    foreach (spacing_list[i]) begin
+      slot = pick_slot(25'h1FFFFFF, -1);
+      fill_slot(slot, rng.codeword());
+      wait_settled(3000, "slot for the long spacing");
+      flips = host.slot_flips[slot];
+      q.delete();
+      q.push_back(dram_cmd(CA_ACT, 1, 2'b11));
+      wr = wr_cmd(fresh_addr(), slot, spacing_list[i]);
+      writes_sent.push_back(wr);
+      q.push_back(wr);
+      send_cmds(q);
+
+      issue_n = -1;
+      flip_n  = -1;
+      for (int w = 0; w < 3000 && (issue_n < 0 || flip_n < 0); w++) begin
+        @(posedge core_clk);
+        if (issue_n < 0 && wr.state == ST_ISSUED)
+          issue_n = core_n;
+        if (flip_n < 0 && host.slot_flips[slot] != flips)
+          flip_n = core_n;
+      end
+      $display("WR spacing %0d after ACT: slot %0d toggle flipped %0d core cycles after the WR issued",
+               spacing_list[i], slot, flip_n - issue_n);
+      if (issue_n < 0 || flip_n < 0)
+        bench_fail($sformatf("WR spacing %0d: issue or toggle flip not seen", spacing_list[i]));
+      else if (flip_n < issue_n - ahead)
+        bench_fail($sformatf("WR spacing %0d: slot %0d released %0d core cycles before its WR issued, its fetch leaves %0d before",
+                             spacing_list[i], slot, issue_n - flip_n, ahead));
+      wait_settled(3000, "long spacing WR");
+    end
+    set_timing(13, 13);
   endtask
 
   // A WR with WRLAT below WRITE_LEAD waits WRITE_LEAD - WRLAT cycles after
@@ -2290,6 +2350,17 @@ module lmb_tb;
     return first_new;
   endfunction
 
+  // Fence timing with an idle link: every header from core edge 7 after the
+  // request edge shows the fence, and a CTRL flit shows it on edge 8
+  function automatic void check_fence_on(longint first_fenced, longint to, string what);
+    longint shown;
+    shown = first_fenced - dfi_request_core_n;
+    if (shown > 8)
+      bench_fail($sformatf("%s: fence first shown on core edge %0d after the request edge, 8 at the latest",
+                           what, shown));
+    void'(fence_span(dfi_request_core_n + 7, to, 1, 0, $sformatf("%s, from edge 7", what)));
+  endfunction
+
   // A dfi reset with nothing outstanding, a second one right after RESTART
   // and a RESTART while the dfi domain is still in reset
   task automatic quiet_dfi_resets();
@@ -2298,6 +2369,7 @@ module lmb_tb;
     longint t_restart;
     longint t_open;
     longint t_end;
+    longint t_cleared;
     lmb_cmd q[$];
     wait_settled(20000, "before quiet dfi resets");
     sb.expire_allowed();
@@ -2333,6 +2405,7 @@ module lmb_tb;
       if (t_fenced - t_fall > 120)
         bench_fail($sformatf("dfi reset %0d: fence shown %0d core cycles after the pin fell", round,
                              t_fenced - t_fall));
+      check_fence_on(t_fenced, t_restart, $sformatf("dfi reset %0d", round));
       restart();
       wait_fence(0, 500);
       t_open = core_n;
@@ -2364,8 +2437,12 @@ module lmb_tb;
     send_cmds(q);
     write_stream(4, 25'h1FFFFFF);
     wait_settled(5000, "after RESTART during a dfi reset");
-    void'(fence_span(t_fall, t_restart, 1, 1, "long dfi reset"));
-    void'(fence_span(t_restart, t_end, 0, 1, "RESTART during a dfi reset"));
+    t_fenced = fence_span(t_fall, t_restart, 1, 1, "long dfi reset");
+    check_fence_on(t_fenced, t_restart, "long dfi reset");
+    t_cleared = fence_span(t_restart, t_end, 0, 1, "RESTART during a dfi reset");
+    if (t_cleared - dfi_end_core_n < 23 || t_cleared - dfi_end_core_n > 25)
+      bench_fail($sformatf("RESTART during a dfi reset: fence cleared on core edge %0d after the reset ended, 23 to 25 expected",
+                           t_cleared - dfi_end_core_n));
     void'(fence_span(t_end, core_n, 0, 0, "after the long dfi reset"));
     fence_log_on = 0;
     reg_expect(REG_READS_FAILED, 2, "two fenced RDs");
