@@ -30,7 +30,8 @@ SDC_SHIFT := constraints/lmb_shift.sdc
 export SDC_FILE := $(CURDIR)/$(SDC_FUNC)
 
 .PHONY: all synth floorplan scan pdn place stitch cts hold grt route eco final gds report trial \
-        early picture picture-final check-floorplan check-floorplan-fails trial-r13 clean ci signoff xcheck xcheck-fails FORCE
+        early picture picture-final check-floorplan check-floorplan-fails trial-r13 clean ci signoff xcheck xcheck-fails \
+        equiv-mutants equiv-mutants-fails FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -181,6 +182,18 @@ xcheck-fails:
 	bash tests/xcheck/run.sh --before-reset > /dev/null 2>&1 \
 	  && { echo "the four-state check passed before reset"; exit 1; } || true
 	grep "^XCHECK FAIL" build/bench/xcheck/xcheck.log
+
+# Sequential equivalence of lmb_regs with the copy that holds sign-off's
+# surviving mutant (tests/equiv/run.sh); a copy with a plain text rewrite must
+# prove and one that never starts a dfi snapshot must be refused
+equiv-mutants:
+	bash tests/equiv/run.sh read_wait
+
+equiv-mutants-fails:
+	bash tests/equiv/run.sh rewrite
+	bash tests/equiv/run.sh stuck_low > /dev/null 2>&1 \
+	  && { echo "the equivalence check passed a copy that never starts a dfi snapshot"; exit 1; } || true
+	grep "^Networks are NOT EQUIVALENT" build/equiv/stuck_low/abc.log
 
 signoff: $(BUILD)/final.gds
 	NUM=$(NUM) bash tests/signoff.sh
