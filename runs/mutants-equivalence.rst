@@ -25,6 +25,15 @@ sections 2 and 3, gave:
            note: survivor 22 (all): bit 5 of a constant inverted in 'memwr_v2', in the logic of u_write_buffer.pool_free (Yosys's $memwr_v2, pin DATA, bit 5 of 14)
            note: survivor 28 (all): rtl/lmb_regs.sv:487: '!read_wait_q' stuck at 1, in the logic of u_regs.dfi_read_req_q
 
+``signoff run signoff/lmb.toml -j 4 --only design,bench,coverage`` on commit
+372fd4b passed with the new checks:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 6 s
+   PASS  bench        17 of 17 items passed, 72 s
+   PASS  coverage     3 of 3 items passed, 74 s
+
 The following table gives the figures before and after.
 
 ==============  ===============  ================
