@@ -2644,6 +2644,8 @@ module lmb_tb;
       #(dfi_period_ns * 0.3 - 0.05);
       stray_after_reset = 1;
       dfi_rst_n = 0;
+      if (core_rst_n && host.link_up)
+        host.count_advance();
       repeat (5 + round % 7) @(posedge dfi_clk);
       #(dfi_period_ns * 0.4);
       dfi_rst_n = 1;
