@@ -117,8 +117,9 @@ dfi_rst_n falls is discarded, and so is read data up to READ_DRAIN cycles
 after the reset handshake has ended (section 2.4 of the plan). A word sampled
 before that edge still belongs to its burst. The first access that the host
 may make after a dfi reset is RESTART followed by RDs, sent at any time from
-the first core_clk cycle after the reset ends. Such a RD is issued once the
-drain has run and returns DATA.
+the first core_clk cycle after the reset ends, once a block flit has shown the
+reset count that the reset advanced (section 3.4). Such a RD is issued once
+the drain has run and returns DATA.
 
 A burst is 16 transfers of 40 bits, carried as 8 phase words of 80 bits (two
 transfers each). Within a phase word the earlier transfer is in the lower 40

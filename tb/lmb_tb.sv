@@ -2650,9 +2650,17 @@ module lmb_tb;
       #(dfi_period_ns * 0.4);
       dfi_rst_n = 1;
 
-      // first cycle after the reset ends
+      // first cycle after the reset ends and the new reset count is known
       while (dfi_high < 3)
         @(posedge core_clk);
+      waited = 0;
+      while (host.reset_count != host.count_expect && waited < 2000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (waited >= 2000)
+        bench_fail($sformatf("reset count %0d never reached %0d after a dfi reset", host.reset_count,
+                             host.count_expect));
       q.delete();
       q.push_back(restart_cmd());
       q.push_back(rd_cmd(fresh_addr(), 4));
