@@ -176,103 +176,209 @@ foreach key [lsort [array names group]] {
 }
 
 # ----------------------------------------------------------------------------
-# Order by location
+# Bands by clock group
 # ----------------------------------------------------------------------------
-# Each group is walked in columns across the block, up one column and down
-# the next, so a chain cut from the walk is a compact slab. The column width
-# is about three flop pitches, where a step across the column costs as much
-# as a step along it.
+# The scan ports sit on the west edge, so every chain is a U that starts and
+# ends there. It runs east through the lower half of a horizontal band of one
+# clock group and back west through the upper half. The scan_in budget is
+# taken on core_clk, the main tree, and a chain that begins in another tree
+# gets only the crossing's bound, less the shift hold cells at the port (run
+# route-13 missed setup on scan_in[13], whose chain began in dfi_clk's tree).
+# So each band of another tree is entered from a short run of main-tree flops
+# beside its head, behind a lockup, and the main tree's other flops make
+# bands of their own.
+proc lowest_first {insts} {
+  set keyed [lmap inst $insts {list [lindex [center $inst] 1] $inst}]
+  return [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+}
+
+# West to east in columns one flop wide, up one column and down the next
 proc serpentine {insts} {
-  set xs {}
-  set ys {}
-  foreach inst $insts {
-    lassign [center $inst] x y
-    set at($inst) [list $x $y]
-    lappend xs $x
-    lappend ys $y
-  }
-  set xs    [lsort -integer $xs]
-  set ys    [lsort -integer $ys]
-  set area  [expr {max(1.0, double([lindex $xs end] - [lindex $xs 0])) * max(1.0, double([lindex $ys end] - [lindex $ys 0]))}]
-  set width [expr {max(2.0 * $::dbu, sqrt(3.0 * $area / [llength $insts]))}]
+  set west [tcl::mathfunc::min {*}[lmap inst $insts {lindex [center $inst] 0}]]
   set keyed {}
   foreach inst $insts {
-    lassign $at($inst) x y
-    set column [expr {int(($x - [lindex $xs 0]) / $width)}]
+    lassign [center $inst] x y
+    set column [expr {int(($x - $west) / $::column_width)}]
     lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $inst]
   }
   return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 }
 
-proc permutations {items} {
-  if {[llength $items] <= 1} {
-    return [list $items]
-  }
-  set result {}
-  foreach item $items {
-    foreach rest [permutations [lsearch -all -inline -exact -not $items $item]] {
-      lappend result [concat [list $item] $rest]
+# Greedy nearest-neighbour walk through insts from a point
+proc nearest_walk {insts x y} {
+  set walk {}
+  set left $insts
+  while {[llength $left] > 0} {
+    set best 0
+    set best_distance inf
+    set i 0
+    foreach inst $left {
+      lassign [center $inst] ix iy
+      set d [expr {abs($ix - $x) + abs($iy - $y)}]
+      if {$d < $best_distance} {
+        set best_distance $d
+        set best $i
+      }
+      incr i
     }
+    set inst [lindex $left $best]
+    set left [lreplace $left $best $best]
+    lappend walk $inst
+    lassign [center $inst] x y
   }
-  return $result
+  return $walk
 }
 
-proc distance {a b} {
-  lassign [center $a] ax ay
-  lassign [center $b] bx by
-  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+# A band walked as a U, with the given runs at its turn
+proc u_walk {band turn} {
+  set band  [lowest_first $band]
+  set half  [expr {[llength $band] / 2}]
+  set order [serpentine [lrange $band 0 $half-1]]
+  foreach run $turn {
+    lappend order {*}[nearest_walk $run {*}[center [lindex $order end]]]
+  }
+  return [concat $order [lreverse [serpentine [lrange $band $half end]]]]
+}
+
+proc cut {items sizes} {
+  set pieces {}
+  set start  0
+  foreach size $sizes {
+    lappend pieces [lrange $items $start [expr {$start + $size - 1}]]
+    incr start $size
+  }
+  return $pieces
 }
 
 if {$stitching} {
-  # Falling-edge groups come first, so a chain only ever passes from a falling
-  # to a rising edge, which gives the next flop half a period. The groups of
-  # one edge are put in the order and direction with the shortest jumps.
-  set order {}
-  foreach falling {1 0} {
-    set keys [lsort [lmap key [array names group] {expr {[lindex $key 0] == $falling ? $key : [continue]}}]]
-    if {[llength $keys] == 0} continue
-    foreach key $keys {
-      set walk($key,0) [serpentine $group($key)]
-      set walk($key,1) [lreverse $walk($key,0)]
+  set core         [$block getCoreArea]
+  set column_width [tcl::mathfunc::max {*}[lmap inst $flops {[$inst getMaster] getWidth}]]
+  set base         [expr {$flop_count / $chains}]
+  set extra        [expr {$flop_count % $chains}]
+  set sizes        {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    lappend sizes [expr {$base + ($chain < $extra)}]
+  }
+
+  # Main tree: the largest group
+  set main ""
+  foreach key [lsort [array names group]] {
+    if {$main eq "" || [llength $group($key)] > [llength $group($main)]} {
+      set main $key
     }
-    set best    {}
-    set shortest inf
-    foreach keys_in_order [permutations $keys] {
-      for {set directions 0} {$directions < (1 << [llength $keys])} {incr directions} {
-        set walks {}
-        for {set i 0} {$i < [llength $keys]} {incr i} {
-          lappend walks $walk([lindex $keys_in_order $i],[expr {($directions >> $i) & 1}])
-        }
-        set jumps 0
-        if {[llength $order] > 0} {
-          set jumps [distance [lindex $order end] [lindex $walks 0 0]]
-        }
-        for {set i 1} {$i < [llength $walks]} {incr i} {
-          set jumps [expr {$jumps + [distance [lindex $walks $i-1 end] [lindex $walks $i 0]]}]
-        }
-        if {$jumps < $shortest} {
-          set shortest $jumps
-          set best     $walks
-        }
+  }
+
+  # A small group that lies wholly in the east half (cfg_clk's registers
+  # beside the AXI pins) would leave a chain end far from its port, so it
+  # goes into the turn of a main-tree chain instead
+  set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+  set far    {}
+  set others {}
+  foreach key [lsort [array names group]] {
+    if {$key eq $main} continue
+    set west [tcl::mathfunc::min {*}[lmap inst $group($key) {lindex [center $inst] 0}]]
+    if {$west > $middle && [llength $group($key)] < $base / 2} {
+      lappend far $key
+    } else {
+      lappend others $key
+    }
+  }
+
+  # Bands of the other trees, each behind its run of main-tree flops. A
+  # falling-edge band goes ahead of a rising-edge run.
+  set pool  $group($main)
+  set built {}
+  foreach key $others {
+    set count  [llength $group($key)]
+    set pieces [expr {$count / $base + 1}]
+    set shares {}
+    for {set i 0} {$i < $pieces} {incr i} {
+      lappend shares [expr {$count / $pieces + ($i < $count % $pieces)}]
+    }
+    foreach band [cut [lowest_first $group($key)] $shares] {
+      if {[llength $built] == $chains - 1} {
+        error "the [lindex $key 1] flops need more chains than there are"
+      }
+      set walk  [u_walk $band {}]
+
+      # Main-tree run from the flops nearest to the band's head
+      set lead  [expr {[lindex $sizes [llength $built]] - [llength $band]}]
+      lassign [center [lindex $walk 0]] x y
+      set keyed [lmap inst $pool {list [expr {abs([lindex [center $inst] 0] - $x) + abs([lindex [center $inst] 1] - $y)}] $inst}]
+      set pool  [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+      set run   [nearest_walk [lrange $pool 0 $lead-1] [$core xMin] $y]
+      set pool  [lrange $pool $lead end]
+      if {[lindex $key 0] > [lindex $main 0]} {
+        lappend built [concat $walk [lreverse $run]]
+      } else {
+        lappend built [concat $run $walk]
       }
     }
-    foreach walk_of_group $best {
-      lappend order {*}$walk_of_group
+  }
+
+  # The host of a far group is the main-tree chain whose turn lies nearest.
+  # It gives up as many flops of its own to the others.
+  set pool  [lowest_first $pool]
+  set rest  [lrange $sizes [llength $built] end]
+  foreach key $far {
+    if {[lindex $key 0] != [lindex $main 0]} {
+      error "the [lindex $key 1] flops cannot sit between main-tree flops of the other edge"
     }
+    set x     [expr {[tcl::mathop::+ {*}[lmap inst $group($key) {lindex [center $inst] 0}]] / [llength $group($key)]}]
+    set y     [expr {[tcl::mathop::+ {*}[lmap inst $group($key) {lindex [center $inst] 1}]] / [llength $group($key)]}]
+    set host  0
+    set score inf
+    set index 0
+    foreach band [cut $pool $rest] {
+      set walk [u_walk $band {}]
+      set half [expr {[llength $walk] / 2}]
+      lassign [center [lindex $walk $half-1]] ex ey
+      lassign [center [lindex $walk $half]] wx wy
+      set d [expr {abs($ex - $x) + abs($ey - $y) + abs($wx - $x) + abs($wy - $y)}]
+      if {$d < $score} {
+        set score $d
+        set host  $index
+      }
+      incr index
+    }
+    lset rest $host [expr {[lindex $rest $host] - [llength $group($key)]}]
+    lappend hosted($host) $group($key)
+  }
+  set index 0
+  foreach band [cut $pool $rest] {
+    lappend built [u_walk $band [expr {[info exists hosted($index)] ? $hosted($index) : {}}]]
+    incr index
   }
 }
 
 # ----------------------------------------------------------------------------
-# Cut into chains
+# Chains and their ports
 # ----------------------------------------------------------------------------
 if {$stitching} {
-  set base   [expr {$flop_count / $chains}]
-  set extra  [expr {$flop_count % $chains}]
-  set start  0
+  # Chains go to the port pairs in order of height, by the mean height of
+  # their two ends and of their two pins
+  set heights {}
+  foreach members $built {
+    lappend heights [list [expr {[lindex [center [lindex $members 0]] 1] + [lindex [center [lindex $members end]] 1]}] $members]
+  }
+  set pairs {}
   for {set chain 0} {$chain < $chains} {incr chain} {
-    set size [expr {$base + ($chain < $extra)}]
-    set members [lrange $order $start [expr {$start + $size - 1}]]
-    incr start $size
+    set height 0
+    foreach name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+      set port [$block findBTerm $name]
+      if {$port eq "NULL"} {
+        error "no port $name"
+      }
+      incr height [lindex [center $port] 1]
+    }
+    lappend pairs [list $height $chain]
+  }
+  foreach pair [lsort -integer -index 0 $pairs] entry [lsort -integer -index 0 $heights] {
+    set plan([lindex $pair 1]) [lindex $entry 1]
+  }
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set members $plan($chain)
+    set size    [llength $members]
 
     # A synchronizer's first stage never drives scan_out, so the nearest
     # allowed flop of the same group moves to the end instead
@@ -341,7 +447,6 @@ proc drop_dangling {net} {
 }
 
 if {$stitching} {
-  set core      [$block getCoreArea]
   set lockup_at [dict create 0 [$db findMaster $::env(SCAN_LOCKUP_RISING)] 1 [$db findMaster $::env(SCAN_LOCKUP_FALLING)]]
   set buffer    [$db findMaster $::env(SCAN_PORT_BUFFER)]
   foreach master [concat [dict values $lockup_at] [list $buffer]] {
@@ -537,37 +642,14 @@ proc scan_loads {net} {
 # carries the skew between those leaves. In run route-3, stitched by location
 # alone, 9,630 of the 13,925 steps joined two leaves, and hold repair at the
 # fast corner put buffers on 6,400 of them (6,400 of its 7,538 buffers); no
-# step within one leaf needed a buffer. Each run of flops between lockups
-# (one clock root and edge) keeps its members, its first and its last flop;
-# the flops between are visited leaf by leaf, each leaf's flops nearest
-# first, the nearest leaf next, and the last flop's leaf at the end.
+# step within one leaf needed a buffer. Each run of flops of one clock root
+# and edge keeps its members, its first and its last flop. The flops between
+# are visited leaf by leaf, each leaf's flops nearest first, the leaves in
+# the order in which the run first reaches them and the last flop's leaf at
+# the end. Taking the nearest leaf next instead left a step of about 350 um
+# back to the last flop in each U-shaped chain.
 proc leaf_of {inst} {
   return [[$inst findITerm CLK] getNet]
-}
-
-# Greedy nearest-neighbour walk through insts from a point
-proc nearest_walk {insts x y} {
-  set walk {}
-  set left $insts
-  while {[llength $left] > 0} {
-    set best 0
-    set best_distance inf
-    set i 0
-    foreach inst $left {
-      lassign [center $inst] ix iy
-      set d [expr {abs($ix - $x) + abs($iy - $y)}]
-      if {$d < $best_distance} {
-        set best_distance $d
-        set best $i
-      }
-      incr i
-    }
-    set inst [lindex $left $best]
-    set left [lreplace $left $best $best]
-    lappend walk $inst
-    lassign [center $inst] x y
-  }
-  return $walk
 }
 
 # Flops of one run: first and last stay, the rest go leaf by leaf
@@ -582,33 +664,17 @@ proc leaf_order {run} {
     dict lappend groups [leaf_of $inst] $inst
   }
   set final_leaf [leaf_of $last]
+  if {[dict exists $groups $final_leaf] && [dict size $groups] > 1} {
+    set members [dict get $groups $final_leaf]
+    dict unset groups $final_leaf
+    dict set groups $final_leaf $members
+  }
   lassign [center $first] x y
   set order [list $first]
-  set start_leaf [leaf_of $first]
-  if {$start_leaf ne $final_leaf && [dict exists $groups $start_leaf]} {
-    set walk [nearest_walk [dict get $groups $start_leaf] $x $y]
+  dict for {leaf members} $groups {
+    set walk [nearest_walk $members $x $y]
     lappend order {*}$walk
     lassign [center [lindex $walk end]] x y
-    dict unset groups $start_leaf
-  }
-  while {[dict size $groups] > 0} {
-    set next ""
-    set best_distance inf
-    dict for {leaf members} $groups {
-      if {$leaf eq $final_leaf && [dict size $groups] > 1} continue
-      foreach inst $members {
-        lassign [center $inst] ix iy
-        set d [expr {abs($ix - $x) + abs($iy - $y)}]
-        if {$d < $best_distance} {
-          set best_distance $d
-          set next $leaf
-        }
-      }
-    }
-    set walk [nearest_walk [dict get $groups $next] $x $y]
-    lappend order {*}$walk
-    lassign [center [lindex $walk end]] x y
-    dict unset groups $next
   }
   lappend order $last
   return $order
@@ -628,7 +694,6 @@ if {$reordering} {
   set changes_before 0
   set changes_after  0
   set rewired        0
-  set stale          {}
   for {set chain 0} {$chain < $chains} {incr chain} {
     # The chain as it stands, from scan_in to scan_out
     set port [$block findBTerm "scan_in\[$chain\]"]
@@ -651,7 +716,10 @@ if {$reordering} {
       }
     }
 
-    # Runs of flops of one clock root and edge, cut at lockups
+    # Runs of flops of one clock root and edge, cut at lockups. A step that
+    # repair buffered at the stitch stays as it is and cuts the run too,
+    # because deleting those buffers in the clock-tree session crashed its
+    # repair_design (signal 11 in RepairDesign::repairDriver).
     set runs {}
     set run  {}
     set key  ""
@@ -663,8 +731,10 @@ if {$reordering} {
         set key ""
         continue
       }
-      set this [list $root_of_flop($inst) $falling_of($inst)]
-      if {$this ne $key && [llength $run] > 0} {
+      set this   [list $root_of_flop($inst) $falling_of($inst)]
+      set driver [[[$inst findITerm SI] getNet] getFirstOutput]
+      set direct [expr {$driver ne "NULL" && [$driver getInst] eq [lindex $run end]}]
+      if {($this ne $key || !$direct) && [llength $run] > 0} {
         lappend runs $run
         set run {}
       }
@@ -690,7 +760,6 @@ if {$reordering} {
         set prev [lindex $order $i-1]
         if {$before($inst) eq $prev} continue
         set si [$inst findITerm SI]
-        lappend stale [[$si getNet] getName]
         $si disconnect
         $si connect [[$prev findITerm QN] getNet]
         incr rewired
@@ -700,13 +769,6 @@ if {$reordering} {
       set names [lreplace $names $at [expr {$at + [llength $run] - 1}] {*}[lmap inst $order {$inst getName}]]
     }
     set planned($chain) $names
-  }
-  # Buffers that repair put on the old steps go once nothing is left on them
-  foreach name [lsort -unique $stale] {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} {
-      drop_dangling $net
-    }
   }
   puts "Scan reorder: $rewired scan inputs rewired, steps between clock leaves $changes_before before, $changes_after after"
 }
@@ -852,7 +914,8 @@ proc json_object {pairs} {
 set report [open $::env(REPORT_DIR)/scan_chains.rpt w]
 puts $report "Scan chains of [$block getName], traced from scan_in to scan_out after repair"
 puts $report ""
-puts $report [format "%-5s  %5s  %7s  %10s  %-34s  %9s" Chain Flops Lockups Inversions "Box (um)" "Length um"]
+puts $report [format "%-5s  %5s  %7s  %10s  %-34s  %9s  %7s  %7s" Chain Flops Lockups Inversions "Box (um)" "Length um" \
+  "In um" "Out um"]
 set ends    {}
 set records {}
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -860,6 +923,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set xs         {}
   set ys         {}
   set wire       0
+  set head       0
   set items      {}
   set firsts     {}
   set counts     [dict create flop 0 lockup 0 inverter 0]
@@ -874,9 +938,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       continue
     }
     lassign [center $inst] x y
+    set step [expr {abs($x - $px) + abs($y - $py)}]
+    if {[llength $xs] == 0} {
+      set head $step
+    }
     lappend xs $x
     lappend ys $y
-    set wire [expr {$wire + abs($x - $px) + abs($y - $py)}]
+    set wire [expr {$wire + $step}]
     lassign [list $x $y] px py
     lappend items [json_object [list name [json_string [$inst getName]] kind "\"$kind\"" \
       inverts [expr {$inverts ? "true" : "false"}] clock [json_string $root] \
@@ -889,15 +957,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
   }
   lassign [center [$block findBTerm "scan_out\[$chain\]"]] x y
-  set wire [expr {$wire + abs($x - $px) + abs($y - $py)}]
+  set tail [expr {abs($x - $px) + abs($y - $py)}]
+  set wire [expr {$wire + $tail}]
   set box  "-"
   if {[llength $xs] > 0} {
     set xs  [lsort -integer $xs]
     set ys  [lsort -integer $ys]
     set box [format "(%.1f %.1f) (%.1f %.1f)" [um [lindex $xs 0]] [um [lindex $ys 0]] [um [lindex $xs end]] [um [lindex $ys end]]]
   }
-  puts $report [format "%-5d  %5d  %7d  %10d  %-34s  %9.1f" $chain [dict get $counts flop] \
-    [dict get $counts lockup] $inversions $box [um $wire]]
+  puts $report [format "%-5d  %5d  %7d  %10d  %-34s  %9.1f  %7.1f  %7.1f" $chain [dict get $counts flop] \
+    [dict get $counts lockup] $inversions $box [um $wire] [um $head] [um $tail]]
   lappend ends [format "%-5d  first  %s" $chain [lindex $firsts 0]]
   lappend ends [format "%-5d  last   %s" $chain [lindex $firsts end]] {*}$latches
 
