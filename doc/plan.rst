@@ -687,16 +687,24 @@ latch, and no chain ends on a synchronizer's first stage, a reset
 synchronizer or a register with an early clock offset (8.2). Macros are not
 in the chains.
 
-The chains are stitched after placement (flow/scan_stitch.tcl). The flops are
-ordered clock tree by clock tree in narrow columns along the strip and cut
-into 16 chains. The following table gives the result for the current RTL.
+The chains are stitched after placement (flow/scan_stitch.tcl). Each chain
+is a U in a horizontal band of one clock tree, east through the lower half of
+the band and back west through the upper half, so that both of its ends lie
+near the scan pins. The scan_in pins are budgeted on core_clk, so every chain
+starts on core_clk flops, and each band of dfi_clk flops is entered from a
+short run of core_clk flops beside its head, behind a lockup latch. The
+cfg_clk registers at the east end sit at the turn of one core_clk chain
+between two lockup latches, and the chains take their port pairs in order of
+height. The following table gives the result for the current RTL.
 
 ==========================  =====================================================
 Figure                      Value
 ==========================  =====================================================
 Scan flops                  13,941 (core_clk 10,766, dfi_clk 3,042, cfg_clk 133)
 Flops per chain             871 or 872
-Lockup latches              2 (DLLx1, both in chain 12: core to cfg, cfg to dfi)
+Lockup latches              6 (DLLx1, core to dfi in chains 0, 4, 5 and 6,
+                            core to cfg and back in chain 15)
+Longest scan port wire      179 um (Manhattan, scan_out[0] from a dfi_clk flop)
 Chain output polarity       true for chains of 872 flops, inverted for 871
 ==========================  =====================================================
 
@@ -709,8 +717,10 @@ scan paths between local clock trees (runs/route-first.rst; in run route-3,
 6,400 of the tree stage's 7,538 hold buffers, each on a step between two
 leaf nets). Once the trees are built, the clock-tree stage therefore
 reorders each chain by leaf net: every run of flops between lockups keeps
-its members and both ends, and is walked leaf by leaf, nearest flop first
-and nearest leaf next. On the route-3 placement that cut the steps between
-leaves from 9,630 to 1,371, and the tree stage's hold buffers from 7,538 to
-2,037 (run route-4). The chain list for the shift simulation is written
-again from the reordered chains.
+its members and both ends, and is walked leaf by leaf, nearest flop first.
+On the route-3 placement, with the nearest leaf taken next, that cut the
+steps between leaves from 9,630 to 1,371, and the tree stage's hold buffers
+from 7,538 to 2,037 (run route-4). The leaves are now taken in the order in
+which the run first reaches them, because in a U-shaped chain the nearest
+leaf next left one step of about 350 um back to the last flop. The chain
+list for the shift simulation is written again from the reordered chains.
