@@ -149,6 +149,7 @@ namespace eval clock_taps {
       error "macro clock buffer $buffer_cell is not in the libraries"
     }
     set buffers 0
+    set hung {}
     set file [open $report w]
     puts $file [format "%-48s %-6s %-44s %5s %9s %9s %9s  %s" \
       instance pin net level target_ps leaf_ps tap_ps buffer]
@@ -247,6 +248,7 @@ namespace eval clock_taps {
         $in_pin connect [$block findNet $chosen]
         $out_pin connect $out
         $iterm connect $out
+        lappend hung [list $in_pin "$inst_name/$pin_name" $target $chosen $parents]
       } else {
         $iterm connect [$block findNet $chosen]
       }
@@ -254,6 +256,24 @@ namespace eval clock_taps {
         $level $target $leaf_arrival $tap_arrival $buffer_name]
     }
     close $file
+
+    # The buffer's stage is only estimated from the leaf's: its wire from the
+    # tree and the macro pin's load make some pins late (a replay RAM 34 ps
+    # behind its target at the tree stage). A pin more than a third of a stage
+    # late moves its buffer up one more level.
+    estimate_parasitics -placement
+    foreach entry $hung {
+      lassign $entry in_pin pin target chosen parents
+      set parent [dict get $parents $chosen]
+      if {$parent eq "" || [driver_pin [$block findNet $parent]] eq ""} continue
+      set late [expr {[arrival $pin] - $target}]
+      set step [expr {[arrival [driver_pin [$block findNet $chosen]]] - [arrival [driver_pin [$block findNet $parent]]]}]
+      if {$late > $step / 3.0} {
+        $in_pin disconnect
+        $in_pin connect [$block findNet $parent]
+        puts [format "Macro clock buffer of %s up a level: %.1f ps late by a stage of %.1f ps" $pin $late $step]
+      }
+    }
     return $buffers
   }
 
@@ -305,7 +325,7 @@ namespace eval clock_taps {
   # means weighted by their registers. Every timing update after a change
   # at a clock root retimes most of the block, so the cells go in three
   # rounds: one cell, a second to learn the step, then the rest.
-  proc balance_roots {block roots percentile cell tolerance report} {
+  proc balance_roots {block roots percentile cell tolerance report {prefix clock_delay}} {
     set pins    [dict create]
     set before  [dict create]
     foreach root $roots {
@@ -340,7 +360,7 @@ namespace eval clock_taps {
           set count [expr {min(20, int(round(($target - $mean) / $step)))}]
         }
         for {set k 0} {$k < $count} {incr k} {
-          add_delay $block $root $cell clock_delay_$added
+          add_delay $block $root $cell ${prefix}_$added
           incr added
           dict incr cells $root
         }
@@ -365,6 +385,36 @@ namespace eval clock_taps {
     }
     close $file
     return $added
+  }
+
+  # A lockup latch closes on the falling edge, which every clock buffer
+  # passes more slowly than the rising one at SS: hung on a leaf, route-13's
+  # latch was core_clk's latest sink at 46.7 ps after its neighbours. Each
+  # latch moves up the given number of buffer levels of its local tree.
+  proc raise_lockups {block pattern levels} {
+    set raised 0
+    foreach inst [$block getInsts] {
+      if {![string match $pattern [$inst getName]]} continue
+      set clock [$inst findITerm CLK]
+      set net   [$clock getNet]
+      for {set level 0} {$level < $levels} {incr level} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        if {$driver eq "NULL" || ![passes_clock $driver] || [string match trunk_* [$driver getName]]} break
+        set input [lindex [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+        set net [$input getNet]
+      }
+      if {$net ne [$clock getNet]} {
+        $clock disconnect
+        $clock connect $net
+        incr raised
+      }
+    }
+    return $raised
   }
 
   proc require_supplies {block} {

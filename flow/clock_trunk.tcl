@@ -48,10 +48,11 @@ namespace eval clock_trunk {
   # row. Every level halves its segment, so each tap sees the same number of
   # buffers and the same wire, and the last level gives the taps. Returns
   # the nets under which local trees are to be built.
-  proc build {block port levels master_name ndr} {
+  proc build {block port levels master_name tap_name ndr} {
     set master [[ord::get_db] findMaster $master_name]
-    if {$master eq "NULL"} {
-      error "no master $master_name"
+    set tap_master [[ord::get_db] findMaster $tap_name]
+    if {$master eq "NULL" || $tap_master eq "NULL"} {
+      error "no master $master_name or $tap_name"
     }
     set mux  [mux_of $block $port]
     set root [output_net $mux]
@@ -90,7 +91,7 @@ namespace eval clock_trunk {
     foreach segment $segments {
       lassign $segment x0 x1 net
       set tap [string map {_out ""} [$net getName]]
-      lappend regs [add_buffer $block $master ${tap}_regs [expr {($x0 + $x1) / 2}] $y_mid $net]
+      lappend regs [add_buffer $block $tap_master ${tap}_regs [expr {($x0 + $x1) / 2}] $y_mid $net]
     }
     foreach iterm $sinks {
       set x [lindex [[$iterm getInst] getLocation] 0]
@@ -113,6 +114,48 @@ namespace eval clock_trunk {
       $net setNonDefaultRule $ndr
     }
     return [lmap net $regs {$net getName}]
+  }
+
+  # The trunk port whose tree a local root hangs from: a tap's register
+  # buffer, or a clock gate on a tap net. Other roots (cfg_clk's) give "".
+  proc root_port {block root} {
+    set name $root
+    set net [$block findNet $root]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        set name [[[$inst findITerm CLK] getNet] getName]
+      }
+    }
+    foreach port $::env(CTS_TRUNK_CLOCKS) {
+      if {[string match trunk_${port}_* $name]} {
+        return $port
+      }
+    }
+    return ""
+  }
+
+  # The tree builder moves each clock gate to the middle of its registers,
+  # so that a tap net reaches the gates of its stretch all over the strip's
+  # height (31 ps of wire on average in run route-13). Moved onto the trunk
+  # row above or below its own column, a gate sits on a short tap net and
+  # drives the distance to its local tree instead.
+  proc gates_to_row {block} {
+    set core  [$block getCoreArea]
+    set row_h [[[lindex [$block getRows] 0] getSite] getHeight]
+    set y_mid [expr {[$core yMin] + (([$core yMax] - [$core yMin]) / 2 / $row_h) * $row_h}]
+    set moved 0
+    foreach inst [$block getInsts] {
+      if {![string match ICG* [[$inst getMaster] getName]]} continue
+      set clock [[$inst findITerm CLK] getNet]
+      if {$clock eq "NULL" || ![string match trunk_* [$clock getName]]} continue
+      set x [lindex [$inst getLocation] 0]
+      $inst setLocation $x [expr {$y_mid + ($moved % 2 ? 0 : -$row_h)}]
+      $inst setPlacementStatus PLACED
+      incr moved
+    }
+    return $moved
   }
 
   # Clock gates below a tap pass it on, so their nets get local trees too

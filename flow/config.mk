@@ -90,7 +90,7 @@ export SCAN_KEEP        :=
 # ----------------------------------------------------------------------------
 export MIN_ROUTING_LAYER     := M2
 export MAX_ROUTING_LAYER     := M7
-export MIN_CLK_ROUTING_LAYER := M4
+export MIN_CLK_ROUTING_LAYER := M5
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -104,8 +104,8 @@ export SETUP_SLACK_MARGIN_PS := 0
 # Clock tree and repair
 # ----------------------------------------------------------------------------
 export CLOCK_RC_LAYER        := M5
-export CTS_ROOT_BUF          := BUFx24_ASAP7_75t_SL
-export CTS_BUF_LIST          := BUFx12_ASAP7_75t_SL
+export CTS_ROOT_BUF          := BUFx16f_ASAP7_75t_SL
+export CTS_BUF_LIST          := BUFx16f_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE      := 20
 export CTS_CLUSTER_DIAMETER  := 40
 # Trunk levels: 3 gives 8 taps about 46 um apart; 0 leaves the whole tree
@@ -115,6 +115,9 @@ export CTS_TRUNK_CLOCKS      := core_clk dfi_clk
 export CTS_LOCAL_CLOCKS      := cfg_clk
 export CTS_TRUNK_BUF         := BUFx24_ASAP7_75t_SL
 export CTS_GATE_CELL         := ICGx3_ASAP7_75t_SL
+export CTS_GATES_ON_TRUNK    := 1
+export CTS_TAP_BUF           := BUFx16f_ASAP7_75t_SL
+export CTS_LOCKUP_RAISE      := 2
 # Local trees are delayed toward the 90th percentile of their means, each
 # until it is within about half a delay cell of it
 export CTS_BALANCE_PERCENTILE  := 90
@@ -219,7 +222,7 @@ PLACE_SETTINGS     := $(KIT_SETTINGS) PNR_DONT_USE PLACE_DENSITY SETUP_SLACK_MAR
 CTS_SETTINGS       := $(CORNER_SETTINGS) PNR_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
                       MIN_CLK_ROUTING_LAYER CLOCK_RC_LAYER CTS_ROOT_BUF CTS_BUF_LIST CTS_CLUSTER_SIZE \
                       CTS_CLUSTER_DIAMETER CTS_TRUNK_LEVELS CTS_TRUNK_CLOCKS CTS_LOCAL_CLOCKS CTS_TRUNK_BUF \
-                      CTS_GATE_CELL CTS_BALANCE_PERCENTILE CTS_BALANCE_TOLERANCE_PS CTS_DELAY_CELL CTS_MACRO_BUF HOLD_SLACK_MARGIN_PS SHIFT_HOLD_MARGIN_PS HOLD_BUFFER_PERCENT HOLD_CELLS \
+                      CTS_GATE_CELL CTS_GATES_ON_TRUNK CTS_TAP_BUF CTS_LOCKUP_RAISE CTS_BALANCE_PERCENTILE CTS_BALANCE_TOLERANCE_PS CTS_DELAY_CELL CTS_MACRO_BUF HOLD_SLACK_MARGIN_PS SHIFT_HOLD_MARGIN_PS HOLD_BUFFER_PERCENT HOLD_CELLS \
                       SETUP_SLACK_MARGIN_PS SCAN_CHAINS SCAN_NO_END
 GRT_SETTINGS       := $(CTS_SETTINGS) GRT_LAYER_ADJUSTMENTS GRT_SLEW_MARGIN GRT_CAP_MARGIN GRT_MAX_FANOUT CONGESTION_ITERATIONS
 ROUTE_SETTINGS     := $(CORNER_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER ROUTE_THREADS \

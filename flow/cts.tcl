@@ -67,7 +67,8 @@ if {$::env(CTS_TRUNK_LEVELS) > 0} {
     -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
   set ndr [$block findNonDefaultRule clock_trunk]
   foreach port $::env(CTS_TRUNK_CLOCKS) {
-    set taps [clock_trunk::build $block $port $::env(CTS_TRUNK_LEVELS) $::env(CTS_TRUNK_BUF) $ndr]
+    set taps [clock_trunk::build $block $port $::env(CTS_TRUNK_LEVELS) $::env(CTS_TRUNK_BUF) \
+      $::env(CTS_TAP_BUF) $ndr]
     puts "Trunk of $port: [llength $taps] taps"
     lappend cts_nets {*}$taps
   }
@@ -95,13 +96,31 @@ clock_tree_synthesis {*}$cts_args
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+if {$::env(CTS_GATES_ON_TRUNK) && [llength $cts_nets] > 0} {
+  puts "Clock gates moved onto the trunk row: [clock_trunk::gates_to_row $block]"
+  detailed_placement -max_displacement {20 10}
+  estimate_parasitics -placement
+}
+
 # ----------------------------------------------------------------------------
 # Balance the local trees
 # ----------------------------------------------------------------------------
+# Each trunk clock is balanced on its own, since core_clk and dfi_clk meet
+# only at bounded asynchronous crossings. cfg_clk's tree joins core_clk's,
+# whose 2:1 paths it shares. With one target for all (route-13) every dfi_clk
+# register sat behind 2 to 4 delay cells set by core_clk's gated trees.
 if {[llength $cts_nets] > 0} {
-  set added [clock_taps::balance_roots $block $cts_nets $::env(CTS_BALANCE_PERCENTILE) \
-    $::env(CTS_DELAY_CELL) $::env(CTS_BALANCE_TOLERANCE_PS) $::env(REPORT_DIR)/clock_balance.rpt]
-  puts "Clock delay cells added: $added"
+  set groups [dict create]
+  foreach root $cts_nets {
+    set port [clock_trunk::root_port $block $root]
+    dict lappend groups [expr {$port eq "" ? "core_clk" : $port}] $root
+  }
+  dict for {port roots} $groups {
+    set added [clock_taps::balance_roots $block $roots $::env(CTS_BALANCE_PERCENTILE) \
+      $::env(CTS_DELAY_CELL) $::env(CTS_BALANCE_TOLERANCE_PS) $::env(REPORT_DIR)/clock_balance_$port.rpt \
+      clock_delay_$port]
+    puts "Clock delay cells added under $port: $added"
+  }
   estimate_parasitics -placement
 }
 
@@ -115,6 +134,9 @@ if {[llength $cts_nets] > 0} {
 set macro_buffers [clock_taps::attach_macro_clocks $block [concat $macro_pins $register_pins] \
   $clock_offsets $::env(REPORT_DIR)/macro_clock_taps.rpt $::env(CTS_MACRO_BUF)]
 puts "Macro clock buffers: $macro_buffers"
+estimate_parasitics -placement
+
+puts "Lockup latches raised: [clock_taps::raise_lockups $block scan_lockup_* $::env(CTS_LOCKUP_RAISE)]"
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
