@@ -90,7 +90,10 @@ export SCAN_KEEP        :=
 # ----------------------------------------------------------------------------
 export MIN_ROUTING_LAYER     := M2
 export MAX_ROUTING_LAYER     := M7
-export MIN_CLK_ROUTING_LAYER := M5
+# The clock range binds only the clock nets without a register load. With
+# M6 (run clock-15-4) and M5 (clock-15-6) as their lowest layer, global
+# route could not clear its overflow on M6 along the trunk row.
+export MIN_CLK_ROUTING_LAYER := M4
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -134,9 +137,12 @@ export CTS_MACRO_BUF         := BUFx24_ASAP7_75t_SL
 # at FF on 7 endpoints after the ECO stage, behind cells already of the
 # slowest flavour (scan_in[4] and dfi1_rddata port paths); 10 ps from then
 # on (527 buffers in the hold stage on the new tree database, against 321
-# at 5 ps in route-12).
+# at 5 ps in route-12). Route-13 still ended at -1.4 ps on a dfi1_rddata
+# path, 11.4 ps below the margin: its capture register sat on the east
+# trunk branch, whose root net the router took around the crowded middle
+# row (24 ps later at FF than placement estimated). 15 ps from then on.
 export HOLD_SLACK_MARGIN_PS  := 15
-export SHIFT_HOLD_MARGIN_PS  := 10
+export SHIFT_HOLD_MARGIN_PS  := 15
 export HOLD_BUFFER_PERCENT   := 10
 # Delay cells for hold repair, otherwise barred as weak cells
 export HOLD_CELLS            := HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
