@@ -149,7 +149,6 @@ namespace eval clock_taps {
       error "macro clock buffer $buffer_cell is not in the libraries"
     }
     set buffers 0
-    set hung {}
     set file [open $report w]
     puts $file [format "%-48s %-6s %-44s %5s %9s %9s %9s  %s" \
       instance pin net level target_ps leaf_ps tap_ps buffer]
@@ -248,7 +247,6 @@ namespace eval clock_taps {
         $in_pin connect [$block findNet $chosen]
         $out_pin connect $out
         $iterm connect $out
-        lappend hung [list $in_pin "$inst_name/$pin_name" $target $chosen $parents]
       } else {
         $iterm connect [$block findNet $chosen]
       }
@@ -257,23 +255,6 @@ namespace eval clock_taps {
     }
     close $file
 
-    # The buffer's stage is only estimated from the leaf's: its wire from the
-    # tree and the macro pin's load make some pins late (a replay RAM 34 ps
-    # behind its target at the tree stage). A pin more than a third of a stage
-    # late moves its buffer up one more level.
-    estimate_parasitics -placement
-    foreach entry $hung {
-      lassign $entry in_pin pin target chosen parents
-      set parent [dict get $parents $chosen]
-      if {$parent eq "" || [driver_pin [$block findNet $parent]] eq ""} continue
-      set late [expr {[arrival $pin] - $target}]
-      set step [expr {[arrival [driver_pin [$block findNet $chosen]]] - [arrival [driver_pin [$block findNet $parent]]]}]
-      if {$late > $step / 3.0} {
-        $in_pin disconnect
-        $in_pin connect [$block findNet $parent]
-        puts [format "Macro clock buffer of %s up a level: %.1f ps late by a stage of %.1f ps" $pin $late $step]
-      }
-    }
     return $buffers
   }
 
