@@ -708,12 +708,24 @@ builder then builds only the local trees under those buffers and under the
 gates. cfg_clk (140 registers) has one local tree under its mux.
 
 The clock gates are taken from the RTL's ICGx1 RVT to ICGx3 SLVT, which
-drives the root of its branch sooner. Each local tree is balanced on its own,
-so the trees end at different depths, and cfg_clk, which is timed
-synchronously with core_clk, ends about 200 ps earlier than the others. A
-local tree whose registers arrive early therefore gets delay buffers at its
-top until its mean is within half a buffer (12 ps) of the 90th percentile of
-all local trees' means. The latest local trees are left as they are.
+drives the root of its branch sooner. The tree builder moves each gate to the
+middle of its registers, so a tap net would reach the gates of its stretch
+all over the strip's height. After the tree is built the gates therefore
+move onto the two rows beside the trunk, above their own column, and each
+gate's single-load output carries the distance to its local tree. The local
+trees and the tap buffers use BUFx16f SLVT, which is faster than BUFx24 or
+BUFx12 at the 5 to 25 fF that these stages drive.
+
+Each local tree is balanced on its own, so the trees end at different
+depths, and cfg_clk, which is timed synchronously with core_clk, ends about
+200 ps earlier than the others. A local tree whose registers arrive early
+therefore gets delay buffers at its top until its mean is within half a
+buffer (12 ps) of the 90th percentile of its clock's local trees' means.
+core_clk (with cfg_clk) and dfi_clk are balanced apart, since they meet
+only at bounded asynchronous crossings. The latest local trees are left as
+they are. A lockup latch closes on the falling edge, which the buffers pass
+more slowly than the rising one at SS, so each lockup latch hangs two buffer
+levels above its leaf.
 
 The following table gives the core_clk register arrivals at SS, with
 placement parasitics, of the trials that chose this structure
@@ -728,7 +740,36 @@ Trunk, gates on the taps, ICGx3 SLVT           local tree means 267 to 346
 The same, balanced toward the 90th percentile  local tree means 315 to 346
 =============================================  ==============================
 
-8.2 Macro clocks and offsets
+8.2 Latency budget
+-------------------------------------------------------------------------------
+
+Insertion delay is measured at SS with the 5% late derate, from the clock
+port to the latest sink. Routing and extraction added 21 to 55 ps to the
+tree stage's figures in run route-13, so the tree stage must end at 310 ps
+or less at the latest sink. The following table gives the budget of each
+clock at the tree stage, without the derate but for its own row, against the
+route-13 breakdown of its extracted database (runs/clock-latency-13.rst,
+latest sink, derate included in each stage).
+
+========================  ========  ========  ==========================
+Stage                     core_clk  dfi_clk   route-13, core / dfi
+========================  ========  ========  ==========================
+Port and test clock mux   45        40        49.0 / 39.2
+Root buffer               27        26        30.5 / 26.8
+Trunk to the taps         70        70        156.8 / 174.8
+Tap buffer or gate        25        25        24.6+1.3 / 21.8
+Balance cells             10        0         78.1 / 71.1
+Local tree and last wire  90        90        100.0 / 110.1
+OCV (5% of the above)     13        13        in the rows above
+Total                     280       264       440.3 / 443.8
+========================  ========  ========  ==========================
+
+The trunk is the largest gap. Two levels of BUFx24 with 80 to 95 um of
+upper-layer wire each reach the taps in about 70 ps, but in route-13 the
+router took the root nets around the crowded middle row. Balancing each
+clock on its own takes dfi_clk's balance cells off (runs/clock-15.rst).
+
+8.3 Macro clocks and offsets
 -------------------------------------------------------------------------------
 
 The tree builder puts macros on a branch of their own, clocked well ahead of

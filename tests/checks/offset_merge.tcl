@@ -136,7 +136,7 @@ lappend out [string repeat = 79] "Leafhopper-LMB clock offsets" [string repeat =
 lappend out [paragraph "The clock offsets of lmb are scheduled early only. A sink group that\
   needs an earlier clock is hung on a higher node of its tree, and no group is\
   scheduled later than the nominal arrival, so that insertion delay is not\
-  raised (specification, section 8.2). The groups and their targets stand in\
+  raised (specification, section 8.3). The groups and their targets stand in\
   [dict get $data(ss) offsets_file]. An offset is measured from the clock's\
   nominal arrival, which is the mean late arrival of the clock's register\
   sinks. Macro clock pins are sinks but do not enter the mean."] ""
