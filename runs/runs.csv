@@ -55,3 +55,11 @@ route-12-final,final (ECO with threshold swaps and shift repair; signoff full ru
 route-13-grt,global route (clean checkout; macro clock buffers; shift hold margin 10 ps; fanout limit 64; flow of 97d0913),-32.6,-64.5,14.6,0,,
 route-13-drt,detailed route (passes 0 to 6; clean),,,,0,0,
 route-13-final,final (ECO with threshold swaps and shift repair; signoff full run),-7.2,-7.2,-1.4,0,0,
+clock-15-3-cts,clock tree (balance per clock; BUFx16f; lockups raised; non-leaf clock nets on M6),-70.4,-204.3,11.9,,,
+clock-15-3-grt,global route (non-leaf clock nets on M6; stopped after 73 overflow iterations),,,,,,
+clock-15-4-cts,clock tree (clock-15-3 and gates on the trunk row),-196.1,-321.7,13.0,,,
+clock-15-4-grt,global route (non-leaf clock nets on M6; stopped after 97 overflow iterations),,,,,,
+clock-15-5-cts,clock tree (clock-15-4 with clusters of 40 within 50 um),-61.8,-239.5,10.3,,,
+clock-15-6-grt,global route (clock-15-4 with non-leaf clock nets on M5; GRT-0116),,,,31,,
+clock-15-7-cts,clock tree (clock-15-6 and late macro clock buffers moved up),-62.5,-177.7,11.4,,,
+scan-bands-hold,hold stage (U-shaped scan bands on route-13's placement),-67.7,,6.5,,,
