@@ -62,4 +62,4 @@ clock-15-4-grt,global route (non-leaf clock nets on M6; stopped after 97 overflo
 clock-15-5-cts,clock tree (clock-15-4 with clusters of 40 within 50 um),-61.8,-239.5,10.3,,,
 clock-15-6-grt,global route (clock-15-4 with non-leaf clock nets on M5; GRT-0116),,,,31,,
 clock-15-7-cts,clock tree (clock-15-6 and late macro clock buffers moved up),-62.5,-177.7,11.4,,,
-scan-bands-hold,hold stage (U-shaped scan bands on route-13's placement),-67.7,,6.5,,,
+scan-bands-hold,hold stage (U-shaped scan bands on route-13's placement; setup WNS from the tree stage),-67.7,,6.5,,,
