@@ -111,6 +111,23 @@ trees' upper levels and the gates' outputs too, and their horizontal runs
 then all fall on M6 around the trunk row. The non-leaf clock nets stay on
 M4 to M7.
 
+The trunk's root nets were also routed globally on the hold stage's
+database of the scan band trial (route-13's tree) with and without their
+non-default rule, in a session that ran only the global route. The root
+nets came out at 257.1 um (core_clk) and 267.3 um (dfi_clk) against about
+190 um of reach, and the level-1 nets at their reach (93 to 97 um). The
+route-13 routed database has them at 327.6 and 287.5 um, so most of the
+detour comes in detailed routing. Without the rule the taps were no earlier
+(tap outputs at SS with global-route parasitics):
+
+.. code-block:: text
+
+                        rule kept   rule removed
+   trunk_core_clk_3_0     220.3        229.6
+   trunk_core_clk_3_7     215.9        248.4
+   trunk_dfi_clk_3_0      229.3        247.2
+   trunk_dfi_clk_3_7      224.1        221.1
+
 3 Result
 ===============================================================================
 
