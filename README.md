@@ -91,20 +91,29 @@ Open items:
   markers there, and route-12 and route-13 routed clean after pass 6.
 - Setup into write buffer macro B depends on the threshold swaps, because
   the shared write data nets run about 90 um around both macros.
-- Some scan chains start far from their scan_in port.
 - The clock trunk keeps double spacing at minimum width, because double
   width breaks the kit's width, bend and rectangle rules.
-- flow/scan_stitch.tcl and flow/clock_taps.tcl each repeat a few lines,
-  left as run so that the committed flow is the one that made its run.
+- flow/clock_taps.tcl repeats a seven-line ancestor walk in two branches of
+  attach_macro_clocks (found by `duplicates`).
 - The block carries no decap cells, because the kit's decap cells draw M1.
-- A RESTART sent before a dfi reset and decoded after it ends the fence
-  that the reset set.
-- A dfi reset that cuts a burst whose release has started sends stale
-  beats as DATA. No bench case covers it.
+- A RESTART carries the block's 6-bit reset count (design review T1). The
+  host's INIT rule rests on the argument in the interface document and on
+  the bench. The link model's fence run takes initialization as one step and
+  has no liveness property, a RESTART waiting behind a full error record
+  queue is not tested, and 64 or more dfi resets between the header a
+  RESTART took its count from and its decode would make a stale RESTART
+  look current (accepted).
+- Some bench phases of the stale RESTART run were written by the author of
+  that RTL change, not independently of it.
+- Read release now starts a codeword only with its whole burst present on
+  both ports (design review D1), which raised read latency from 11 to 13
+  cycles (14 with a slow dfi_clk) against the limit of 15.
 - A missing write beat, which the specification's timing proof rules out,
   would only raise an RTL assertion.
-- At depth 6 the write lead of 10 leaves no margin against an early beat.
-- Four mutants survive (27 of 30 and 19 of 20 caught).
+- Two mutants survive (28 of 30 and 20 of 20 caught). Survivor 28 is not
+  equivalent (`make equiv-mutants`): it moves AXI readiness after a cfg
+  reset that overlaps a dfi reset, which the interface does not bound.
+  Survivor 22 (a leaked write buffer pool row) is neither proved nor tested.
 - Size is 43% over the plan's 50,000 instances, within the 100,000 ceiling.
 - An own check on an older database rebuilds the flow up to it.
 - The protocol models ran beside the link RTL rather than before it.
@@ -132,6 +141,8 @@ is missing.
 | `make early` | `signoff run signoff/lmb.toml --early build/lmb/stitch.odb` |
 | `make check-floorplan` | holds the placed design and the flow settings to the floorplan targets |
 | `make model` | the Murphi model checks, outside CI |
+| `make clock-breakdown` | insertion delay of core_clk and dfi_clk by tree stage at SS on the final database |
+| `make equiv-mutants` | formal equivalence of a surviving mutant's module against the original (fails while survivor 28 is not equivalent) |
 
 The own checks are `check-clocks` (insertion delay, port-register skew,
 offsets), `offset-table`, `check-hold-area`, `check-vt`, `check-outline`,
