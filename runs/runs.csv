@@ -63,3 +63,9 @@ clock-15-5-cts,clock tree (clock-15-4 with clusters of 40 within 50 um),-61.8,-2
 clock-15-6-grt,global route (clock-15-4 with non-leaf clock nets on M5; GRT-0116),,,,31,,
 clock-15-7-cts,clock tree (clock-15-6 and late macro clock buffers moved up),-62.5,-177.7,11.4,,,
 scan-bands-hold,hold stage (U-shaped scan bands on route-13's placement; setup WNS from the tree stage),-67.7,,6.5,,,
+eco-trial-1,ECO stage on route-5's routed database (stopped by hand in the router's third round),,,,,,
+crossings-first,signoff crossings on the synthesized netlist (no layout),,,,,,
+model-check,Murphi model checks of the link protocol and replay pipeline (no layout),,,,,,
+mutants-first,signoff mutants and coverage on RTL (no layout),,,,,,
+write-lead,write lead and write FIFO depth by simulation (no layout),,,,,,
+mutants-equivalence,bench cases and equivalence checks for surviving mutants (no layout),,,,,,
