@@ -130,13 +130,17 @@ route-3 to route-13 (every stage row)               route-3.rst to route-13.rst
 offset-trial-1-cts, -grt                            offset-trial-1.rst
 hold-trial-1-cts, -grt, hold-trial-2-cts, -grt      hold-trials.rst
 eco-trial-2                                         eco-trial-2.rst
+eco-trial-1                                         eco-trial-1.rst
+crossings-first, model-check, mutants-first         the records of the same
+                                                    names
+write-lead, mutants-equivalence                     the records of the same
+                                                    names
+clock-15-3 to clock-15-7 (tree and route rows)      clock-15.rst
+scan-bands-hold                                     scan-bands.rst
 ==================================================  ===========================
 
-Five records have no row in runs.csv: eco-trial-1.rst (the ECO stage on
-route-5's routed database), and crossings-first.rst, model-check.rst,
-mutants-first.rst and write-lead.rst, which record checks and simulations
-rather than layout runs and have no stage, slack or area figures for the
-table.
+The rows of checks and simulations (crossings, model, mutants, write lead)
+have no stage, slack or area figures.
 
 6 Open items in full
 ===============================================================================
