@@ -75,14 +75,16 @@ Trial       core mean  core late  dfi mean   dfi late   setup WNS   hold
                                                                     buffers
 ==========  =========  =========  =========  =========  ==========  ========
 route-13    364.5      406.7      368.1      384.9      -79.7       6,603
-clock-15-1  as route-13: the tree builder moves each gate back to the middle
-            of its registers (it did so from any start)
-clock-15-2  balance target 368.3 against 365.6
 clock-15-3  356.9      385.0      294.2      330.9      -70.4       6,576
 clock-15-4  343.8      384.4      292.9      330.9      -196.1      6,306
 clock-15-5  348.2      380.9      296.6      330.9      -61.8       6,483
 clock-15-7  344.1      392.6      293.5      328.7      -62.5       see text
 ==========  =========  =========  =========  =========  ==========  ========
+
+Clock-15-1 gave route-13's figures exactly: the tree builder moves each
+gate to the middle of its registers from wherever it starts. Clock-15-2
+raised the balance target from 365.6 to 368.3 ps and was not measured
+further.
 
 The worst setup path of clock-15-4 is scan_in[13] into chain 13's first
 flop (-195.1 ps), the stitch's problem that route-14 removes, not the

@@ -1,6 +1,6 @@
-===============================================================================
+=======================================================================================
 Run route-13: the flow from a clean checkout to GDS, sign-off and own checks in one run
-===============================================================================
+=======================================================================================
 
 1 Run
 ===============================================================================
