@@ -212,6 +212,8 @@ module lmb_tb;
   bit        fence_log_on;
   longint    fence_log_cycle[$];
   bit        fence_log_value[$];
+  int        fence_log_count[$];
+  longint    cmd_flit_cycle;
 
   always @(posedge core_clk) begin
     bit         v;
@@ -246,7 +248,10 @@ module lmb_tb;
     if (fence_log_on && link_tx_valid === 1'b1 && link_tx_first === 1'b1) begin
       fence_log_cycle.push_back(core_n);
       fence_log_value.push_back(link_tx_data[19]);
+      fence_log_count.push_back(link_tx_data[23] ? -1 : int'(link_tx_data[32:27]));
     end
+    if (link_rx_valid === 1'b1 && link_rx_first === 1'b1 && link_rx_data[2:0] == 3'(FLIT_CMD))
+      cmd_flit_cycle = core_n;
     if (link_rx_valid === 1'b1 && link_rx_first === 1'b1 && link_rx_data[20] === 1'b1) begin
       nak_edge      = core_n;
       nak_block_seq = (link_tx_valid === 1'b1 && tx_cur_type == FLIT_RDATA) ? tx_cur_seq : -1;
@@ -2341,6 +2346,12 @@ module lmb_tb;
   // ==========================================================================
   // Fence bit in the headers
   // ==========================================================================
+  function automatic void clear_fence_log();
+    fence_log_cycle.delete();
+    fence_log_value.delete();
+    fence_log_count.delete();
+  endfunction
+
   // Flits that start in [from, to): every header shows value, or with
   // change set the old value up to one flit and the new value from there on.
   // Returns the cycle of the first flit with the new value, -1 if none.
@@ -2400,8 +2411,7 @@ module lmb_tb;
     wait_settled(20000, "before quiet dfi resets");
     sb.expire_allowed();
     clear_counters();
-    fence_log_cycle.delete();
-    fence_log_value.delete();
+    clear_fence_log();
     fence_log_on = 1;
     t_open = core_n;
     send_one(phase_cmd(1, 2'b01));
@@ -2539,8 +2549,7 @@ module lmb_tb;
     init_on_first_cycle = 1;
     pulse_core_reset(6);
     wait_link_up(200);
-    fence_log_cycle.delete();
-    fence_log_value.delete();
+    clear_fence_log();
     fence_log_on = 1;
     t_restart = core_n;
     restart();
@@ -2735,8 +2744,7 @@ module lmb_tb;
     fence_blocked = 1;
     wait_count(2000);
     wait_settled(3000, "fence of the first dfi reset");
-    fence_log_cycle.delete();
-    fence_log_value.delete();
+    clear_fence_log();
     fence_log_on = 1;
     send_lost_restart(stale);
     t_fall = core_n;
@@ -2764,8 +2772,7 @@ module lmb_tb;
     pulse_core_reset(6);
     wait_link_up(600);
     t_up = core_n;
-    fence_log_cycle.delete();
-    fence_log_value.delete();
+    clear_fence_log();
     fence_log_on = 1;
     wait_count(2000);
     if (host.reset_count != host.init_count)
@@ -2840,8 +2847,7 @@ module lmb_tb;
                            host.init_count, named));
     wait_link_up(1500);
     t_up = core_n;
-    fence_log_cycle.delete();
-    fence_log_value.delete();
+    clear_fence_log();
     fence_log_on = 1;
     wait_count(2000);
     if (host.reset_count != host.init_count)
@@ -2869,6 +2875,210 @@ module lmb_tb;
                            count_then));
   endtask
 
+  // ==========================================================================
+  // RESTART sent while dfi_rst_n is low
+  // ==========================================================================
+  int restart_low_current;
+  int restart_low_stale;
+  int restart_low_stale_record;
+  int restart_low_must_stale;
+  int restart_low_phase_bins [10];
+  int restart_low_failed[$];
+
+  // After a failed length: take the block's count and credits, open the
+  // block again and go on with the next length
+  task automatic restart_resync(input string what);
+    lmb_cmd c;
+    wait_core(300);
+    sb.expire_allowed();
+    host.count_expect = host.reset_count;
+    host.retired      = host.cmds_taken;
+    if (host.fence) begin
+      c = restart_cmd();
+      send_one(c);
+      wait_fence(0, 600);
+    end
+    wait_settled(1000, {what, ", resync"});
+  endtask
+
+  // At a random point while the pin is low the host sends RESTART with the
+  // newest count it has received. That is the old count until a header has
+  // shown the fence, and the host then sends RESTART again with the new one.
+  // An old-count RESTART whose first beat reaches the block on core edge 7
+  // after the request edge or later is decoded after the fence was set, so it
+  // must draw RESTART_STALE. An earlier one may be decoded before the core
+  // side has seen the reset, and then does nothing.
+  task automatic restart_in_dfi_reset(input int length);
+    lmb_cmd first;
+    lmb_cmd again;
+    lmb_cmd read;
+    string  what;
+    int     count_before;
+    int     count_after;
+    int     point;
+    int     stale_base;
+    int     data_base;
+    int     stale_drawn;
+    int     expected;
+    bit     must_stale;
+    bit     busy_at_8;
+    real    phase_ps;
+    longint queued;
+    longint first_beat;
+    longint again_beat;
+    longint request;
+    longint fenced;
+    longint cleared;
+    int     failures;
+
+    what     = $sformatf("RESTART in a dfi reset of %0d cycles", length);
+    failures = bench_failures;
+    wait_settled(1000, {what, ", before it"});
+    sb.expire_allowed();
+    host.restarts_open.delete();
+    count_before = host.reset_count;
+    count_after  = (count_before + 1) % COUNT_SPACE;
+    if (count_before != host.count_expect || host.fence !== 1'b0)
+      bench_fail($sformatf("%s: fence %0d and reset count %0d (%0d expected) before the reset", what,
+                           host.fence, count_before, host.count_expect));
+    stale_base = records_since(REC_RESTART_STALE);
+    data_base  = records_since(REC_DATA);
+    point      = rng.below(length);
+    again      = null;
+    again_beat = -1;
+    clear_fence_log();
+    fence_log_on = 1;
+
+    fork
+      pulse_dfi_reset(length);
+      begin
+        wait (dfi_rst_n === 1'b0);
+        phase_ps = ($realtime - core_prev_edge) * 1000.0;
+        repeat (point) @(posedge dfi_clk);
+        if (dfi_rst_n !== 1'b0)
+          bench_fail($sformatf("%s: pin high before RESTART was sent", what));
+        first = restart_cmd();
+        first.stale = (host.reset_count != host.count_expect);
+        if (first.stale)
+          sb.allow_error(REC_RESTART_STALE, host.count_expect);
+        else begin
+          port0.lenient = 0;
+          port1.lenient = 0;
+        end
+        queued = core_n;
+        send_one(first);
+        while (cmd_flit_cycle <= queued)
+          @(posedge core_clk);
+        first_beat = cmd_flit_cycle;
+
+        // the host's answer to the fence it has now seen
+        if (first.stale) begin
+          while (host.reset_count != host.count_expect && core_n - queued < 2000)
+            @(posedge core_clk);
+          if (host.reset_count != host.count_expect)
+            bench_fail($sformatf("%s: reset count %0d never shown", what, host.count_expect));
+          port0.lenient = 0;
+          port1.lenient = 0;
+          again  = restart_cmd();
+          queued = core_n;
+          send_one(again);
+          while (cmd_flit_cycle <= queued)
+            @(posedge core_clk);
+          again_beat = cmd_flit_cycle;
+        end
+      end
+    join
+    request = dfi_request_core_n;
+
+    wait_fence(0, 600);
+    wait_settled(1000, what);
+    read = rd_cmd(fresh_addr(), 4);
+    send_one(read);
+    wait_settled(1000, {what, ", RD after it"});
+    fence_log_on = 0;
+
+    // fence and count in every header
+    fenced    = -1;
+    cleared   = -1;
+    busy_at_8 = 0;
+    foreach (fence_log_cycle[i]) begin
+      if (fence_log_cycle[i] >= request + 5 && fence_log_cycle[i] < request + 8)
+        busy_at_8 = 1;
+      if (fence_log_value[i] && fenced < 0)
+        fenced = fence_log_cycle[i];
+      if (!fence_log_value[i] && fenced >= 0 && cleared < 0)
+        cleared = fence_log_cycle[i];
+      if (fence_log_value[i] && cleared >= 0) begin
+        bench_fail($sformatf("%s: flit at core cycle %0d shows the fence again, cleared at %0d", what,
+                             fence_log_cycle[i], cleared));
+        break;
+      end
+      if (!fence_log_value[i] && fence_log_cycle[i] >= request + 7 && cleared < 0)
+        bench_fail($sformatf("%s: flit on core edge %0d after the request edge shows no fence", what,
+                             fence_log_cycle[i] - request));
+      expected = (fenced >= 0) ? count_after : count_before;
+      if (fence_log_count[i] >= 0 && fence_log_count[i] != expected)
+        bench_fail($sformatf("%s: flit at core cycle %0d shows reset count %0d, %0d expected (%0d before the reset, one advance)",
+                             what, fence_log_cycle[i], fence_log_count[i], expected, count_before));
+    end
+    if (fenced < 0 || cleared < 0)
+      bench_fail($sformatf("%s: no header %s the fence", what, (fenced < 0) ? "showed" : "cleared"));
+    if (!busy_at_8 && fenced > request + 8)
+      bench_fail($sformatf("%s: idle link showed the fence on core edge %0d after the request edge, 8 at the latest",
+                           what, fenced - request));
+    // every RESTART with the new count reaches the block while the handshake runs
+    if (cleared >= 0 && (cleared - dfi_end_core_n < 23 || cleared - dfi_end_core_n > 25))
+      bench_fail($sformatf("%s: fence cleared on core edge %0d after the reset ended, 23 to 25 expected",
+                           what, cleared - dfi_end_core_n));
+    if (host.reset_count != count_after)
+      bench_fail($sformatf("%s: reset count %0d after the reset, %0d before it", what, host.reset_count,
+                           count_before));
+
+    // the RESTARTs' outcome
+    stale_drawn = records_since(REC_RESTART_STALE) - stale_base;
+    must_stale  = first.stale && first_beat >= request + 7;
+    if (stale_drawn > (first.stale ? 1 : 0) || (must_stale && stale_drawn != 1))
+      bench_fail($sformatf("%s: %0d RESTART_STALE for RESTART %0d, first beat on core edge %0d after the request edge, block count %0d",
+                           what, stale_drawn, first.id, first_beat - request, count_after));
+    if (records_since(REC_DATA) - data_base != 1 || read.state != ST_ISSUED || !read.answered)
+      bench_fail($sformatf("%s: %s not answered with DATA (state %0d)", what, read.name(), read.state));
+
+    if (first.stale)
+      restart_low_stale++;
+    else
+      restart_low_current++;
+    restart_low_must_stale   += must_stale;
+    restart_low_stale_record += stale_drawn;
+    restart_low_phase_bins[int'($floor(phase_ps / (core_period_ns * 100.0))) % 10]++;
+    $display("%s: RESTART %0d sent %0d cycles into it, pin fell %0.0f ps after a core edge%s, fence on edge %0d after the request edge, %s",
+             what, first.id, point, phase_ps,
+             first.stale ? $sformatf(", old count (%0d RESTART_STALE), again on edge %0d after the end", stale_drawn,
+                                     again_beat - dfi_end_core_n) : "",
+             fenced - request,
+             (cleared < 0) ? "not cleared" : $sformatf("cleared on edge %0d after the end", cleared - dfi_end_core_n));
+    if (bench_failures != failures) begin
+      restart_low_failed.push_back(length);
+      restart_resync(what);
+    end
+  endtask
+
+  task automatic restart_in_dfi_resets();
+    clear_counters();
+    for (int length = 4; length < 124; length++)
+      restart_in_dfi_reset(length);
+    $display("RESTART in a dfi reset: 120 lengths, %0d with the new count, %0d with the old (%0d RESTART_STALE, %0d required), pin fall by tenth of a core cycle %p",
+             restart_low_current, restart_low_stale, restart_low_stale_record, restart_low_must_stale,
+             restart_low_phase_bins);
+    if (restart_low_failed.size() != 0) begin
+      string lengths;
+      foreach (restart_low_failed[i])
+        lengths = $sformatf("%s %0d", lengths, restart_low_failed[i]);
+      bench_fail($sformatf("RESTART in a dfi reset: %0d of 120 lengths failed:%s", restart_low_failed.size(),
+                           lengths));
+    end
+    check_record_counters(0);
+  endtask
+
   // The power-on INIT names 62, so the first case wraps the count from 63 to
   // 0, and every host flit without a record start carries junk in [32:24]
   task automatic run_stale_restart();
@@ -2888,6 +3098,7 @@ module lmb_tb;
     stale_restart_core();
     stale_restart_double_core();
     init_after_link_up();
+    restart_in_dfi_resets();
   endtask
 
   // ==========================================================================
