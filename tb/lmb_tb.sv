@@ -3063,12 +3063,15 @@ module lmb_tb;
   endtask
 
   task automatic restart_in_dfi_resets();
+    string phase_list;
     clear_counters();
     for (int length = 4; length < 124; length++)
       restart_in_dfi_reset(length);
-    $display("RESTART in a dfi reset: 120 lengths, %0d with the new count, %0d with the old (%0d RESTART_STALE, %0d required), pin fall by tenth of a core cycle %p",
+    foreach (restart_low_phase_bins[k])
+      phase_list = $sformatf("%s %0d", phase_list, restart_low_phase_bins[k]);
+    $display("RESTART in a dfi reset: 120 lengths, %0d with the new count, %0d with the old (%0d RESTART_STALE, %0d required), pin falls by tenth of a core cycle%s",
              restart_low_current, restart_low_stale, restart_low_stale_record, restart_low_must_stale,
-             restart_low_phase_bins);
+             phase_list);
     if (restart_low_failed.size() != 0) begin
       string lengths;
       foreach (restart_low_failed[i])
