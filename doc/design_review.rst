@@ -80,8 +80,8 @@ D2     minor     Plan 6.2 put the first pop at WRITE_LEAD + 3    Margin derived 
                  lead 10 and stated no clock tolerance           a beat is present a cycle early; lead stays 10  (6 of 6 entries) is refused
 T1     serious   The host sends RESTART and a dfi or core        6-bit reset count, set by the host's INIT and   bench run stale_restart; link model,
                  reset comes before its decode. The RESTART      advanced once by each dfi reset, shown in       fence run (MODEL_BUG=3 gives the
-                 ends the fence that the reset set, so the       every flit that starts no record. RESTART       counterexample); section 3 for the
-                 flushed PRE/ACT leave the wrong row open        carries it, and a stale one gets RESTART_STALE  findings on the change
+                 ends the fence that the reset set, so the       every flit that starts no record. RESTART       counterexample); sections 3 and 4 for
+                 flushed PRE/ACT leave the wrong row open        carries it, and a stale one gets RESTART_STALE  the findings on the change
                  again                                           and leaves the fence up
 =====  ========  ==============================================  ==============================================  ==========================================
 
@@ -146,3 +146,70 @@ No.  Class     Finding                                         Action
                block and not by the testbench model; a wrong
                bit range in a testbench comment
 ===  ========  ==============================================  ==============================================
+
+4 RESTART during a dfi reset
+===============================================================================
+
+The stale_restart run ends with one dfi reset of every length from 4 to 123
+DFI cycles, with the link up and no other traffic. The pin falls 0.3 of a DFI
+cycle after a dfi_clk edge, and dfi_clk runs 0.6% slower than core_clk in
+this run, so the fall moves against core_clk from one reset to the next. The
+120 falls cover every tenth of a core cycle. At a random DFI cycle while the
+pin is low the host sends RESTART with the newest reset count it has
+received. Until a header has shown the fence that is the old count, and the
+host then sends RESTART again with the new count. A RD follows the end of the
+fence. Each reset is checked against sections 1.1 and 3.4 of the interface:
+
+- Every header that carries a count shows the old count up to the first
+  fenced header and the new one from there on, so the count advances exactly
+  once.
+- Every header from core_clk edge 7 after the fourth dfi_clk edge of the
+  reset shows the fence until the RESTART with the new count ends it, an idle
+  link shows it on edge 8, and no header shows it again once it has cleared.
+- A RESTART with the old count leaves the fence up, and draws RESTART_STALE
+  with the new count when its first beat reaches the block on edge 7 or
+  later. An earlier one may be decoded before the core side has seen the
+  reset, so it may also do nothing.
+- The RESTART with the new count clears the fence in the first header on
+  core_clk edge 23 to 25 after the dfi_clk edge on which the reset ends.
+  The interface gives this bound for a RESTART that waits for the reset
+  handshake. Every such RESTART here waits, because the host sends it as soon
+  as the fenced header has arrived, and its first beat reached the block on
+  edge 10 after the reset ended at the latest.
+- The RD returns DATA with the reference data.
+
+The following table gives the results for seed 1. The two bad inputs were
+built as scratch copies and are not kept. The bridge of commit ac749bc also
+gives a dfi_reset_event at power-on, so the whole run already fails there. It
+was therefore run in a scratch copy of the testbench that runs power-on and
+this case alone, with a longer watchdog because every failed length waits out
+its time-outs.
+
+=====================================  =============  ===============  ================
+Reset bridge                           RESTART with   RESTART_STALE    Lengths failed
+                                       old / new
+=====================================  =============  ===============  ================
+Current RTL                            35 / 85        35 (8 required)  0 of 120
+Current RTL, dfi hold term taken out   35 / 85        49               36 of 120
+of core_flush
+Commit ac749bc                         104 / 16       167              118 of 120
+=====================================  =============  ===============  ================
+
+On the current RTL every fence showed on edge 8 and cleared on edge 24 (112
+resets) or 25 (8). Without the hold term the core side is no longer kept in
+flush between two rounds of the handshake, and the lengths fail in groups of
+three or four every 10 DFI cycles (16 to 19, 26 to 28 and so on to 115 to
+118), where a second event advances the count:
+
+.. code-block:: text
+
+   BENCH FAIL t=4535.500 ns: block flit shows reset count 19, expected 18 (last seen 18)
+   BENCH FAIL t=11124.500 ns: RESTART in a dfi reset of 16 cycles: flit at core cycle 4533 shows reset count 19, 18 expected (17 before the reset, one advance)
+
+The bridge of commit ac749bc gives an event for every rise of the dfi
+request, which rises again in every round of the handshake, and only the
+resets of 4 and 5 cycles pass:
+
+.. code-block:: text
+
+   BENCH FAIL t=1499.500 ns: RESTART in a dfi reset of 6 cycles: flit at core cycle 861 shows reset count 5, 4 expected (3 before the reset, one advance)
