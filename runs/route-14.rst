@@ -112,3 +112,33 @@ The following were read from the reports; none was fixed in this run.
   buffer (clknet_leaf_3 of g_queue[2].entry_clk) and row_data[214] at
   (78.76, 44.48) um, which the router did not report after its last pass
   and the sign-off deck and routing check both find.
+
+5 Own checks
+===============================================================================
+
+tests/signoff.sh ran after the sign-off and ended `own checks: 15 passed, 1
+listed in signoff/pending, 1 failed` (the failed step is the sign-off
+itself). check-clocks is the listed one:
+
+.. code-block:: text
+
+   INFO nominal/core_clk                                          360.8          -
+   INFO nominal/dfi_clk                                           326.1          -
+   FAIL insertion_delay/core_clk                                  406.6        350
+   FAIL insertion_delay/dfi_clk                                   353.5        350
+   PASS port_skew/dfi0/dfi_clk                                     29.9         80
+   PASS port_mean_distance/link_tx/core_clk                        36.3         50
+   FAIL offset/u_write_buffer.u_sram_b.u_macro/from_target         36.2         30
+   FAIL offset/u_link_tx.acked_seq_q*/from_target                  37.2         30
+
+The latest sinks are macro clock pins: replay RAM 1's clk (core_clk) and
+port 0 queue RF 0's wclk (dfi_clk). Hold buffers are 6.43% of cell area
+(8,350), SLVT 14.8% of cells, and all 16 chains shift at 10 ns on the final
+netlist.
+
+6 Not done
+===============================================================================
+
+No ECO with added cells ran on this database, so the setup, slew, hold and
+spacing misses stand as the flow left them. The hand-off documents
+(doc/integration.rst, doc/offsets.rst) were not regenerated from this run.

@@ -69,3 +69,7 @@ model-check,Murphi model checks of the link protocol and replay pipeline (no lay
 mutants-first,signoff mutants and coverage on RTL (no layout),,,,,,
 write-lead,write lead and write FIFO depth by simulation (no layout),,,,,,
 mutants-equivalence,bench cases and equivalence checks for surviving mutants (no layout),,,,,,
+route-14-cts,clock tree (clean checkout of 5ddc878; balance per clock; gates on the trunk row; scan bands),2.0,0.0,8.0,,,
+route-14-grt,global route (after repair),-113.3,-261.2,14.3,0,,
+route-14-drt,detailed route (passes 0 to 7; clean),,,,0,0,
+route-14-final,final (ECO with threshold swaps; signoff full run),-38.9,-113.2,-0.055,0,1,13253
