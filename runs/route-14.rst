@@ -136,6 +136,23 @@ port 0 queue RF 0's wclk (dfi_clk). Hold buffers are 6.43% of cell area
 (8,350), SLVT 14.8% of cells, and all 16 chains shift at 10 ns on the final
 netlist.
 
+The stage breakdown (`make clock-breakdown` on route-14's final database)
+gives the latest sinks as follows, in ps at SS with the derate:
+
+.. code-block:: text
+
+   core_clk, u_link_tx.g_replay_ram[1].u_ram.u_macro/clk, 406.6 ps
+     trunk1 39.3 + 34.6 wire, balance 45.4 (2 cells), macro_buffer 38.1 + 19.5 wire
+   dfi_clk, u_read_align.g_port_rf[0].g_rf[0].u_rf.u_macro/wclk, 353.5 ps
+     trunk1 41.6 + 45.5 wire, balance 45.5 (2 cells), macro_buffer 33.3 + 10.2 wire
+   core_clk mean over 10,797 registers, 360.8 ps
+     trunk1 38.0 + 29.9 wire, gate 17.4 + 19.6 wire, balance 32.3
+
+The level-1 trunk wire is still 30 to 46 ps, where a straight net would cost
+about 8 ps, and each macro's own clock buffer costs 44 to 58 ps against
+about 30 ps for a leaf stage. Those two and the balance cells above the
+macro taps are where the remaining 4 to 57 ps over the limit lie.
+
 6 Not done
 ===============================================================================
 

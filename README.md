@@ -25,57 +25,70 @@ FF for hold unless noted.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Sustained reads | at most 6.0 core cycles per codeword | 6.0 | route-13 (bench, workload) | met |
-| Sustained writes | at most 6.0 core cycles per codeword | 6.0 | route-13 (bench, workload) | met |
-| Read latency | at most 15 core cycles | 11 (13 with a slow dfi_clk) | route-13 (bench, workload and skew) | met |
-| Bench, coverage, mutants | every run; 90% lines and branches; 26/30 and 14/20 | 17 of 17 items; 99.0% and 96.7%; 27/30 and 19/20 | route-13 | met |
-| Crossings | every crossing listed with its structure | 6 of 6 items; the chain ends that reach scan_out from the dfi_clk tree listed as scheme other | route-13 | met |
-| Size | about 50,000 instances, ceiling 100,000 | 71,667 cells after synthesis; 13,116 um2 of cells at the final stage | route-13 | under the ceiling, 43% over the plan |
-| Outline | 4:1 at 52% starting utilization | 4.00:1, 51.8% | route-13 (`check-outline`) | met |
-| Scan chains | 16, balanced within one flop | 16 of 871 or 872 flops, 2 lockup latches | route-13 | met |
-| Setup, func | no negative slack | -7.2 ps at SS on 1 endpoint (scan_in[13]); TT +85.8 ps, FF +139.2 ps | route-13 | missed |
-| Hold, func | no negative slack | +3.5 ps at FF | route-13 | met |
-| Hold, shift | no negative slack | -1.4 ps at FF on 1 endpoint (dfi1_rddata[151]); SS and TT pass | route-13 | missed |
-| Slew | at most 320 ps | 310.4 ps at SS, 298.1 ps at FF | route-13 | met |
-| Global route | no overflow | 0 | route-13 | met |
-| Detailed route | no marker, open or short | 0 markers after pass 6; routing check 6 of 6 | route-13 | met |
-| Insertion delay | at most 350 ps at the latest sink | 440.3 ps core_clk, 443.8 ps dfi_clk (means 387.0 and 393.2 ps) | route-13 (`check-clocks`) | missed |
-| Port-register skew | 80 ps per interface, 50 ps from the mean | sign-off passes every clock (dfi_clk 47.6 ps); own check: dfi1 mean 50.6 ps from nominal | route-13 (`check-clocks`) | own check missed by 0.6 ps |
-| Scheduled offsets | within 150 ps of nominal, on target within 30 ps | at most 58.3 ps from nominal, 23.3 ps from target; table in doc/offsets.rst | route-13 (`offset-table`) | met |
-| Clock slew | at most 60 ps at TT | 56.0 ps | route-13 | met |
-| Hold buffers | under 10% of cell area | 5.98% (7,688 buffers; by stage and path in doc/integration.rst) | route-13 (`hold-report`) | met |
-| Vt mix | SLVT at most 28% of cells | 17.2% (14,492 cells) | route-13 (`check-vt`) | met |
-| Gate-level simulation | bench passes on both netlists | 22 of 22 items | route-13 | met |
-| Equivalence and RTL match | final netlist equals synthesis and RTL | 6 of 6 and 7 of 7 items | route-13 | met |
-| Scan shift | every chain shifts at 10 ns | 16 of 16 chains on the final netlist | route-13 (`check-scan`) | met |
-| IR drop | at most 3% per rail | VDD 1.83%, VSS 1.02% (107.9 mW on the workload) | route-13 | met, an estimate (typical-only macros) |
-| DRC, LVS | the kit's deck finds nothing; LVS clean | every judged rule on the 76 of 380 windows the deck ran; 7 of 7 | route-13 | met on the windows run |
-| Early sign-off | every judged check | PARTIAL, every judged check passes | CI on a clone of `97d0913` | met |
-| Hand-off views | GDS, LEF, Liberty SS and FF, netlists, SPEF, SDC for func and shift | all 9; `check-views` 27 checks, 0 failures | route-13 (`make views`) | written |
+| Sustained reads | at most 6.0 core cycles per codeword | 6.0 | route-14 (bench, workload) | met |
+| Sustained writes | at most 6.0 core cycles per codeword | 6.0 | route-14 (bench, workload) | met |
+| Read latency | at most 15 core cycles | 13 (14 with a slow dfi_clk) | route-14 (bench, workload and skew) | met |
+| Bench, coverage, mutants | every run; 90% lines and branches; 26/30 and 14/20 | 18 of 18 items; 99.1% and 96.8%; 28/30 and 20/20 | route-14 | met |
+| Crossings | every crossing listed with its structure | 6 of 6 items; the chain ends that reach scan_out from the dfi_clk tree listed as scheme other | route-14 | met |
+| Size | about 50,000 instances, ceiling 100,000 | 71,882 cells after synthesis; 13,253 um2 of cells at the final stage | route-14 | under the ceiling, the planned size of about 72,000 |
+| Outline | 371.52 x 94.50 um die (35,100 to 35,110 um2), 4:1 | 35,109 um2, 4.00:1, 51.9% utilization at the floorplan | route-14 (`check-outline`, signoff goals) | met |
+| Scan chains | 16, balanced within one flop | 16 of 872 or 873 flops, 6 lockup latches, U-shaped bands headed by core_clk flops | route-14 | met |
+| Setup, func | no negative slack | -38.9 ps at SS on 3 endpoints (next_seq_q into port 0's queue RF read enables); TT +180.7 ps, FF +275.0 ps | route-14 | missed |
+| Hold, func | no negative slack | +6.4 ps at FF | route-14 | met |
+| Hold, shift | no negative slack | -0.055 ps at FF on 1 endpoint (a synchronizer's first stage); SS and TT pass | route-14 | missed |
+| Slew | at most 320 ps | 488.2 ps at SS on one scan step (tag_mem[20][3]/SI), 326.8 ps on one other pin | route-14 | missed |
+| Global route | no overflow | 0 | route-14 | met |
+| Detailed route | no marker, open or short | 0 router markers after pass 7; the routing check and the deck find 1 M3 corner spacing | route-14 | missed |
+| Insertion delay | at most 350 ps at the latest sink | 406.6 ps core_clk, 353.5 ps dfi_clk (means 360.8 and 326.1 ps) | route-14 (`check-clocks`) | missed |
+| Port-register skew | 80 ps per interface, 50 ps from the mean | at most 29.9 ps; at most 36.3 ps from the mean | route-14 (`check-clocks`, signoff clocks) | met |
+| Scheduled offsets | within 150 ps of nominal, on target within 30 ps | at most 45.9 ps from nominal; macro B 36.2 ps and the acknowledge registers 37.2 ps from target | route-14 (`check-clocks`) | missed |
+| Clock slew | at most 60 ps at TT | 59.0 ps | route-14 | met |
+| Hold buffers | under 10% of cell area | 6.43% (8,350 buffers) | route-14 (`check-hold-area`) | met |
+| Vt mix | SLVT at most 28% of cells | 14.8% (12,608 cells) | route-14 (`check-vt`) | met |
+| Gate-level simulation | bench passes on both netlists | 24 of 24 items | route-14 | met |
+| Equivalence and RTL match | final netlist equals synthesis and RTL | 6 of 6 and 7 of 7 items | route-14 | met |
+| Scan shift | every chain shifts at 10 ns | 16 of 16 chains on the final netlist | route-14 (`check-scan`) | met |
+| IR drop | at most 3% per rail | 1.83% (108.1 mW on the workload) | route-14 | met, an estimate (typical-only macros) |
+| DRC, LVS | the kit's deck finds nothing; LVS clean | 1 M3.S.6 marker; LVS 7 of 7 | route-14 | DRC missed |
+| Hand-off views | GDS, LEF, Liberty SS and FF, netlists, SPEF, SDC for func and shift | see doc/integration.rst | route-13 (`make views`) | written for route-13 |
 
 ## Status
 
-The block is not signed off. Run route-13 (runs/route-13.rst) built the
-committed flow of commit `97d0913` from a clean checkout to GDS and ran the
-whole sign-off and the own checks, and every figure above comes from it.
-Sign-off passes every group but three misses, which stand in signoff/pending:
-func setup at SS (-7.2 ps), shift hold at FF (-1.4 ps) and the own clock
-check (insertion delay and the dfi1 port registers' mean). The hand-off
-documents doc/integration.rst and doc/offsets.rst are generated from the
-same run. The RTL was frozen at `cb6c762`, with one change since
-(`4754c51`). The run history, CI runs and the full text of each open item
-are in runs/history.rst.
+The block is not signed off. Run route-14 (runs/route-14.rst) built commit
+`5ddc878` from a clean clone beside the project's folder to GDS in 2 h 11
+min and ran the whole sign-off and the own checks, and every figure above
+comes from it unless its row names another run. Sign-off ended `SIGNOFF FAIL
+lmb (not signed off): 24 passed; failed: routing, drc, electrical; open:
+slack`, and the own clock check failed on insertion delay and two offsets.
+Every miss stands in signoff/pending with its figure and cause. Against
+route-13 the run fixed the scan_in setup miss and the dfi1 port hold miss,
+brought dfi_clk's latest sink from 443.8 to 353.5 ps and core_clk's from
+440.3 to 406.6 ps, and added a release path setup miss, a long scan step's
+slew and one M3 spacing marker. The RTL now has the reset count, the
+whole-burst release and the bench cases of design review D1, D2 and T1.
+Later commits change records, documents and signoff/pending only. The run
+history and the full text of earlier open items are in runs/history.rst.
 
 Open items:
 
-- Func setup misses by 7.2 ps at SS on scan_in[13] into chain 13's first
-  flop, 338 um from its port, because the stitch gives chains their ports in
-  index order and the ECO stage adds no repeater.
-- Shift hold misses by 1.4 ps at FF on dfi1_rddata[151]. Every cell on the
-  path is already of the slowest flavour, and the ECO stage adds no cell.
-- Insertion delay is 440.3 ps (core_clk) and 443.8 ps (dfi_clk) against
-  350 ps. The trunk alone takes about 210 ps at SS, and the own port check
-  finds the dfi1 port registers' mean 50.6 ps from nominal.
+- Func setup misses by 38.9 ps at SS from u_link_tx.next_seq_q[3] into
+  port 0's queue RF read enables, across the strip: the RFs' read clock
+  arrives 81 ps before the launch clock.
+- Shift hold misses by 0.055 ps at FF on a synchronizer's first stage
+  (u_cmd_path.u_write_sync.stage1[0]).
+- One scan step of the bands reaches 488.2 ps of slew, and the ECO stage,
+  which only swaps thresholds, adds no buffer.
+- One M3 corner spacing between a write buffer clock leaf and row_data[214]
+  remains after the router's last clean pass.
+- Insertion delay is 406.6 ps (core_clk) and 353.5 ps (dfi_clk) against
+  350 ps. The trunk's root nets still detour in detailed routing, core_clk's
+  balance target is set by link RX's staging trees, and the macro clock
+  buffers land late of their leaf. The budget is in the specification,
+  section 8.2, and the trials in runs/clock-15.rst.
+- Write buffer macro B ends 36.2 ps and the acknowledge registers 37.2 ps
+  from their scheduled offsets (limit 30 ps).
+- The hand-off views and documents (doc/integration.rst, doc/offsets.rst)
+  are still those of route-13; route-14's were not written.
 - The ECO stage's reroute mode is kept but not used, because its router
   round restarted on pins without access points (DRT-1231) in route-10.
 - OpenSTA's slacks drift within a session that has made threshold swaps, so
