@@ -768,6 +768,9 @@ The trunk is the largest gap. Two levels of BUFx24 with 80 to 95 um of
 upper-layer wire each reach the taps in about 70 ps, but in route-13 the
 router took the root nets around the crowded middle row. Balancing each
 clock on its own takes dfi_clk's balance cells off (runs/clock-15.rst).
+In run route-14 the latest sinks were macro clock pins at 406.6 ps
+(core_clk) and 353.5 ps (dfi_clk): the level-1 trunk wire still took 30 to
+46 ps, and each macro's own clock buffer 44 to 58 ps (runs/route-14.rst).
 
 8.3 Macro clocks and offsets
 -------------------------------------------------------------------------------
