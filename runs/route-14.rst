@@ -153,9 +153,15 @@ about 8 ps, and each macro's own clock buffer costs 44 to 58 ps against
 about 30 ps for a leaf stage. Those two and the balance cells above the
 macro taps are where the remaining 4 to 57 ps over the limit lie.
 
-6 Not done
+6 Views
+===============================================================================
+
+`make views NUM=8` then wrote all nine hand-off views, and `make
+check-views` ran 27 checks with 0 failures. The layout picture
+(doc/images/lmb_route.png) is this run's, drawn by `make picture-final`.
+
+7 Not done
 ===============================================================================
 
 No ECO with added cells ran on this database, so the setup, slew, hold and
-spacing misses stand as the flow left them. The hand-off documents
-(doc/integration.rst, doc/offsets.rst) were not regenerated from this run.
+spacing misses stand as the flow left them.

@@ -13,7 +13,7 @@ doc/offsets.rst with the views.
 
 ![lmb after detailed routing](doc/images/lmb_route.png)
 
-Run route-13 after detailed routing, with the queue RFs at both ends of the
+Run route-14 after detailed routing, with the queue RFs at both ends of the
 south edge, the write buffer macros at mid-length, the replay RAMs in the TX
 half and the pins in red.
 
@@ -50,7 +50,7 @@ FF for hold unless noted.
 | Scan shift | every chain shifts at 10 ns | 16 of 16 chains on the final netlist | route-14 (`check-scan`) | met |
 | IR drop | at most 3% per rail | 1.83% (108.1 mW on the workload) | route-14 | met, an estimate (typical-only macros) |
 | DRC, LVS | the kit's deck finds nothing; LVS clean | 1 M3.S.6 marker; LVS 7 of 7 | route-14 | DRC missed |
-| Hand-off views | GDS, LEF, Liberty SS and FF, netlists, SPEF, SDC for func and shift | see doc/integration.rst | route-13 (`make views`) | written for route-13 |
+| Hand-off views | GDS, LEF, Liberty SS and FF, netlists, SPEF, SDC for func and shift | all 9; `check-views` 27 checks, 0 failures | route-14 (`make views`) | written |
 
 ## Status
 
@@ -87,8 +87,7 @@ Open items:
   section 8.2, and the trials in runs/clock-15.rst.
 - Write buffer macro B ends 36.2 ps and the acknowledge registers 37.2 ps
   from their scheduled offsets (limit 30 ps).
-- The hand-off views and documents (doc/integration.rst, doc/offsets.rst)
-  are still those of route-13; route-14's were not written.
+- The block is not released: release 1.0 waits for closure.
 - The ECO stage's reroute mode is kept but not used, because its router
   round restarted on pins without access points (DRT-1231) in route-10.
 - OpenSTA's slacks drift within a session that has made threshold swaps, so
