@@ -126,7 +126,7 @@ place-1, place-2, place-3                           place-first.rst
 ci-clean-clone                                      section 3 of this file
 cts-stock-trial, cts-trunk-trial-1 and -2           clock-tree-first.rst
 route-1-cts, -grt, -drt, route-2-grt                route-first.rst
-route-3 to route-13 (every stage row)               route-3.rst to route-13.rst
+route-3 to route-14 (every stage row)               route-3.rst to route-14.rst
 offset-trial-1-cts, -grt                            offset-trial-1.rst
 hold-trial-1-cts, -grt, hold-trial-2-cts, -grt      hold-trials.rst
 eco-trial-2                                         eco-trial-2.rst
