@@ -114,7 +114,8 @@ Open items:
   has no liveness property, a RESTART waiting behind a full error record
   queue is not tested, and 64 or more dfi resets between the header a
   RESTART took its count from and its decode would make a stale RESTART
-  look current (accepted).
+  look current (accepted). A RESTART sent while dfi_rst_n is low is tested
+  for resets of 4 to 123 DFI cycles (stale_restart run).
 - Some bench phases of the stale RESTART run were written by the author of
   that RTL change, not independently of it.
 - Read release now starts a codeword only with its whole burst present on
