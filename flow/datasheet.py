@@ -287,11 +287,12 @@ def scan_block(path):
     lockups = {}
     with open(path) as report:
         for line in report:
-            match = re.match(r"(\d+)\s+(\d+)\s+(\d+)\s+(\d+)\s+\(.*\)\s+([0-9.]+)\s*$", line)
+            match = re.match(r"(\d+)\s+(\d+)\s+(\d+)\s+(\d+)\s+\(.*\)\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)\s*$",
+                             line)
             if match:
-                chain, flops, lockup, inversions, length = match.groups()
+                chain, flops, lockup, inversions, length, wire_in, wire_out = match.groups()
                 rows.append([chain, flops, lockup, "true" if int(inversions) % 2 == 0 else "inverted",
-                             number(float(length), 1)])
+                             number(float(length), 1), number(float(wire_in), 1), number(float(wire_out), 1)])
             match = re.match(r"(\d+)\s+lockup\s+(\S+)", line)
             if match:
                 lockups.setdefault(match.group(1), []).append(match.group(2))
@@ -299,8 +300,9 @@ def scan_block(path):
         fail(f"{path} lists no chain")
     text = (f"The following table gives the scan chains of run {RUN} as the stitch traced them "
             f"after the tree stage: flops, lockup latches, the polarity of scan_out against "
-            f"scan_in, and the wire length in um. Chain n runs from scan_in[n] to scan_out[n].\n\n"
-            + table(["Chain", "Flops", "Lockups", "Polarity", "Length"], rows))
+            f"scan_in, the wire length and the port wires at its ends in um. Chain n runs from "
+            f"scan_in[n] to scan_out[n].\n\n"
+            + table(["Chain", "Flops", "Lockups", "Polarity", "Length", "In", "Out"], rows))
     if lockups:
         listed = "; ".join(f"chain {chain}: {', '.join(names)}" for chain, names in lockups.items())
         text += f"\n\nThe lockup latches are {listed}."
