@@ -105,8 +105,13 @@ Open items:
   the shared write data nets run about 90 um around both macros.
 - The clock trunk keeps double spacing at minimum width, because double
   width breaks the kit's width, bend and rectangle rules.
-- flow/clock_taps.tcl repeats a seven-line ancestor walk in two branches of
-  attach_macro_clocks (found by `duplicates`).
+- `duplicates` finds repeated code that was left as it is: a seven-line
+  ancestor walk in two branches of attach_macro_clocks (flow/clock_taps.tcl),
+  25 lines of table writing shared by tests/checks/hold_report.tcl and
+  tests/checks/offset_merge.tcl, the timing session setup of
+  flow/clock_breakdown.tcl beside load_timing in tests/checks/common.tcl, the
+  two module copies of the miter in tests/equiv/regs_equiv.sv, and rule
+  bodies of model/link.m.
 - The block carries no decap cells, because the kit's decap cells draw M1.
 - A RESTART carries the block's 6-bit reset count (design review T1). The
   host's INIT rule rests on the argument in the interface document and on
