@@ -66,7 +66,10 @@ brought dfi_clk's latest sink from 443.8 to 353.5 ps and core_clk's from
 440.3 to 406.6 ps, and added a release path setup miss, a long scan step's
 slew and one M3 spacing marker. The RTL now has the reset count, the
 whole-burst release and the bench cases of design review D1, D2 and T1.
-Later commits change records, documents and signoff/pending only. The run
+Later commits add a bench phase (a RESTART sent during dfi resets of 4 to
+123 cycles, which passes on this RTL and ran in CI but not in route-14's
+sign-off), let the datasheet generator read the chain report's new columns,
+and change records, documents and signoff/pending. The run
 history and the full text of earlier open items are in runs/history.rst.
 
 Open items:
