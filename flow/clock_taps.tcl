@@ -5,6 +5,9 @@
 namespace eval clock_taps {
 
   variable clock_pins {clk wclk rclk}
+  # Each buffered macro clock pin as {pin buffer target ancestors level},
+  # ancestors listing the nets from the nearest leaf up to the root
+  variable macro_taps {}
 
   proc detach_macro_clocks {block} {
     variable clock_pins
@@ -247,6 +250,15 @@ namespace eval clock_taps {
         $in_pin connect [$block findNet $chosen]
         $out_pin connect $out
         $iterm connect $out
+        set ancestors [list $leaf]
+        set net_name $leaf
+        while {[dict get $parents $net_name] ne ""} {
+          set net_name [dict get $parents $net_name]
+          if {[driver_pin [$block findNet $net_name]] eq ""} break
+          lappend ancestors $net_name
+        }
+        variable macro_taps
+        lappend macro_taps [list "$inst_name/$pin_name" $buffer_name $target $ancestors $level]
       } else {
         $iterm connect [$block findNet $chosen]
       }
@@ -256,6 +268,59 @@ namespace eval clock_taps {
     close $file
 
     return $buffers
+  }
+
+  # The buffer's stage is only estimated when a macro's tap is chosen, and
+  # costs more than the leaf's own stage: a macro clock pin loads its
+  # buffer like some fifty register pins. In run route-14 the macro clock
+  # buffers took 44 to 58 ps against about 30 ps for a leaf stage, and the
+  # macros were the latest sinks of both trunk clocks (replay RAM 1 at
+  # 406.6 ps, 55 ps over its tap's target). Each buffered macro pin is
+  # timed here as built, and its buffer's input moves one net up or down
+  # the ancestors of its leaf while that brings the pin's arrival nearer
+  # its target by more than the tolerance; a move that does not is undone.
+  proc settle_macro_clocks {block report tolerance rounds} {
+    variable macro_taps
+    set file [open $report w]
+    puts $file [format "%-56s %-16s %9s %9s %9s %6s %6s" pin buffer target_ps before_ps after_ps level moves]
+    set moved 0
+    set settled {}
+    foreach record $macro_taps {
+      lassign $record pin buffer_name target ancestors level
+      set buffer [$block findInst $buffer_name]
+      set in_pin ""
+      foreach it [$buffer getITerms] {
+        if {[$it isInputSignal]} { set in_pin $it }
+      }
+      set before [arrival $pin]
+      set now $before
+      set moves 0
+      for {set round 0} {$round < $rounds} {incr round} {
+        set error [expr {$now - $target}]
+        if {abs($error) <= $tolerance} break
+        set next [expr {$error > 0 ? $level + 1 : $level - 1}]
+        if {$next < 1 || $next >= [llength $ancestors]} break
+        $in_pin disconnect
+        $in_pin connect [$block findNet [lindex $ancestors $next]]
+        estimate_parasitics -placement
+        set value [arrival $pin]
+        if {abs($value - $target) + $tolerance >= abs($error)} {
+          $in_pin disconnect
+          $in_pin connect [$block findNet [lindex $ancestors $level]]
+          estimate_parasitics -placement
+          break
+        }
+        set level $next
+        set now $value
+        incr moves
+      }
+      if {$moves > 0} { incr moved }
+      lappend settled [list $pin $buffer_name $target $ancestors $level]
+      puts $file [format "%-56s %-16s %9.1f %9.1f %9.1f %6d %6d" $pin $buffer_name $target $before $now $level $moves]
+    }
+    set macro_taps $settled
+    close $file
+    return $moved
   }
 
   # Register clock pins under a net, through the tree's buffers

@@ -128,6 +128,12 @@ export CTS_BALANCE_TOLERANCE_PS := 12
 export CTS_DELAY_CELL        := BUFx4_ASAP7_75t_SL
 # Each macro clock pin gets a buffer of its own beside it (clock_taps.tcl)
 export CTS_MACRO_BUF         := BUFx24_ASAP7_75t_SL
+# and its input moves up or down its leaf's ancestors until the pin's
+# timed arrival is within this tolerance of its target (at most so many
+# moves a pin), since the buffer costs more than the leaf stage it is
+# estimated by (run route-14: 44 to 58 ps against about 30)
+export CTS_MACRO_SETTLE_PS     := 10
+export CTS_MACRO_SETTLE_ROUNDS := 3
 # Run route-5 lost 12 ps of hold from global route to sign-off in func mode
 # (-7.0 ps at FF). Shift mode ended at -15.6 ps (link_rx_data inputs), but
 # its repair does not see func setup: at 25 ps (run route-7, first try) it
@@ -141,8 +147,12 @@ export CTS_MACRO_BUF         := BUFx24_ASAP7_75t_SL
 # path, 11.4 ps below the margin: its capture register sat on the east
 # trunk branch, whose root net the router took around the crowded middle
 # row (24 ps later at FF than placement estimated). 15 ps from then on.
+# Route-14 ended at -0.055 ps at FF on one synchronizer's first stage in
+# shift mode (write_gray_q[0] into u_write_sync.stage1[0]), 15.1 ps below
+# the shift margin; the shift margin is 20 ps from then on, the functional
+# one stays at 15 ps (route-14's func hold ended at +6.4 ps).
 export HOLD_SLACK_MARGIN_PS  := 15
-export SHIFT_HOLD_MARGIN_PS  := 15
+export SHIFT_HOLD_MARGIN_PS  := 20
 export HOLD_BUFFER_PERCENT   := 10
 # Delay cells for hold repair, otherwise barred as weak cells
 export HOLD_CELLS            := HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
@@ -158,6 +168,10 @@ export GRT_LAYER_ADJUSTMENTS := M2 0.50 M3 0.30 M4 0.15 M5 0.15 M6 0.10 M7 0.10
 # route, for the detours of detailed routing
 export GRT_SLEW_MARGIN       := 25
 export GRT_CAP_MARGIN        := 20
+# Repeaters on single-load steps still over the slew limit after repair
+# (grt.tcl), at most this far apart
+export GRT_STEP_CELL         := BUFx4f_ASAP7_75t_SL
+export GRT_STEP_UM           := 40
 # Loads a net may drive before the repair at global route splits it
 # (flow/grt.tcl)
 export GRT_MAX_FANOUT        := 64
@@ -228,9 +242,9 @@ PLACE_SETTINGS     := $(KIT_SETTINGS) PNR_DONT_USE PLACE_DENSITY SETUP_SLACK_MAR
 CTS_SETTINGS       := $(CORNER_SETTINGS) PNR_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
                       MIN_CLK_ROUTING_LAYER CLOCK_RC_LAYER CTS_ROOT_BUF CTS_BUF_LIST CTS_CLUSTER_SIZE \
                       CTS_CLUSTER_DIAMETER CTS_TRUNK_LEVELS CTS_TRUNK_CLOCKS CTS_LOCAL_CLOCKS CTS_TRUNK_BUF \
-                      CTS_GATE_CELL CTS_GATES_ON_TRUNK CTS_TAP_BUF CTS_LOCKUP_RAISE CTS_BALANCE_PERCENTILE CTS_BALANCE_TOLERANCE_PS CTS_DELAY_CELL CTS_MACRO_BUF HOLD_SLACK_MARGIN_PS SHIFT_HOLD_MARGIN_PS HOLD_BUFFER_PERCENT HOLD_CELLS \
+                      CTS_GATE_CELL CTS_GATES_ON_TRUNK CTS_TAP_BUF CTS_LOCKUP_RAISE CTS_BALANCE_PERCENTILE CTS_BALANCE_TOLERANCE_PS CTS_DELAY_CELL CTS_MACRO_BUF CTS_MACRO_SETTLE_PS CTS_MACRO_SETTLE_ROUNDS HOLD_SLACK_MARGIN_PS SHIFT_HOLD_MARGIN_PS HOLD_BUFFER_PERCENT HOLD_CELLS \
                       SETUP_SLACK_MARGIN_PS SCAN_CHAINS SCAN_NO_END
-GRT_SETTINGS       := $(CTS_SETTINGS) GRT_LAYER_ADJUSTMENTS GRT_SLEW_MARGIN GRT_CAP_MARGIN GRT_MAX_FANOUT CONGESTION_ITERATIONS
+GRT_SETTINGS       := $(CTS_SETTINGS) GRT_LAYER_ADJUSTMENTS GRT_SLEW_MARGIN GRT_CAP_MARGIN GRT_STEP_CELL GRT_STEP_UM GRT_MAX_FANOUT CONGESTION_ITERATIONS
 ROUTE_SETTINGS     := $(CORNER_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER ROUTE_THREADS \
                       DROUTE_END_ITER ANTENNA_ROUNDS FILL_CELLS
 ECO_SETTINGS       := $(GRT_SETTINGS) $(ROUTE_SETTINGS) ECO_ENABLE ECO_MODE ECO_SLVT_MAX_PERCENT ECO_VT_KEEP ECO_HOLD_TARGET_PS ECO_SETUP_MARGIN_PS \

@@ -135,6 +135,8 @@ set macro_buffers [clock_taps::attach_macro_clocks $block [concat $macro_pins $r
   $clock_offsets $::env(REPORT_DIR)/macro_clock_taps.rpt $::env(CTS_MACRO_BUF)]
 puts "Macro clock buffers: $macro_buffers"
 estimate_parasitics -placement
+puts "Macro clock buffers moved to settle their pins: [clock_taps::settle_macro_clocks $block \
+  $::env(REPORT_DIR)/macro_clock_settle.rpt $::env(CTS_MACRO_SETTLE_PS) $::env(CTS_MACRO_SETTLE_ROUNDS)]"
 
 puts "Lockup latches raised: [clock_taps::raise_lockups $block scan_lockup_* $::env(CTS_LOCKUP_RAISE)]"
 estimate_parasitics -placement

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/capture.tcl
 read_db $::env(STAGE_IN)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -68,6 +69,130 @@ set_dont_use $::env(HOLD_CELLS)
 global_route -start_incremental
 detailed_placement -max_displacement $reach
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/grt_congestion_timing.rpt
+
+# ----------------------------------------------------------------------------
+# Long single-load steps
+# ----------------------------------------------------------------------------
+# The scan bands step across the macro regions, and repair_design's
+# repeaters for such a step land inside a macro and are legalized away from
+# it: in run route-14 the step into u_read_align.tag_mem[20][3]/SI ran from
+# a repeater moved 25 um down to the bottom row, 484 ps of slew at global
+# route and 488.2 ps in sign-off against 320 ps. Each input pin still over
+# the limit here, alone on its net, gets a chain of repeaters (GRT_STEP_CELL)
+# at most GRT_STEP_UM apart along an L from its driver, each point moved out
+# of any macro (with a halo) to the nearest macro edge.
+proc macro_boxes {block halo} {
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+  return $boxes
+}
+
+proc outside_macros {point boxes core} {
+  lassign $point x y
+  lassign $core cx0 cy0 cx1 cy1
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set moves [list [list [expr {$x0 - $x}] 0] [list [expr {$x1 - $x}] 0] \
+        [list 0 [expr {$y0 - $y}]] [list 0 [expr {$y1 - $y}]]]
+      foreach move [lsort -real -index 0 [lmap m $moves {
+          list [expr {abs([lindex $m 0]) + abs([lindex $m 1])}] {*}$m}]] {
+        set nx [expr {$x + [lindex $move 1]}]
+        set ny [expr {$y + [lindex $move 2]}]
+        if {$nx >= $cx0 && $nx <= $cx1 && $ny >= $cy0 && $ny <= $cy1} {
+          return [list $nx $ny]
+        }
+      }
+    }
+  }
+  return $point
+}
+
+proc slew_pins {} {
+  set found [dict create]
+  foreach corner {ss ff} {
+    set text [capture report_check_types -max_slew -violators -corner $corner]
+    foreach line [split $text "\n"] {
+      if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)} $line -> pin]} {
+        dict set found $pin 1
+      } elseif {[regexp {VIOLATED} $line]} {
+        error "grt: unparsed slew line: $line"
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+proc split_long_steps {block cell step_um report} {
+  set boxes [macro_boxes $block [ord::microns_to_dbu 3.0]]
+  set area  [$block getCoreArea]
+  set core  [list [$area xMin] [$area yMin] [$area xMax] [$area yMax]]
+  set step  [ord::microns_to_dbu $step_um]
+  set file  [open $report w]
+  set added 0
+  foreach name [slew_pins] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+      puts $file "$name: not an input pin, left to repair_design"
+      continue
+    }
+    set net     [get_nets -of_objects $pin]
+    set loads   [get_pins -of_objects $net -filter "direction==input"]
+    set drivers [get_pins -of_objects $net -filter "direction==output"]
+    if {[llength $loads] != 1 || [llength $drivers] != 1} {
+      puts $file "$name: [llength $loads] loads, [llength $drivers] drivers, left to repair_design"
+      continue
+    }
+    set d [[sta::sta_to_db_inst [get_cells -of_objects $drivers]] getLocation]
+    set l [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+    lassign $d dx dy
+    lassign $l lx ly
+    set length [expr {abs($lx - $dx) + abs($ly - $dy)}]
+    set parts  [expr {max(2, int(ceil(double($length) / $step)))}]
+    # Points along the L (across first, then along the load's column),
+    # nearest the load first, each inserted ahead of the previous one
+    set load $pin
+    for {set i [expr {$parts - 1}]} {$i >= 1} {incr i -1} {
+      set at [expr {double($length) * $i / $parts}]
+      set across [expr {abs($lx - $dx)}]
+      if {$at <= $across} {
+        set point [list [expr {$dx + ($lx > $dx ? $at : -$at)}] $dy]
+      } else {
+        set rest [expr {$at - $across}]
+        set point [list $lx [expr {$dy + ($ly > $dy ? $rest : -$rest)}]]
+      }
+      set point [outside_macros $point $boxes $core]
+      set x [ord::dbu_to_microns [expr {int([lindex $point 0])}]]
+      set y [ord::dbu_to_microns [expr {int([lindex $point 1])}]]
+      set new [insert_buffer -buffer_cell $cell -load_pins [list $load] -location [list $x $y] \
+        -buffer_name long_step]
+      set new_net [get_nets -of_objects $load]
+      set new_driver [get_pins -of_objects $new_net -filter "direction==output"]
+      set load [get_pins -of_objects [get_cells -of_objects $new_driver] -filter "direction==input"]
+      puts $file [format "%s: repeater %s at %.1f %.1f um (%d of %d, step %.1f um)" $name \
+        [get_full_name [get_cells -of_objects $new_driver]] $x $y $i [expr {$parts - 1}] \
+        [ord::dbu_to_microns $length]]
+      incr added
+    }
+  }
+  close $file
+  return $added
+}
+
+estimate_parasitics -global_routing
+set step_repeaters [split_long_steps [ord::get_db_block] $::env(GRT_STEP_CELL) $::env(GRT_STEP_UM) \
+  $::env(REPORT_DIR)/grt_long_steps.rpt]
+puts "Repeaters on long single-load steps: $step_repeaters"
+if {$step_repeaters > 0} {
+  global_route -start_incremental
+  detailed_placement -max_displacement {20 10}
+  global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/grt_congestion_steps.rpt
+}
 
 # ----------------------------------------------------------------------------
 # Antennas
