@@ -132,7 +132,7 @@ endef
 
 $(eval $(call stage,cts,$(BUILD)/stitch.odb,flow/cts.tcl flow/clock_taps.tcl flow/clock_trunk.tcl flow/offsets.tcl flow/scan_stitch.tcl,$(CTS_SETTINGS),$(SDC_FUNC)))
 $(eval $(call stage,hold,$(BUILD)/cts.odb,flow/shift_hold.tcl flow/shift_sdc.tcl,$(CTS_SETTINGS),$(SDC_SHIFT)))
-$(eval $(call stage,grt,$(BUILD)/hold.odb,flow/grt.tcl,$(GRT_SETTINGS),$(SDC_FUNC)))
+$(eval $(call stage,grt,$(BUILD)/hold.odb,flow/grt.tcl flow/capture.tcl,$(GRT_SETTINGS),$(SDC_FUNC)))
 $(eval $(call stage,route,$(BUILD)/grt.odb,flow/route.tcl,$(ROUTE_SETTINGS),$(SDC_FUNC)))
 $(eval $(call stage,eco,$(BUILD)/route.odb,flow/eco.tcl flow/extract.tcl flow/eco_shift.tcl flow/capture.tcl flow/vt_swap.tcl flow/shift_sdc.tcl $(SDC_SHIFT),$(ECO_SETTINGS),$(SDC_FUNC)))
 $(eval $(call stage,final,$(BUILD)/eco.odb,flow/final.tcl,$(FINAL_SETTINGS),$(SDC_FUNC)))

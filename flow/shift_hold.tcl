@@ -37,6 +37,35 @@ unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN_PS) \
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 
+# Synchronizer first stages take a larger margin. Their launch and capture
+# registers sit on different trunk clocks, which share only scan_clk in
+# shift mode, and their drift from here to sign-off is the trees' (run
+# route-14: -0.055 ps at FF on u_cmd_path.u_write_sync.stage1[0], 15.1 ps
+# under the 15 ps margin). In func mode these paths are the bounded
+# crossings of the SDC (a period of the capture clock, clock latency
+# ignored), so a delay cell costs them nothing that matters. A 20 ps margin
+# for all shift paths put 7,181 buffers in at this stage against 929 at
+# 15 ps, since most scan steps lie between the two.
+set sync_pins [get_pins -quiet *u_*sync*stage1*/D]
+if {[llength $sync_pins] == 0} {
+  error "shift_hold: no synchronizer first stage found"
+}
+set sync_cells 0
+foreach pin $sync_pins {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  lassign [$inst getLocation] x y
+  for {set i 0} {$i < 3} {incr i} {
+    set slack [get_property $pin slack_min]
+    if {$slack eq "" || $slack eq "INF" || $slack >= $::env(SHIFT_SYNC_HOLD_MARGIN_PS)} break
+    insert_buffer -buffer_cell $::env(SHIFT_SYNC_HOLD_CELL) -load_pins [list $pin] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name sync_hold
+    estimate_parasitics -placement
+    puts [format "shift_hold: delay cell before %s at %.1f ps" [get_full_name $pin] $slack]
+    incr sync_cells
+  }
+}
+puts "shift_hold: [llength $sync_pins] synchronizer first stages, $sync_cells delay cells added"
+
 detailed_placement -max_displacement {100 60}
 check_placement -verbose
 global_connect
