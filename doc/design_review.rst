@@ -50,8 +50,8 @@ R10    minor     Offset change lets a later RD pass an earlier   New offset take
 R11    minor     Reset pointer reaches the other side before     Handshake holds each pointer until the other    bench runs reset_core, reset_dfi
                  its flush                                       side has flushed
 R12    serious   Late offsets push insertion past 350 ps         Early offsets only, nominal tree near 280 ps    check-clocks on route-9's routed database:
-                                                                                                                 447.1 ps, missed (runs/route-9.rst)
-R13    serious   Rotated replay RAM supply stripes parallel to   Trial showed M6 straps fix the supply but a     runs/r13-rotated-ram-trial.rst, then grid
+                                                                                                                 447.1 ps, missed (run route-9)
+R13    serious   Rotated replay RAM supply stripes parallel to   Trial showed M6 straps fix the supply but a     run record r13-rotated-ram-trial, then grid
                  M5 get too few vias                             rotated RAM's pins get no router access, so     and ir of the first full run
                                                                  every macro stands upright
 R14    minor     Even slots only keep one write buffer macro     Rows alternate macros; pool row alternates      bench run writes

@@ -387,7 +387,9 @@ core_rst_n  Link RX beats are dropped. The link       The host's INIT flit. Unti
                                                       not INIT. The block is fenced, so DRAM,
                                                       RD and WR commands are answered with
                                                       error records until the host sends
-                                                      RESTART with the count of its INIT.
+                                                      RESTART with the reset count of the
+                                                      newest block flit (the INIT's count,
+                                                      advanced by any dfi reset since).
 dfi_rst_n   DFI outputs are idle (cs_n high, every    DFI outputs stay idle for the first cycle
             enable low), and DFI read data is         after the reset. The block is fenced until
             ignored.                                  RESTART with the count that the reset

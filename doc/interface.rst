@@ -5,7 +5,7 @@ Leafhopper-LMB interface
 This document gives everything that is seen at the ports and registers of
 ``lmb``: the signals, the flit and command formats, the registers and the
 outcome wherever two requests can meet on one address or resource. A
-testbench can be written from it and from the plan alone.
+testbench can be written from it and from the specification alone.
 
 1 Ports
 ===============================================================================
@@ -39,7 +39,7 @@ scan_out      out   16     Scan chain outputs
 Each reset must be held low for at least 4 cycles of its own clock. The reset
 takes effect on the third rising edge of the clock after the pin falls and
 ends on the third rising edge after the pin rises (two-flop synchronizer plus
-one register), so outputs show their reset values from the fourth edge. Resets are described in section 5 of the plan.
+one register), so outputs show their reset values from the fourth edge. Resets are described in the Leafhopper-LMB specification, section 2.3.
 
 A dfi reset reaches the fence bit (section 3.4) after a fixed number of
 core_clk rising edges. Counted from the fourth dfi_clk rising edge after
@@ -114,7 +114,7 @@ reset and for the first cycle after it.
 
 Read data sampled on or after the third rising edge of dfi_clk after
 dfi_rst_n falls is discarded, and so is read data up to READ_DRAIN cycles
-after the reset handshake has ended (section 2.4 of the plan). A word sampled
+after the reset handshake has ended (specification, section 2.4). A word sampled
 before that edge still belongs to its burst. The first access that the host
 may make after a dfi reset is RESTART followed by RDs, sent at any time from
 the first core_clk cycle after the reset ends, once a block flit has shown the
@@ -247,7 +247,7 @@ Bits         Field       Meaning
 DRAM, RD and WR commands are issued on both DFI ports in the same DFI cycle
 with cs_n = ~cs and the two CA words, and then each port delays its own copy
 by its trained offset. The block does not look inside the CA words. RD also
-starts a read burst and WR a write burst (section 4 of the plan).
+starts a read burst and WR a write burst (specification, section 3.3).
 
 RESTART is not issued to DRAM. It ends the fence when its id equals the
 block's reset count, and is otherwise stale (section 3.4).
@@ -324,8 +324,8 @@ The block sends a CTRL flit when it has no sequenced flit to send and either
 an ack is owed (its ack_seq has advanced, or a duplicate has arrived, since it
 last sent a flit), a NAK is owed, or fence, reset_count, credit or slot_toggle
 has changed since it last sent a flit. The host must follow the same rule for
-its acks, or a lost ack can stall the link (section 4 of the model check
-document). When there is nothing to send link_tx_valid is low.
+its acks, or a lost ack can stall the link (Leafhopper-LMB link models,
+section 3). When there is nothing to send link_tx_valid is low.
 
 3.2 Link initialization
 -------------------------------------------------------------------------------
@@ -419,7 +419,7 @@ cfg reset                           unchanged
 
 A dfi reset advances the count once, however long it lasts. A dfi reset that
 starts before the block has finished the reset handshake of the previous one
-(section 2.4 of the plan) shares that one's advance, so two resets in quick
+(specification, section 2.4) shares that one's advance, so two resets in quick
 succession can advance the count by one. The block decodes no command until
 the handshake has finished, so no RESTART can be decoded between two resets
 that share an advance. The host must therefore follow the count in the
@@ -501,7 +501,7 @@ An offset change in traffic                             Takes effect when that p
 Two commands meeting in one DFI cycle                   Cannot happen: spacing is at least 1
 WR issued within 6 DFI cycles of the previous WR        The later WR waits until 6 cycles have passed
 AXI access in the cycle after cfg reset ends            Accepted only once the register file has been
-                                                        restored (section 5 of the plan)
+                                                        restored (specification, 2.3)    
 A dfi reset inside a read burst (any beat, either       READ_ERROR for that read, in its place in the read order;
 port)                                                   never DATA with the beats that arrived
 A dfi reset after a read's bursts have arrived          DATA with its data if release had started the codeword,
@@ -531,7 +531,9 @@ read 0. Byte strobes select the bytes written. Counters are 16 bits, saturate
 at 0xFFFF, and clear when written with any value. A record counter counts each
 error record once when it is first sent, not its replays. The clock
 column tells which clock domain uses the value. For core and dfi registers
-the domain keeps a working copy, and AXI reads return the working copy.
+the domain keeps a working copy, and AXI reads return the working copy
+except while that domain is in reset, when they return the register file's
+value.
 
 =======  ================  ======  =====  ========  ===================================================
 Offset   Name              Access  Clock  Reset     Fields

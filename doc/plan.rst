@@ -666,7 +666,7 @@ buses. Port 0's queue RFs sit at the west end against the south edge and port
 1's at the east end, each near its read data pins. The two write buffer macros
 sit at mid-length against the south edge, between the two write FIFOs. The
 replay RAMs belong to the TX half. A fakeram_256x128 is 84 um tall. The R13
-trial (runs/r13-rotated-ram-trial.rst) showed that a RAM turned on its side
+trial (run record r13-rotated-ram-trial) showed that a RAM turned on its side
 (R90) gets its supply through M6 straps and stacked M4 to M6 vias, but that
 the router finds no access point on its M4 pins once they face north or
 south. The replay RAMs therefore stand upright in the TX half whatever the
@@ -729,7 +729,7 @@ levels above its leaf.
 
 The following table gives the core_clk register arrivals at SS, with
 placement parasitics, of the trials that chose this structure
-(runs/clock-tree-first.rst).
+(run record clock-tree-first).
 
 =============================================  ==============================
 Tree                                           core_clk arrivals (ps)
@@ -748,7 +748,7 @@ port to the latest sink. Routing and extraction added 21 to 55 ps to the
 tree stage's figures in run route-13, so the tree stage must end at 310 ps
 or less at the latest sink. The following table gives the budget of each
 clock at the tree stage, without the derate but for its own row, against the
-route-13 breakdown of its extracted database (runs/clock-latency-13.rst,
+route-13 breakdown of its extracted database (run record clock-latency-13,
 latest sink, derate included in each stage).
 
 ========================  ========  ========  ==========================
@@ -767,10 +767,12 @@ Total                     280       264       440.3 / 443.8
 The trunk is the largest gap. Two levels of BUFx24 with 80 to 95 um of
 upper-layer wire each reach the taps in about 70 ps, but in route-13 the
 router took the root nets around the crowded middle row. Balancing each
-clock on its own takes dfi_clk's balance cells off (runs/clock-15.rst).
+clock on its own takes dfi_clk's balance cells off (clock trials 15, section 3).
 In run route-14 the latest sinks were macro clock pins at 406.6 ps
 (core_clk) and 353.5 ps (dfi_clk): the level-1 trunk wire still took 30 to
-46 ps, and each macro's own clock buffer 44 to 58 ps (runs/route-14.rst).
+46 ps, and each macro's own clock buffer 44 to 58 ps (run record route-14,
+section 5). From run route-15 on, each macro clock buffer's tap is settled
+on the pin's timed arrival at the tree stage (trials 15, section 2).
 
 8.3 Macro clocks and offsets
 -------------------------------------------------------------------------------
@@ -796,6 +798,8 @@ side and the write buffer macros. The offsets in use are write buffer macro
 A (-50 ps, for the hold of its write data and address) and, from run
 route-5, the link TX acknowledge registers (-80 ps), which launch the worst
 path of run route-3 into the port 0 queue RFs' read enables. From run
+route-15, the link TX next sequence registers (next_seq_q, -80 ps) launch
+the same path, which missed by 38.9 ps in run route-14. From run
 route-7, write buffer macro B hangs at its nearest leaf (0 ps): its pins face
 east, away from the write data, whose nets reach them around both macros, so
 its inputs need setup time rather than hold time.
@@ -842,7 +846,7 @@ traces each chain from scan_in to scan_out and fails on a broken, unbalanced
 or wrongly ended chain, and the shift simulation (tests/scan/run.sh) shifts
 patterns through every chain of the final netlist at 10 ns. The SI pins keep
 their hold checks in functional mode, and most of the hold buffers sat on the
-scan paths between local clock trees (runs/route-first.rst; in run route-3,
+scan paths between local clock trees (run record route-first; in run route-3,
 6,400 of the tree stage's 7,538 hold buffers, each on a step between two
 leaf nets). Once the trees are built, the clock-tree stage therefore
 reorders each chain by leaf net: every run of flops between lockups keeps

@@ -47,7 +47,7 @@ The bench, coverage and mutant figures were measured again in the full run
 2 Pictures
 ===============================================================================
 
-The picture in the README is run route-13 after detailed routing, drawn by
+The picture in the README is the latest run after detailed routing, drawn by
 flow/picture.py from the final DEF (``make picture-final``) with its wires.
 It shows the queue RFs at both ends of the south edge, the write buffer
 macros at mid-length, the replay RAMs upright in the TX half and the pins in
@@ -142,11 +142,14 @@ scan-bands-hold                                     scan-bands.rst
 The rows of checks and simulations (crossings, model, mutants, write lead)
 have no stage, slack or area figures.
 
-6 Open items in full
+6 Open items after run route-13
 ===============================================================================
 
-The README lists every open item in a sentence or two. The following gives
-each with the figures and history that led to it.
+The following gives the open items as they stood after run route-13, with
+the figures and history that led to them. Several were closed later (the
+scan_in setup miss, the dfi1 port hold miss, the reset count, the cut
+burst, the write FIFO margin and two of the four mutants). The current list
+is in the README and signoff/pending.
 
 Func setup misses by 7.2 ps at SS on one path (route-13): scan_in[13] into
 chain 13's first flop, u_read_align.g_capture[1].in_data_q[60]/SI, 338 um

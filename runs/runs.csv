@@ -73,3 +73,6 @@ route-14-cts,clock tree (clean checkout of 5ddc878; balance per clock; gates on 
 route-14-grt,global route (after repair),-113.3,-261.2,14.3,0,,
 route-14-drt,detailed route (passes 0 to 7; clean),,,,0,0,
 route-14-final,final (ECO with threshold swaps; signoff full run),-38.9,-113.2,-0.055,0,1,13253
+trial-15-0-hold,hold stage (shift margin 20 ps; 7181 hold buffers; stopped in global route),,,,,,
+trial-15-a-cts,clock tree (route-14 stitch; next_seq_q -80 ps; macro buffers settled),4.0,0.0,8.0,,,
+trial-15-a-grt,global route (after repair; repeaters on 2 long steps),-65.7,-228.1,7.9,0,,
