@@ -16,7 +16,8 @@ flow of commit 5ddc878, taken from a clean checkout to GDS). It is not signed
 off: the misses that stand are listed in section 9. Every figure in this
 document belongs to run route-14, and each generated block names its run.
 The blocks between the ``begin generated`` and ``end generated`` markers are
-written by ``make datasheet`` (section 7.2) and must not be edited by hand.
+written by ``make handoff-docs``, which runs the datasheet generator
+(section 7.2), and must not be edited by hand.
 
 2 Abstract
 ===============================================================================

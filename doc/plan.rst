@@ -817,7 +817,7 @@ Full scan in 16 chains balanced to within one flop, stitched by location, with
 scan_in and scan_out on the west edge. Plain flops are swapped for SDFH scan
 flops by an odb script. A chain that crosses a clock domain gets a lockup
 latch, and no chain ends on a synchronizer's first stage, a reset
-synchronizer or a register with an early clock offset (8.2). Macros are not
+synchronizer or a register with an early clock offset (8.3). Macros are not
 in the chains.
 
 The chains are stitched after placement (flow/scan_stitch.tcl). Each chain
@@ -828,17 +828,17 @@ starts on core_clk flops, and each band of dfi_clk flops is entered from a
 short run of core_clk flops beside its head, behind a lockup latch. The
 cfg_clk registers at the east end sit at the turn of one core_clk chain
 between two lockup latches, and the chains take their port pairs in order of
-height. The following table gives the result for the current RTL.
+height. The following table gives the result for the current RTL, from the
+stitch report of run route-15.
 
 ==========================  =====================================================
 Figure                      Value
 ==========================  =====================================================
-Scan flops                  13,941 (core_clk 10,766, dfi_clk 3,042, cfg_clk 133)
-Flops per chain             871 or 872
-Lockup latches              6 (DLLx1, core to dfi in chains 0, 4, 5 and 6,
-                            core to cfg and back in chain 15)
-Longest scan port wire      179 um (Manhattan, scan_out[0] from a dfi_clk flop)
-Chain output polarity       true for chains of 872 flops, inverted for 871
+Scan flops                  13,967 in the chains
+Flops per chain             872 (chain 11) or 873
+Lockup latches              6 (DLLx1), one each in chains 3 to 6, two in chain 14
+Longest scan port wire      155.1 um (Manhattan, scan_in[8] to its first flop)
+Chain output polarity       true for the chain of 872 flops, inverted for 873
 ==========================  =====================================================
 
 Because SDFH has only QN, every flop inverts its chain. The stitch script
