@@ -14,7 +14,8 @@ stage databases), before any change.
   315.5 ps. The paths into next_seq_q had 200 ps or more of slack at SS and
   the paths out of it to the link TX beat registers 19 ps or more, so an
   early launch clock costs nothing there. The acknowledge registers, which
-  launch the same release path, already have a -80 ps offset.
+  launch the same release path, already have a -80 ps target (route-14
+  measured them 43.6 ps before the mean).
 - Slew, 488.2 ps at SS on u_read_align.tag_mem[20][3]/SI: the scan step
   from u_write_buffer.prev_row[234] runs through two repeaters that
   repair_design put in at global route; the second (wire20498) stands at
