@@ -270,3 +270,35 @@ running one on an older database rebuilds the flow up to it.
 
 The protocol models ran beside the link RTL rather than before it. The one
 fault they found (no repeated ack) was fixed in the RTL afterwards.
+
+7 Known limits of the flow
+===============================================================================
+
+The following notes were moved here from the README's open items, because
+they describe how the flow works around a tool or a kit rather than a miss of
+the block. Each still holds for run route-15.
+
+- The ECO stage's reroute mode is kept but not used, because its router
+  round restarted on pins without access points (DRT-1231) in route-10.
+- OpenSTA's slacks drift within a session that has made threshold swaps, so
+  the ECO stage reads its results in new sessions.
+- The shift repair guards func setup by an estimate of each swap's cost at
+  SS, which the final stage and sign-off check.
+- The hold and ECO stages read the shift SDC with the case analysis on
+  scan_en skipped, because the kit's clock gate stops the clock in OpenSTA
+  with SE held at 1.
+- The func session's hold repair of shift items measures func-mode delay,
+  and the shift sessions repair what it leaves.
+- Write FIFO 1's local clock roots stand close together. Route-11 left 28
+  markers there, and route-12 to route-14 routed clean after passes 6 and 7.
+- Setup into write buffer macro B depends on the threshold swaps, because
+  the shared write data nets run about 90 um around both macros.
+- The clock trunk keeps double spacing at minimum width, because double
+  width breaks the kit's width, bend and rectangle rules.
+- The block carries no decap cells, because the kit's decap cells draw M1.
+- An own check on an older database rebuilds the flow up to it.
+- The protocol models ran beside the link RTL rather than before it.
+- The stitch's list of registers that may not end a chain (SCAN_NO_END in
+  flow/scan.mk) names the acknowledge registers but not the next sequence
+  registers, which take an early offset from route-15 on. No chain of
+  route-15 ends on them (its stitch report), but the list does not enforce it.

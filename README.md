@@ -7,9 +7,9 @@ through DFI 5.0, with a codeword of 128 bytes plus 32 check bytes split across
 both ports in one BL16 burst. It is one flat block in ASAP7 at 1.0 GHz with
 four clocks (core_clk, dfi_clk, cfg_clk, scan_clk), about 72,000 cells and 10
 SRAM macros, implemented with the team's own Yosys and OpenROAD Tcl. The
-specification is doc/plan.rst, the ports and registers are in
-doc/interface.rst, and chip integration takes doc/integration.rst and
-doc/offsets.rst with the views.
+documents in doc/ are the specification, the interface, the design review,
+the link models, and for chip integration the integration datasheet and the
+scheduled offset table, which go with the hand-off views.
 
 ![lmb after detailed routing](doc/images/lmb_route.png)
 
