@@ -11,10 +11,11 @@ on its south edge, and it is one flat ASAP7 block with four clocks and ten
 SRAM macros. Its ports, formats and registers are specified in the interface
 document, and its structure in the specification.
 
-The block is handed over from its best routed database, run route-14 (the
-flow of commit 5ddc878, taken from a clean checkout to GDS). It is not signed
-off: the misses that stand are listed in section 9. Every figure in this
-document belongs to run route-14, and each generated block names its run.
+The block is handed over as release 1.0 from its best routed database, run
+route-15 (the flow of commit fad8116, taken from a clean checkout to GDS). It
+is not signed off: the misses that stand are listed in section 9. Every
+figure in this document belongs to run route-15, and each generated block
+names its run.
 The blocks between the ``begin generated`` and ``end generated`` markers are
 written by ``make handoff-docs``, which runs the datasheet generator
 (section 7.2), and must not be edited by hand.
@@ -27,7 +28,7 @@ written by ``make handoff-docs``, which runs the datasheet generator
 
 .. begin generated: outline
 
-The abstract of run route-14 is 371.52 x 94.5 um (35108.6 um2) with its origin
+The abstract of run route-15 is 371.52 x 94.5 um (35108.6 um2) with its origin
 at the south-west corner. It blocks M1, M2, M3, M4, M5, M6, M7 over the whole
 outline, so a route of the top that crosses the block must use the layers above
 M7.
@@ -50,7 +51,7 @@ pins on M4, each on its layer's track grid.
 
 .. begin generated: pins
 
-The following table gives the signal pins of run route-14's abstract by
+The following table gives the signal pins of run route-15's abstract by
 interface: the edge they lie on, their layer, the pitch between neighbouring
 pins (the most common, with the least in parentheses where it differs) and the
 span along the edge (from the west or south corner), in um. There are 1375
@@ -89,7 +90,7 @@ every one of them.
 
 .. begin generated: supply
 
-The following table gives the supply pins of run route-14's abstract. Each is a
+The following table gives the supply pins of run route-15's abstract. Each is a
 set of vertical straps, in um (the first strap's centre from the west edge).
 
 ===  ======  =====  ======  =====  =====  =====  ======
@@ -114,7 +115,7 @@ fakeregfile_128x64  3
 
 .. begin generated: ir
 
-The following table gives the static IR drop of run route-14 from sign-off,
+The following table gives the static IR drop of run route-15 from sign-off,
 with ideal supplies at the M7 pin straps and the power of the workload test at
 TT.
 
@@ -125,7 +126,7 @@ VDD   1.83    3        12.8  u_read_align.g_port_rf[1].g_rf[0].u_rf.u_macro  pas
 VSS   1.02    3        7.2   clock_macro_13                                  pass
 ====  ======  =======  ====  ==============================================  =======
 
-The power was 108.1 mW (the run test=workload, mode func, corner TT), of which
+The power was 108.2 mW (the run test=workload, mode func, corner TT), of which
 the macros drew 80.7 mW. The macros have typical-only timing and power views,
 so both figures are estimates.
 
@@ -165,16 +166,16 @@ and at FF.
 
 .. begin generated: clocks
 
-The following table gives the insertion delay of each clock of run route-14,
+The following table gives the insertion delay of each clock of run route-15,
 from its port to the earliest sink, the mean register sink and the latest sink,
 in ps.
 
 ========  ======  =======  ======  ======  =======  ======  =========  ==========
 Clock     Min SS  Mean SS  Max SS  Min FF  Mean FF  Max FF  Registers  Macro pins
 ========  ======  =======  ======  ======  =======  ======  =========  ==========
-cfg_clk   315.5   335.5    338.2   177.9   214.1    217.2   134        0
-core_clk  317.1   360.8    406.6   218.1   255.6    288.1   10797      10
-dfi_clk   312.7   326.1    353.5   220.5   235.0    253.6   3042       6
+cfg_clk   315.9   336.7    340.3   178.2   215.4    219.6   134        0
+core_clk  296.4   365.5    398.9   207.4   259.7    287.1   10797      10
+dfi_clk   301.1   318.0    347.3   208.8   226.3    257.0   3042       6
 ========  ======  =======  ======  ======  =======  ======  =========  ==========
 
 The following table names the earliest and the latest sink of each clock at SS.
@@ -183,14 +184,14 @@ The following table names the earliest and the latest sink of each clock at SS.
 Clock     Earliest sink                                       Latest sink
 ========  ==================================================  ===================================================
 cfg_clk   scan_lockup_14_5/CLK                                u_regs.write_addr_q[5]$_DFFE_PP_/CLK
-core_clk  u_link_tx.acked_seq_q[1]$_SDFFE_PP1P_/CLK           u_link_tx.g_replay_ram[1].u_ram.u_macro/clk
-dfi_clk   u_read_align.g_capture[0].beat_q[35]$_DFFE_PP_/CLK  u_read_align.g_port_rf[0].g_rf[0].u_rf.u_macro/wclk
+core_clk  u_write_buffer.u_sram_a.u_macro/clk                 u_link_tx.beat_q[75]$_SDFFCE_PP0P_/CLK
+dfi_clk   u_read_align.g_capture[0].beat_q[35]$_DFFE_PP_/CLK  u_cmd_path.g_port[1].beat_delay1_q[133]$_DFF_P_/CLK
 ========  ==================================================  ===================================================
 
 .. end generated: clocks
 
 The specification bounds the latest sink of core_clk and dfi_clk at 350 ps at
-SS, and run route-14 misses that bound (section 9). The PHYs budget their
+SS. In run route-15 dfi_clk meets it and core_clk misses it (section 9). The PHYs budget their
 datapaths on these figures, so the top must take them from this table rather
 than from the bound.
 
@@ -281,25 +282,25 @@ scan_mode and scan_en are held at 1.
 
 .. begin generated: skew
 
-The following table gives sign-off's port register figures of run route-14: the
+The following table gives sign-off's port register figures of run route-15: the
 mean clock arrival at the port registers, from which the port budgets count,
 and the largest distance of one of them from that mean, in ps.
 
 =====  ======  ========  =========  =====  ================  =====  =======
 Mode   Corner  Clock     Registers  Mean   Largest distance  Limit  Verdict
 =====  ======  ========  =========  =====  ================  =====  =======
-func   SS      core_clk  544        334.4  35.2              50     pass
-func   SS      cfg_clk   63         313.6  2.6               100    pass
-func   SS      dfi_clk   712        304.1  16.7              50     pass
-func   TT      core_clk  544        269.9  28.6              50     pass
-func   TT      cfg_clk   63         240.7  2.6               100    pass
-func   TT      dfi_clk   712        248.4  15.8              50     pass
-func   FF      core_clk  544        236.8  25.1              50     pass
-func   FF      cfg_clk   63         200.8  2.7               100    pass
-func   FF      dfi_clk   712        219.7  16.4              50     pass
-shift  SS      scan_clk  1326       501.9  120.3             500    pass
-shift  TT      scan_clk  1326       403.6  77.1              500    pass
-shift  FF      scan_clk  1326       350    51.2              500    pass
+func   SS      core_clk  544        339    31.4              50     pass
+func   SS      cfg_clk   63         315    4                 100    pass
+func   SS      dfi_clk   712        296.4  26.7              50     pass
+func   TT      core_clk  544        274.2  26.2              50     pass
+func   TT      cfg_clk   63         242    4.1               100    pass
+func   TT      dfi_clk   712        240.5  27                50     pass
+func   FF      core_clk  544        240.9  23.8              50     pass
+func   FF      cfg_clk   63         202.1  4.4               100    pass
+func   FF      dfi_clk   712        211.5  27.8              50     pass
+shift  SS      scan_clk  1326       479.2  98.7              500    pass
+shift  TT      scan_clk  1326       382.7  62.5              500    pass
+shift  FF      scan_clk  1326       331    41                500    pass
 =====  ======  ========  =========  =====  ================  =====  =======
 
 .. end generated: skew
@@ -309,58 +310,60 @@ shift  FF      scan_clk  1326       350    51.2              500    pass
 
 .. begin generated: slack
 
-The following table gives the worst slack of run route-14 from sign-off, by
+The following table gives the worst slack of run route-15 from sign-off, by
 mode, corner and kind, in ps, with extracted parasitics and 5% OCV.
 
-=====  ======  ============  ======  =======  ==========================================================
+=====  ======  ============  ======  =======  ===========================================================
 Mode   Corner  Kind          Slack   Verdict  Worst path
-=====  ======  ============  ======  =======  ==========================================================
-func   SS      setup         -38.9   fail     u_link_tx.next_seq_q[3]$_SDFFE_PP0P_/QN to
+=====  ======  ============  ======  =======  ===========================================================
+func   SS      setup         -33.5   fail     u_link_rx.peer_ack_seq[1]$_DFFE_PP_/QN to
                                               u_read_align.g_port_rf[0].g_rf[0].u_rf.u_macro/ren_in
-func   SS      output setup  80.5    pass     u_cmd_path.dfi1_address[13]$_SDFFE_PP0P_/QN to
+func   SS      output setup  66.4    pass     u_cmd_path.dfi1_address[13]$_SDFFE_PP0P_/QN to
                                               dfi1_address[13]
-func   SS      hold          35.5    pass     u_write_buffer.read_step[1]$_SDFFE_PP0P_/QN to
-                                              u_write_buffer.read_step[2]$_SDFFE_PP0P_/SI
-func   SS      output hold   87.9    pass     u_link_rx.g_stage[0].g_beat[1].beat_q[106]$_DFF_P_/QN to
+func   SS      hold          31.3    pass     u_link_tx.next_seq_q[0]$_SDFFE_PP0P_/QN to
+                                              u_link_tx.link_tx_data[213]$_DFFE_PP_/SI
+func   SS      output hold   87.6    pass     u_link_rx.g_stage[0].g_beat[1].beat_q[106]$_DFF_P_/QN to
                                               scan_out[12]
-func   TT      setup         180.7   pass     u_link_tx.next_seq_q[3]$_SDFFE_PP0P_/QN to
+func   TT      setup         191.1   pass     u_link_rx.peer_ack_seq[1]$_DFFE_PP_/QN to
                                               u_read_align.g_port_rf[0].g_rf[0].u_rf.u_macro/ren_in
-func   TT      output setup  214     pass     u_cmd_path.dfi1_address[13]$_SDFFE_PP0P_/QN to
+func   TT      output setup  200.8   pass     u_cmd_path.dfi1_address[13]$_SDFFE_PP0P_/QN to
                                               dfi1_address[13]
-func   TT      hold          21.6    pass     u_write_buffer.read_step[1]$_SDFFE_PP0P_/QN to
-                                              u_write_buffer.read_step[2]$_SDFFE_PP0P_/SI
-func   TT      output hold   60.4    pass     u_link_rx.g_stage[0].g_beat[1].beat_q[106]$_DFF_P_/QN to
+func   TT      hold          21.4    pass     u_cmd_path.dfi0_wrdata[9]$_DFF_P_/QN to
+                                              u_cmd_path.g_port[0].beat_delay1_q[81]$_DFF_P_/SI
+func   TT      output hold   63.2    pass     u_link_rx.g_stage[0].g_beat[1].beat_q[106]$_DFF_P_/QN to
                                               scan_out[12]
-func   FF      output setup  275     pass     u_cmd_path.dfi1_wrdata[151]$_DFF_P_/QN to dfi1_wrdata[151]
-func   FF      setup         297.7   pass     link_rx_data[20] to u_link_rx.in_data[20]$_DFF_P_/D
-func   FF      hold          6.4     pass     u_cmd_path.decode_cmd_q[32]$_DFFE_PP_/QN to
-                                              u_cmd_path.fifo_entry[253]$_DFF_P_/D
-func   FF      output hold   45.2    pass     u_cmd_path.dfi1_rddata_en[0]$_SDFF_PP0_/QN to
-                                              dfi1_rddata_en[0]
-shift  SS      setup         4289.8  pass     scan_lockup_14_5/Q to
-                                              u_regs.cfg_replay_timeout[6]$_DFFE_PP_/SI
-shift  SS      output setup  5556.4  pass     u_cmd_path.dfi1_address[13]$_SDFFE_PP0P_/QN to
+func   FF      output setup  274.1   pass     u_cmd_path.dfi1_address[13]$_SDFFE_PP0P_/QN to
                                               dfi1_address[13]
-shift  SS      hold          35.5    pass     u_write_buffer.read_step[1]$_SDFFE_PP0P_/QN to
-                                              u_write_buffer.read_step[2]$_SDFFE_PP0P_/SI
-shift  SS      output hold   78.4    pass     u_cmd_path.dfi1_rddata_en[0]$_SDFF_PP0_/QN to
-                                              dfi1_rddata_en[0]
-shift  TT      setup         4528.4  pass     scan_lockup_14_5/Q to
+func   FF      setup         279.4   pass     u_write_buffer.read_step[1]$_SDFFE_PP0P_/QN to
+                                              u_write_buffer.u_sram_b.u_macro/wd_in[113]
+func   FF      hold          5.8     pass     u_write_buffer.read_active$_SDFFE_PP0P_/QN to
+                                              u_write_buffer.u_sram_b.u_macro/ce_in
+func   FF      output hold   42.5    pass     u_link_tx.link_tx_data[86]$_DFFE_PP_/QN to link_tx_data[86]
+shift  SS      setup         4301.8  pass     scan_lockup_14_5/Q to
                                               u_regs.cfg_replay_timeout[6]$_DFFE_PP_/SI
-shift  TT      output setup  5681.6  pass     u_cmd_path.dfi1_address[13]$_SDFFE_PP0P_/QN to
+shift  SS      output setup  5552.6  pass     u_cmd_path.dfi1_address[13]$_SDFFE_PP0P_/QN to
                                               dfi1_address[13]
-shift  TT      hold          19.4    pass     u_write_fifo0.write_gray_q[1]$_SDFFCE_PP1P_/QN to
-                                              u_write_fifo0.u_write_sync.stage1[1]$_DFF_P_/D
-shift  TT      output hold   50.6    pass     u_cmd_path.dfi1_rddata_en[0]$_SDFF_PP0_/QN to
+shift  SS      hold          31.3    pass     u_link_tx.next_seq_q[0]$_SDFFE_PP0P_/QN to
+                                              u_link_tx.link_tx_data[213]$_DFFE_PP_/SI
+shift  SS      output hold   79      pass     u_cmd_path.dfi1_rddata_en[0]$_SDFF_PP0_/QN to
                                               dfi1_rddata_en[0]
-shift  FF      setup         4657.5  pass     scan_lockup_14_5/Q to
+shift  TT      setup         4537    pass     scan_lockup_14_5/Q to
                                               u_regs.cfg_replay_timeout[6]$_DFFE_PP_/SI
-shift  FF      output setup  5742.1  pass     u_cmd_path.dfi1_wrdata[151]$_DFF_P_/QN to dfi1_wrdata[151]
-shift  FF      hold          -0.1    fail     u_cmd_path.write_gray_q[0]$_SDFFCE_PP0P_/QN to
-                                              u_cmd_path.u_write_sync.stage1[0]$_DFF_P_/D
-shift  FF      output hold   36.1    pass     u_cmd_path.dfi1_rddata_en[0]$_SDFF_PP0_/QN to
-                                              dfi1_rddata_en[0]
-=====  ======  ============  ======  =======  ==========================================================
+shift  TT      output setup  5680    pass     u_cmd_path.dfi1_address[13]$_SDFFE_PP0P_/QN to
+                                              dfi1_address[13]
+shift  TT      hold          16.8    pass     scan_in[8] to
+                                              u_write_fifo0.g_entry[0].entry_q[33]$_DFF_P_/SI
+shift  TT      output hold   49.5    pass     u_cmd_path.dfi0_rddata_en[0]$_SDFF_PP0_/QN to
+                                              dfi0_rddata_en[0]
+shift  FF      setup         4663.9  pass     scan_lockup_14_5/Q to
+                                              u_regs.cfg_replay_timeout[6]$_DFFE_PP_/SI
+shift  FF      output setup  5747.8  pass     u_cmd_path.dfi1_address[13]$_SDFFE_PP0P_/QN to
+                                              dfi1_address[13]
+shift  FF      hold          3.7     pass     scan_in[8] to
+                                              u_write_fifo0.g_entry[0].entry_q[33]$_DFF_P_/SI
+shift  FF      output hold   30.6    pass     u_cmd_path.dfi0_rddata_en[0]$_SDFF_PP0_/QN to
+                                              dfi0_rddata_en[0]
+=====  ======  ============  ======  =======  ===========================================================
 
 .. end generated: slack
 
@@ -429,7 +432,7 @@ macros are not in the chains. The chains of a run are traced in its reports
 
 .. begin generated: scan
 
-The following table gives the scan chains of run route-14 as the stitch traced
+The following table gives the scan chains of run route-15 as the stitch traced
 them after the tree stage: flops, lockup latches, the polarity of scan_out
 against scan_in, the wire length and the port wires at its ends in um. Chain n
 runs from scan_in[n] to scan_out[n].
@@ -437,22 +440,22 @@ runs from scan_in[n] to scan_out[n].
 =====  =====  =======  ========  ======  =====  =====
 Chain  Flops  Lockups  Polarity  Length  In     Out
 =====  =====  =======  ========  ======  =====  =====
-0      873    0        inverted  3543.6  38.9   30.4
-1      873    0        inverted  3334.9  44.1   23.5
-2      873    0        inverted  3642.3  69     18.6
+0      873    0        inverted  3547.3  38.9   30.4
+1      873    0        inverted  3333.2  44.1   23.5
+2      873    0        inverted  3645.9  69     18.6
 3      873    1        inverted  2827.8  150.4  150.6
 4      873    1        inverted  2690.8  154.2  127.7
 5      873    1        inverted  2160.2  109.7  81.3
 6      873    1        inverted  2810.3  112.1  63
-7      873    0        inverted  3585.5  49.9   18.3
-8      873    0        inverted  2985.5  155.1  107.7
-9      873    0        inverted  3026.6  137.6  80.2
-10     873    0        inverted  3325    21.1   53.5
-11     872    0        true      2605.4  19.7   59.9
-12     873    0        inverted  3540.2  60.3   13.8
-13     873    0        inverted  3329.7  98.4   26
-14     873    2        inverted  3314.4  31.6   35.3
-15     873    0        inverted  3474.4  26.4   43.8
+7      873    0        inverted  3585.8  49.9   18.3
+8      873    0        inverted  2932.4  155.1  107.7
+9      873    0        inverted  3027.9  137.6  80.2
+10     873    0        inverted  3313    21.1   53.5
+11     872    0        true      2587.5  19.7   59.9
+12     873    0        inverted  3534.4  60.3   13.8
+13     873    0        inverted  3314.8  98.4   26
+14     873    2        inverted  3312    31.6   35.3
+15     873    0        inverted  3462.8  26.4   43.8
 =====  =====  =======  ========  ======  =====  =====
 
 The lockup latches are chain 3: scan_lockup_3_0; chain 4: scan_lockup_4_1;
@@ -464,7 +467,7 @@ scan_lockup_14_5.
 Every SDFH flop has only an inverted output, so every flop inverts its chain,
 and the polarity column gives what a pattern sees at scan_out. The shift
 simulation (``make check-scan``) shifted patterns through every chain of run
-route-14's final netlist at 10 ns.
+route-15's final netlist at 10 ns.
 
 7 Hand-off views
 ===============================================================================
@@ -495,7 +498,7 @@ model is written from its own corner alone, in a session of its own, so that
 no arc of one corner is taken into the other. Both models are of the
 functional mode, and the shift mode is covered by the netlist with its SDC.
 The macros are the kit's fakeram models, with typical-only timing, so every
-timing figure that passes through a macro is an estimate. For run route-14,
+timing figure that passes through a macro is an estimate. For run route-15,
 ``make check-views`` ran 27 checks on the views with no failure.
 
 7.2 Documents
@@ -520,12 +523,15 @@ Target                  Writes                                           Generat
 Hold repair runs in the tree stage (functional mode at both corners), in the
 hold stage (shift mode) and after global routing. Its buffers are named
 ``hold<N>``, and those of the ECO stage's reroute mode ``eco_hold<N>``. The
-ECO stage of run route-14 swapped threshold flavours only and added no cell.
+hold stage also puts delay cells (``sync_hold<N>``) ahead of synchronizer
+first stages under a 30 ps shift hold margin, and global route puts
+repeaters (``long_step<N>``) on long single-load steps. The ECO stage of run
+route-15 swapped threshold flavours only and added no cell.
 
 .. begin generated: hold
 
-The hold buffers of run route-14 take 851.7 um2, 6.43% of the 13253.2 um2 of
-standard cells (limit 10%). There are 8350 of them, every one named by its
+The hold buffers of run route-15 take 856.6 um2, 6.46% of the 13265.4 um2 of
+standard cells (limit 10%). There are 8395 of them, every one named by its
 repair (hold[0-9]* eco_hold*).
 
 The following table gives them by the stage that inserted them. The log column
@@ -536,12 +542,12 @@ those of them left in the final database.
 ==============  ====  ===============  ========  ========  ==========
 Stage           Log   New in database  In final  Area um2  % of cells
 ==============  ====  ===============  ========  ========  ==========
-tree stage      6973  6973             6973      711.5     5.37
-hold stage      929   929              928       94.7      0.71
-global route    194   449              449       45.5      0.34
+tree stage      6822  6822             6822      696.1     5.25
+hold stage      959   959              958       97.7      0.74
+global route    1     615              615       62.8      0.47
 detailed route  0     0                0         0.0       0.00
 ECO stage       0     0                0         0.0       0.00
-total                                  8350      851.7     6.43
+total                                  8395      856.6     6.46
 ==============  ====  ===============  ========  ========  ==========
 
 The following table gives them by the paths they sit on, found from the timing
@@ -553,17 +559,17 @@ core_clk to cfg_clk counts as a scan step.
 ==========================  =======  ========  ==========
 Path                        Buffers  Area um2  % of cells
 ==========================  =======  ========  ==========
-scan steps                  5718     583.5     4.40
-macro pins                  828      84.1      0.63
-core_clk and cfg_clk (2:1)  155      15.8      0.12
-DFI ports                   401      40.9      0.31
-link and AXI ports          685      69.9      0.53
-other paths                 563      57.5      0.43
+scan steps                  5777     589.5     4.44
+macro pins                  692      70.5      0.53
+core_clk and cfg_clk (2:1)  154      15.7      0.12
+DFI ports                   440      44.9      0.34
+link and AXI ports          686      70.0      0.53
+other paths                 646      65.9      0.50
 ==========================  =======  ========  ==========
 
 The end points of the other paths, counted once for each buffer, lie in
-u_write_buffer (1023), u_write_fifo1 (347), u_write_fifo0 (300), u_regs (162),
-u_cmd_path (136), u_link_tx (51), u_read_align (44), u_reset_bridge (10).
+u_write_buffer (1011), u_write_fifo1 (405), u_write_fifo0 (288), u_cmd_path
+(213), u_regs (162), u_link_tx (144), u_read_align (46), u_reset_bridge (15).
 
 .. end generated: hold
 
@@ -573,42 +579,30 @@ u_cmd_path (136), u_link_tx (51), u_read_align (44), u_reset_bridge (10).
 .. begin generated: pending
 
 The following table gives every miss that signoff/pending lists for run
-route-14, with its figure and cause as the file states them.
+route-15, with its figure and cause as the file states them.
 
-===================================  ==================================================================
-Key                                  Figure and cause
-===================================  ==================================================================
-lmb:slack:setup/func/SS              -38.9 ps at SS (3 endpoints): u_link_tx.next_seq_q[3] into the
-                                     read enables of port 0's three queue RFs across the strip; the
-                                     launch clock arrives at 396.5 ps and the RFs' rclk at 315.5 ps,
-                                     because their clock buffers hang on the root net of tap 0's
-                                     register tree, and next_seq_q has no early offset of its own (the
-                                     acknowledge registers' -80 ps launched this path in route-13)
-lmb:slack:hold/shift/*               -0.055 ps at FF (1 endpoint): u_cmd_path.write_gray_q[0] into
-                                     u_cmd_path.u_write_sync.stage1[0], a synchronizer's first stage in
-                                     shift mode; the hold stage's 15 ps margin left it at the routed
-                                     database's figure, and the ECO stage adds no cell
-lmb:electrical:slew/*                488.2 ps at SS on u_read_align.tag_mem[20][3]/SI (and 326.8 ps on
-                                     _100420_/A) against 320 ps: a long scan step of the U-shaped bands
-                                     where a band crosses a macro region; the reorder keeps repair's
-                                     buffers on stitched steps but adds none on new ones, and the ECO
-                                     stage swaps thresholds only
-lmb:drc:rule/M3.S.6                  1 M3 corner-to-corner spacing at (78.76, 44.48) um between a write
-                                     buffer local clock leaf (clknet_leaf_3 of g_queue[2].entry_clk)
-                                     and row_data[214]; the router ended with no marker after pass 7,
-                                     and the deck finds it
-lmb:routing:rules/Corner_Spacing/M3  the same M3 corner spacing at 78.759, 44.480 um, found by the
-                                     routing check in the router's own rules
-check-clocks                         insertion delay 406.6 ps (core_clk, latest the replay RAM 1 clock
-                                     pin) and 353.5 ps (dfi_clk, latest port 0 queue RF 0 wclk) against
-                                     350 ps, with nominal arrivals of 360.8 and 326.1 ps (route-14,
-                                     extracted); the trunk's root nets still detour in detailed
-                                     routing, core_clk's balance target is set by link RX's staging
-                                     trees (three levels under one gate each), and the macro clock
-                                     buffers land late of their leaf; write buffer macro B ends 36.2 ps
-                                     from its target (limit 30) and the acknowledge registers 37.2 ps
-                                     from theirs
-===================================  ==================================================================
+=======================  =================================================================
+Key                      Figure and cause
+=======================  =================================================================
+lmb:slack:setup/func/SS  -33.5 ps at SS (3 endpoints): u_link_rx.peer_ack_seq[1] into the
+                         read enables of port 0's three queue RFs across the strip. The
+                         launch clock arrives at 397.2 ps and the RFs' rclk at 312.5 ps,
+                         because their clock buffers hang under the balance cells of tap
+                         0's register tree. With next_seq_q launched early (route-14's
+                         start point), link RX's peer acknowledge registers (peer_ack_seq)
+                         launch the path next.
+lmb:clocks:slew/*        147.2 ps at TT on u_link_tx.next_seq_q[5]/CLK (18 pins over 60
+                         ps). The 16 registers with an early offset (next_seq_q and
+                         acked_seq_q) hang straight on the level-2 net of tap 5's register
+                         tree with no clock buffer of their own. With the 8 acknowledge
+                         registers alone (route-14) the net stayed under 60 ps.
+check-clocks             insertion delay 398.9 ps at SS on core_clk (latest
+                         u_link_tx.beat_q[75]) against 350 ps, with a nominal arrival of
+                         365.5 ps. The link TX registers sit under core_clk's balance
+                         target, which link RX's staging trees set. The next sequence and
+                         acknowledge registers end 50.8 and 50.5 ps from their -80 ps
+                         targets (limit 30), because their tap net is slow with 16 sinks.
+=======================  =================================================================
 
 .. end generated: pending
 

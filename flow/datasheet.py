@@ -242,6 +242,9 @@ def ir_block(report):
 def slack_block(report):
     rows = []
     for item in items(report, "slack"):
+        # Rows of the pending list that nothing failed under are no slack figure
+        if item["name"].startswith("pending/"):
+            continue
         kind, mode, corner = item["name"].split("/")
         if kind not in ("setup", "hold", "output_setup", "output_hold"):
             continue

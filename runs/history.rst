@@ -5,44 +5,24 @@ Leafhopper-LMB run history
 1 Latest run of the committed flow
 ===============================================================================
 
-Run route-13 (record route-13.rst) took the committed flow of commit
-``97d0913`` from a clean clone to GDS with ``make signoff NUM=8
-SIGNOFF_ARGS=--record``, which also ran the whole sign-off and the project's
-own checks. It took 2 h 24 min on this machine, 1 h 50 min of it to the GDS,
-and ``make views NUM=8`` then wrote the hand-off views. The later commits
+Run route-15 (run record route-15) took the committed flow of commit
+``fad8116`` from a clean clone beside the project's folder to GDS with
+``make signoff NUM=8 SIGNOFF_ARGS=--record``, which also ran the whole
+sign-off and the project's own checks, in 3 h 11 min. ``make views NUM=8``
+then wrote the hand-off views, and ``signoff run signoff/lmb.toml --release``
+judged the build for release 1.0 (run record release-1.0). The later commits
 change records, documents, signoff/pending and the picture.
 
-Against route-12, the flow gives each macro clock pin a clock buffer of its
-own, repairs shift hold at the hold stage with a 10 ps margin, and repairs at
-global route under a fanout limit of 64. Detailed routing ran passes 0 to 6
-and ended with no marker (22,717 after pass 0), in 60 minutes on 14 threads.
-The ECO stage swaps threshold flavours only (ECO_MODE vt). The kit draws a
-cell's SL, L and R flavours with the same outline and pins, so the routed
-wires and their extracted parasitics stay valid and nothing is rerouted. In
-route-13 it took setup from -30.9 ps to -7.3 ps, removed the 5 slew misses of
-its view, and left one shift hold endpoint at -1.4 ps at FF.
+Against route-14, the flow launches next_seq_q 80 ps early, settles each
+macro clock buffer on its timed arrival at the tree stage, puts repeaters on
+long single-load steps that repair left over the slew limit at global route,
+and gives the synchronizer first stages a 30 ps shift hold margin. Slew,
+shift hold, DRC and routing passed; func setup (-33.5 ps) and clock slew at
+TT (147.2 ps) remained, and the own clock check failed on core_clk's
+insertion delay (398.9 ps) and the two early offsets.
 
-``signoff run signoff/lmb.toml --record`` ran in full, both modes at every
-corner, on route-13's GDS and ended as follows.
-
-.. code-block:: text
-
-   SIGNOFF FAIL lmb (not signed off): 24 passed; failed: slack, clocks,
-   electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults,
-   record
-
-The clone sat outside the project's folder, where no lock lies beside it, so
-the lock group compared nothing. ``--only lock`` in the working checkout
-passes (route-13.rst, section 2). Data slew and clock slew pass at every
-corner. Electrical and clocks failed only on route-12's pending rows for
-them, which had nothing left under them. Func hold passes at every corner,
-the routing check finds no marker, open or short, and DRC and LVS pass.
-signoff/pending was then rewritten for route-13, and ``signoff run
-signoff/lmb.toml --only slack,electrical,clocks`` on route-13's build gave
-the result in route-13.rst, section 5.
-
-The bench, coverage and mutant figures were measured again in the full run
-(RTL of ``4754c51``).
+Route-13 took 2 h 24 min and route-14 2 h 11 min to the GDS on this
+machine; route-15 took 2 h 42 min, with a trial and a CI run beside it.
 
 2 Pictures
 ===============================================================================

@@ -76,3 +76,7 @@ route-14-final,final (ECO with threshold swaps; signoff full run),-38.9,-113.2,-
 trial-15-0-hold,hold stage (shift margin 20 ps; 7181 hold buffers; stopped in global route),,,,,,
 trial-15-a-cts,clock tree (route-14 stitch; next_seq_q -80 ps; macro buffers settled),4.0,0.0,8.0,,,
 trial-15-a-grt,global route (after repair; repeaters on 2 long steps),-65.7,-228.1,7.9,0,,
+route-15-cts,clock tree (clean checkout of fad8116; macro buffers settled; next_seq_q -80 ps),4.0,0.0,8.0,,,
+route-15-grt,global route (after repair; repeaters on 2 long steps),-65.7,-228.1,7.9,0,,
+route-15-drt,detailed route (passes 0 to 8; 2 Recheck markers that the checks do not find),,,,0,2,
+route-15-final,final (ECO with threshold swaps; signoff full run; release 1.0),-33.5,-97.9,3.7,0,0,13265
