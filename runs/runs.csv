@@ -80,3 +80,4 @@ route-15-cts,clock tree (clean checkout of fad8116; macro buffers settled; next_
 route-15-grt,global route (after repair; repeaters on 2 long steps),-65.7,-228.1,7.9,0,,
 route-15-drt,detailed route (passes 0 to 8; 2 Recheck markers that the checks do not find),,,,0,2,
 route-15-final,final (ECO with threshold swaps; signoff full run; release 1.0),-33.5,-97.9,3.7,0,0,13265
+release-1.0,sign-off with the release bars on route-15's build (failed on the listed setup and clock slew),-33.5,-97.9,3.7,0,0,13265
