@@ -772,7 +772,9 @@ In run route-14 the latest sinks were macro clock pins at 406.6 ps
 (core_clk) and 353.5 ps (dfi_clk): the level-1 trunk wire still took 30 to
 46 ps, and each macro's own clock buffer 44 to 58 ps (run record route-14,
 section 5). From run route-15 on, each macro clock buffer's tap is settled
-on the pin's timed arrival at the tree stage (trials 15, section 2).
+on the pin's timed arrival at the tree stage (trials 15, section 2). In run
+route-15 the latest sinks were registers, u_link_tx.beat_q[75] at 398.9 ps
+(core_clk) and a DFI port 1 delay register at 347.3 ps (dfi_clk).
 
 8.3 Macro clocks and offsets
 -------------------------------------------------------------------------------

@@ -74,7 +74,7 @@ Open items (each stands in signoff/pending with its figure and cause):
   write buffer registers.
 - core_clk's insertion delay is 398.9 ps against 350 ps, with the link TX
   registers latest. The budget is in the specification, section 8.2, and the
-  trials in clock trials 15 and trials 15.
+  tree trials are in the records of clock trials 15 and trials 15.
 - The next sequence and acknowledge registers end 50.8 and 50.5 ps from
   their -80 ps targets (limit 30 ps).
 
