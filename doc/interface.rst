@@ -2,10 +2,12 @@
 Leafhopper-LMB interface
 ===============================================================================
 
-This document gives everything that is seen at the ports and registers of
-``lmb``: the signals, the flit and command formats, the registers and the
-outcome wherever two requests can meet on one address or resource. A
-testbench can be written from it and from the specification alone.
+``lmb`` has three interfaces in three clock domains. The host link carries
+128-byte flits on core_clk, two lockstep DFI 5.0 ports run on dfi_clk, and an
+AXI4-Lite slave on cfg_clk holds the registers. The ports, the flit and
+command formats, the registers and the outcome wherever two requests meet on
+one address or resource are given below, so that a testbench can be written
+from this document and the specification alone.
 
 1 Ports
 ===============================================================================

@@ -95,9 +95,10 @@ dfi_rst_n   DFI outputs go idle. The crossings are flushed on both sides by the 
             WR pending is released with WRITE_DROPPED. Commands not yet issued are flushed and
             retired without records of their own: an RD among them already has its tag in the tag
             FIFO and gets its READ_ERROR from there, and a WR gets WRITE_DROPPED from its slot's
-            release. The block is fenced and its reset count advances by one. A codeword that release had already started has all
-            of its beats in the queues and completes as DATA, so a read whose burst the reset
-            cut short on either port always completes as READ_ERROR.
+            release. The block is fenced and its reset count advances by one. Release starts a
+            codeword only with all of its beats in the queues, so a codeword that release had
+            already started completes as DATA. A read whose burst the reset cut short on either
+            port always completes as READ_ERROR.
             After the reset the dfi side discards all read data and issues no RD for READ_DRAIN
             cycles.
 cfg_rst_n   The AXI port accepts nothing. When the reset ends, the register file is restored from
@@ -677,9 +678,7 @@ flush with the core edge or at least 10 um from it. Soft blockages keep logic
 out of the channel mouths between macros.
 
 The power grid uses the M1/M2 rails, M5 and M7 vertical straps and M6
-horizontal straps, with a macro grid over every macro. Rotated RAMs are joined
-by M6 straps through stacked M4 to M6 vias (R13), although the floorplan
-places none. The block's supply pins are
+horizontal straps, with a macro grid over every macro. The block's supply pins are
 its M7 straps. Signals route on M2 to M7.
 
 8 Clock tree and scheduled skew
@@ -815,7 +814,7 @@ acknowledge registers off the chain ends (run route-5 ended chain 15 on one,
 9 Test
 ===============================================================================
 
-Full scan in 16 chains balanced to within one flop, stitched by location, with
+The block has full scan in 16 chains, balanced to within one flop and stitched by location, with
 scan_in and scan_out on the west edge. Plain flops are swapped for SDFH scan
 flops by an odb script. A chain that crosses a clock domain gets a lockup
 latch, and no chain ends on a synchronizer's first stage, a reset
