@@ -136,7 +136,7 @@ The following table gives the results of ``make model`` (rumur 2025.02.02,
 three threads) and of the variants. The variants are selected by
 ``make model MODEL_BUG=1`` (sequence space equal to the window in link.m,
 replay from ack_seq in replay.m), ``make model MODEL_BUG=2`` (the receiver
-rule as the interface states it) and ``make model MODEL_BUG=3`` (the fence run
+rule as the interface first stated it) and ``make model MODEL_BUG=3`` (the fence run
 with COUNT_CHECK false). The ratio runs change SEQ_SPACE in a copy of
 link.m under build/model/, and the core reset runs take the dfi reset rule
 out of a copy of the fence run.
@@ -169,9 +169,9 @@ a flit ahead from a duplicate, and a stale flit would be accepted.
 3 Protocol problem: a lost ack is never repeated
 ===============================================================================
 
-As written, a receiver discards a duplicate silently and sends a CTRL flit
-only when its ack_seq has advanced, a NAK is owed, or fence, credit or
-slot_toggle changed. If the last flit that carries an ack is lost, and the
+As the interface first stated it, a receiver discarded a duplicate silently
+and sent a CTRL flit only when its ack_seq had advanced, a NAK was owed, or
+fence, credit or slot_toggle had changed. If the last flit that carries an ack is lost, and the
 receiving side has nothing else to send, the sender's timeout replays only
 draw more silent discards. The sender replays every REPLAY_TIMEOUT cycles for
 as long as the link stays quiet, and a sender whose window is full stops for
@@ -202,9 +202,8 @@ unclear. Each is now stated in the interface (section 3.1).
 ======================================  =========================================================
 Case                                    Decision in the models
 ======================================  =========================================================
-Seq 2 to 64 behind the expected one     A duplicate, discarded without a NAK. Section 3.1 both
-                                        NAKs every seq but the expected one and the one before
-                                        it, and exempts all 64 before it.
+Seq 2 to 64 behind the expected one     A duplicate, discarded without a NAK (interface,
+                                        section 3.1)                                       
 Duplicate received                      Owes an ack (section 3)
 NAK with no flit unacknowledged         No replay. A corrupted CTRL flit draws such a NAK.
 Ack during a replay                     The replay still runs to the newest flit. A flit acked

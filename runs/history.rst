@@ -69,7 +69,9 @@ Commit       Steps  Time       Notes
 ===============================================================================
 
 The RTL was frozen at commit ``cb6c762``. From there an RTL change needs a
-reason from a report, a review or a failing test. One has been made since.
+reason from a report, a review or a failing test. The first such change was
+commit ``4754c51``; the later ones are the reset count (design review T1) and
+the whole-burst release (design review D1), each with its bench case.
 Commit ``4754c51`` declares u_cmd_path.line_slot_q as a packed array, because
 signoff's rtl check on run route-5 found 10 of 14,023 registers whose next
 states differ from the RTL (line_slot_q[1][0..4]) and netlist bits
