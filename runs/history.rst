@@ -63,6 +63,11 @@ Commit       Steps  Time       Notes
                                flow and route-11's record)
 ``97d0913``  13/13  22 min     route-13's global and detailed routing
                                (route-13's flow)
+``22cc528``  13/13  28 min     route-14's flow, records and pending
+``fad8116``  13/13  33 min     route-15's flow, beside route-15's global and
+                               detailed routing
+``2d2d71b``  13/13  24 min     release 1.0, the tagged commit (route-15's
+                               flow, records and documents)
 ===========  =====  =========  ================================================
 
 4 RTL freeze

@@ -19,7 +19,9 @@ folder and run with
 The tag `v1.0` is on the commit that adds this record, the hand-off
 documents generated from the build and the README's release section. It
 has the RTL, constraints and flow of `fad8116`, so `make signoff` alone
-rebuilds the release from it. The block is not signed off.
+rebuilds the release from it. The block is not signed off. CI on a clean
+clone of the tagged commit `2d2d71b`, with an empty HOME, ended `ci: 13
+passed, 0 failed` in 24 minutes.
 
 2 Verdicts
 ===============================================================================
