@@ -119,8 +119,8 @@ five failed groups only on route-14's pending rows that nothing failed under
 any more. With the pending list rewritten for route-15, `signoff run
 signoff/lmb.toml --release` ended `SIGNOFF FAIL lmb (not signed off): 27
 passed; failed: slack, clocks`, and it failed only on the listed func setup
-and clock slew misses. The record is run record release-1.0. The open items
-above are the release's.
+and clock slew misses. The record is run record release-1.0, and CI passed on the
+tagged commit. The open items above are the release's.
 
 The hand-off views are built by `make views` from the final database.
 
