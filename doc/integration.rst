@@ -375,7 +375,9 @@ asynchronously and synchronized in its own domain by two flops and one more
 register, so a reset takes effect on the third rising edge of its clock after
 the pin falls and ends on the third rising edge after the pin rises. Each
 reset must be held low for at least 4 cycles of its own clock, with that
-clock running. The domains reset independently.
+clock running. dfi_clk may stop while dfi_rst_n is low, once 4 cycles have
+run, and the reset then ends only after the clock runs again. The domains
+reset independently.
 
 The following table gives, for each reset alone, what the ports show during
 the reset and the first access that the block accepts after it.

@@ -44,10 +44,10 @@ ends on the third rising edge after the pin rises (two-flop synchronizer plus
 one register), so outputs show their reset values from the fourth edge. Resets are described in the Leafhopper-LMB specification, section 2.3.
 
 A dfi reset reaches the fence bit (section 3.4) after a fixed number of
-core_clk rising edges. Counted from the fourth dfi_clk rising edge after
-dfi_rst_n falls, every header that leaves the link TX pins from core_clk edge
-7 on shows the fence, and with nothing else to send the block sends a CTRL
-flit that shows it on edge 8. A RESTART that waits for the reset handshake
+core_clk rising edges. Edge numbers count the core_clk edges on which the
+link PHY samples a beat, from the fourth dfi_clk rising edge after dfi_rst_n
+falls. Every header from edge 8 on shows the fence, and with nothing else to
+send the block sends a CTRL flit that shows it on edge 8. A RESTART that waits for the reset handshake
 clears the fence in the first header on core_clk edge 23 to 25 after the
 dfi_clk edge on which the reset ends. In silicon each synchronizer can add
 one edge to these figures.
@@ -72,7 +72,9 @@ link_rx_data     in    256    Beat data, flit bits [256b+255:256b] for beat b
 
 A beat with link_rx_first set starts a new flit. A flit whose four beats are
 not on four consecutive cycles, or that is cut short by a new link_rx_first,
-is discarded as a framing error and treated like a CRC error.
+is discarded as a framing error and treated like a CRC error. A valid beat
+without link_rx_first outside a flit is also a framing error, and a run of
+such beats counts as one.
 
 1.3 Link transmit (core_clk)
 -------------------------------------------------------------------------------
@@ -273,7 +275,10 @@ C        [895:704]                                   WDATA: commands; RDATA: zer
 
 A group is a flit in phase A, then B, and C only if B started record 1. The
 flits of a group have consecutive sequence numbers and no other sequenced
-flit comes between them. Payload bits that carry nothing are zero.
+flit comes between them. Payload bits that carry nothing are zero. A
+malformed group draws one BAD_COMMAND for each flit that is out of place in a
+group and for each group cut short, and a record that it leaves unfinished
+frees its slot without a slot_toggle flip.
 
 The record kinds are the following. Only the block sends kinds 1 to 7. Error
 records carry zero data.
@@ -318,7 +323,10 @@ is sending, then replays from ack_seq + 1 in order, and then continues with
 new flits. A NAK received during a replay restarts the replay from its own
 ack_seq + 1 at the next flit boundary. When no ack_seq advances the window for
 REPLAY_TIMEOUT cycles while flits are unacknowledged, the sender replays from
-the oldest unacknowledged flit. An ack_seq that names no unacknowledged flit
+the oldest unacknowledged flit. A timeout fixes the replay at the flit that
+is oldest unacknowledged when the timer expires, and the replay starts at the
+next flit boundary even if an ack arrives in between. A new REPLAY_TIMEOUT
+value applies at once, also to a countdown in progress. An ack_seq that names no unacknowledged flit
 is ignored and counted (ACK_IGNORED), except that one equal to the last
 acknowledged flit is a plain repeat and is not counted.
 
@@ -328,6 +336,13 @@ last sent a flit), a NAK is owed, or fence, reset_count, credit or slot_toggle
 has changed since it last sent a flit. The host must follow the same rule for
 its acks, or a lost ack can stall the link (Leafhopper-LMB link models,
 section 3). When there is nothing to send link_tx_valid is low.
+
+A header carries the live fields of the cycle before its first beat leaves
+the pins. The ack, duplicate or NAK of a received flit can first show in a
+header that leaves on the fourth core_clk edge after that flit's last beat is
+sampled, so one that arrives while a flit is leaving is answered by a later
+flit, which can be a CTRL flit with the same fields. A NAK does not stop a
+flit that has already started, and may then replay it.
 
 3.2 Link initialization
 -------------------------------------------------------------------------------
@@ -463,8 +478,11 @@ expected in a working system, and the risk is accepted.
 3.5 Read limit and ordering
 -------------------------------------------------------------------------------
 
-A RD is outstanding from its command until its record has been sent. At most 32
-reads may be outstanding. A RD that arrives with 32 outstanding is not issued
+A RD counts as outstanding from its decode, unless it is refused there, until
+release takes its codeword or its READ_ERROR, which is no later than when its
+record is sent. At most 32 reads may be outstanding. A host that counts each
+RD until its record arrives, and sends none with 32 counted, never meets the
+limit. A RD that arrives with 32 outstanding is not issued
 and is answered with READ_ERROR. The records of issued reads are returned in
 the order of their RD commands, as DATA, or as READ_ERROR when a dfi reset lost
 the read. A read whose burst a dfi reset cut short on either port, or whose
@@ -472,7 +490,9 @@ burst had not arrived, always completes as READ_ERROR. A read whose bursts had
 fully arrived completes as DATA with its data if release had started its
 codeword, and otherwise as READ_ERROR. Every other error record, including the
 READ_ERROR of a RD that was not issued, is sent as soon as the packer can take
-it and may overtake read records. Command errors wait for room in the error
+it and may overtake read records. Read records therefore wait for as long
+as error records keep coming, so a host whose commands keep drawing error
+records holds back its own reads until it stops. Command errors wait for room in the error
 record queue (8 records), so they are never lost, but their credits return only
 once queued. Errors found in write data (SLOT_BUSY, BAD_COMMAND of a malformed
 group) cannot wait: when the queue is full they are lost and counted
@@ -497,9 +517,10 @@ Two AXI writes to one register                          Applied in order; the la
 AXI write while the register's domain is in reset       SLVERR; the register keeps its value
 AXI read while the register's domain is in reset        OKAY with the register file's value
 A NAK during a replay                                   The replay restarts from the NAK's ack_seq + 1
-An offset change in traffic                             Takes effect when that port has no command in its delay
-                                                        line and no data enable scheduled, so no command or burst
-                                                        of that port is reordered, merged or split
+An offset change in traffic                             Takes effect in the first DFI cycle in which that port has
+                                                        issued no command for 4 cycles and has no data enable
+                                                        scheduled, so no command or burst of that port is
+                                                        reordered, merged or split
 Two commands meeting in one DFI cycle                   Cannot happen: spacing is at least 1
 WR issued within 6 DFI cycles of the previous WR        The later WR waits until 6 cycles have passed
 AXI access in the cycle after cfg reset ends            Accepted only once the register file has been
@@ -530,7 +551,9 @@ RESTART with another count while not fenced             RESTART_STALE; the block
 Registers are 32 bits at word addresses. Unlisted addresses read 0 and
 writes to them, and to ID and STATUS, are ignored with OKAY. Reserved bits
 read 0. Byte strobes select the bytes written. Counters are 16 bits, saturate
-at 0xFFFF, and clear when written with any value. A record counter counts each
+at 0xFFFF, and clear on every write to them, also one with no byte strobe
+set. A counter also clears on a reset of its own domain and reads 0 while
+that reset lasts. A record counter counts each
 error record once when it is first sent, not its replays. The clock
 column tells which clock domain uses the value. For core and dfi registers
 the domain keeps a working copy, and AXI reads return the working copy
@@ -550,8 +573,10 @@ Offset   Name              Access  Clock  Reset     Fields
 0x018    WRITE_LEAD        RW      dfi    10        [4:0] cycles between a write fetch and its data
 0x01C    READ_DRAIN        RW      dfi    64        [7:0] cycles of read data discarded after a reset
 0x020    REPLAY_TIMEOUT    RW      core   512       [11:0] cycles without ack progress before replay
+                                                    (0 turns the timer off, so a lost NAK is not
+                                                    recovered)
 0x040    CRC_ERRORS        RC      core   0         Flits discarded for CRC or framing
-0x044    SEQ_ERRORS        RC      core   0         Flits NAKed for sequence (duplicates not counted)
+0x044    SEQ_ERRORS        RC      core   0         Flits discarded for sequence (duplicates not counted)
 0x048    REPLAYS           RC      core   0         Replays started by NAK or timeout
 0x04C    ACK_IGNORED       RC      core   0         Ack or INIT flits ignored
 0x050    SLOT_ERRORS       RC      core   0         Records of kinds 2, 3 and 6
@@ -564,6 +589,10 @@ Offset   Name              Access  Clock  Reset     Fields
 
 RC means read, and clear by any write. A counter write to a register whose
 domain is in reset gets SLVERR.
+
+DFI_TIMING and WRITE_LEAD may be written only while no DRAM, RD or WR command
+is waiting or in flight on the DFI side, for example after a dfi reset and
+before the RESTART that ends its fence.
 
 6 Timing at the DFI ports
 ===============================================================================

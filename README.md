@@ -27,7 +27,7 @@ hold unless noted.
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Sustained reads | at most 6.0 core cycles per codeword | 6.0 | bench, workload | met |
-| Sustained writes | at most 6.0 core cycles per codeword | 6.0 | bench, workload | met |
+| Sustained writes | at most 6.0 core cycles per codeword | 6 DFI cycles per codeword: 6.0 core cycles with the clocks equal (bench), 6.036 computed for dfi_clk at the slow end of its tolerance | bench, workload; interface section 6 | met with equal clocks, missed by 0.6% at the slow end |
 | Read latency | at most 15 core cycles | 13 (14 with a slow dfi_clk) | bench, workload and skew | met |
 | Bench, coverage, mutants | every run; 90% lines and branches; 26/30 and 14/20 | 18 of 18 items; 99.1% and 96.8%; 28/30 and 20/20 | signoff bench, coverage, mutants | met |
 | Crossings | every crossing listed with its structure | 6 of 6 items | signoff crossings | met |
