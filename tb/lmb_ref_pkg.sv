@@ -1429,6 +1429,10 @@ package lmb_ref_pkg;
     int        cur_beats;
     bit        cur_active;
     bit        cur_gap;
+    bit        cur_fragment;
+    flit_t     frag_flit;
+    bit        frag_hold;
+    int        frag_left;
     bit        ack_dirty;
     bit        nak_pending;
     int        naks_sent;
@@ -1521,6 +1525,10 @@ package lmb_ref_pkg;
     bit        inj_init;
     bit        inj_corrupt_ctrl;
     bit        inj_lose_acks;
+    int        inj_frag_seq;
+    int        inj_frag_beats;
+    int        inj_frag_count;
+    bit        inj_frag_gap;
 
     function new(lmb_scoreboard sb);
       this.sb                  = sb;
@@ -1558,6 +1566,13 @@ package lmb_ref_pkg;
       this.inj_init            = 0;
       this.inj_corrupt_ctrl    = 0;
       this.inj_lose_acks       = 0;
+      this.inj_frag_seq        = -1;
+      this.inj_frag_beats      = 1;
+      this.inj_frag_count      = 1;
+      this.inj_frag_gap        = 0;
+      this.frag_hold           = 0;
+      this.frag_left           = 0;
+      this.cur_fragment        = 0;
       this.cur_active          = 0;
       this.cur_beat            = 0;
       this.cur_beats           = 4;
@@ -1638,6 +1653,9 @@ package lmb_ref_pkg;
       sb.core_reset();
       reset_link();
       cur_active   = 0;
+      cur_fragment = 0;
+      frag_hold    = 0;
+      frag_left    = 0;
       rx_active    = 0;
       init_request = 0;
     endfunction
@@ -1766,6 +1784,14 @@ package lmb_ref_pkg;
         cur_gap = 0;
         return;
       end
+      if (!cur_active && frag_hold) begin
+        if (frag_left > 0)
+          start_fragment();
+        else begin
+          frag_hold = 0;
+          start_flit(frag_flit, 4);
+        end
+      end
       if (!cur_active)
         pick_next();
       if (!cur_active)
@@ -1776,9 +1802,17 @@ package lmb_ref_pkg;
       cur_beat++;
       if (cur_beat >= cur_beats) begin
         cur_active = 0;
-        if (cur_beats == 3)
+        if (cur_beats == 3 || (cur_fragment && inj_frag_gap))
           cur_gap = 1;
+        cur_fragment = 0;
       end
+    endfunction
+
+    // The first beats of the held flit, cut short by the next start or a gap
+    function void start_fragment();
+      start_flit(frag_flit, inj_frag_beats);
+      frag_left--;
+      cur_fragment = 1;
     endfunction
 
     function void pick_next();
@@ -1921,6 +1955,14 @@ package lmb_ref_pkg;
       if (drop) begin
         return;
       end
+      if (sequenced && count == inj_frag_seq) begin
+        inj_frag_seq = -1;
+        for (int i = 0; i < inj_frag_count; i++)
+          blk_discard_crc();
+        frag_flit = f;
+        frag_hold = 1;
+        frag_left = inj_frag_count;
+      end
       if (corrupt || inj_frame_short || inj_frame_gap)
         blk_discard_crc();
       else if (sequenced) begin
@@ -1928,7 +1970,9 @@ package lmb_ref_pkg;
           blk_dup_cycle = cycle + 4;
         blk_receive(count);
       end
-      if (inj_frame_short) begin
+      if (frag_hold)
+        start_fragment();
+      else if (inj_frame_short) begin
         inj_frame_short = 0;
         start_flit(f, 2);
       end
@@ -2190,9 +2234,11 @@ package lmb_ref_pkg;
         if (blk_nak_acks.size() == 0)
           bench_fail($sformatf("NAK from the block (ack %0d) with no error on the link", ack));
         else begin
+          // A flit accepted after the discard and before the NAK left (one
+          // behind a framing fragment) moves the NAK's ack_seq on with it
           int expected;
           expected = blk_nak_acks.pop_front();
-          if ((expected & 255) != ack)
+          if (count < expected)
             bench_fail($sformatf("NAK names seq %0d, last accepted was %0d", ack, expected & 255));
         end
         replay_request = 1;
@@ -2303,7 +2349,7 @@ package lmb_ref_pkg;
              && !ack_dirty && !nak_pending && !inj_dup && inj_dup_count < 0 && inj_seq_ahead < 0
              && inj_rx_discard_ack < 0 && !inj_lose_acks && inj_bad_ack < 0 && !inj_init
              && !inj_corrupt_ctrl && inj_corrupt_seq < 0 && inj_drop_seq < 0 && inj_rx_drop_seq < 0
-             && blk_nak_acks.size() == 0;
+             && inj_frag_seq < 0 && !frag_hold && blk_nak_acks.size() == 0;
     endfunction
 
     function bit slots_settled();

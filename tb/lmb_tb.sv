@@ -2058,6 +2058,82 @@ module lmb_tb;
     reg_expect(REG_RDDATA_DROPPED, strays_expected, "after the last reads");
   endtask
 
+  // Flit n, then a framing fragment of one or two beats (or two one-beat
+  // fragments), then flit n + 1 and two more flits behind it. The fragment
+  // must cost one CRC error and one NAK, and nothing else. The NAK names n,
+  // or n + 1 when flit n + 1 was accepted before the NAK left.
+  task automatic fragment_case(input string name, input bit write_group, input int phase,
+                               input int beats, input int count, input bit gap);
+    lmb_cmd    q[$];
+    int        n;
+    int        s0;
+    int        s1;
+    int        naks0;
+    int        timeouts0;
+    bit [31:0] crc0;
+    bit [31:0] seq0;
+    wait_settled(3000, name);
+    reg_read(REG_CRC_ERRORS, crc0);
+    reg_read(REG_SEQ_ERRORS, seq0);
+    naks0     = host.naks_received;
+    timeouts0 = host.host_timeouts;
+
+    // flit n is a CMD flit, or phase A or B of a write group
+    n = host.tx_next;
+    if (write_group) begin
+      s0 = pick_slot(25'h1FFFFFF, -1);
+      s1 = pick_slot(25'h1FFFFFF, s0);
+      if (phase == PHASE_B)
+        n++;
+      fill_pair(s0, s1);
+      q.push_back(wr_cmd(fresh_addr(), s0, 1));
+      q.push_back(wr_cmd(fresh_addr(), s1, 1));
+      writes_sent.push_back(q[0]);
+      writes_sent.push_back(q[1]);
+      host.queue_cmd_flit(q);
+    end
+    else begin
+      for (int i = 0; i < 3; i++) begin
+        q.delete();
+        q.push_back(dram_cmd(CA_MRW, 1, 2'b01));
+        host.queue_cmd_flit(q);
+      end
+    end
+    q.delete();
+    q.push_back(dram_cmd(CA_MRW, 1, 2'b01));
+    host.queue_cmd_flit(q);
+    host.inj_frag_beats = beats;
+    host.inj_frag_count = count;
+    host.inj_frag_gap   = gap;
+    host.inj_frag_seq   = n + 1;
+    wait_settled(3000, name);
+
+    if (host.naks_received - naks0 != 1
+        || (host.block_nak_ack != (n & 255) && host.block_nak_ack != ((n + 1) & 255)))
+      bench_fail($sformatf("%s: %0d NAKs, the last naming %0d, expected one naming %0d or %0d", name,
+                           host.naks_received - naks0, host.block_nak_ack, n & 255, (n + 1) & 255));
+    if (host.host_timeouts != timeouts0)
+      bench_fail($sformatf("%s: flit %0d recovered only by the host timeout", name, (n + 1) & 255));
+    reg_expect(REG_CRC_ERRORS, crc0 + count, {name, ": CRC_ERRORS"});
+    reg_expect(REG_SEQ_ERRORS, seq0, {name, ": SEQ_ERRORS"});
+  endtask
+
+  // Fragments behind CMD and WDATA flits, ended by a new first beat or a gap
+  task automatic fragment_cases();
+    string where;
+    for (int k = 0; k < 3; k++) begin
+      bit write_group;
+      int phase;
+      write_group = (k != 0);
+      phase       = (k == 2) ? PHASE_B : PHASE_A;
+      where       = !write_group ? "CMD flit" : (phase == PHASE_A) ? "phase A flit" : "phase B flit";
+      fragment_case({"one-beat fragment after a ", where}, write_group, phase, 1, 1, 0);
+      fragment_case({"two-beat fragment after a ", where}, write_group, phase, 2, 1, 0);
+      fragment_case({"fragment and gap after a ", where}, write_group, phase, 1, 1, 1);
+      fragment_case({"two fragments after a ", where}, write_group, phase, 1, 2, 0);
+    end
+  endtask
+
   // Link errors in both directions, sequence wrap and the model check cases
   task automatic run_link();
     bit [31:0] value;
@@ -2074,6 +2150,7 @@ module lmb_tb;
     case_replay("model case R1");
     reg_expect(REG_REPLAYS, 1, "after model case R1");
     reg_expect(REG_ACK_IGNORED, 0, "after model case R1");
+    fragment_cases();
     clear_counters();
     host.timeout = 400;
     crc0  = host.blk_crc_discards;
