@@ -207,10 +207,13 @@ module lmb_link_rx
   // Staging buffers
   // ==========================================================================
 
-  // A buffer is filling from its first beat until its check, and held from
-  // an accept until its release ends. A new flit may fill a held buffer
-  // behind the release, beat by beat, once the release has passed the beat.
+  // A buffer is filling from its first beat until its check, or until the
+  // break of a cut flit, and held from an accept until its release ends. A
+  // new flit may fill a held buffer behind the release, beat by beat, once
+  // the release has passed the beat.
   logic [1:0]   fill_busy;
+  logic [1:0]   fill_cut;
+  logic [1:0]   fill_taken;
   logic [1:0]   hold_busy;
   logic [3:0]   beat_freed [2];
   logic         release_head;
@@ -225,9 +228,13 @@ module lmb_link_rx
   logic [3:0]   beat_enable  [2];
   wire  [991:0] stage_flit   [2];
 
+  // A flit that cuts the current one short may take its buffer
+  assign fill_cut   = {in_flit & cur_has_buffer & cur_buffer, in_flit & cur_has_buffer & ~cur_buffer};
+  assign fill_taken = fill_busy & ~fill_cut;
+
   always_comb begin
     start_none = 1'b0;
-    if (~fill_busy[0] & ~fill_busy[1]) begin
+    if (~fill_taken[0] & ~fill_taken[1]) begin
       if (~hold_busy[0]) begin
         start_buffer = 1'b0;
       end else if (~hold_busy[1]) begin
@@ -235,9 +242,9 @@ module lmb_link_rx
       end else begin
         start_buffer = release_head;
       end
-    end else if (~fill_busy[0]) begin
+    end else if (~fill_taken[0]) begin
       start_buffer = 1'b0;
-    end else if (~fill_busy[1]) begin
+    end else if (~fill_taken[1]) begin
       start_buffer = 1'b1;
     end else begin
       start_buffer = 1'b0;
@@ -308,7 +315,7 @@ module lmb_link_rx
       event_valid <= flit_last | flit_broken | (stray_beat & ~stray_run);
     end
     event_broken     <= ~flit_last;
-    event_has_buffer <= (flit_last | flit_broken) & cur_has_buffer;
+    event_has_buffer <= flit_last & cur_has_buffer;
     event_buffer     <= cur_buffer;
     event_overrun    <= cur_overrun | ~write_ok;
   end
@@ -637,7 +644,7 @@ module lmb_link_rx
       for (int b = 0; b < 2; b++) begin
         if (flit_start & ~start_none & (start_buffer == b[0])) begin
           fill_busy[b] <= 1'b1;
-        end else if (event_valid & event_has_buffer & (event_buffer == b[0])) begin
+        end else if ((flit_broken & fill_cut[b]) | (event_valid & event_has_buffer & (event_buffer == b[0]))) begin
           fill_busy[b] <= 1'b0;
         end
 
