@@ -72,7 +72,9 @@ link_rx_data     in    256    Beat data, flit bits [256b+255:256b] for beat b
 
 A beat with link_rx_first set starts a new flit. A flit whose four beats are
 not on four consecutive cycles, or that is cut short by a new link_rx_first,
-is discarded as a framing error and treated like a CRC error.
+is discarded as a framing error and treated like a CRC error. Only the cut
+flit is discarded. The flit that cuts it short, or the next flit after the
+gap, is received like any other.
 
 1.3 Link transmit (core_clk)
 -------------------------------------------------------------------------------
@@ -309,7 +311,9 @@ NAK, and its receiver then owes an ack: the sender is replaying because it
 missed one. For any other discarded flit (bad CRC, framing error, or a seq
 that is neither expected nor a duplicate) the receiver sends one NAK (nak = 1,
 ack_seq = last accepted) and sends no further NAK until it has accepted a
-flit. A NAK when no flit is unacknowledged starts no replay.
+flit. The ack_seq is taken when the NAK is sent, so it can name a flit that
+arrived after the discarded one, such as the flit behind a framing fragment.
+A NAK when no flit is unacknowledged starts no replay.
 
 The sender keeps every sequenced flit until it is acknowledged. An ack_seq
 acknowledges that flit and all before it. The sender stops sending new

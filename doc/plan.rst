@@ -216,10 +216,12 @@ floorplan counts 10,066 um2 from the LEF outlines). The ten macros add
 
 Beats are registered at the pins and collected into one of two flit staging
 buffers. The CRC is computed beat by beat as the flit arrives and is checked
-in the cycle after beat 3. Only a flit that passes the CRC, framing and
-sequence checks is released from staging, so a corrupted header can never
-write a slot (R6). The header's ack_seq and nak are passed to TX from every
-flit with a good CRC.
+in the cycle after beat 3. A flit that is cut short gives up its buffer in the
+cycle of the break, and the flit that cuts it short may take that buffer, so
+the flit right behind a framing fragment finds a free buffer. Only a flit that
+passes the CRC, framing and sequence checks is released from staging, so a
+corrupted header can never write a slot (R6). The header's ack_seq and nak are
+passed to TX from every flit with a good CRC.
 
 An accepted CMD flit, or the command area of a WDATA flit in phase C, moves
 its commands into the command queue, 16 entries of 64 bits, up to four in a
