@@ -1520,6 +1520,91 @@ module lmb_tb;
       bench_fail($sformatf("write bursts leave every %0.3f core cycles", dfi_rate));
   endtask
 
+  // Groups back to back, each followed at once by a CMD flit whose first WR
+  // names the record that flit C completed. A backlog of earlier WRs keeps a
+  // readout going every 6 DFI cycles, so the last rows of each group wait
+  // behind the readouts, and WRLAT moves those readouts across the group.
+  task automatic wr_after_record();
+    int     wrlat_list[$];
+    int     rdlat;
+    int     wrlat;
+    int     empty_before;
+    int     flips_before [SLOTS];
+    int     writes [SLOTS];
+    int     full[$];
+    lmb_cmd backlog[$];
+    lmb_cmd sent[$];
+    empty_before = sb.records_by_kind[REC_WRITE_EMPTY];
+    for (int s = 0; s < SLOTS; s++) begin
+      flips_before[s] = host.slot_flips[s];
+      writes[s]       = 0;
+    end
+
+    rdlat      = sb.rdlat;
+    wrlat      = sb.wrlat;
+    wrlat_list = '{8, 9, 10, 11, 12, 13, 14, 15, 16, 17};
+    foreach (wrlat_list[k]) begin
+      set_timing(rdlat, wrlat_list[k]);
+
+      // eight full slots, then their WRs
+      full.delete();
+      for (int i = 0; i < 4; i++) begin
+        full.push_back(pick_slot(25'h1FFFFFF, -1));
+        full.push_back(pick_slot(25'h1FFFFFF, full[2*i]));
+        fill_pair(full[2*i], full[2*i+1]);
+      end
+      wait_settled(3000, "backlog slots filled");
+      backlog.delete();
+      foreach (full[i]) begin
+        backlog.push_back(wr_cmd(fresh_addr(), full[i], 1));
+        sent.push_back(backlog[i]);
+        writes[full[i]]++;
+      end
+      host.queue_cmd_flit(backlog);
+
+      // each group with its WRs right behind it
+      for (int g = 0; g < 12; g++) begin
+        lmb_cmd q[$];
+        int     s0;
+        int     s1;
+        int     waited;
+        waited = 0;
+        while (host.free_slots() < 2 || host.credits_free() < 2 || host.new_q.size() > 2) begin
+          @(posedge core_clk);
+          waited++;
+          if (waited > 5000) begin
+            bench_fail("no room for the next group and its WRs");
+            return;
+          end
+        end
+        s0 = pick_slot(25'h1FFFFFF, -1);
+        s1 = pick_slot(25'h1FFFFFF, s0);
+        fill_pair(s0, s1);
+        q.push_back(wr_cmd(fresh_addr(), s1, 1));
+        q.push_back(wr_cmd(fresh_addr(), s0, 1));
+        host.queue_cmd_flit(q);
+        sent.push_back(q[0]);
+        sent.push_back(q[1]);
+        writes[s0]++;
+        writes[s1]++;
+      end
+      wait_settled(5000, $sformatf("WRs after their records at WRLAT %0d", wrlat_list[k]));
+    end
+    set_timing(rdlat, wrlat);
+
+    // every WR written with its record, every slot released once per WR
+    if (sb.records_by_kind[REC_WRITE_EMPTY] != empty_before)
+      bench_fail($sformatf("%0d WRITE_EMPTY records for WRs right after their records",
+                           sb.records_by_kind[REC_WRITE_EMPTY] - empty_before));
+    foreach (sent[i])
+      if (!(sent[i].wr_done[0] && sent[i].wr_done[1]))
+        bench_fail($sformatf("WR to slot %0d not written on both ports", sent[i].id));
+    for (int s = 0; s < SLOTS; s++)
+      if (host.slot_flips[s] - flips_before[s] != writes[s])
+        bench_fail($sformatf("slot %0d flipped %0d times for %0d WRs", s,
+                             host.slot_flips[s] - flips_before[s], writes[s]));
+  endtask
+
   // R1, R2, R5, R14, S1
   task automatic run_writes();
     real link_rate;
@@ -1565,6 +1650,7 @@ module lmb_tb;
     set_offsets(0, 4);
     fetch_wait_steps();
     fetch_lead_long_spacing();
+    wr_after_record();
 
     // even slots only keep one macro from taking every access
     $display("writes to even slots only");
