@@ -382,7 +382,8 @@ has room, and otherwise dropped and counted in CMD_REJECTED (CMD_OVERFLOW).
 
 A WR may name only a slot whose record was completed in an earlier flit. A WR
 in the command area of a phase-C flit therefore cannot name the slot whose
-record that flit completes.
+record that flit completes. A WR in any later flit, the next one included,
+finds the record complete and is not answered with WRITE_EMPTY.
 
 A write buffer slot is free after initialization. Write data for a free slot
 fills it. A WR then reads it out. The slot is released, and its slot_toggle

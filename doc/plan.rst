@@ -270,6 +270,10 @@ A slot is FREE, FILLING (record started), FULL (record complete), PENDING (WR
 decoded) or READING (readout started), and returns to FREE, flipping its
 slot_toggle bit, after the readout's last row or when its WR is dropped. Write
 data for a slot that is not FREE is dropped and answered with SLOT_BUSY (S3).
+A slot turns FULL in the cycle after its last row is taken from link RX, even
+when that row still waits in the row queue. A WR in the flit after the
+record's last flit therefore finds the slot FULL. The slot's readout does not
+start while that row is in the queue.
 
 3.3 Command path
 -------------------------------------------------------------------------------

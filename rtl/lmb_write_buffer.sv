@@ -104,6 +104,7 @@ module lmb_write_buffer (
   logic       start_busy;
   logic       abort_free;
   logic       enqueue;
+  logic       last_taken;
   logic       fill_active;
   logic       fill_drop;
   logic [4:0] fill_slot;
@@ -121,6 +122,7 @@ module lmb_write_buffer (
   assign start_busy   = take_start & ~slot_is_free;
   assign abort_free   = take_abort & fill_active & ~fill_drop;
   assign enqueue      = take_start ? slot_is_free : (take_row & fill_active & ~fill_drop);
+  assign last_taken   = enqueue & (row_index == 3'd4);
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -179,7 +181,8 @@ module lmb_write_buffer (
 
   // Each macro takes its own oldest row, so writes to one macro keep their
   // order while the other macro is busy with a readout. A record's last row
-  // leaves only as the oldest entry, so FULL is set after every row is in.
+  // leaves only as the oldest entry, so the whole record is in the macros
+  // once that row is written.
   logic         queue_macro [4];
   logic [5:0]   queue_addr  [4];
   logic         queue_last  [4];
@@ -201,7 +204,6 @@ module lmb_write_buffer (
   logic [1:0]   macro_write;
   logic         last_written;
   logic [4:0]   last_slot;
-  logic         last_filling;
 
   always_comb begin
     alloc_entry = 2'd0;
@@ -258,8 +260,6 @@ module lmb_write_buffer (
   assign last_slot    = queue_slot[write_entry];
   assign write_data   = queue_data[write_entry];
   assign write_addr   = queue_addr[write_entry];
-
-  assign last_filling = slot_state[last_slot] == SLOT_FILLING;
 
   for (genvar e = 0; e < 4; e++) begin : g_queue
     logic         entry_clk;
@@ -329,6 +329,8 @@ module lmb_write_buffer (
   logic [4:0] waiting_slot;
   logic       start_candidate;
   logic [4:0] candidate_slot;
+  logic [3:0] entry_holds;
+  logic       read_hold;
   logic       read_start;
 
   // Rows 0 to 3 alternate A, B, A, B, then the pool row
@@ -341,8 +343,18 @@ module lmb_write_buffer (
   assign fetch_take      = fetch_valid & ~core_flush & ~dfi_reset_event;
   assign start_candidate = fetch_waiting | fetch_take;
   assign candidate_slot  = fetch_waiting ? waiting_slot : fetch_slot;
-  assign read_start      = start_candidate & read_free & ~core_flush & ~dfi_reset_event &
-                           (slot_state[candidate_slot] == SLOT_PENDING);
+
+  // A slot is FULL while its last row may still wait in the row queue, so its
+  // readout waits too until that row has been written
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      entry_holds[e] = queue_valid[e] & queue_last[e] & (queue_slot[e] == candidate_slot);
+    end
+  end
+
+  assign read_hold  = |entry_holds;
+  assign read_start = start_candidate & read_free & ~read_hold & ~core_flush & ~dfi_reset_event &
+                      (slot_state[candidate_slot] == SLOT_PENDING);
 
   assign macro_free[0] = ~(read_active & ~read_macro);
   assign macro_free[1] = ~(read_active & read_macro);
@@ -368,11 +380,11 @@ module lmb_write_buffer (
     end
   end
 
-  // A fetch that meets the last cycles of a readout waits here
+  // A fetch that meets the last cycles of a readout, or a held slot, waits here
   always_ff @(posedge core_clk) begin
     if (core_rst | core_flush | dfi_reset_event) begin
       fetch_waiting <= 1'b0;
-    end else if (read_free) begin
+    end else if (read_free & ~read_hold) begin
       fetch_waiting <= fetch_waiting & fetch_take;
     end else if (fetch_take) begin
       fetch_waiting <= 1'b1;
@@ -573,7 +585,7 @@ module lmb_write_buffer (
         slot_release[s] = 1'b1;
       end
 
-      if (last_written & (last_slot == 5'(s)) & (slot_state[s] == SLOT_FILLING)) begin
+      if (last_taken & (fill_slot == 5'(s)) & (slot_state[s] == SLOT_FILLING)) begin
         state_next[s] = SLOT_FULL;
       end
 
@@ -659,7 +671,8 @@ module lmb_write_buffer (
                    ~(take_row & (row_index != 3'd0) & ~fill_active));
   assert property (@(posedge core_clk) disable iff (core_rst) ~(take_start & fill_active));
   assert property (@(posedge core_clk) disable iff (core_rst)
-                   ~(fetch_take & fetch_waiting & ~read_free));
-  assert property (@(posedge core_clk) disable iff (core_rst) ~(last_written & ~last_filling));
+                   ~(fetch_take & fetch_waiting & ~(read_free & ~read_hold)));
+  assert property (@(posedge core_clk) disable iff (core_rst)
+                   ~(last_written & read_active & (read_slot == last_slot)));
 
 endmodule
