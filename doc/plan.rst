@@ -139,6 +139,10 @@ round of the handshake. The dfi side holds a level (``dfi_hold``) from the
 start of its reset until its last round, and the core side, which sees it
 through the same synchronizer as the request, stays flushed while it is high,
 so a dfi reset is one period of ``core_flush`` however many rounds it takes.
+A core reset works the same way with a core level (``core_hold``), which
+lasts until the core side has cleared its crossing registers. The dfi side
+therefore never leaves flush between two rounds and meets a command FIFO
+write pointer from before the reset.
 A dfi reset can also start before ``core_flush`` has fallen after the previous
 one. Only the first rise of the request in a period of ``core_flush`` gives
 the pulse, so that such resets advance the reset count

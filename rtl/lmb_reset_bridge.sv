@@ -110,11 +110,12 @@ module lmb_reset_bridge (
   logic       dfi_age_done;
   logic       core_req_sync;
   logic       core_ack_sync;
+  logic       core_hold_sync;
 
-  lmb_sync #(.WIDTH(2)) u_dfi_sync (
+  lmb_sync #(.WIDTH(3)) u_dfi_sync (
     .clk (dfi_clk),
-    .d   ({core_req_q, core_ack_q}),
-    .q   ({core_req_sync, core_ack_sync})
+    .d   ({core_req_q, core_ack_q, core_hold_q}),
+    .q   ({core_req_sync, core_ack_sync, core_hold_sync})
   );
 
   assign dfi_age_done = (dfi_age_q == FLUSH_MIN);
@@ -137,8 +138,12 @@ module lmb_reset_bridge (
     dfi_ack_q <= dfi_rst || core_req_sync;
   end
 
+  // The core hold keeps the dfi side flushed between the handshake rounds of
+  // a core reset, until the core side has cleared its crossing registers.
+  // Without it the dfi side could leave its flush between two rounds and
+  // read a command FIFO write pointer from before the reset.
   always_ff @(posedge dfi_clk) begin
-    dfi_flush_q <= dfi_rst || dfi_hold_q || dfi_req_q || core_ack_sync ||
+    dfi_flush_q <= dfi_rst || dfi_hold_q || dfi_req_q || core_ack_sync || core_hold_sync ||
                    core_req_sync || dfi_ack_q || (dfi_flush_q && !dfi_age_done);
   end
 

@@ -2198,6 +2198,64 @@ module lmb_tb;
     case_l1();
   endtask
 
+  // ==========================================================================
+  // Core reset with commands waiting on the dfi side
+  // ==========================================================================
+  // 10 to 16 RDs and DRAM commands at spacings of 1 to 10 (4 to 10 for a RD,
+  // so that bursts do not overlap) still wait in the command FIFO when
+  // core_rst_n falls, and the pin stays low for 4 to 34
+  // cycles. The first is a DRAM command, because a RD would wait for the read
+  // drain. Every command issued before the dfi side flushes reaches the pins
+  // within 16 core cycles of the fall, so no port may show a command from
+  // then until RESTART.
+  task automatic core_reset_waiting_commands();
+    lmb_cmd q[$];
+    int     length;
+    int     count;
+    int     seen0;
+    int     seen1;
+    int     waited;
+    int     late0;
+    int     late1;
+    for (int round = 0; round < 16; round++) begin
+      wait_settled(20000, "before a core reset with commands waiting");
+      length = 4 + 2 * round;
+      count  = 10 + round % 7;
+      q.delete();
+      for (int i = 0; i < count; i++)
+        if (i == 0 || rng.below(3) == 0)
+          q.push_back(dram_cmd(CA_ACT, 1 + rng.below(10), 2'b11));
+        else
+          q.push_back(rd_cmd(fresh_addr(), 4 + rng.below(7)));
+      seen0 = port0.commands_seen;
+      send_cmds(q);
+      waited = 0;
+      while (port0.commands_seen < seen0 + 2 && waited < 2000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      wait_core(round % 5);
+      init_on_first_cycle = 1;
+      fork
+        pulse_core_reset(length);
+        begin
+          wait_core(16);
+          seen0 = port0.commands_seen;
+          seen1 = port1.commands_seen;
+        end
+      join
+      wait_link_up(1200);
+      wait_core(40);
+      late0 = port0.commands_seen - seen0;
+      late1 = port1.commands_seen - seen1;
+      if (late0 != 0 || late1 != 0)
+        bench_fail($sformatf("core reset of %0d cycles: %0d/%0d commands sent before it issued on ports 0/1 after it",
+                             length, late0, late1));
+      restart();
+    end
+    wait_settled(20000, "after core resets with commands waiting");
+  endtask
+
   // Core reset alone, twice
   task automatic run_reset_core();
     bit [31:0] value;
@@ -2278,6 +2336,7 @@ module lmb_tb;
     read_back_writes(32);
     wait_settled(20000, "final read back");
     core_reset_no_dfi_event();
+    core_reset_waiting_commands();
   endtask
 
   // dfi reset alone, twice
