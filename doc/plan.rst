@@ -87,6 +87,9 @@ core_rst_n  Link RX and TX return to initialization and restart their sequence n
             write buffer slot is freed and the command queue, tag FIFO and error record queue are
             emptied. Every core/dfi crossing is flushed on both sides by the reset handshake
             (2.4). The dfi side drops the commands it has not issued and then runs the read drain.
+            A command already issued on DFI is not cut. Its CA words, its rddata_en or wrdata_en
+            and its write beats leave both ports as they would without the reset, except that a
+            WR ends at the first beat that had not reached the write FIFO before the reset.
             Reads outstanding at the reset are dropped and counted by the dfi side
             (RDDATA_DROPPED counts their data). After initialization the block is fenced
             and its reset count is the one that the host's INIT flit names.
@@ -142,7 +145,9 @@ so a dfi reset is one period of ``core_flush`` however many rounds it takes.
 A core reset works the same way with a core level (``core_hold``), which
 lasts until the core side has cleared its crossing registers. The dfi side
 therefore never leaves flush between two rounds and meets a command FIFO
-write pointer from before the reset.
+write pointer from before the reset. ``dfi_flush`` also lasts at least 40 DFI
+cycles, so the last write beat of a WR issued just before it (WRLAT 31) leaves
+the write FIFO inside the flush.
 A dfi reset can also start before ``core_flush`` has fallen after the previous
 one. Only the first rise of the request in a period of ``core_flush`` gives
 the pulse, so that such resets advance the reset count

@@ -786,8 +786,11 @@ module lmb_cmd_path (
   logic                  beat_present;
   logic                  beat_take;
 
+  // A core reset's flush only stops new issues. The commands already issued
+  // keep their CA words, data enables and write beats, and a dfi reset
+  // clears them at once.
   always_ff @(posedge dfi_clk) begin
-    if (dfi_idle) begin
+    if (dfi_rst) begin
       pipe_valid_q  <= 1'b0;
       rd_issue_q    <= 1'b0;
       read_sched_q  <= '0;
@@ -807,7 +810,7 @@ module lmb_cmd_path (
   assign rd_issue = rd_issue_q;
 
   // Both FIFOs are popped together; a missing beat is an underrun
-  assign beat_due     = write_sched_q[0] && !dfi_idle;
+  assign beat_due     = write_sched_q[0] && !dfi_rst;
   assign beat_present = !wf0_empty && !wf1_empty;
   assign beat_take    = beat_due && beat_present;
   assign wf_pop       = beat_take;
@@ -855,7 +858,7 @@ module lmb_cmd_path (
     logic         beat_clk;
 
     always_ff @(posedge dfi_clk) begin
-      if (dfi_idle) begin
+      if (dfi_rst) begin
         for (int s = 0; s < 3; s++) begin
           stage_valid[s] <= 1'b0;
           stage_ren[s]   <= 1'b0;
@@ -941,7 +944,7 @@ module lmb_cmd_path (
       assign source = 3'(4 + l) - offset_q;
 
       always_ff @(posedge dfi_clk) begin
-        if (dfi_idle) begin
+        if (dfi_rst) begin
           cs_n_q[l]      <= 1'b1;
           wrdata_en_q[l] <= 1'b0;
           rddata_en_q[l] <= 1'b0;
@@ -952,7 +955,7 @@ module lmb_cmd_path (
         end
         if (dfi_rst) begin
           address_q[14 * l +: 14] <= 14'd0;
-        end else if (!dfi_flush && slot_valid[source]) begin
+        end else if (slot_valid[source]) begin
           address_q[14 * l +: 14] <= slot_ca[source];
         end
         wrdata_q[80 * l +: 80] <= slot_wdata[source];

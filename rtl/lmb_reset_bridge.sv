@@ -17,6 +17,11 @@ module lmb_reset_bridge (
   // reach the other side before that side leaves its own flush.
   localparam logic [3:0] FLUSH_MIN = 4'd12;
 
+  // The dfi side stays flushed longer, until the last write beat of a WR
+  // issued just before the flush (WRLAT 31 and four beats) has left the
+  // write FIFO, because a core reset does not cut bursts already issued.
+  localparam logic [5:0] DFI_FLUSH_MIN = 6'd40;
+
   // ==========================================================================
   // Core side
   // ==========================================================================
@@ -106,8 +111,9 @@ module lmb_reset_bridge (
   // ==========================================================================
 
   logic       dfi_flush_q;
-  logic [3:0] dfi_age_q;
+  logic [5:0] dfi_age_q;
   logic       dfi_age_done;
+  logic       dfi_age_end;
   logic       core_req_sync;
   logic       core_ack_sync;
   logic       core_hold_sync;
@@ -118,7 +124,8 @@ module lmb_reset_bridge (
     .q   ({core_req_sync, core_ack_sync, core_hold_sync})
   );
 
-  assign dfi_age_done = (dfi_age_q == FLUSH_MIN);
+  assign dfi_age_done = (dfi_age_q >= {2'd0, FLUSH_MIN});
+  assign dfi_age_end  = (dfi_age_q == DFI_FLUSH_MIN);
 
   always_ff @(posedge dfi_clk) begin
     if (core_ack_sync && (dfi_rst || dfi_age_done)) begin
@@ -144,14 +151,14 @@ module lmb_reset_bridge (
   // read a command FIFO write pointer from before the reset.
   always_ff @(posedge dfi_clk) begin
     dfi_flush_q <= dfi_rst || dfi_hold_q || dfi_req_q || core_ack_sync || core_hold_sync ||
-                   core_req_sync || dfi_ack_q || (dfi_flush_q && !dfi_age_done);
+                   core_req_sync || dfi_ack_q || (dfi_flush_q && !dfi_age_end);
   end
 
   always_ff @(posedge dfi_clk) begin
     if (dfi_rst || !dfi_flush_q) begin
-      dfi_age_q <= 4'd0;
-    end else if (!dfi_age_done) begin
-      dfi_age_q <= dfi_age_q + 4'd1;
+      dfi_age_q <= 6'd0;
+    end else if (!dfi_age_end) begin
+      dfi_age_q <= dfi_age_q + 6'd1;
     end
   end
 

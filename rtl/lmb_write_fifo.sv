@@ -135,20 +135,31 @@ module lmb_write_fifo #(
   // dfi side: read
   // ==========================================================================
 
-  logic [2:0]            dfi_flush_age_q;
+  // A core reset does not cut the bursts of WRs issued before it, so the
+  // read side keeps serving their beats through the flush from the write
+  // pointer that it saw before the core side cleared it. It returns to its
+  // first code only after the last such beat, which leaves 35 cycles into
+  // the flush at the latest.
+  localparam logic [5:0] DRAIN_AGE = 6'd36;
+
+  logic [5:0]            dfi_flush_age_q;
   logic                  dfi_flush_settled;
+  logic                  dfi_flush_drained;
   logic [PTR_WIDTH-1:0]  write_gray_sync;
+  logic [PTR_WIDTH-1:0]  write_ptr_live;
+  logic [PTR_WIDTH-1:0]  write_ptr_kept_q;
   logic [PTR_WIDTH-1:0]  write_ptr_seen;
 
   always_ff @(posedge dfi_clk) begin
     if (dfi_rst || !dfi_flush) begin
-      dfi_flush_age_q <= 3'd0;
-    end else if (!dfi_flush_settled) begin
-      dfi_flush_age_q <= dfi_flush_age_q + 3'd1;
+      dfi_flush_age_q <= 6'd0;
+    end else if (!dfi_flush_drained) begin
+      dfi_flush_age_q <= dfi_flush_age_q + 6'd1;
     end
   end
 
-  assign dfi_flush_settled = (dfi_flush_age_q == FLUSH_HOLD);
+  assign dfi_flush_settled = dfi_flush && (dfi_flush_age_q >= {3'd0, FLUSH_HOLD});
+  assign dfi_flush_drained = (dfi_flush_age_q == DRAIN_AGE);
 
   lmb_sync #(.WIDTH(PTR_WIDTH)) u_write_sync (
     .clk (dfi_clk),
@@ -156,16 +167,22 @@ module lmb_write_fifo #(
     .q   (write_gray_sync)
   );
 
-  assign write_ptr_seen = gray_decode(write_gray_sync);
-  assign empty          = dfi_flush || (write_ptr_seen == read_ptr_q);
+  assign write_ptr_live = gray_decode(write_gray_sync);
+
+  always_ff @(posedge dfi_clk) begin
+    if (!dfi_flush_settled) begin
+      write_ptr_kept_q <= write_ptr_live;
+    end
+  end
+
+  assign write_ptr_seen = dfi_flush_settled ? write_ptr_kept_q : write_ptr_live;
+  assign empty          = (write_ptr_seen == read_ptr_q);
   assign head_data      = storage[read_slot_q];
 
   always_ff @(posedge dfi_clk) begin
-    if (dfi_flush) begin
-      if (dfi_flush_settled) begin
-        read_ptr_q  <= PTR_FIRST;
-        read_slot_q <= '0;
-      end
+    if (dfi_flush && dfi_flush_drained) begin
+      read_ptr_q  <= PTR_FIRST;
+      read_slot_q <= '0;
     end else if (pop && !dfi_rst && !empty) begin
       read_ptr_q  <= ptr_inc(read_ptr_q);
       read_slot_q <= slot_inc(read_slot_q);

@@ -2256,6 +2256,76 @@ module lmb_tb;
     wait_settled(20000, "after core resets with commands waiting");
   endtask
 
+  // ==========================================================================
+  // Core reset as a WR's release is shown
+  // ==========================================================================
+  // WRITE_LEAD 10 or 11 and WRLAT 2 to 7 fetch before the issue. One WR to a
+  // full slot, and core_rst_n falls for 4 to 9 cycles in the cycle in which
+  // the first beat of the block flit that shows the slot's flip is on the
+  // link. The WR was issued before the reset, so both ports must write all
+  // eight of its words.
+  task automatic core_reset_after_release();
+    lmb_cmd c;
+    int     slot;
+    int     wrlat;
+    int     lead;
+    int     length;
+    int     cut0;
+    int     cut1;
+    int     waited;
+    bit     shown;
+    for (int round = 0; round < 12; round++) begin
+      wait_settled(20000, "before a core reset at a WR release");
+      wrlat  = 2 + round % 6;
+      lead   = 10 + (round / 6) % 2;
+      length = 4 + round % 6;
+      set_timing(15, wrlat);
+      reg_write(REG_WRITE_LEAD, lead);
+      set_offsets(round % 5, (round * 3) % 5);
+      slot = pick_slot(25'h1FFFFFF, -1);
+      fill_slot(slot, rng.codeword());
+      wait_core(100);
+      c = wr_cmd(fresh_addr(), slot, 1);
+      writes_sent.push_back(c);
+      cut0 = port0.bursts_cut;
+      cut1 = port1.bursts_cut;
+      send_one(c);
+
+      // the pin falls while that flit's first beat is on link_tx_data
+      shown  = 0;
+      waited = 0;
+      while (!shown && waited < 2000) begin
+        @(posedge core_clk);
+        #(core_period_ns * 0.3);
+        shown = link_tx_valid === 1'b1 && link_tx_first === 1'b1
+                && link_tx_data[39 + slot] !== host.toggles[slot];
+        waited++;
+      end
+      if (!shown) begin
+        bench_fail($sformatf("slot %0d never released for %s", slot, c.name()));
+        return;
+      end
+      init_on_first_cycle = 1;
+      core_rst_n = 0;
+      repeat (length) @(posedge core_clk);
+      #(core_period_ns * 0.4);
+      core_rst_n = 1;
+      while (core_high < 4)
+        @(posedge core_clk);
+      wait_link_up(1200);
+      wait_core(40);
+      if (!c.wr_done[0] || !c.wr_done[1] || port0.bursts_cut != cut0 || port1.bursts_cut != cut1)
+        bench_fail($sformatf("WRLAT %0d WRITE_LEAD %0d offsets %0d/%0d: %s cut by a core reset of %0d cycles (words complete on ports 0/1: %0d/%0d)",
+                             wrlat, lead, round % 5, (round * 3) % 5, c.name(), length,
+                             c.wr_done[0], c.wr_done[1]));
+      restart();
+    end
+    wait_settled(20000, "after core resets at WR releases");
+    set_timing(15, 13);
+    reg_write(REG_WRITE_LEAD, 10);
+    set_offsets(0, 0);
+  endtask
+
   // Core reset alone, twice
   task automatic run_reset_core();
     bit [31:0] value;
@@ -2337,6 +2407,7 @@ module lmb_tb;
     wait_settled(20000, "final read back");
     core_reset_no_dfi_event();
     core_reset_waiting_commands();
+    core_reset_after_release();
   endtask
 
   // dfi reset alone, twice
