@@ -2280,6 +2280,130 @@ module lmb_tb;
     core_reset_no_dfi_event();
   endtask
 
+  // ==========================================================================
+  // dfi reset after a WR has issued
+  // ==========================================================================
+  // One WR goes out alone with WRLAT 12 and WRITE_LEAD 10, and the pin falls
+  // 3 to 24 DFI cycles after its command is on the pins of both ports, that is
+  // before, inside or after its burst, and stays low for 4 to 9 cycles. A WR
+  // whose eight words per port did not all leave with wrdata_en must come back
+  // as WRITE_DROPPED, and one whose burst left must be released without it.
+  // Words are counted at the pins up to sample 3 after the pin falls, and the
+  // edge of doubt (sample 4) separately: where its words decide, either
+  // outcome passes. Until the reset, the host must not see the slot released
+  // before the burst has left both ports.
+  task automatic dfi_reset_after_write();
+    lmb_cmd c;
+    longint on_pins;
+    longint fall;
+    longint n;
+    int     slot;
+    int     delay;
+    int     low;
+    int     words [2];
+    int     doubt [2];
+    int     dropped;
+    int     drops_due;
+    int     waited;
+    bit     left;
+    bit     left_by_doubt;
+    wait_settled(20000, "before dfi resets after a WR");
+    sb.expire_allowed();
+    set_timing(15, 12);
+    reg_expect(REG_WRITE_LEAD, 10, "before dfi resets after a WR");
+    clear_counters();
+    drops_due = 0;
+    for (int round = 0; round < 22; round++) begin
+      delay = 3 + round;
+      low   = 4 + round % 6;
+      set_offsets((round % 3 == 1) ? 3 : 0, (round % 3 == 2) ? 4 : 1);
+
+      // data first, then the WR in a later flit
+      slot = pick_slot(25'h1FFFFFF, -1);
+      if (slot < 0) begin
+        bench_fail("dfi reset after a WR: no free slot");
+        return;
+      end
+      fill_slot(slot, rng.codeword());
+      while (host.new_q.size() > 0)
+        @(posedge core_clk);
+      wait_core(40);
+      c = wr_cmd(fresh_addr(), slot, 1);
+      send_one(c);
+
+      waited = 0;
+      while (!(c.seen[0] && c.seen[1])) begin
+        @(posedge dfi_clk);
+        #0.05;
+        waited++;
+        if (waited > 2000) begin
+          bench_fail($sformatf("dfi reset after a WR: %s never on the pins", c.name()));
+          return;
+        end
+      end
+      on_pins = ((c.phase[0] > c.phase[1]) ? c.phase[0] : c.phase[1]) / 2;
+      fall    = on_pins + delay - 1;
+
+      // pins read after edge n show what sample n + 1 sees
+      words = '{0, 0};
+      doubt = '{0, 0};
+      n     = dfi_n;
+      forever begin
+        if (n <= fall + 2) begin
+          words[0] += int'(dfi0_wrdata_en[0]) + int'(dfi0_wrdata_en[1]);
+          words[1] += int'(dfi1_wrdata_en[0]) + int'(dfi1_wrdata_en[1]);
+        end
+        else begin
+          doubt[0] = int'(dfi0_wrdata_en[0]) + int'(dfi0_wrdata_en[1]);
+          doubt[1] = int'(dfi1_wrdata_en[0]) + int'(dfi1_wrdata_en[1]);
+        end
+        if (n < fall && host.slot_state[slot] != SLOT_WRITING && !(c.wr_done[0] && c.wr_done[1]))
+          bench_fail($sformatf("dfi reset after a WR: slot %0d released before the burst of %s left both ports",
+                               slot, c.name()));
+        if (n == fall) begin
+          #(dfi_period_ns * 0.3 - 0.05);
+          dfi_rst_n = 0;
+          if (core_rst_n && host.link_up)
+            host.count_advance();
+        end
+        if (n == fall + 3)
+          break;
+        @(posedge dfi_clk);
+        #0.05;
+        n = dfi_n;
+      end
+      wait_dfi_edge(fall + low);
+      #(dfi_period_ns * 0.4 - 0.05);
+      dfi_rst_n = 1;
+
+      left          = words[0] == 8 && words[1] == 8;
+      left_by_doubt = words[0] + doubt[0] == 8 && words[1] + doubt[1] == 8;
+      if (left != (c.wr_done[0] && c.wr_done[1]))
+        bench_fail($sformatf("dfi reset after a WR: %0d and %0d words of %s counted, the ports saw %0d/%0d",
+                             words[0], words[1], c.name(), c.wr_done[0], c.wr_done[1]));
+      $display("dfi reset %0d DFI cycles after %s on the pins: %0d/%0d words left, %0d/%0d at the edge of doubt",
+               delay, c.name(), words[0], words[1], doubt[0], doubt[1]);
+
+      dropped = records_since(REC_WRITE_DROPPED);
+      recover_from_fence(0);
+      wait_settled(20000, $sformatf("dfi reset %0d cycles after a WR", delay));
+      dropped = records_since(REC_WRITE_DROPPED) - dropped;
+      if (left && dropped != 0)
+        bench_fail($sformatf("dfi reset %0d cycles after %s: WRITE_DROPPED although its burst left both ports",
+                             delay, c.name()));
+      if (!left_by_doubt && dropped != 1)
+        bench_fail($sformatf("dfi reset %0d cycles after %s: %0d WRITE_DROPPED, one expected for a burst that did not leave (%0d/%0d words)",
+                             delay, c.name(), dropped, words[0] + doubt[0], words[1] + doubt[1]));
+      if (!left_by_doubt)
+        drops_due++;
+      sb.expire_allowed();
+    end
+    if (drops_due < 10)
+      bench_fail($sformatf("dfi reset after a WR: only %0d rounds cut a burst", drops_due));
+    reg_expect(REG_WRITES_DROPPED, records_since(REC_WRITE_DROPPED), "WRITES_DROPPED after resets after a WR");
+    set_timing(15, 13);
+  endtask
+
   // dfi reset alone, twice
   task automatic run_reset_dfi();
     bit [31:0] value;
@@ -2341,6 +2465,7 @@ module lmb_tb;
     dfi_reads_across_reset();
     quiet_dfi_resets();
     dfi_reset_in_burst();
+    dfi_reset_after_write();
   endtask
 
   // ==========================================================================
