@@ -164,6 +164,7 @@ module lmb #(
   logic [4:0]   wr_drop_slot;
   logic         fetch_valid;
   logic [4:0]   fetch_slot;
+  logic         burst_done;
   logic [24:0]  slot_toggle;
 
   // Write FIFOs
@@ -287,6 +288,7 @@ module lmb #(
     .wr_drop_slot      (wr_drop_slot),
     .fetch_valid       (fetch_valid),
     .fetch_slot        (fetch_slot),
+    .burst_done        (burst_done),
     .wf_push           (wf_push),
     .wf_data           (wf_data),
     .slot_toggle       (slot_toggle),
@@ -315,6 +317,7 @@ module lmb #(
     .wr_drop_slot    (wr_drop_slot),
     .fetch_valid     (fetch_valid),
     .fetch_slot      (fetch_slot),
+    .burst_done      (burst_done),
     .tag_push        (tag_push),
     .tag_id          (tag_id),
     .rd_outstanding  (rd_outstanding),

@@ -25,6 +25,7 @@ module lmb_cmd_path (
   output logic [4:0]   wr_drop_slot,
   output logic         fetch_valid,
   output logic [4:0]   fetch_slot,
+  output logic         burst_done,
 
   output logic         tag_push,
   output logic [5:0]   tag_id,
@@ -123,6 +124,7 @@ module lmb_cmd_path (
   logic [4:0] issue_gray_q;
   logic       fetch_toggle_q;
   logic [4:0] fetch_hold_slot_q;
+  logic       burst_done_toggle_q;
 
   // ==========================================================================
   // Core side: command buffer
@@ -523,6 +525,31 @@ module lmb_cmd_path (
   // It has then been stable for a cycle, and the dfi side keeps it for six.
   assign fetch_valid = (fetch_toggle_sync != fetch_toggle_seen_q) && !core_flush && !core_rst;
   assign fetch_slot  = fetch_valid ? fetch_hold_slot_q : 5'd0;
+
+  // ==========================================================================
+  // Core side: write burst end
+  // ==========================================================================
+
+  logic burst_done_sync;
+  logic burst_done_seen_q;
+
+  lmb_sync #(.WIDTH(1)) u_burst_done_sync (
+    .clk (core_clk),
+    .d   (burst_done_toggle_q),
+    .q   (burst_done_sync)
+  );
+
+  // Changes still pass in the first cycles of a flush, because the write
+  // buffer drops a WR whose burst was cut only after the last change is in.
+  always_ff @(posedge core_clk) begin
+    if (core_rst || core_flush_settled) begin
+      burst_done_seen_q <= 1'b0;
+    end else begin
+      burst_done_seen_q <= burst_done_sync;
+    end
+  end
+
+  assign burst_done = (burst_done_sync != burst_done_seen_q) && !core_flush_settled && !core_rst;
 
   // ==========================================================================
   // dfi side: command FIFO read
@@ -964,6 +991,56 @@ module lmb_cmd_path (
     assign port_wrdata_en[p] = wrdata_en_q;
     assign port_wrdata[p]    = wrdata_q;
     assign port_rddata_en[p] = rddata_en_q;
+  end
+
+  // ==========================================================================
+  // dfi side: write burst end
+  // ==========================================================================
+
+  // A port's burst has left once its eighth word has been on the pins for a
+  // cycle. Lane 0 carries the last word at every offset, and a WR's bursts
+  // end on both ports before the next WR's (S1).
+  logic [1:0] port_run_q [2];
+  logic [1:0] port_end_q;
+  logic [1:0] port_ended_q;
+  logic       burst_end;
+
+  for (genvar p = 0; p < 2; p++) begin : g_burst_end
+    always_ff @(posedge dfi_clk) begin
+      if (dfi_idle || !port_wrdata_en[p][0]) begin
+        port_run_q[p] <= 2'd0;
+      end else begin
+        port_run_q[p] <= port_run_q[p] + 2'd1;
+      end
+    end
+
+    always_ff @(posedge dfi_clk) begin
+      if (dfi_rst) begin
+        port_end_q[p] <= 1'b0;
+      end else begin
+        port_end_q[p] <= port_wrdata_en[p][0] && (port_run_q[p] == 2'd3) && !dfi_flush;
+      end
+    end
+  end
+
+  assign burst_end = &(port_end_q | port_ended_q);
+
+  always_ff @(posedge dfi_clk) begin
+    if (dfi_flush || burst_end) begin
+      port_ended_q <= 2'b00;
+    end else begin
+      port_ended_q <= port_ended_q | port_end_q;
+    end
+  end
+
+  // The toggle takes the ends of bursts that were on the pins when the reset
+  // came, so it holds through the first cycles of a flush
+  always_ff @(posedge dfi_clk) begin
+    if (dfi_flush && dfi_flush_settled) begin
+      burst_done_toggle_q <= 1'b0;
+    end else if (burst_end) begin
+      burst_done_toggle_q <= !burst_done_toggle_q;
+    end
   end
 
   assign dfi0_address   = port_address[0];

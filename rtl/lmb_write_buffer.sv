@@ -23,6 +23,7 @@ module lmb_write_buffer (
   input  logic [4:0]   wr_drop_slot,
   input  logic         fetch_valid,
   input  logic [4:0]   fetch_slot,
+  input  logic         burst_done,
 
   output logic         wf_push,
   output logic [319:0] wf_data,
@@ -48,6 +49,7 @@ module lmb_write_buffer (
   localparam logic [2:0] SLOT_PENDING  = 3'd3;
   localparam logic [2:0] SLOT_READING  = 3'd4;
   localparam logic [2:0] SLOT_DROPPING = 3'd5;
+  localparam logic [2:0] SLOT_SENDING  = 3'd6;
 
   localparam logic [2:0] KIND_SLOT_BUSY     = 3'd3;
   localparam logic [2:0] KIND_WRITE_DROPPED = 3'd4;
@@ -386,6 +388,58 @@ module lmb_write_buffer (
   end
 
   // ==========================================================================
+  // Bursts on their way to the pins
+  // ==========================================================================
+
+  // A slot stays held after its readout until its burst has left the DFI pins
+  // of both ports. Bursts leave in readout order, so each burst_done releases
+  // the oldest slot here. Slots still here three cycles after dfi_reset_event
+  // are dropped, once the last burst end before the reset has crossed.
+  logic [4:0] sending_slot [8];
+  logic [3:0] sending_write_q;
+  logic [3:0] sending_read_q;
+  logic [2:0] drop_delay_q;
+  logic       sending_push;
+  logic       sending_pop;
+  logic       sending_empty;
+  logic [4:0] sending_head;
+  logic       drop_sending;
+
+  assign sending_push  = read_last & ~dfi_reset_event;
+  assign sending_empty = sending_write_q == sending_read_q;
+  assign sending_pop   = burst_done & ~sending_empty;
+  assign sending_head  = sending_slot[sending_read_q[2:0]];
+  assign drop_sending  = drop_delay_q[2];
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      drop_delay_q <= 3'd0;
+    end else begin
+      drop_delay_q <= {drop_delay_q[1:0], dfi_reset_event};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst | drop_sending) begin
+      sending_write_q <= 4'd0;
+      sending_read_q  <= 4'd0;
+    end else begin
+      if (sending_push) begin
+        sending_write_q <= sending_write_q + 4'd1;
+      end
+      if (sending_pop) begin
+        sending_read_q <= sending_read_q + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (sending_push) begin
+      sending_slot[sending_write_q[2:0]] <= read_slot;
+    end
+  end
+
+  // ==========================================================================
   // Macros
   // ==========================================================================
 
@@ -592,6 +646,10 @@ module lmb_write_buffer (
       end
 
       if (read_last & ~dfi_reset_event & (read_slot == 5'(s))) begin
+        state_next[s] = SLOT_SENDING;
+      end
+
+      if (sending_pop & (sending_head == 5'(s))) begin
         state_next[s]   = SLOT_FREE;
         slot_release[s] = 1'b1;
         slot_flip[s]    = 1'b1;
@@ -605,6 +663,11 @@ module lmb_write_buffer (
 
       // A WR accepted in the cycle of the event is dropped with the others
       if (dfi_reset_event & ((state_next[s] == SLOT_PENDING) | (state_next[s] == SLOT_READING))) begin
+        state_next[s] = SLOT_DROPPING;
+        drop_new[s]   = 1'b1;
+      end
+
+      if (drop_sending & (state_next[s] == SLOT_SENDING)) begin
         state_next[s] = SLOT_DROPPING;
         drop_new[s]   = 1'b1;
       end
@@ -661,5 +724,7 @@ module lmb_write_buffer (
   assert property (@(posedge core_clk) disable iff (core_rst)
                    ~(fetch_take & fetch_waiting & ~read_free));
   assert property (@(posedge core_clk) disable iff (core_rst) ~(last_written & ~last_filling));
+  assert property (@(posedge core_clk) disable iff (core_rst)
+                   ~(sending_push & (sending_write_q == (sending_read_q ^ 4'd8))));
 
 endmodule

@@ -57,6 +57,7 @@ module cmd_path_tb #(
   logic [4:0]   wr_drop_slot;
   logic         fetch_valid;
   logic [4:0]   fetch_slot;
+  logic         burst_done;
   logic         tag_push;
   logic [5:0]   tag_id;
   logic [5:0]   rd_outstanding = '0;
@@ -221,6 +222,26 @@ module cmd_path_tb #(
       void'(beat_due.pop_front());
       void'(beat_fetch.pop_front());
       void'(beat_index.pop_front());
+    end
+  end
+
+  // ==========================================================================
+  // Burst end: each burst_done follows a burst whose words have all left
+  // ==========================================================================
+
+  int words_left [2] = '{0, 0};
+  int burst_dones = 0;
+
+  always @(posedge dfi_clk) begin
+    words_left[0] += int'(dfi0_wrdata_en[0]) + int'(dfi0_wrdata_en[1]);
+    words_left[1] += int'(dfi1_wrdata_en[0]) + int'(dfi1_wrdata_en[1]);
+  end
+
+  always @(posedge core_clk) begin
+    if (burst_done) begin
+      check(burst_dones < ((words_left[0] < words_left[1]) ? words_left[0] : words_left[1]) / 8,
+            "burst_done before the burst left both ports");
+      burst_dones = burst_dones + 1;
     end
   end
 
@@ -670,6 +691,7 @@ module cmd_path_tb #(
     end
 
     check(credit == 6'(sent), "credits after issue");
+    check(burst_dones == writes_issued, "one burst_done per WR");
 
     // ------------------------------------------------------------------------
     // dfi reset in mid-traffic: unissued commands are retired without records

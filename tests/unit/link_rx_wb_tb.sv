@@ -63,6 +63,7 @@ module link_rx_wb_tb;
   logic [4:0]   wr_drop_slot = '0;
   logic         fetch_valid = 1'b0;
   logic [4:0]   fetch_slot = '0;
+  logic         burst_done = 1'b0;
   logic         wf_push;
   logic [319:0] wf_data;
   logic [24:0]  slot_toggle;
@@ -126,6 +127,7 @@ module link_rx_wb_tb;
     .wr_drop_slot      (wr_drop_slot),
     .fetch_valid       (fetch_valid),
     .fetch_slot        (fetch_slot),
+    .burst_done        (burst_done),
     .wf_push           (wf_push),
     .wf_data           (wf_data),
     .slot_toggle       (slot_toggle),
@@ -135,6 +137,37 @@ module link_rx_wb_tb;
     .err_wb_id         (err_wb_id),
     .cnt_error_lost_wb (cnt_error_lost_wb)
   );
+
+  // ==========================================================================
+  // dfi side stand-in
+  // ==========================================================================
+
+  // A burst leaves the pins BURST_LAG cycles after the readout's fourth beat.
+  // A dfi reset loses the bursts still on their way.
+  localparam int BURST_LAG = 14;
+
+  int burst_beats = 0;
+  int burst_due [$];
+
+  always @(posedge clk) begin
+    burst_done <= 1'b0;
+    if (rst || dfi_reset_event) begin
+      burst_beats = 0;
+      burst_due.delete();
+    end else begin
+      if (burst_due.size() != 0 && burst_due[0] == cycle) begin
+        void'(burst_due.pop_front());
+        burst_done <= 1'b1;
+      end
+      if (wf_push) begin
+        burst_beats++;
+        if (burst_beats == 4) begin
+          burst_beats = 0;
+          burst_due.push_back(cycle + BURST_LAG);
+        end
+      end
+    end
+  end
 
   // ==========================================================================
   // Checking helpers
@@ -478,8 +511,12 @@ module link_rx_wb_tb;
     end
     fetch(slot, 1'b1);
     wait_cycles(12);
+    if (slot_toggle[slot] != toggle_before) begin
+      fail($sformatf("slot %0d released before its burst left", slot));
+    end
+    wait_cycles(BURST_LAG);
     if (slot_toggle[slot] == toggle_before) begin
-      fail($sformatf("slot %0d toggle did not flip after its readout", slot));
+      fail($sformatf("slot %0d toggle did not flip after its burst left", slot));
     end
   endtask
 
@@ -819,6 +856,22 @@ module link_rx_wb_tb;
     check_beats = 1'b1;
     expect_int("slot_full after dfi reset", slot_full, 0);
     check_drained("dfi reset");
+
+    // dfi reset after a readout, before its burst has left the pins
+    send_group(22, 1'b0, 0, 0);
+    idle(12);
+    accept_slot(22);
+    fetch(22, 1'b1);
+    wait_cycles(12);
+    mark = int'(slot_toggle[22]);
+    @(negedge clk);
+    dfi_reset_event = 1'b1;
+    @(negedge clk);
+    dfi_reset_event = 1'b0;
+    expected_err_wb.push_back({KIND_WRITE_DROPPED, 6'd22});
+    wait_cycles(BURST_LAG);
+    expect_int("toggle after a burst lost to a dfi reset", slot_toggle[22], 1 - mark);
+    check_drained("dfi reset before the burst left");
 
     // Fenced WR drop releases a full slot
     send_group(20, 1'b0, 0, 0);
