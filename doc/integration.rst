@@ -410,14 +410,14 @@ cfg_rst_n   axi_awready, axi_wready, axi_arready,     The first AXI transfer tha
 
 A core or dfi reset flushes both sides of every core/dfi crossing through a
 handshake, and neither side moves a pointer until the other has flushed. The
-reset is therefore only over once the other domain's clock has also run. A
-dfi reset completes every outstanding read on the link with READ_ERROR, in
-order, and releases every slot with a WR pending with WRITE_DROPPED. A core
-reset drops the reads outstanding at the reset and frees every write buffer
-slot. While a core or dfi domain is in reset, an AXI write to one of its
-registers gets SLVERR and an AXI read returns the register file's value. A
-cfg reset alone disturbs no traffic, because the core and dfi domains keep
-their working copies of the offsets and timeouts.
+reset is therefore only over once the other domain's clock has also run. A dfi
+reset completes every outstanding read on the link with READ_ERROR, in order,
+and releases with WRITE_DROPPED every slot whose WR has not had its whole
+burst on the DFI pins. A core reset drops the reads outstanding at the reset
+and frees every write buffer slot. While a core or dfi domain is in reset, an
+AXI write to one of its registers gets SLVERR and an AXI read returns the
+register file's value. A cfg reset alone disturbs no traffic, because the core
+and dfi domains keep their working copies of the offsets and timeouts.
 
 6 Test
 ===============================================================================

@@ -386,9 +386,9 @@ record that flit completes.
 
 A write buffer slot is free after initialization. Write data for a free slot
 fills it. A WR then reads it out. The slot is released, and its slot_toggle
-bit flips, when the last of its five rows has been read for the DFI ports, or
-when its WR is dropped. The host may send new data for a slot only after it
-has seen the flip that follows its last WR to the slot.
+bit flips, when all 8 words of the WR's burst have left the DFI pins of both
+ports, or when its WR is dropped. The host may send new data for a slot only
+after it has seen the flip that follows its last WR to the slot.
 
 3.4 Fence
 -------------------------------------------------------------------------------
@@ -508,6 +508,9 @@ A dfi reset inside a read burst (any beat, either       READ_ERROR for that read
 port)                                                   never DATA with the beats that arrived
 A dfi reset after a read's bursts have arrived          DATA with its data if release had started the codeword,
                                                         else READ_ERROR; in order either way
+A dfi reset after a WR has issued, before its burst     WRITE_DROPPED for the WR, which the host sends again; the
+has left the pins (either port, any word)               slot is released with the record
+A dfi reset after a WR's burst has left both ports      The slot is released with no record; the write is done
 RESTART and RD in the first cycle after a dfi reset     RESTART ends the fence once the handshake has finished;
 ends                                                    the RD is issued after the read drain and returns DATA
 RESTART sent before the host has seen a dfi reset,      Stale: RESTART_STALE with the new count, and the

@@ -91,14 +91,15 @@ core_rst_n  Link RX and TX return to initialization and restart their sequence n
             (RDDATA_DROPPED counts their data). After initialization the block is fenced
             and its reset count is the one that the host's INIT flit names.
 dfi_rst_n   DFI outputs go idle. The crossings are flushed on both sides by the handshake. Every
-            read in the tag FIFO completes on the link with READ_ERROR, in order. Every slot with a
-            WR pending is released with WRITE_DROPPED. Commands not yet issued are flushed and
-            retired without records of their own: an RD among them already has its tag in the tag
-            FIFO and gets its READ_ERROR from there, and a WR gets WRITE_DROPPED from its slot's
-            release. The block is fenced and its reset count advances by one. Release starts a
-            codeword only with all of its beats in the queues, so a codeword that release had
-            already started completes as DATA. A read whose burst the reset cut short on either
-            port always completes as READ_ERROR.
+            read in the tag FIFO completes on the link with READ_ERROR, in order. Every slot whose
+            WR is pending, or was issued but has not had all 8 words of its burst on the pins of
+            both ports before they went idle, is released with WRITE_DROPPED. Commands not yet
+            issued are flushed and retired without records of their own: an RD among them already
+            has its tag in the tag FIFO and gets its READ_ERROR from there, and a WR gets
+            WRITE_DROPPED from its slot's release. The block is fenced and its reset count
+            advances by one. Release starts a codeword only with all of its beats in the queues,
+            so a codeword that release had already started completes as DATA. A read whose burst
+            the reset cut short on either port always completes as READ_ERROR.
             After the reset the dfi side discards all read data and issues no RD for READ_DRAIN
             cycles.
 cfg_rst_n   The AXI port accepts nothing. When the reset ends, the register file is restored from
@@ -267,9 +268,16 @@ later beat one cycle after the row that completes it. Each beat is pushed into
 both write FIFOs, the lower 160 bits to port 0 and the upper to port 1.
 
 A slot is FREE, FILLING (record started), FULL (record complete), PENDING (WR
-decoded) or READING (readout started), and returns to FREE, flipping its
-slot_toggle bit, after the readout's last row or when its WR is dropped. Write
-data for a slot that is not FREE is dropped and answered with SLOT_BUSY (S3).
+decoded), READING (readout started) or SENDING (readout done), and returns to
+FREE, flipping its slot_toggle bit, when its WR's burst has left the DFI pins
+of both ports or when its WR is dropped. Slots in SENDING wait in readout
+order in a queue of 8, and each ``burst_done`` from the command path releases
+the oldest. A slot spends about WRITE_LEAD + 6 cycles in SENDING and WRs are
+at least 6 cycles apart, so 8 entries are enough for every WRITE_LEAD up to
+31. A dfi reset drops the slots still in SENDING three cycles after
+``dfi_reset_event``, by which time the end of every burst that left before
+the reset has crossed. Write data for a slot that is not FREE is dropped and
+answered with SLOT_BUSY (S3).
 
 3.3 Command path
 -------------------------------------------------------------------------------
@@ -319,6 +327,12 @@ The write data is popped from both write FIFOs in the cycle its beat is due.
 A beat that is not present at that cycle is an underrun. The enable for it is
 not raised and the RTL assertion fires. Section 6.2 shows that underrun
 cannot happen.
+
+A port's burst has left once its eighth word has been on the pins for a full
+cycle, and the last word is always on lane 0. When a WR's burst has left both
+ports, the dfi side flips a toggle that crosses to the core side, which gives
+the write buffer one ``burst_done`` pulse for it. The toggle also takes the
+end of a burst that left in the cycle in which a dfi reset began.
 
 3.4 Write FIFO
 -------------------------------------------------------------------------------
@@ -419,6 +433,7 @@ slot_full                        25     write_buffer     cmd_path         slot i
 wr_accept, wr_accept_slot        1, 5   cmd_path         write_buffer     pulse: WR decoded for a FULL slot
 wr_drop, wr_drop_slot            1, 5   cmd_path         write_buffer     pulse: fenced WR for a FULL slot, release it
 fetch_valid, fetch_slot          1, 5   cmd_path         write_buffer     core pulse: start the slot's readout
+burst_done                       1      cmd_path         write_buffer     core pulse: the oldest read-out WR has left
 wf_push, wf_data                 1/320  write_buffer     write_fifo0/1    beat: fifo0 takes [159:0], fifo1 [319:160]
 wf_pop                           1      cmd_path         write_fifo0/1    dfi: pop the due beat
 wf0_data, wf1_data               160    write_fifo0/1    cmd_path         dfi: head beat
