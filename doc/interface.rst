@@ -504,6 +504,8 @@ Two commands meeting in one DFI cycle                   Cannot happen: spacing i
 WR issued within 6 DFI cycles of the previous WR        The later WR waits until 6 cycles have passed
 AXI access in the cycle after cfg reset ends            Accepted only once the register file has been
                                                         restored (specification, 2.3)    
+AXI write that a cfg reset cuts off before its          No response. The register holds its old or its new value,
+response                                                and every other register and working copy keeps its value
 A dfi reset inside a read burst (any beat, either       READ_ERROR for that read, in its place in the read order;
 port)                                                   never DATA with the beats that arrived
 A dfi reset after a read's bursts have arrived          DATA with its data if release had started the codeword,

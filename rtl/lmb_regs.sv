@@ -153,8 +153,15 @@ module lmb_regs (
   assign dfi_read_idle   = (dfi_read_req_q == dfi_read_ack_sync);
   assign core_write_idle = (core_write_req_q == core_write_ack_q);
 
+  // file_dfi_q and dfi_clear_q hold while a dfi transfer is open, even under
+  // cfg_rst, because the running dfi side may copy them at any edge
+  logic dfi_copy_open;
+
+  assign dfi_copy_open = !dfi_write_idle && !dfi_in_reset;
+
   // After a cfg reset the file is restored from the working copies of every
-  // domain that is not in reset; AXI waits for it
+  // domain that is not in reset, once a dfi transfer that the reset left open
+  // has landed; AXI waits for it
   typedef enum logic [1:0] {
     RESTORE_START,
     RESTORE_WAIT,
@@ -164,7 +171,8 @@ module lmb_regs (
   restore_state_t restore_q;
   logic           restore_request;
 
-  assign restore_request = (restore_q == RESTORE_START) && !cfg_rst && dfi_read_idle && !dfi_in_reset;
+  assign restore_request = (restore_q == RESTORE_START) && !cfg_rst && dfi_read_idle && dfi_write_idle &&
+                           !dfi_in_reset;
 
   always_ff @(posedge cfg_clk) begin
     if (cfg_rst) begin
@@ -304,7 +312,9 @@ module lmb_regs (
 
   always_ff @(posedge cfg_clk) begin
     if (cfg_rst) begin
-      file_dfi_q    <= DFI_DEFAULTS;
+      if (!dfi_copy_open) begin
+        file_dfi_q <= DFI_DEFAULTS;
+      end
       file_replay_q <= DEFAULT_REPLAY_TIMEOUT;
     end else if (restore_q == RESTORE_START) begin
       if (!core_rst) begin
@@ -349,13 +359,15 @@ module lmb_regs (
       if (core_rst) begin
         core_write_req_q <= 1'b0;
       end
-      dfi_clear_q  <= 1'b0;
+      if (!dfi_copy_open) begin
+        dfi_clear_q <= 1'b0;
+      end
       core_clear_q <= '0;
     end else begin
       if (write_apply_dfi) begin
         dfi_write_req_q <= !dfi_write_req_q;
         dfi_clear_q     <= (write_addr_q == ADDR_RDDATA_DROPPED);
-      end else if (write_q == WRITE_WAIT_DFI && dfi_write_idle) begin
+      end else if (dfi_write_idle) begin
         dfi_clear_q <= 1'b0;
       end
       if (write_apply_core) begin

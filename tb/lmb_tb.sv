@@ -3307,6 +3307,92 @@ module lmb_tb;
     wait_core(40);
   endtask
 
+  // A write of DFI_TIMING is taken and its transfer to the dfi side may still
+  // be open when the cfg pin falls, lag core cycles after the write is offered.
+  // The write may be lost with its response, but DFI_TIMING must hold its old
+  // or its new value, the other registers theirs, and traffic must run on the
+  // timing that DFI_TIMING reads.
+  task automatic cfg_reset_in_dfi_write(input int lag);
+    bit        open;
+    int        waited;
+    bit [31:0] timing;
+    lmb_cmd    q[$];
+    set_timing(13, 6);
+    set_offsets(0, 3);
+    reg_write(REG_WRITE_LEAD, 9);
+    reg_write(REG_READ_DRAIN, 32'h99);
+
+    @(posedge cfg_clk);
+    @(negedge cfg_clk);
+    open = 0;
+    fork
+      begin
+        repeat (lag) @(posedge core_clk);
+        #(core_period_ns * 0.6);
+        cfg_rst_n = 0;
+        repeat (10) @(posedge cfg_clk);
+        #(core_period_ns * 0.8);
+        cfg_rst_n = 1;
+      end
+      begin
+        axi_awvalid = 1;
+        axi_awaddr  = REG_DFI_TIMING;
+        axi_wvalid  = 1;
+        axi_wdata   = 32'h0000_1305;
+        axi_wstrb   = 4'hF;
+        axi_bready  = 1;
+        waited = 0;
+        while (!(axi_awready === 1'b1 && axi_wready === 1'b1)) begin
+          @(negedge cfg_clk);
+          waited++;
+          if (waited > 20) begin
+            bench_fail($sformatf("cfg reset %0d core cycles into a DFI_TIMING write: write not taken", lag));
+            break;
+          end
+        end
+        @(posedge cfg_clk);
+        @(negedge cfg_clk);
+        axi_awvalid = 0;
+        axi_wvalid  = 0;
+        axi_writes_open++;
+        open = 1;
+        while (cfg_rst_n !== 1'b0 && axi_bvalid !== 1'b1)
+          @(negedge cfg_clk);
+        if (axi_bvalid === 1'b1) begin
+          if (axi_bresp !== 2'b00)
+            bench_fail($sformatf("DFI_TIMING write before a cfg reset: response %0d", axi_bresp));
+          @(posedge cfg_clk);
+          @(negedge cfg_clk);
+          axi_writes_open--;
+          open = 0;
+        end
+      end
+    join
+    axi_bready = 0;
+    if (open)
+      axi_writes_open--;
+
+    reg_read(REG_DFI_TIMING, timing);
+    if (timing != 32'h0000_0D06 && timing != 32'h0000_1305)
+      bench_fail($sformatf("DFI_TIMING %h after a cfg reset %0d core cycles into its write, 0D06 or 1305 expected",
+                           timing, lag));
+    reg_expect(REG_PORT_OFFSET, 32'h0000_0300, "kept across a cfg reset in a DFI_TIMING write");
+    reg_expect(REG_WRITE_LEAD, 9, "kept across a cfg reset in a DFI_TIMING write");
+    reg_expect(REG_READ_DRAIN, 32'h99, "kept across a cfg reset in a DFI_TIMING write");
+    reg_expect(REG_REPLAY_TIMEOUT, 700, "kept across a cfg reset in a DFI_TIMING write");
+
+    // the port models check every enable against the timing read back
+    sb.rdlat = int'(timing[12:8]);
+    sb.wrlat = int'(timing[4:0]);
+    for (int i = 0; i < 4; i++)
+      q.push_back(rd_cmd(fresh_addr(), 4));
+    send_cmds(q);
+    write_stream(4, 25'h1FFFFFF);
+    wait_settled(5000, $sformatf("traffic after a cfg reset %0d core cycles into a DFI_TIMING write", lag));
+    read_stream(4, 4, 1, 0);
+    wait_settled(5000, $sformatf("read back after a cfg reset %0d core cycles into a DFI_TIMING write", lag));
+  endtask
+
   // cfg reset alone, then cfg before dfi, then both together
   task automatic run_reset_cfg();
     bit [31:0] value;
@@ -3400,6 +3486,8 @@ module lmb_tb;
     wait_settled(20000, "after cfg resets");
     read_back_writes(24);
     wait_settled(20000, "final read back");
+    for (int lag = 0; lag < 4; lag++)
+      cfg_reset_in_dfi_write(lag);
   endtask
 
   // Registers, offset change in traffic, DFI timing
