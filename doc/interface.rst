@@ -496,6 +496,8 @@ RD after WR to one DRAM address                         Issued in command order;
 Two AXI writes to one register                          Applied in order; the later value stands
 AXI write while the register's domain is in reset       SLVERR; the register keeps its value
 AXI read while the register's domain is in reset        OKAY with the register file's value
+AXI read of a dfi register as a dfi reset begins        OKAY with the value that the register held when the read
+                                                        reached the dfi domain, or with the register file's value
 A NAK during a replay                                   The replay restarts from the NAK's ack_seq + 1
 An offset change in traffic                             Takes effect when that port has no command in its delay
                                                         line and no data enable scheduled, so no command or burst

@@ -550,12 +550,22 @@ module lmb_regs (
     end
   end
 
+  // Snapshot for an open request only, so that it holds while the cfg side
+  // reads it, in a dfi reset too
   always_ff @(posedge dfi_clk) begin
     if (dfi_rst || (dfi_read_req_sync != dfi_read_ack_q)) begin
       dfi_read_ack_q <= dfi_read_req_sync;
+    end
+    if (dfi_read_req_sync != dfi_read_ack_q) begin
       dfi_snapshot_q <= {dfi_working_q, dropped_count_q};
     end
   end
+
+  // Snapshot held from its acknowledge until the cfg side takes it
+  snapshot_held: assert property (@(posedge cfg_clk) disable iff (cfg_rst)
+                                 !($past((read_wait_q || (restore_q == RESTORE_WAIT)) &&
+                                         (dfi_read_ack_q == dfi_read_req_q) && !dfi_read_idle) &&
+                                   (dfi_snapshot_q != $past(dfi_snapshot_q))));
 
   assign cfg_wrlat      = dfi_working_q.wrlat;
   assign cfg_rdlat      = dfi_working_q.rdlat;

@@ -2280,6 +2280,36 @@ module lmb_tb;
     core_reset_no_dfi_event();
   endtask
 
+  // A read of RDDATA_DROPPED is under way when the dfi pin falls, delay dfi
+  // cycles after the read starts. The read gives the count or, once the reset
+  // has cleared it, 0. The snapshot's assertion in the registers catches a
+  // snapshot that changes after the dfi side has answered the read.
+  task automatic dfi_reset_in_dropped_read(input int delay);
+    bit [31:0] value;
+    bit [1:0]  resp;
+    wait_settled(5000, "before a dfi reset in a RDDATA_DROPPED read");
+    reg_write(REG_RDDATA_DROPPED, 0);
+    port0.stray(2 * dfi_n + 20);
+    port1.stray(2 * dfi_n + 23);
+    port1.stray(2 * dfi_n + 24);
+    wait_core(40);
+    reg_expect(REG_RDDATA_DROPPED, 3, "three stray words");
+
+    @(posedge cfg_clk);
+    fork
+      axi_read(REG_RDDATA_DROPPED, value, resp, 1);
+      begin
+        repeat (delay) @(posedge dfi_clk);
+        pulse_dfi_reset(6);
+      end
+    join
+    if (resp != 2'b00 || (value != 3 && value != 0))
+      bench_fail($sformatf("RDDATA_DROPPED read with a dfi reset %0d dfi cycles into it gives %h resp %0d, 3 or 0 expected",
+                           delay, value, resp));
+    recover_from_fence(0);
+    wait_fence(0, 500);
+  endtask
+
   // dfi reset alone, twice
   task automatic run_reset_dfi();
     bit [31:0] value;
@@ -2339,6 +2369,8 @@ module lmb_tb;
     wait_settled(20000, "final read back");
     reg_expect(REG_READS_FAILED, records_since(REC_READ_ERROR), "READS_FAILED");
     dfi_reads_across_reset();
+    for (int delay = 0; delay < 16; delay++)
+      dfi_reset_in_dropped_read(delay);
     quiet_dfi_resets();
     dfi_reset_in_burst();
   endtask
