@@ -3411,7 +3411,9 @@ module lmb_tb;
     reg_expect(REG_PORT_OFFSET, 32'h0000_0300, "kept across a cfg reset in a DFI_TIMING write");
     reg_expect(REG_WRITE_LEAD, 9, "kept across a cfg reset in a DFI_TIMING write");
     reg_expect(REG_READ_DRAIN, 32'h99, "kept across a cfg reset in a DFI_TIMING write");
+    reg_expect(REG_ID, ID_VALUE, "after a cfg reset in a DFI_TIMING write");
     reg_expect(REG_REPLAY_TIMEOUT, 700, "kept across a cfg reset in a DFI_TIMING write");
+    reg_expect(REG_CRC_ERRORS, 1, "kept across a cfg reset in a DFI_TIMING write");
 
     // the port models check every enable against the timing read back
     sb.rdlat = int'(timing[12:8]);
