@@ -520,6 +520,8 @@ RD after WR to one DRAM address                         Issued in command order;
 Two AXI writes to one register                          Applied in order; the later value stands
 AXI write while the register's domain is in reset       SLVERR; the register keeps its value
 AXI read while the register's domain is in reset        OKAY with the register file's value
+AXI read of a dfi register as a dfi reset begins        OKAY with the value that the register held when the read
+                                                        reached the dfi domain, or with the register file's value
 A NAK during a replay                                   The replay restarts from the NAK's ack_seq + 1
 An offset change in traffic                             Takes effect in the first DFI cycle in which that port has
                                                         issued no command for 4 cycles and has no data enable
@@ -529,6 +531,8 @@ Two commands meeting in one DFI cycle                   Cannot happen: spacing i
 WR issued within 6 DFI cycles of the previous WR        The later WR waits until 6 cycles have passed
 AXI access in the cycle after cfg reset ends            Accepted only once the register file has been
                                                         restored (specification, 2.3)    
+AXI write that a cfg reset cuts off before its          No response. The register holds its old or its new value,
+response                                                and every other register and working copy keeps its value
 A dfi reset inside a read burst (any beat, either       READ_ERROR for that read, in its place in the read order;
 port)                                                   never DATA with the beats that arrived
 A dfi reset after a read's bursts have arrived          DATA with its data if release had started the codeword,
