@@ -85,9 +85,9 @@ from   = ["u_cmd_path.fetch_toggle_q", "u_cmd_path.burst_done_toggle_q", "u_cmd_
           "u_read_align.write_gray_q", "u_write_fifo0.write_gray_q", "u_write_fifo1.write_gray_q",
           "u_regs.dfi_read_ack_q", "u_regs.dfi_read_req_q", "u_regs.dfi_write_ack_q", "u_regs.dfi_write_req_q",
           "u_reset_bridge.core_ack_q", "u_reset_bridge.core_req_q", "u_reset_bridge.dfi_ack_q", "u_reset_bridge.dfi_req_q",
-          "u_reset_bridge.dfi_hold_q",
+          "u_reset_bridge.dfi_hold_q", "u_reset_bridge.core_hold_q",
           "u_dfi_reset_sync.rst"]
-reason = "cyclic Gray pointers, request and burst end toggles and handshake levels (the dfi hold level among them, which keeps the core side flushed for a whole dfi reset), each into an lmb_sync; the dfi reset state into the register domain"
+reason = "cyclic Gray pointers, request and burst end toggles and handshake levels (the hold levels among them, which keep the other side flushed for a whole reset of one domain), each into an lmb_sync; the dfi reset state into the register domain"
 
 [[crossing]]
 scheme = "other"
