@@ -353,7 +353,8 @@ started codeword can no longer become READ_ERROR. The codeword takes the oldest
 tag of the tag FIFO.
 
 Read data words that arrive during the drain, or with no burst expected on
-that port, are discarded and counted (RDDATA_DROPPED). With at most 32 reads
+that port, are discarded and each is counted (RDDATA_DROPPED), up to four in a
+DFI cycle. With at most 32 reads
 outstanding and RD issue bounded by the tag FIFO, a port's ring never holds
 more than 32 bursts plus the release pipeline, so it cannot overflow (R3).
 
@@ -444,7 +445,7 @@ cnt_cmd_overflow                 1      link_rx          regs             core p
 cnt_error_lost_rx, _wb           1      link_rx, wb      regs             core pulses (ERROR_LOST)
 cnt_replay, cnt_ack_ignored      1      link_tx          regs             core pulses
 cnt_record_valid, _kind          1, 3   link_tx          regs             core pulse: an error record was sent
-cnt_rddata_dropped               1      read_align       regs             dfi pulse
+cnt_rddata_dropped               3      read_align       regs             dfi: words discarded this cycle (0 to 4)
 ===============================  =====  ===============  ===============  ==============================================
 
 A unit that can't wait for err_*_ready (SLOT_BUSY, BAD_COMMAND of a group)

@@ -227,7 +227,7 @@ module lmb #(
   logic         cnt_ack_ignored;
   logic         cnt_record_valid;
   logic [2:0]   cnt_record_kind;
-  logic         cnt_rddata_dropped;
+  logic [2:0]   cnt_rddata_dropped;
 
   // ==========================================================================
   // Units

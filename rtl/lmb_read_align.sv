@@ -18,7 +18,7 @@ module lmb_read_align (
 
   input  logic         rd_issue,
   input  logic [7:0]   cfg_read_drain,
-  output logic         cnt_rddata_dropped,
+  output logic [2:0]   cnt_rddata_dropped,
 
   input  logic         dfi_reset_event,
   input  logic         tag_push,
@@ -258,25 +258,12 @@ module lmb_read_align (
 
   end
 
-  // Drop counter pulses, one word a cycle
-  logic [7:0] drop_backlog_q;
-  logic [8:0] drop_total;
-
-  assign drop_total = {1'b0, drop_backlog_q} + {6'd0, drop_words[0]} + {6'd0, drop_words[1]};
-
+  // Words dropped this cycle, 0 to 4
   always_ff @(posedge dfi_clk) begin
     if (dfi_rst) begin
-      drop_backlog_q     <= 8'd0;
-      cnt_rddata_dropped <= 1'b0;
+      cnt_rddata_dropped <= 3'd0;
     end else begin
-      cnt_rddata_dropped <= (drop_total != 9'd0);
-      if (drop_total == 9'd0) begin
-        drop_backlog_q <= 8'd0;
-      end else if (drop_total > 9'd256) begin
-        drop_backlog_q <= 8'hFF;
-      end else begin
-        drop_backlog_q <= 8'(drop_total - 9'd1);
-      end
+      cnt_rddata_dropped <= drop_words[0] + drop_words[1];
     end
   end
 

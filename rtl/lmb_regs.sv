@@ -43,7 +43,7 @@ module lmb_regs (
   input  logic        cnt_ack_ignored,
   input  logic        cnt_record_valid,
   input  logic [2:0]  cnt_record_kind,
-  input  logic        cnt_rddata_dropped,
+  input  logic [2:0]  cnt_rddata_dropped,
 
   output logic [4:0]  cfg_wrlat,
   output logic [4:0]  cfg_rdlat,
@@ -501,9 +501,10 @@ module lmb_regs (
   // dfi side: working copies, snapshot and counter
   // ==========================================================================
 
-  logic dfi_write_req_sync;
-  logic dfi_read_req_sync;
-  logic dropped_q;
+  logic        dfi_write_req_sync;
+  logic        dfi_read_req_sync;
+  logic [2:0]  dropped_q;
+  logic [16:0] dropped_sum;
 
   lmb_sync #(.WIDTH(2)) u_dfi_sync (
     .clk (dfi_clk),
@@ -522,9 +523,11 @@ module lmb_regs (
     end
   end
 
+  assign dropped_sum = {1'b0, dropped_count_q} + {14'd0, dropped_q};
+
   always_ff @(posedge dfi_clk) begin
     if (dfi_rst) begin
-      dropped_q <= 1'b0;
+      dropped_q <= 3'd0;
     end else begin
       dropped_q <= cnt_rddata_dropped;
     end
@@ -533,8 +536,10 @@ module lmb_regs (
       dropped_count_q <= 16'd0;
     end else if (!dfi_rst && (dfi_write_req_sync != dfi_write_ack_q) && dfi_clear_q) begin
       dropped_count_q <= 16'd0;
-    end else if (dropped_q && (dropped_count_q != 16'hFFFF)) begin
-      dropped_count_q <= dropped_count_q + 16'd1;
+    end else if (dropped_sum[16]) begin
+      dropped_count_q <= 16'hFFFF;
+    end else begin
+      dropped_count_q <= dropped_sum[15:0];
     end
   end
 

@@ -1848,6 +1848,40 @@ module lmb_tb;
   endtask
 
   // R3, R4 with a slower dfi_clk, refresh gaps
+  // Stray words on every phase, on port 0 or both ports
+  task automatic stray_stream(input int cycles, input bit both_ports);
+    longint base;
+    base = 2 * dfi_n + 20;
+    for (int k = 0; k < 2 * cycles; k++) begin
+      port0.stray(base + k);
+      if (both_ports)
+        port1.stray(base + k);
+    end
+    wait_port_quiet(port0, port0.commands_seen, 3000);
+    wait_port_quiet(port1, port1.commands_seen, 3000);
+  endtask
+
+  // Port 0 returns two words a DFI cycle for 400 cycles with no read
+  // outstanding, then both ports four a cycle. Every word counts once, and a
+  // clear written as soon as the words stop leaves nothing to count after it.
+  task automatic stray_streams();
+    wait_settled(5000, "before streams of stray words");
+    reg_write(REG_RDDATA_DROPPED, 0);
+    stray_stream(400, 0);
+    wait_core(40);
+    reg_expect(REG_RDDATA_DROPPED, 800, "800 words at two a DFI cycle");
+    reg_write(REG_RDDATA_DROPPED, 0);
+    stray_stream(100, 1);
+    wait_core(40);
+    reg_expect(REG_RDDATA_DROPPED, 400, "400 words at four a DFI cycle");
+    stray_stream(400, 0);
+    reg_write(REG_RDDATA_DROPPED, 0);
+    wait_core(400);
+    reg_expect(REG_RDDATA_DROPPED, 0, "cleared as soon as 800 words had stopped");
+    send_one(rd_cmd(fresh_addr(), 4));
+    wait_settled(3000, "read after streams of stray words");
+  endtask
+
   task automatic run_skew();
     int     worst_a;
     int     worst_b;
@@ -1935,6 +1969,7 @@ module lmb_tb;
     port0.refresh_gap = 0;
     port1.refresh_gap = 0;
     stray_words();
+    stray_streams();
     check_record_counters(0);
   endtask
 

@@ -39,7 +39,7 @@ module link_tx_align_tb;
   logic [159:0] dfi_rddata [2];
   logic [1:0]   dfi_rddata_valid [2];
   logic         rd_issue = 1'b0;
-  logic         cnt_rddata_dropped;
+  logic [2:0]   cnt_rddata_dropped;
   logic         dfi_reset_event = 1'b0;
   logic         tag_push = 1'b0;
   logic [5:0]   tag_id = 6'd0;

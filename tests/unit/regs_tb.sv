@@ -75,7 +75,7 @@ module regs_tb;
   logic        cnt_ack_ignored = 1'b0;
   logic        cnt_record_valid = 1'b0;
   logic [2:0]  cnt_record_kind = '0;
-  logic        cnt_rddata_dropped = 1'b0;
+  logic [2:0]  cnt_rddata_dropped = '0;
 
   logic [4:0]  cfg_wrlat;
   logic [4:0]  cfg_rdlat;
@@ -324,15 +324,31 @@ module regs_tb;
     write_expect(12'h040, 32'hFFFF_FFFF, 2'd0);
     read_expect(12'h040, 32'd0);
 
-    // dfi counter
+    // dfi counter, one to four words a cycle
     repeat (7) begin
       @(negedge dfi_clk);
-      cnt_rddata_dropped = 1'b1;
+      cnt_rddata_dropped = 3'd1;
       @(negedge dfi_clk);
-      cnt_rddata_dropped = 1'b0;
+      cnt_rddata_dropped = 3'd0;
     end
+    for (int words = 2; words <= 4; words++) begin
+      @(negedge dfi_clk);
+      cnt_rddata_dropped = 3'(words);
+    end
+    @(negedge dfi_clk);
+    cnt_rddata_dropped = 3'd0;
     core_cycles(6);
-    read_expect(12'h064, 32'd7);
+    read_expect(12'h064, 32'd16);
+    write_expect(12'h064, 32'd0, 2'd0);
+    read_expect(12'h064, 32'd0);
+
+    // dfi counter saturation, 65,536 words
+    @(negedge dfi_clk);
+    cnt_rddata_dropped = 3'd4;
+    repeat (16384) @(negedge dfi_clk);
+    cnt_rddata_dropped = 3'd0;
+    core_cycles(6);
+    read_expect(12'h064, 32'h0000_FFFF);
     write_expect(12'h064, 32'd0, 2'd0);
     read_expect(12'h064, 32'd0);
 
