@@ -360,8 +360,12 @@ more than 32 bursts plus the release pipeline, so it cannot overflow (R3).
 
 On dfi_reset_event every tag in the tag FIFO is marked failed. Release sends
 failed tags as READ_ERROR records without reading the queues. A codeword that
-has started is finished from its own rows after the flush, which the dfi side
-does not overwrite during the read drain.
+has started is finished from its own rows after the flush, however long the
+packer holds it. Release keeps the start of the next burst through its flush,
+and the dfi side loads it as its write position once its own flush has
+settled, so new bursts are written behind that codeword. The reads behind it
+keep their tags in the tag FIFO until it is done, so at most 32 bursts follow
+it and the ring never wraps onto its rows.
 
 3.6 Link transmit
 -------------------------------------------------------------------------------

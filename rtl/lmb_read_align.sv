@@ -88,7 +88,7 @@ module lmb_read_align (
 
   assign discard = dfi_rst || dfi_flush || (drain_count_q != 8'd0);
 
-  // Flush age, for holding the crossing pointers
+  // Flush age, for the crossing pointer and write position
   localparam logic [2:0] FLUSH_HOLD = 3'd6;
 
   logic [2:0] flush_age_q;
@@ -103,6 +103,11 @@ module lmb_read_align (
   end
 
   assign flush_settled = (flush_age_q == FLUSH_HOLD);
+
+  // Start of the next burst, kept by release
+  logic [6:0] base_row_q;
+  logic [6:0] base_row_next_q;
+  logic [1:0] base_phase_q;
 
   logic [2:0] drop_words [2];
   logic [8:0] write_gray_q [2];
@@ -201,12 +206,23 @@ module lmb_read_align (
     logic       write_odd_q;
     logic [8:0] write_count_q;
 
+    // A flush restarts writing at the burst after the last one that release
+    // started, because release may still be finishing that codeword from its
+    // rows for as long as the packer holds it. The core side holds that
+    // position through its own flush, so it is stable once ours has settled.
     always_ff @(posedge dfi_clk) begin
-      if (dfi_rst || dfi_flush) begin
+      if (dfi_rst) begin
         write_row_q      <= 7'd0;
         write_row_next_q <= 7'd1;
         write_phase_q    <= 2'd0;
         write_odd_q      <= 1'b0;
+      end else if (dfi_flush) begin
+        if (flush_settled) begin
+          write_row_q      <= base_row_q;
+          write_row_next_q <= base_row_next_q;
+          write_phase_q    <= base_phase_q;
+        end
+        write_odd_q <= 1'b0;
       end else if (beat_valid_q) begin
         // Even beats advance two words, odd beats three
         if (write_odd_q || (write_phase_q == 2'd2) || (write_phase_q == 2'd1)) begin
@@ -399,7 +415,7 @@ module lmb_read_align (
   logic       s1_free;
   logic       s1_load;
 
-  // Codeword being read and the start of the next burst
+  // Codeword being read
   logic       active_q;
   logic       orphan_q;
   logic [1:0] active_beat_q;
@@ -407,9 +423,6 @@ module lmb_read_align (
   logic [6:0] beat_row_next_q;
   logic [1:0] beat_phase_q;
   logic       beat_odd_q;
-  logic [6:0] base_row_q;
-  logic [6:0] base_row_next_q;
-  logic [1:0] base_phase_q;
 
   logic       start_error;
   logic       start_data;
@@ -463,11 +476,7 @@ module lmb_read_align (
         read_count_q <= (read_count_q == GRAY_LAST) ? GRAY_FIRST : read_count_q + 9'd1;
       end
 
-      if (core_flush) begin
-        base_row_q      <= 7'd0;
-        base_row_next_q <= 7'd1;
-        base_phase_q    <= 2'd0;
-      end else if (s1_free && start_data) begin
+      if (s1_free && start_data) begin
         // A burst is ten words
         if (base_phase_q == 2'd2) begin
           base_row_q      <= (base_row_q > 7'd115) ? base_row_q - 7'd116 : base_row_q + 7'd4;

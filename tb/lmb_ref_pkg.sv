@@ -1521,6 +1521,8 @@ package lmb_ref_pkg;
     bit        inj_init;
     bit        inj_corrupt_ctrl;
     bit        inj_lose_acks;
+    bit        ack_hold;
+    int        ack_held;
 
     function new(lmb_scoreboard sb);
       this.sb                  = sb;
@@ -1558,6 +1560,8 @@ package lmb_ref_pkg;
       this.inj_init            = 0;
       this.inj_corrupt_ctrl    = 0;
       this.inj_lose_acks       = 0;
+      this.ack_hold            = 0;
+      this.ack_held            = -1;
       this.cur_active          = 0;
       this.cur_beat            = 0;
       this.cur_beats           = 4;
@@ -1689,6 +1693,17 @@ package lmb_ref_pkg;
 
     // A dfi reset that the core domain sees while the link is up. A RESTART
     // sent with the old count may now be decoded as stale.
+    // The host stops advancing its ack, so the block's window fills
+    function void hold_acks();
+      ack_hold = 1;
+      ack_held = rx_expect - 1;
+    endfunction
+
+    function void release_acks();
+      ack_hold  = 0;
+      ack_dirty = 1;
+    endfunction
+
     function void count_advance();
       count_expect = (count_expect + 1) % COUNT_SPACE;
       if (restarts_open.size() > 0)
@@ -1872,7 +1887,7 @@ package lmb_ref_pkg;
         replaying = 0;
 
       // live header fields
-      f[18:11] = 8'(rx_expect - 1);
+      f[18:11] = 8'(ack_hold ? ack_held : rx_expect - 1);
       f[20]    = nak_pending;
       if (junk_count && !f[23] && hdr_type(f) != FLIT_INIT)
         f[32:24] = 9'(9'h15A ^ tx_flits);
@@ -1890,7 +1905,7 @@ package lmb_ref_pkg;
         end
         nak_pending   = 0;
         ack_dirty     = 0;
-        last_ack_sent = rx_expect - 1;
+        last_ack_sent = ack_hold ? ack_held : rx_expect - 1;
       end
       f = flit_seal(f);
 
@@ -2301,7 +2316,7 @@ package lmb_ref_pkg;
       return link_up && new_q.size() == 0 && !replaying && !replay_request && !cur_active
              && tx_acked + 1 == tx_next && !rx_active && rx_gap_from < 0 && grp_expect == PHASE_A
              && !ack_dirty && !nak_pending && !inj_dup && inj_dup_count < 0 && inj_seq_ahead < 0
-             && inj_rx_discard_ack < 0 && !inj_lose_acks && inj_bad_ack < 0 && !inj_init
+             && inj_rx_discard_ack < 0 && !inj_lose_acks && !ack_hold && inj_bad_ack < 0 && !inj_init
              && !inj_corrupt_ctrl && inj_corrupt_seq < 0 && inj_drop_seq < 0 && inj_rx_drop_seq < 0
              && blk_nak_acks.size() == 0;
     endfunction

@@ -2315,6 +2315,70 @@ module lmb_tb;
     core_reset_no_dfi_event();
   endtask
 
+  // The host holds its acks until the block's window is full, so the packer
+  // stops while release holds a codeword it has started. A dfi reset comes
+  // then, and RESTART and new RDs follow at once. Their bursts arrive while
+  // that codeword still waits, and it must go out as DATA with its own data.
+  // Lone records ahead of the stream move the end of the window from round
+  // to round.
+  task automatic dfi_reset_in_full_window();
+    lmb_cmd q[$];
+    int     seen0;
+    int     seen1;
+    int     waited;
+    wait_settled(20000, "before dfi resets in a full window");
+    sb.expire_allowed();
+    clear_counters();
+    for (int round = 0; round < 6; round++) begin
+      pulse_dfi_reset(6);
+      recover_from_fence(0);
+      wait_fence(0, 500);
+      wait_settled(5000, "quiet dfi reset before a full window");
+      host.hold_acks();
+      for (int i = 0; i < round % 3; i++) begin
+        send_one(rd_cmd(fresh_addr(), 4));
+        waited = 0;
+        while (sb.reads.size() > 0 && waited < 2000) begin
+          @(posedge core_clk);
+          waited++;
+        end
+      end
+      read_stream(46, 4, 0, 0);
+
+      // window full and every burst in the queues
+      waited = 0;
+      while (host.rx_max - host.ack_held < WINDOW) begin
+        @(posedge core_clk);
+        waited++;
+        if (waited > 5000) begin
+          bench_fail($sformatf("round %0d: block window not full, %0d flits after ack %0d", round,
+                               host.rx_max - host.ack_held, host.ack_held));
+          host.release_acks();
+          return;
+        end
+      end
+      wait_port_quiet(port0, port0.commands_seen, 3000);
+      wait_port_quiet(port1, port1.commands_seen, 3000);
+
+      pulse_dfi_reset(4 + 4 * (round % 4));
+      recover_from_fence(0);
+      seen0 = port0.commands_seen;
+      seen1 = port1.commands_seen;
+      q.delete();
+      for (int i = 0; i < 12; i++)
+        q.push_back(rd_cmd(fresh_addr(), 4));
+      send_cmds(q);
+      wait_port_quiet(port0, seen0 + 12, 3000);
+      wait_port_quiet(port1, seen1 + 12, 3000);
+      if (host.rx_max - host.ack_held != WINDOW)
+        bench_fail($sformatf("round %0d: window no longer full when the new bursts had arrived", round));
+      host.release_acks();
+      wait_settled(20000, $sformatf("dfi reset in a full window, round %0d", round));
+      sb.expire_allowed();
+    end
+    reg_expect(REG_READS_FAILED, records_since(REC_READ_ERROR), "READS_FAILED after resets in a full window");
+  endtask
+
   // dfi reset alone, twice
   task automatic run_reset_dfi();
     bit [31:0] value;
@@ -2376,6 +2440,7 @@ module lmb_tb;
     dfi_reads_across_reset();
     quiet_dfi_resets();
     dfi_reset_in_burst();
+    dfi_reset_in_full_window();
   endtask
 
   // ==========================================================================
