@@ -970,8 +970,10 @@ module lmb_cmd_path (
 
       assign source = 3'(4 + l) - offset_q;
 
+      // An empty line in a flush drives nothing, before the offset has been
+      // reloaded after a dfi reset
       always_ff @(posedge dfi_clk) begin
-        if (dfi_rst) begin
+        if (dfi_rst || (dfi_flush && !line_busy)) begin
           cs_n_q[l]      <= 1'b1;
           wrdata_en_q[l] <= 1'b0;
           rddata_en_q[l] <= 1'b0;
@@ -982,7 +984,7 @@ module lmb_cmd_path (
         end
         if (dfi_rst) begin
           address_q[14 * l +: 14] <= 14'd0;
-        end else if (slot_valid[source]) begin
+        end else if (!(dfi_flush && !line_busy) && slot_valid[source]) begin
           address_q[14 * l +: 14] <= slot_ca[source];
         end
         wrdata_q[80 * l +: 80] <= slot_wdata[source];

@@ -99,5 +99,6 @@ reason = "scan_out shows the last flop of its chain, which may sit in the dfi_cl
 [[crossing]]
 scheme = "qualified"
 from   = ["u_cmd_path.fifo_entry", "u_write_fifo0.g_entry[*].entry_q", "u_write_fifo1.g_entry[*].entry_q",
-          "u_cmd_path.fetch_hold_slot_q", "u_regs.file_dfi_q", "u_regs.dfi_clear_q", "u_regs.dfi_snapshot_q"]
-reason = "FIFO words and held values, read only once the synchronized Gray pointer, toggle or acknowledge says they are stable"
+          "u_cmd_path.fetch_hold_slot_q", "u_regs.file_dfi_q", "u_regs.dfi_clear_q", "u_regs.dfi_snapshot_q",
+          "u_read_align.base_row_q", "u_read_align.base_row_next_q", "u_read_align.base_phase_q"]
+reason = "FIFO words and held values, read only once the synchronized Gray pointer, toggle, acknowledge or settled flush says they are stable"
