@@ -685,7 +685,9 @@ its M7 straps. Signals route on M2 to M7.
 ===============================================================================
 
 Insertion delay must stay within 350 ps at SS at the latest sink, so the
-nominal tree aims at about 280 to 320 ps and offsets are early only (R12).
+nominal tree aims at about 280 to 320 ps and offsets are early (R12). The one
+late offset, port 0's queue RF read clock, stays under the latest register
+sink.
 
 8.1 Trunks
 -------------------------------------------------------------------------------
@@ -789,10 +791,14 @@ straight on leaf nets, as up to run route-12, three macros shared a leaf
 with registers, which then saw up to 113 ps of clock slew at TT against
 60 ps, and the macros were the latest sinks of core_clk and dfi_clk (440.1
 and 426.3 ps at SS). Registers with an early offset are taken off and hung
-straight on the tree, at the ancestor whose arrival best matches, so that a
+on the tree, at the ancestor whose arrival best matches, so that a
 capture end that needs more time gets its launch registers clocked early
 from a higher tap. The taps are chosen after the local trees are
-balanced. The scheduled offsets stand in flow/offsets.tcl, and the offset
+balanced. Registers with an early offset get a BUFx4f buffer each, because
+the 16 of run route-15 shared one level-2 tree net unbuffered and saw 147 ps
+of clock slew at TT. A macro pin scheduled later than its leaf is hung on
+the leaf itself through its buffer. The scheduled offsets stand in
+flow/offsets.tcl, and the offset
 table lists each with the paths it serves and their slack at SS and FF. The
 first candidates were the port 0 queue RFs' rclk, the replay RAMs' launch
 side and the write buffer macros. The offsets in use are write buffer macro
@@ -803,7 +809,11 @@ route-15, the link TX next sequence registers (next_seq_q, -80 ps) launch
 the same path, which missed by 38.9 ps in run route-14. From run
 route-7, write buffer macro B hangs at its nearest leaf (0 ps): its pins face
 east, away from the write data, whose nets reach them around both macros, so
-its inputs need setup time rather than hold time.
+its inputs need setup time rather than hold time. From run route-16, the
+read clock of port 0's queue RFs is scheduled 40 ps late. In run route-15
+the release path into their read enables missed by 33.5 ps from link RX's
+acknowledge registers, with the read clock 85 ps ahead of the launch clock,
+while paths out of these RFs had more than 200 ps.
 
 A register with an early offset must not be a port register, whose skew from
 the clock's mean is bounded by 50 ps. In func mode each scan chain's last

@@ -182,15 +182,20 @@ namespace eval sinks {
     return $::clock_offsets
   }
 
-  # Index of the first entry whose pattern matches the instance name, with
-  # or without its escapes, or -1
-  proc schedule {inst entries} {
-    set name [plain $inst]
+  # Index of the first entry whose pattern matches the instance name or the
+  # clock pin's name, with or without their escapes, or -1
+  proc schedule {inst entries {pin ""}} {
+    set candidates [list [plain $inst] $inst]
+    if {$pin ne ""} {
+      lappend candidates [plain $pin] $pin
+    }
     set index 0
     foreach entry $entries {
       set pattern [lindex $entry 0]
-      if {[string match $pattern $name] || [string match $pattern $inst]} {
-        return $index
+      foreach candidate $candidates {
+        if {[string match $pattern $candidate]} {
+          return $index
+        }
       }
       incr index
     }

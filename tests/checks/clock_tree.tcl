@@ -137,7 +137,7 @@ dict for {name record} $measured {
   lassign $record clock time macro inst
   if {![dict exists $nominal $clock]} continue
   set deviation [expr {$time - [dict get $nominal $clock]}]
-  set index [sinks::schedule $inst $entries]
+  set index [sinks::schedule $inst $entries $name]
   if {$index < 0} {
     dict lappend unscheduled $clock [list [expr {abs($deviation)}] $name]
     continue

@@ -144,7 +144,7 @@ proc worst_crossing {side members args} {
 # ----------------------------------------------------------------------------
 set matched [dict create]
 dict for {name record} $measured {
-  set index [sinks::schedule [lindex $record 3] $entries]
+  set index [sinks::schedule [lindex $record 3] $entries $name]
   if {$index >= 0} {
     dict lappend matched $index $name
   }
