@@ -791,13 +791,11 @@ straight on leaf nets, as up to run route-12, three macros shared a leaf
 with registers, which then saw up to 113 ps of clock slew at TT against
 60 ps, and the macros were the latest sinks of core_clk and dfi_clk (440.1
 and 426.3 ps at SS). Registers with an early offset are taken off and hung
-on the tree, at the ancestor whose arrival best matches, so that a
+straight on the tree, at the ancestor whose arrival best matches, so that a
 capture end that needs more time gets its launch registers clocked early
 from a higher tap. The taps are chosen after the local trees are
-balanced. Registers with an early offset get a BUFx4f buffer each, because
-the 16 of run route-15 shared one level-2 tree net unbuffered and saw 147 ps
-of clock slew at TT. A macro pin scheduled later than its leaf is hung on
-the leaf itself through its buffer. The scheduled offsets stand in
+balanced. A macro pin scheduled later than its leaf is hung on the leaf
+itself through its buffer. The scheduled offsets stand in
 flow/offsets.tcl, and the offset
 table lists each with the paths it serves and their slack at SS and FF. The
 first candidates were the port 0 queue RFs' rclk, the replay RAMs' launch

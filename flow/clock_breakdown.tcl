@@ -114,7 +114,7 @@ proc stage_of {inst_name master local_level} {
   if {[string match clock_delay_* $inst_name]} {
     return balance
   }
-  if {[string match clock_macro_* $inst_name] || [string match clock_early_* $inst_name]} {
+  if {[string match clock_macro_* $inst_name]} {
     return macro_buffer
   }
   if {[string match clkbuf_* $inst_name]} {

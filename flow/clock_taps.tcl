@@ -147,15 +147,11 @@ namespace eval clock_taps {
   # core_clk and dfi_clk. The buffer's stage is taken to cost what the
   # leaf's own stage costs: the leaf's register arrival less the arrival at
   # its parent net's driver.
-  proc attach_macro_clocks {block detached offsets report buffer_cell register_cell} {
+  proc attach_macro_clocks {block detached offsets report buffer_cell} {
     set trees [dict create]
-    set masters [dict create]
-    foreach {kind cell} [list macro $buffer_cell early $register_cell] {
-      set master [[$block getDataBase] findMaster $cell]
-      if {$master eq "NULL"} {
-        error "clock buffer $cell is not in the libraries"
-      }
-      dict set masters $kind $master
+    set master [[$block getDataBase] findMaster $buffer_cell]
+    if {$master eq "NULL"} {
+      error "macro clock buffer $buffer_cell is not in the libraries"
     }
     set buffers 0
     set file [open $report w]
@@ -176,7 +172,6 @@ namespace eval clock_taps {
       set here  [location $iterm]
       set is_macro [[$inst getMaster] isBlock]
       set offset   [scheduled_offset $inst_name $offsets $pin_name]
-      set buffered [expr {$is_macro || $offset < 0}]
 
       set leaf ""
       set best 1e30
@@ -201,7 +196,7 @@ namespace eval clock_taps {
       set level  0
       set tap_arrival $leaf_arrival
       set parent [dict get $parents $leaf]
-      if {$buffered && $parent ne "" && [driver_pin [$block findNet $parent]] ne ""} {
+      if {$is_macro && $parent ne "" && [driver_pin [$block findNet $parent]] ne ""} {
         # The buffer's stage, from the leaf's own. The first candidate is
         # the leaf's parent, and the leaf itself only for a pin scheduled
         # later than its leaf.
@@ -225,13 +220,27 @@ namespace eval clock_taps {
             set tap_arrival $value
           }
         }
+      } elseif {$offset < 0} {
+        set net_name $leaf
+        set depth 0
+        while {[dict get $parents $net_name] ne ""} {
+          set net_name [dict get $parents $net_name]
+          incr depth
+          set driver [driver_pin [$block findNet $net_name]]
+          if {$driver eq ""} break
+          set value [arrival $driver]
+          if {abs($value - $target) < abs($tap_arrival - $target)} {
+            set chosen $net_name
+            set level $depth
+            set tap_arrival $value
+          }
+        }
       }
       set buffer_name "-"
-      if {$buffered && ($level > 0 || $offset > 0)} {
-        set kind [expr {$is_macro ? "macro" : "early"}]
-        set buffer_name clock_${kind}_$buffers
+      if {$is_macro && ($level > 0 || $offset > 0)} {
+        set buffer_name clock_macro_$buffers
         incr buffers
-        set buffer [odb::dbInst_create $block [dict get $masters $kind] $buffer_name]
+        set buffer [odb::dbInst_create $block $master $buffer_name]
         set um [[$block getDataBase] getDbuPerMicron]
         $buffer setLocation [lindex $here 0] [lindex $here 1]
         $buffer setPlacementStatus PLACED
@@ -297,7 +306,7 @@ namespace eval clock_taps {
         set error [expr {$now - $target}]
         if {abs($error) <= $tolerance} break
         set next [expr {$error > 0 ? $level + 1 : $level - 1}]
-        if {$next < 0 || $next >= [llength $ancestors]} break
+        if {$next < 1 || $next >= [llength $ancestors]} break
         $in_pin disconnect
         $in_pin connect [$block findNet [lindex $ancestors $next]]
         estimate_parasitics -placement

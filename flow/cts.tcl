@@ -132,7 +132,7 @@ if {[llength $cts_nets] > 0} {
 # macros ended at most 17 ps from the mean on the routed database, against
 # an offset of -50 ps.
 set macro_buffers [clock_taps::attach_macro_clocks $block [concat $macro_pins $register_pins] \
-  $clock_offsets $::env(REPORT_DIR)/macro_clock_taps.rpt $::env(CTS_MACRO_BUF) $::env(CTS_EARLY_BUF)]
+  $clock_offsets $::env(REPORT_DIR)/macro_clock_taps.rpt $::env(CTS_MACRO_BUF)]
 puts "Macro clock buffers: $macro_buffers"
 estimate_parasitics -placement
 puts "Macro clock buffers moved to settle their pins: [clock_taps::settle_macro_clocks $block \
