@@ -114,12 +114,14 @@ namespace eval clock_taps {
   # The database escapes the brackets of a name (acked_seq_q\[0\]); an
   # entry matches the name with or without its escapes, as the own checks
   # read it
-  proc scheduled_offset {name offsets} {
+  proc scheduled_offset {name offsets {pin ""}} {
     set plain [string map {\\ ""} $name]
     foreach entry $offsets {
       lassign $entry pattern offset
-      if {[string match $pattern $name] || [string match $pattern $plain]} {
-        return $offset
+      foreach candidate [list $name $plain $name/$pin $plain/$pin] {
+        if {[string match $pattern $candidate]} {
+          return $offset
+        }
       }
     }
     return 0
@@ -169,6 +171,7 @@ namespace eval clock_taps {
       set iterm [$inst findITerm $pin_name]
       set here  [location $iterm]
       set is_macro [[$inst getMaster] isBlock]
+      set offset   [scheduled_offset $inst_name $offsets $pin_name]
 
       set leaf ""
       set best 1e30
@@ -188,17 +191,21 @@ namespace eval clock_taps {
       }
 
       set leaf_arrival [arrival [register_sink [$block findNet $leaf]]]
-      set offset [scheduled_offset $inst_name $offsets]
       set target [expr {$leaf_arrival + $offset}]
       set chosen $leaf
       set level  0
       set tap_arrival $leaf_arrival
       set parent [dict get $parents $leaf]
       if {$is_macro && $parent ne "" && [driver_pin [$block findNet $parent]] ne ""} {
-        # The buffer's stage, from the leaf's own; the first candidate is
-        # the leaf's parent
+        # The buffer's stage, from the leaf's own. The first candidate is
+        # the leaf's parent, and the leaf itself only for a pin scheduled
+        # later than its leaf.
         set stage [expr {$leaf_arrival - [arrival [driver_pin [$block findNet $parent]]]}]
         set chosen ""
+        if {$offset > 0} {
+          set chosen $leaf
+          set tap_arrival [expr {$leaf_arrival + $stage}]
+        }
         set net_name $leaf
         set depth 0
         while {[dict get $parents $net_name] ne ""} {
@@ -230,7 +237,7 @@ namespace eval clock_taps {
         }
       }
       set buffer_name "-"
-      if {$is_macro && $level > 0} {
+      if {$is_macro && ($level > 0 || $offset > 0)} {
         set buffer_name clock_macro_$buffers
         incr buffers
         set buffer [odb::dbInst_create $block $master $buffer_name]
