@@ -191,9 +191,9 @@ dfi_clk   u_read_align.g_capture[0].beat_q[35]$_DFFE_PP_/CLK  u_cmd_path.g_port[
 .. end generated: clocks
 
 The specification bounds the latest sink of core_clk and dfi_clk at 350 ps at
-SS. In run route-15 dfi_clk meets it and core_clk misses it (section 9). The PHYs budget their
-datapaths on these figures, so the top must take them from this table rather
-than from the bound.
+SS. In run route-15 dfi_clk meets it and core_clk misses it (section 9). The
+PHYs budget their datapaths on these figures, so the top must take them from
+this table rather than from the bound.
 
 3.3 cfg_clk against core_clk
 -------------------------------------------------------------------------------

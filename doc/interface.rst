@@ -41,16 +41,17 @@ scan_out      out   16     Scan chain outputs
 Each reset must be held low for at least 4 cycles of its own clock. The reset
 takes effect on the third rising edge of the clock after the pin falls and
 ends on the third rising edge after the pin rises (two-flop synchronizer plus
-one register), so outputs show their reset values from the fourth edge. Resets are described in the Leafhopper-LMB specification, section 2.3.
+one register), so outputs show their reset values from the fourth edge. Resets
+are described in the Leafhopper-LMB specification, section 2.3.
 
 A dfi reset reaches the fence bit (section 3.4) after a fixed number of
-core_clk rising edges. Edge numbers count the core_clk edges on which the
-link PHY samples a beat, from the fourth dfi_clk rising edge after dfi_rst_n
-falls. Every header from edge 8 on shows the fence, and with nothing else to
-send the block sends a CTRL flit that shows it on edge 8. A RESTART that waits for the reset handshake
-clears the fence in the first header on core_clk edge 23 to 25 after the
-dfi_clk edge on which the reset ends. In silicon each synchronizer can add
-one edge to these figures.
+core_clk rising edges. Edge numbers count the core_clk edges on which the link
+PHY samples a beat, from the fourth dfi_clk rising edge after dfi_rst_n falls.
+Every header from edge 8 on shows the fence, and with nothing else to send the
+block sends a CTRL flit that shows it on edge 8. A RESTART that waits for the
+reset handshake clears the fence in the first header on core_clk edge 23 to 25
+after the dfi_clk edge on which the reset ends. In silicon each synchronizer
+can add one edge to these figures.
 
 In functional mode scan_mode and scan_en are 0. In shift mode both are 1 and
 only scan_clk toggles. The scan chains are stitched after placement. In the
@@ -117,14 +118,14 @@ value.
 Outputs are idle (cs_n high, every enable low) while the dfi domain is in
 reset and for the first cycle after it.
 
-Read data sampled on or after the third rising edge of dfi_clk after
-dfi_rst_n falls is discarded, and so is read data up to READ_DRAIN cycles
-after the reset handshake has ended (specification, section 2.4). A word sampled
-before that edge still belongs to its burst. The first access that the host
-may make after a dfi reset is RESTART followed by RDs, sent at any time from
-the first core_clk cycle after the reset ends, once a block flit has shown the
-reset count that the reset advanced (section 3.4). Such a RD is issued once
-the drain has run and returns DATA.
+Read data sampled on or after the third rising edge of dfi_clk after dfi_rst_n
+falls is discarded, and so is read data up to READ_DRAIN cycles after the
+reset handshake has ended (specification, section 2.4). A word sampled before
+that edge still belongs to its burst. The first access that the host may make
+after a dfi reset is RESTART followed by RDs, sent at any time from the first
+core_clk cycle after the reset ends, once a block flit has shown the reset
+count that the reset advanced (section 3.4). Such a RD is issued once the
+drain has run and returns DATA.
 
 A burst is 16 transfers of 40 bits, carried as 8 phase words of 80 bits (two
 transfers each). Within a phase word the earlier transfer is in the lower 40
@@ -326,12 +327,12 @@ is sending, then replays from ack_seq + 1 in order, and then continues with
 new flits. A NAK received during a replay restarts the replay from its own
 ack_seq + 1 at the next flit boundary. When no ack_seq advances the window for
 REPLAY_TIMEOUT cycles while flits are unacknowledged, the sender replays from
-the oldest unacknowledged flit. A timeout fixes the replay at the flit that
-is oldest unacknowledged when the timer expires, and the replay starts at the
+the oldest unacknowledged flit. A timeout fixes the replay at the flit that is
+oldest unacknowledged when the timer expires, and the replay starts at the
 next flit boundary even if an ack arrives in between. A new REPLAY_TIMEOUT
-value applies at once, also to a countdown in progress. An ack_seq that names no unacknowledged flit
-is ignored and counted (ACK_IGNORED), except that one equal to the last
-acknowledged flit is a plain repeat and is not counted.
+value applies at once, also to a countdown in progress. An ack_seq that names
+no unacknowledged flit is ignored and counted (ACK_IGNORED), except that one
+equal to the last acknowledged flit is a plain repeat and is not counted.
 
 The block sends a CTRL flit when it has no sequenced flit to send and either
 an ack is owed (its ack_seq has advanced, or a duplicate has arrived, since it
@@ -486,20 +487,20 @@ A RD counts as outstanding from its decode, unless it is refused there, until
 release takes its codeword or its READ_ERROR, which is no later than when its
 record is sent. At most 32 reads may be outstanding. A host that counts each
 RD until its record arrives, and sends none with 32 counted, never meets the
-limit. A RD that arrives with 32 outstanding is not issued
-and is answered with READ_ERROR. The records of issued reads are returned in
-the order of their RD commands, as DATA, or as READ_ERROR when a dfi reset lost
-the read. A read whose burst a dfi reset cut short on either port, or whose
-burst had not arrived, always completes as READ_ERROR. A read whose bursts had
-fully arrived completes as DATA with its data if release had started its
-codeword, and otherwise as READ_ERROR. Every other error record, including the
-READ_ERROR of a RD that was not issued, is sent as soon as the packer can take
-it and may overtake read records. Read records therefore wait for as long
-as error records keep coming, so a host whose commands keep drawing error
-records holds back its own reads until it stops. Command errors wait for room in the error
-record queue (8 records), so they are never lost, but their credits return only
-once queued. Errors found in write data (SLOT_BUSY, BAD_COMMAND of a malformed
-group) cannot wait: when the queue is full they are lost and counted
+limit. A RD that arrives with 32 outstanding is not issued and is answered
+with READ_ERROR. The records of issued reads are returned in the order of
+their RD commands, as DATA, or as READ_ERROR when a dfi reset lost the read. A
+read whose burst a dfi reset cut short on either port, or whose burst had not
+arrived, always completes as READ_ERROR. A read whose bursts had fully arrived
+completes as DATA with its data if release had started its codeword, and
+otherwise as READ_ERROR. Every other error record, including the READ_ERROR of
+a RD that was not issued, is sent as soon as the packer can take it and may
+overtake read records. Read records therefore wait for as long as error
+records keep coming, so a host whose commands keep drawing error records holds
+back its own reads until it stops. Command errors wait for room in the error
+record queue (8 records), so they are never lost, but their credits return
+only once queued. Errors found in write data (SLOT_BUSY, BAD_COMMAND of a
+malformed group) cannot wait: when the queue is full they are lost and counted
 (ERROR_LOST).
 
 4 Outcomes where requests meet
@@ -537,9 +538,9 @@ A dfi reset inside a read burst (any beat, either       READ_ERROR for that read
 port)                                                   never DATA with the beats that arrived
 A dfi reset after a read's bursts have arrived          DATA with its data if release had started the codeword,
                                                         else READ_ERROR; in order either way
-A dfi reset after a WR has issued, before its burst     WRITE_DROPPED for the WR, which the host sends again; the
+A dfi reset after a WR has issued, before its burst     WRITE_DROPPED for the WR, which the host sends again. The
 has left the pins (either port, any word)               slot is released with the record
-A dfi reset after a WR's burst has left both ports      The slot is released with no record; the write is done
+A dfi reset after a WR's burst has left both ports      The slot is released with no record, and the write is done
 RESTART and RD in the first cycle after a dfi reset     RESTART ends the fence once the handshake has finished;
 ends                                                    the RD is issued after the read drain and returns DATA
 RESTART sent before the host has seen a dfi reset,      Stale: RESTART_STALE with the new count, and the

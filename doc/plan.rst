@@ -712,8 +712,8 @@ flush with the core edge or at least 10 um from it. Soft blockages keep logic
 out of the channel mouths between macros.
 
 The power grid uses the M1/M2 rails, M5 and M7 vertical straps and M6
-horizontal straps, with a macro grid over every macro. The block's supply pins are
-its M7 straps. Signals route on M2 to M7.
+horizontal straps, with a macro grid over every macro. The block's supply pins
+are its M7 straps. Signals route on M2 to M7.
 
 8 Clock tree and scheduled skew
 ===============================================================================
@@ -801,15 +801,15 @@ Total                     280       264       440.3 / 443.8
 
 The trunk is the largest gap. Two levels of BUFx24 with 80 to 95 um of
 upper-layer wire each reach the taps in about 70 ps, but in route-13 the
-router took the root nets around the crowded middle row. Balancing each
-clock on its own takes dfi_clk's balance cells off (clock trials 15, section 3).
-In run route-14 the latest sinks were macro clock pins at 406.6 ps
-(core_clk) and 353.5 ps (dfi_clk): the level-1 trunk wire still took 30 to
-46 ps, and each macro's own clock buffer 44 to 58 ps (run record route-14,
-section 5). From run route-15 on, each macro clock buffer's tap is settled
-on the pin's timed arrival at the tree stage (trials 15, section 2). In run
-route-15 the latest sinks were registers, u_link_tx.beat_q[75] at 398.9 ps
-(core_clk) and a DFI port 1 delay register at 347.3 ps (dfi_clk).
+router took the root nets around the crowded middle row. Balancing each clock
+on its own takes dfi_clk's balance cells off (clock trials 15, section 3). In
+run route-14 the latest sinks were macro clock pins at 406.6 ps (core_clk) and
+353.5 ps (dfi_clk): the level-1 trunk wire still took 30 to 46 ps, and each
+macro's own clock buffer 44 to 58 ps (run record route-14, section 5). From
+run route-15 on, each macro clock buffer's tap is settled on the pin's timed
+arrival at the tree stage (trials 15, section 2). In run route-15 the latest
+sinks were registers, u_link_tx.beat_q[75] at 398.9 ps (core_clk) and a DFI
+port 1 delay register at 347.3 ps (dfi_clk).
 
 8.3 Macro clocks and offsets
 -------------------------------------------------------------------------------
@@ -856,12 +856,12 @@ acknowledge registers off the chain ends (run route-5 ended chain 15 on one,
 9 Test
 ===============================================================================
 
-The block has full scan in 16 chains, balanced to within one flop and stitched by location, with
-scan_in and scan_out on the west edge. Plain flops are swapped for SDFH scan
-flops by an odb script. A chain that crosses a clock domain gets a lockup
-latch, and no chain ends on a synchronizer's first stage, a reset
-synchronizer or a register with an early clock offset (8.3). Macros are not
-in the chains.
+The block has full scan in 16 chains, balanced to within one flop and stitched
+by location, with scan_in and scan_out on the west edge. Plain flops are
+swapped for SDFH scan flops by an odb script. A chain that crosses a clock
+domain gets a lockup latch, and no chain ends on a synchronizer's first stage,
+a reset synchronizer or a register with an early clock offset (8.3). Macros
+are not in the chains.
 
 The chains are stitched after placement (flow/scan_stitch.tcl). Each chain
 is a U in a horizontal band of one clock tree, east through the lower half of
