@@ -81,3 +81,6 @@ route-15-grt,global route (after repair; repeaters on 2 long steps),-65.7,-228.1
 route-15-drt,detailed route (passes 0 to 8; 2 Recheck markers that the checks do not find),,,,0,2,
 route-15-final,final (ECO with threshold swaps; signoff full run; release 1.0),-33.5,-97.9,3.7,0,0,13265
 release-1.0,sign-off with the release bars on route-15's build (failed on the listed setup and clock slew),-33.5,-97.9,3.7,0,0,13265
+trial-16-base-cts,clock tree (commit 8440ed0; route-15 flow; 4 threads),4.0,0.0,8.0,,,
+trial-16-a-cts,clock tree (a BUFx4f for each early register),-43.4,-123.6,8.0,,,
+trial-16-b-cts,clock tree (early register buffers; port 0 RF rclk +40 ps),-14.8,-40.7,8.0,,,
