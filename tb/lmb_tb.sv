@@ -2826,6 +2826,129 @@ module lmb_tb;
     reg_expect(REG_READS_FAILED, records_since(REC_READ_ERROR), "READS_FAILED after resets in a full window");
   endtask
 
+  // ==========================================================================
+  // dfi reset while a slot waits for its burst
+  // ==========================================================================
+  // With WRLAT 31 and WRITE_LEAD 10 a slot is read out about 25 DFI cycles
+  // after its WR is on the pins, and its burst follows a few cycles later.
+  // The pin falls 23 to 29 cycles after the WR is on the pins of both ports,
+  // so dfi_reset_event finds the slot read out and its burst not yet left.
+  // Every slot gets its own round, because each slot has its own state
+  // logic. The slot must come back with one WRITE_DROPPED and one toggle
+  // flip, and then take a new WR.
+  task automatic dfi_reset_while_sending();
+    lmb_cmd c;
+    lmb_cmd again;
+    longint on_pins;
+    longint fall;
+    longint n;
+    int     delay;
+    int     words [2];
+    int     flips;
+    int     dropped;
+    int     waited;
+    wait_settled(20000, "before dfi resets while sending");
+    sb.expire_allowed();
+    set_timing(15, 31);
+    reg_expect(REG_WRITE_LEAD, 10, "before dfi resets while sending");
+    clear_counters();
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      delay = 23 + slot % 7;
+      set_offsets((slot % 3 == 1) ? 4 : 0, (slot % 3 == 2) ? 3 : 1);
+
+      // data first, then the WR in a later flit
+      if (host.slot_state[slot] == SLOT_WRITING) begin
+        bench_fail($sformatf("dfi reset while sending: slot %0d still waits for an earlier WR", slot));
+        return;
+      end
+      if (host.slot_state[slot] == SLOT_FREE)
+        fill_slot(slot, rng.codeword());
+      while (host.new_q.size() > 0)
+        @(posedge core_clk);
+      wait_core(40);
+      flips   = host.slot_flips[slot];
+      dropped = records_since(REC_WRITE_DROPPED);
+      c = wr_cmd(fresh_addr(), slot, 1);
+      send_one(c);
+
+      waited = 0;
+      while (!(c.seen[0] && c.seen[1])) begin
+        @(posedge dfi_clk);
+        #0.05;
+        waited++;
+        if (waited > 2000) begin
+          bench_fail($sformatf("dfi reset while sending: %s never on the pins", c.name()));
+          return;
+        end
+      end
+      on_pins = ((c.phase[0] > c.phase[1]) ? c.phase[0] : c.phase[1]) / 2;
+      fall    = on_pins + delay;
+
+      // pins read after edge n show what sample n + 1 sees
+      words = '{0, 0};
+      n     = dfi_n;
+      while (n <= fall + 2) begin
+        words[0] += int'(dfi0_wrdata_en[0]) + int'(dfi0_wrdata_en[1]);
+        words[1] += int'(dfi1_wrdata_en[0]) + int'(dfi1_wrdata_en[1]);
+        if (n == fall) begin
+          if (host.slot_flips[slot] != flips)
+            bench_fail($sformatf("dfi reset while sending: slot %0d released before the burst of %s",
+                                 slot, c.name()));
+          #(dfi_period_ns * 0.3 - 0.05);
+          dfi_rst_n = 0;
+          if (core_rst_n && host.link_up)
+            host.count_advance();
+        end
+        @(posedge dfi_clk);
+        #0.05;
+        n = dfi_n;
+      end
+      wait_dfi_edge(fall + 6);
+      #(dfi_period_ns * 0.4 - 0.05);
+      dfi_rst_n = 1;
+      $display("dfi reset %0d DFI cycles after %s on the pins, slot %0d sending: %0d/%0d words left",
+               delay, c.name(), slot, words[0], words[1]);
+      if (words[0] == 8 && words[1] == 8)
+        bench_fail($sformatf("dfi reset while sending: the burst of %s left before the reset, %0d DFI cycles after its command",
+                             c.name(), delay));
+
+      // released with its record, not left in SENDING
+      recover_from_fence(0);
+      waited = 0;
+      while (host.slot_flips[slot] == flips && waited < 3000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (host.slot_flips[slot] == flips) begin
+        bench_fail($sformatf("dfi reset while sending: slot %0d never released after its burst was cut (%0d/%0d words)",
+                             slot, words[0], words[1]));
+        return;
+      end
+      wait_settled(20000, $sformatf("dfi reset while slot %0d sends", slot));
+      if (records_since(REC_WRITE_DROPPED) - dropped != 1)
+        bench_fail($sformatf("dfi reset while sending: %0d WRITE_DROPPED for slot %0d, one expected",
+                             records_since(REC_WRITE_DROPPED) - dropped, slot));
+      if (host.slot_flips[slot] - flips != 1)
+        bench_fail($sformatf("dfi reset while sending: slot %0d flipped %0d times, once expected", slot,
+                             host.slot_flips[slot] - flips));
+      sb.expire_allowed();
+
+      // the slot takes a new WR
+      fill_slot(slot, rng.codeword());
+      while (host.new_q.size() > 0)
+        @(posedge core_clk);
+      wait_core(40);
+      again = wr_cmd(fresh_addr(), slot, 1);
+      send_one(again);
+      wait_settled(5000, $sformatf("WR to slot %0d after its drop", slot));
+      if (!(again.wr_done[0] && again.wr_done[1]) || host.slot_flips[slot] - flips != 2)
+        bench_fail($sformatf("dfi reset while sending: WR to slot %0d after the drop not written (%0d/%0d, %0d flips)",
+                             slot, again.wr_done[0], again.wr_done[1], host.slot_flips[slot] - flips));
+    end
+    reg_expect(REG_WRITES_DROPPED, records_since(REC_WRITE_DROPPED), "WRITES_DROPPED after resets while sending");
+    set_timing(15, 13);
+  endtask
+
   // dfi reset alone, twice
   task automatic run_reset_dfi();
     bit [31:0] value;
@@ -2891,6 +3014,7 @@ module lmb_tb;
     dfi_reset_in_burst();
     dfi_reset_after_write();
     dfi_reset_in_full_window();
+    dfi_reset_while_sending();
   endtask
 
   // ==========================================================================
