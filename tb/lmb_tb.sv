@@ -4166,6 +4166,28 @@ module lmb_tb;
       cfg_reset_in_dfi_write(lag);
   endtask
 
+  // Longest latencies that DFI_TIMING holds. RDLAT 31 and 30 reach the far
+  // end of the read enable schedule, and the port models check every
+  // rddata_en and wrdata_en phase against them.
+  task automatic longest_latencies();
+    int addrs[$];
+    int first;
+    first = writes_sent.size();
+    set_timing(31, 31);
+    write_stream(12, 25'h1FFFFFF);
+    wait_settled(5000, "writes at WRLAT 31");
+    for (int i = first; i < writes_sent.size(); i++)
+      addrs.push_back(writes_sent[i].addr);
+    if (addrs.size() != 12)
+      bench_fail($sformatf("longest latencies: %0d WRs sent, 12 expected", addrs.size()));
+    read_addrs(addrs, 4);
+    wait_settled(5000, "reads at RDLAT 31");
+    set_timing(30, 31);
+    read_addrs(addrs, 4);
+    wait_settled(5000, "reads at RDLAT 30");
+    set_timing(15, 13);
+  endtask
+
   // Registers, offset change in traffic, DFI timing
   task automatic run_registers();
     bit [31:0] value;
@@ -4351,6 +4373,7 @@ module lmb_tb;
     read_back_writes(12);
     wait_settled(5000, "reads at RDLAT 10");
     set_timing(15, 13);
+    longest_latencies();
 
     // offset changes in traffic, one port at a time; the reads come in
     // bursts with gaps longer than RDLAT, so a delay line empties now and then
