@@ -1304,6 +1304,7 @@ package lmb_ref_pkg;
         j = p - b.start;
         if (!en && lenient) begin
           bursts_cut++;
+          b.cmd.cut = 1;
           sb.set_poison(b.cmd.addr);
           void'(wr_q.pop_front());
           return;
@@ -1325,6 +1326,7 @@ package lmb_ref_pkg;
       else if (p > last_cand(b)) begin
         if (lenient) begin
           bursts_cut++;
+          b.cmd.cut = 1;
           sb.set_poison(b.cmd.addr);
         end
         else

@@ -2524,6 +2524,76 @@ module lmb_tb;
     set_offsets(0, 0);
   endtask
 
+  // ==========================================================================
+  // Core reset as a WR with a long spacing issues
+  // ==========================================================================
+  // WRITE_LEAD 10 and WRLAT 9 send the fetch one DFI cycle before the issue,
+  // and the readout writes the last beat at least nine core cycles after the
+  // fetch. An ACT, then a WR with spacing 24, 60 or 120 behind it, and
+  // core_rst_n falls in the DFI cycle after the WR's command is on the pins of
+  // both ports. Its last beat had not reached the write FIFO, so both ports
+  // must end the burst early. A fetch sent sooner than the lead would let all
+  // eight words out.
+  task automatic core_reset_at_write_issue();
+    int     spacing_list[$];
+    int     slot;
+    int     waited;
+    int     words [2];
+    lmb_cmd q[$];
+    lmb_cmd wr;
+    spacing_list = '{24, 60, 120};
+    foreach (spacing_list[i]) begin
+      wait_settled(20000, "before a core reset at a WR issue");
+      set_timing(15, 9);
+      reg_write(REG_WRITE_LEAD, 10);
+      slot = pick_slot(25'h1FFFFFF, -1);
+      fill_slot(slot, rng.codeword());
+      wait_settled(3000, "slot for a core reset at a WR issue");
+      q.delete();
+      q.push_back(dram_cmd(CA_ACT, 1, 2'b11));
+      wr = wr_cmd(fresh_addr(), slot, spacing_list[i]);
+      writes_sent.push_back(wr);
+      q.push_back(wr);
+      send_cmds(q);
+
+      waited = 0;
+      while (!(wr.seen[0] && wr.seen[1]) && waited < 3000) begin
+        @(posedge dfi_clk);
+        #0.05;
+        waited++;
+      end
+      if (!(wr.seen[0] && wr.seen[1])) begin
+        bench_fail($sformatf("core reset at a WR issue: %s never on the pins", wr.name()));
+        return;
+      end
+
+      // pin falls, words counted until the burst would have ended
+      init_on_first_cycle = 1;
+      core_rst_n = 0;
+      words = '{0, 0};
+      for (int n = 0; n < 9 + 8; n++) begin
+        words[0] += int'(dfi0_wrdata_en[0]) + int'(dfi0_wrdata_en[1]);
+        words[1] += int'(dfi1_wrdata_en[0]) + int'(dfi1_wrdata_en[1]);
+        @(posedge dfi_clk);
+        #0.05;
+      end
+      #(core_period_ns * 0.4);
+      core_rst_n = 1;
+      while (core_high < 4)
+        @(posedge core_clk);
+      wait_link_up(1200);
+      wait_core(40);
+      $display("core reset at the issue of %s, spacing %0d after an ACT: %0d/%0d words on ports 0/1",
+               wr.name(), spacing_list[i], words[0], words[1]);
+      if (words[0] >= 8 || words[1] >= 8 || wr.wr_done[0] || wr.wr_done[1])
+        bench_fail($sformatf("WR spacing %0d: %0d/%0d words of %s left ports 0/1 after a core reset at its issue, its fetch leaves 1 DFI cycle before",
+                             spacing_list[i], words[0], words[1], wr.name()));
+      restart();
+    end
+    wait_settled(20000, "after core resets at WR issues");
+    set_timing(15, 13);
+  endtask
+
   // Core reset alone, twice
   task automatic run_reset_core();
     bit [31:0] value;
@@ -2606,6 +2676,7 @@ module lmb_tb;
     core_reset_no_dfi_event();
     core_reset_waiting_commands();
     core_reset_after_release();
+    core_reset_at_write_issue();
   endtask
 
   // ==========================================================================
