@@ -165,3 +165,46 @@ age count has long expired. The dfi side then raises its request once more,
 which gives a second ``dfi_reset_event``. The bench's one RESTART during a
 dfi reset (reset_dfi, 300 cycles) falls in a phase that works. The RTL was
 not changed here.
+
+7 Draw on the repaired RTL
+===============================================================================
+
+The RTL repairs of run route-16 (run record route-16, section 1) change the
+text of several expressions, and with it the draw. ``signoff run
+signoff/lmb.toml --only lock,design,bench,coverage,mutants -j 4`` on commit
+96ed285 caught 27 of 30 mutants over all modules and 19 of 20 in control
+logic. The survivors, in the tool's words:
+
+.. code-block:: text
+
+   survivor 16 (all): rtl/lmb_cmd_path.sv:820: bit 33 of '(read_sched_q >> 1) | ((issue && head_is_rd) ? read_mask_q : '0)' stuck at 0 in 'if (dfi_rst) begin', in the logic of u_cmd_path.read_sched_q (Yosys's $mux, pin A, bit 33 of 35)
+   survivor 22 (all): rtl/lmb_write_buffer.sv:682: bit 1 of a constant inverted in 'state_next[s] == SLOT_SENDING', in the logic of u_write_buffer.drop_new (Yosys's $eq, pin B, bit 1 of 3)
+   survivor 25 (all): bit 5 of a constant inverted in 'memwr_v2', in the logic of u_write_buffer.pool_free (Yosys's $memwr_v2, pin DATA, bit 5 of 14)
+   survivor 105 (control): rtl/lmb_cmd_path.sv:677: u_cmd_path.since_fetch_q[1] stuck at 1 (Yosys's $dff, pin Q, bit 1 of 10)
+
+Each of the first three got a test.
+
+- Survivor 16 drops an rddata_en cycle at RDLAT 30 or 31, which no run
+  used. The registers run now writes and reads at WRLAT 31 and RDLAT 31 and
+  30 (``longest_latencies``), and the port models check every data enable.
+  With the mutant: ``BENCH FAIL t=8854.546 ns: port 0 phase 17605:
+  rddata_en low inside the burst of RD#359(id 31 addr 142) (word 4)``.
+- Survivor 22 keeps one slot (slot 16 after Yosys unrolls the loop) in
+  SENDING at a dfi reset. The dfi reset test after a WR gave slot 16 a round
+  whose burst had already left. The reset_dfi run now resets every slot
+  while it waits in SENDING at WRLAT 31 (``dfi_reset_while_sending``). With
+  the mutant: ``BENCH FAIL t=41411.500 ns: dfi reset while sending: slot 16
+  never released after its burst was cut (0/0 words)``.
+- Survivor 105 is section 3's mutant. A slot is now released only after its
+  burst has left the pins, so the early release that caught it no longer
+  shows. The early fetch still shows at a core reset, which ends an issued
+  WR's burst at the first beat that had not reached the write FIFO: the
+  reset_core run lowers core_rst_n as a WR with a long spacing issues at
+  WRLAT 9 (``core_reset_at_write_issue``) and expects the burst cut. With
+  the mutant: ``BENCH FAIL t=9504.500 ns: WR spacing 24: 8/8 words of
+  WR#730(id 14 addr 4d0) left ports 0/1 after a core reset at its issue,
+  its fetch leaves 1 DFI cycle before``.
+
+Survivor 25 is section 5's survivor 22 under a new number and stays. With
+the three tests, the same command on commit 5951784 caught 29 of 30 and 20
+of 20.

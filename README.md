@@ -83,10 +83,39 @@ Weaknesses that were found and left:
 - The step repeaters of global route also went on one functional net (the
   read enable path above, 140 um), since repair had left it over the slew
   limit. Whether they cost that path setup was not measured.
-- Survivor 28 of the mutants is not equivalent (`make equiv-mutants`): it
-  moves AXI readiness after a cfg reset that overlaps a dfi reset, which
-  the interface does not bound. Survivor 22 (a leaked write buffer pool
-  row) is neither proved nor tested.
+- Mutant survivor 25 (a leaked write buffer pool row) is neither proved nor
+  tested. The read_wait mutant of the register block (run record
+  mutants-equivalence, section 4) is not equivalent (`make
+  equiv-mutants`): it moves AXI readiness after a cfg reset that overlaps a
+  dfi reset, which the interface does not bound.
+- A WR in the flit right after its record's last flit finds the slot FULL
+  only if the write buffer's 4-entry row queue took the record's last row.
+  That the queue cannot be full at that moment was not proved. The bench
+  runs never saw a row offered and not taken.
+- A core reset lets commands already issued on DFI finish, but a WR whose
+  fetch comes after its issue (WRLAT at or above WRITE_LEAD) and whose data
+  had not reached the write FIFO still ends its burst early, as the
+  specification's section 2.3 states. The bench's port models stay lenient
+  about bursts at a core reset for that reason. The command path's unit
+  bench still expects idle outputs in every flush and passes only because
+  no command is in flight at its flushes.
+- The dfi side's flush now lasts at least 40 DFI cycles, so the read drain
+  after any reset starts about 28 cycles later than before.
+- The reference model allows, but does not require, WRITE_DROPPED for an
+  issued WR whose burst a dfi reset cut. Only the two dfi-reset tests of
+  the reset_dfi run require it.
+- The test of a codeword that release started before a dfi reset holds the
+  transmitter with a full window (the host holds its acks), not with NAK
+  replays.
+- The dfi register snapshot is tested by an RTL assertion in a bench run,
+  because a zero-delay simulation shows no wrong value at the ports. A dfi
+  reset of 4 cycles, shorter than the cfg side's synchronizer delay, can end
+  while the cfg side writes the register file, in the cycle in which the
+  dfi side copies it. This was worked out on paper and not tested.
+- A NAK's ack_seq is taken when it is sent, so after a two-beat framing
+  fragment it can name the flit behind the fragment. The case of a fragment
+  after a NAK with nothing accepted since has no test of its own, and a
+  real receive overrun is not tested.
 - A RESTART carries the block's 6-bit reset count (design review T1). The
   link model's fence run takes initialization as one step and has no
   liveness property. A RESTART waiting behind a full error record queue is
