@@ -10,6 +10,21 @@ read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 
+# The tree builder puts a non-default rule on the upper levels of each local
+# tree. With overflow, global route demotes such a rule one net at a time and
+# restarts its overflow loop after each: in run route-16 the incremental
+# route after hold repair had demoted 7 of 298 after 70 minutes. The local
+# trees route on the default rule, and the trunk keeps its own.
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [string match CTS_NDR_* [$rule getName]]} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+puts "Local clock nets set to the default rule: $cleared"
+
 set_dont_use $::env(PNR_DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
