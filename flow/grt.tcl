@@ -78,6 +78,14 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN_PS) -skip_pin_swap 
 # before hold repair
 repair_design_free
 estimate_parasitics -global_routing
+# That second electrical repair is blind to timing. In run route-16 it hung
+# a chain of seven BUFx4f slew buffers on the write buffer's row select,
+# which fans out to both macros' write data, and the stage ended at
+# -266.1 ps after setup repair had reached +1.6 ps. Setup is repaired once
+# more, keeping the buffers that the electrical repair put in.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN_PS) -skip_pin_swap -skip_buffer_removal \
+  -max_passes 4
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN_PS) \
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 set_dont_use $::env(HOLD_CELLS)
