@@ -49,8 +49,8 @@ R10    minor     Offset change lets a later RD pass an earlier   New offset take
                  one                                             line empty
 R11    minor     Reset pointer reaches the other side before     Handshake holds each pointer until the other    bench runs reset_core, reset_dfi
                  its flush                                       side has flushed
-R12    serious   Late offsets push insertion past 350 ps         Early offsets only, nominal tree near 280 ps    check-clocks on route-15's routed database:
-                                                                                                                 398.9 / 347.3 ps, core_clk missed
+R12    serious   Late offsets push insertion past 350 ps         Early offsets and a nominal tree near 280 ps,   check-clocks on route-15's routed database:
+                                                                 but port 0's RF read clock late (route-16)      398.9 / 347.3 ps, core_clk missed
 R13    serious   Rotated replay RAM supply stripes parallel to   Trial showed M6 straps fix the supply but a     run record r13-rotated-ram-trial, then grid
                  M5 get too few vias                             rotated RAM's pins get no router access, so     and ir of the first full run
                                                                  every macro stands upright

@@ -5,21 +5,18 @@ Leafhopper-LMB run history
 1 Latest run of the committed flow
 ===============================================================================
 
-Run route-15 (run record route-15) took the committed flow of commit
-``fad8116`` from a clean clone beside the project's folder to GDS with
-``make signoff NUM=8 SIGNOFF_ARGS=--record``, which also ran the whole
-sign-off and the project's own checks, in 3 h 11 min. ``make views NUM=8``
-then wrote the hand-off views, and ``signoff run signoff/lmb.toml --release``
-judged the build for release 1.0 (run record release-1.0). The later commits
-change records, documents, signoff/pending and the picture.
+The last run to GDS and sign-off is route-15 (run record route-15), which
+took the committed flow of commit ``fad8116`` from a clean clone beside the
+project's folder to GDS with ``make signoff NUM=8 SIGNOFF_ARGS=--record``,
+ran the whole sign-off and the project's own checks in 3 h 11 min, and was
+judged for release 1.0 (run record release-1.0). Its RTL predates the nine
+repairs of run route-16.
 
-Against route-14, the flow launches next_seq_q 80 ps early, settles each
-macro clock buffer on its timed arrival at the tree stage, puts repeaters on
-long single-load steps that repair left over the slew limit at global route,
-and gives the synchronizer first stages a 30 ps shift hold margin. Slew,
-shift hold, DRC and routing passed; func setup (-33.5 ps) and clock slew at
-TT (147.2 ps) remained, and the own clock check failed on core_clk's
-insertion delay (398.9 ps) and the two early offsets.
+Run route-16 (run record route-16) started the same command on the
+repaired RTL (commit ``de90d97``). It finished the stages up to the hold
+stage, then stalled in global route, was restarted twice from the hold
+stage's database with a flow change each time, and did not reach detailed
+routing. HISTORY_GRT
 
 Route-13 took 2 h 24 min and route-14 2 h 11 min to the GDS on this
 machine; route-15 took 2 h 42 min, with a trial and a CI run beside it.
@@ -68,6 +65,10 @@ Commit       Steps  Time       Notes
                                detailed routing
 ``2d2d71b``  13/13  24 min     release 1.0, the tagged commit (route-15's
                                flow, records and documents)
+``6550fc0``  13/13  42 min     the RTL repairs and their bench tests, beside
+                               route-16's placement and tree stage
+``1c4fdb1``  13/13  32 min     the mutant tests, beside route-16's global
+                               route
 ===========  =====  =========  ================================================
 
 4 RTL freeze
@@ -76,7 +77,9 @@ Commit       Steps  Time       Notes
 The RTL was frozen at commit ``cb6c762``. From there an RTL change needs a
 reason from a report, a review or a failing test. The first such change was
 commit ``4754c51``; the later ones are the reset count (design review T1) and
-the whole-burst release (design review D1), each with its bench case.
+the whole-burst release (design review D1), each with its bench case. The
+nine repairs carried by run route-16 (run record route-16, section 1) each
+came with a bench test that failed on the RTL before them.
 Commit ``4754c51`` declares u_cmd_path.line_slot_q as a packed array, because
 signoff's rtl check on run route-5 found 10 of 14,023 registers whose next
 states differ from the RTL (line_slot_q[1][0..4]) and netlist bits
@@ -113,7 +116,9 @@ place-1, place-2, place-3                           place-first.rst
 ci-clean-clone                                      section 3 of this file
 cts-stock-trial, cts-trunk-trial-1 and -2           clock-tree-first.rst
 route-1-cts, -grt, -drt, route-2-grt                route-first.rst
-route-3 to route-14 (every stage row)               route-3.rst to route-14.rst
+route-3 to route-16 (every stage row)               route-3.rst to route-16.rst
+trial-15-0, trial-15-a (tree and route rows)        trial-15.rst
+trial-16-base, -a, -b (tree rows)                   trial-16.rst
 offset-trial-1-cts, -grt                            offset-trial-1.rst
 hold-trial-1-cts, -grt, hold-trial-2-cts, -grt      hold-trials.rst
 eco-trial-2                                         eco-trial-2.rst

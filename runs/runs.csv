@@ -84,3 +84,6 @@ release-1.0,sign-off with the release bars on route-15's build (failed on the li
 trial-16-base-cts,clock tree (commit 8440ed0; route-15 flow; 4 threads),4.0,0.0,8.0,,,
 trial-16-a-cts,clock tree (a BUFx4f for each early register),-43.4,-123.6,8.0,,,
 trial-16-b-cts,clock tree (early register buffers; port 0 RF rclk +40 ps),-14.8,-40.7,8.0,,,
+route-16-cts,clock tree (clean checkout of de90d97; RTL repairs; port 0 RF rclk +40 ps),-16.5,-77.8,8.1,,,
+route-16-grt-1,global route (stalled in the incremental route after hold repair; stopped),,,,,,
+route-16-grt-2,global route (17f26f4; local clock nets on the default rule; after repair),-266.1,-12370.3,9.6,0,,

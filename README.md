@@ -19,17 +19,20 @@ half and the pins in red.
 
 ## Targets
 
-The following table gives each target against its measured figure, all from
-run route-15 (commit `fad8116`, the build of release 1.0). Timing figures
-are sign-off's, on the extracted final database, at SS for setup and FF for
-hold unless noted.
+The following table gives each target against its measured figure. The
+bench, coverage and mutant figures are from the current RTL and bench
+(commit `5951784`). Every other figure is from run route-15 (commit
+`fad8116`, the build of release 1.0), whose RTL predates the repairs listed
+under Status, so the layout figures are not yet those of the current RTL.
+Timing figures are sign-off's, on the extracted final database, at SS for
+setup and FF for hold unless noted.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Sustained reads | at most 6.0 core cycles per codeword | 6.0 | bench, workload | met |
 | Sustained writes | at most 6.0 core cycles per codeword | 6 DFI cycles per codeword: 6.0 core cycles with the clocks equal (bench), 6.036 computed for dfi_clk at the slow end of its tolerance | bench, workload; interface section 6 | met with equal clocks, missed by 0.6% at the slow end |
 | Read latency | at most 15 core cycles | 13 (14 with a slow dfi_clk) | bench, workload and skew | met |
-| Bench, coverage, mutants | every run; 90% lines and branches; 26/30 and 14/20 | 18 of 18 items; 99.1% and 96.8%; 28/30 and 20/20 | signoff bench, coverage, mutants | met |
+| Bench, coverage, mutants | every run; 90% lines and branches; 26/30 and 14/20 | 18 of 18 items; 99.0% and 97.1%; 29/30 and 20/20 | signoff bench, coverage, mutants (commit `5951784`) | met |
 | Crossings | every crossing listed with its structure | 6 of 6 items | signoff crossings | met |
 | Size | about 50,000 instances, ceiling 100,000 | 71,882 cells after synthesis (signoff size); 85,428 placed cells and 13,265 um2 of cells at the final stage | signoff size, placement | under the ceiling |
 | Outline | 371.52 x 94.50 um die (35,100 to 35,110 um2), 4:1 | 35,109 um2, 4.00:1, 51.9% utilization at the floorplan | `check-outline`, signoff goals | met |
@@ -53,16 +56,42 @@ hold unless noted.
 
 ## Status
 
-The block is not signed off. Run route-15 (run record route-15) built commit
-`fad8116` from a clean clone beside the project's folder to GDS and ran the
-whole sign-off and the own checks, and every figure above comes from it.
-Against route-14 it closed slew, shift hold, the M3 spacing marker in DRC
-and routing, write buffer macro B's offset and dfi_clk's insertion delay. It
-kept a func setup miss on the same endpoints and added a clock slew miss,
-both listed below. Later commits change only records, documents, the
-datasheet generator, signoff/pending and the picture.
+The block is not signed off, and the current RTL has not been laid out to
+the end. The last complete layout is run route-15 (run record route-15) of
+commit `fad8116`, the build of release 1.0, and every layout figure above
+comes from it.
 
-Open items (each stands in signoff/pending with its figure and cause):
+Since then the RTL has nine repairs, each with a bench test that failed
+before it (run record route-16, section 1):
+
+- A WR in the flit right after its record is no longer answered with
+  WRITE_EMPTY.
+- A core reset no longer lets commands of the old link reach DFI, and no
+  longer cuts the bursts of commands already issued.
+- A slot is held until its WR's burst has left both DFI ports, so a dfi
+  reset before that gives WRITE_DROPPED.
+- After a dfi reset, new read bursts no longer overwrite a codeword that
+  release has started.
+- A cfg reset during a dfi register write no longer resets the dfi working
+  copies.
+- A flit right behind a framing fragment is accepted.
+- RDDATA_DROPPED counts every discarded word, up to four a DFI cycle.
+- The dfi register snapshot changes only for an open read request.
+
+The documents state the new outcomes. The bench passes 18 of 18 items, with
+99.0% of lines and 97.1% of branches covered and 29 of 30 and 20 of 20
+mutants caught, and CI passed on commit `1c4fdb1`.
+
+In the flow, port 0's queue RF read clocks are now scheduled 40 ps late
+(trials 16), which took route-15's setup miss off the lead at the tree
+stage. Run route-16 took the current RTL through the tree and hold stages.
+Its first global route stalled in the router's demotion of the clock
+non-default rules, and the local clock nets now route on the default rule.
+GRT_STATUS
+
+Open items of route-15's build (each stands in signoff/pending with its
+figure and cause, and each needs the layout of the current RTL to be
+judged again):
 
 - Func setup misses by 33.5 ps at SS from link RX's peer_ack_seq[1] into
   port 0's queue RF read enables, across the strip. The RFs' read clock
