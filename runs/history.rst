@@ -16,7 +16,9 @@ Run route-16 (run record route-16) started the same command on the
 repaired RTL (commit ``de90d97``). It finished the stages up to the hold
 stage, then stalled in global route, was restarted twice from the hold
 stage's database with a flow change each time, and did not reach detailed
-routing. HISTORY_GRT
+routing. The third global route ended at -315.5 ps of setup on
+the global route's parasitics (+3.2 ps on placement parasitics), and the
+session ended there.
 
 Route-13 took 2 h 24 min and route-14 2 h 11 min to the GDS on this
 machine; route-15 took 2 h 42 min, with a trial and a CI run beside it.

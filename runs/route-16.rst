@@ -131,4 +131,34 @@ flow/grt.tcl now repairs setup once more after the second electrical
 repair, without removing buffers (commit `3c5d281`). The stage was run again
 from the hold stage's database.
 
-GRT_RESULT
+The third global route (commit `3c5d281`) had no overflow in its first route
+(34.9% of the resources used) and gave:
+
+============================================  ===================
+Figure                                        route-16, third
+============================================  ===================
+Setup repair after the second one             from -301.1 to -41.7 ps
+                                              (74 to 5 endpoints)
+Hold buffers, step repeaters                  3, 9
+After repair, setup WNS (TNS)                 -315.5 ps (-7,984.5)
+After repair, hold WNS                        +9.6 ps
+============================================  ===================
+
+The stage's own report uses the global route's parasitics. A session on
+the same database with placement parasitics (SS) has the worst core_clk
+endpoint at +3.2 ps, write buffer macro B's wd_in[179]. The gap of about
+320 ps between the two estimates on the same endpoints points at global
+routes much longer than the placement suggests, after the last incremental
+route, but the routes of those nets were not read. The session ended here,
+so the detailed route, the ECO, sign-off and the own checks of route-16
+were not run. The next step is to read those nets' global routes and the
+congestion map of the third global route before any further change.
+
+4 Not run or not checked
+===============================================================================
+
+- Detailed routing, the ECO and final stages, GDS, sign-off and the own
+  checks of the repaired RTL.
+- The effect on clock slew and skew of routing the local clock nets on the
+  default rule.
+- The congestion map and picture of any of the three global routes.

@@ -87,3 +87,4 @@ trial-16-b-cts,clock tree (early register buffers; port 0 RF rclk +40 ps),-14.8,
 route-16-cts,clock tree (clean checkout of de90d97; RTL repairs; port 0 RF rclk +40 ps),-16.5,-77.8,8.1,,,
 route-16-grt-1,global route (stalled in the incremental route after hold repair; stopped),,,,,,
 route-16-grt-2,global route (17f26f4; local clock nets on the default rule; after repair),-266.1,-12370.3,9.6,0,,
+route-16-grt-3,global route (3c5d281; setup repaired after the second electrical repair; after repair),-315.5,-7984.5,9.6,0,,

@@ -87,7 +87,11 @@ In the flow, port 0's queue RF read clocks are now scheduled 40 ps late
 stage. Run route-16 took the current RTL through the tree and hold stages.
 Its first global route stalled in the router's demotion of the clock
 non-default rules, and the local clock nets now route on the default rule.
-GRT_STATUS
+A third global route, with setup repaired again after the second electrical
+repair, ended at -315.5 ps of setup on global-route parasitics, against
++3.2 ps on placement parasitics for the same database. Detailed routing,
+sign-off and the own checks of the current RTL have not been run (run record
+route-16).
 
 Open items of route-15's build (each stands in signoff/pending with its
 figure and cause, and each needs the layout of the current RTL to be
