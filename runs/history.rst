@@ -71,6 +71,8 @@ Commit       Steps  Time       Notes
                                route-16's placement and tree stage
 ``1c4fdb1``  13/13  32 min     the mutant tests, beside route-16's global
                                route
+``86aa8ae``  13/13  29 min     both global route changes, beside route-16's
+                               third global route
 ===========  =====  =========  ================================================
 
 4 RTL freeze

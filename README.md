@@ -80,7 +80,8 @@ before it (run record route-16, section 1):
 
 The documents state the new outcomes. The bench passes 18 of 18 items, with
 99.0% of lines and 97.1% of branches covered and 29 of 30 and 20 of 20
-mutants caught, and CI passed on commit `1c4fdb1`.
+mutants caught, and CI passed on a clean clone of commit `86aa8ae` (later
+commits change only records and documents).
 
 In the flow, port 0's queue RF read clocks are now scheduled 40 ps late
 (trials 16), which took route-15's setup miss off the lead at the tree
