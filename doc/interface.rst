@@ -524,7 +524,10 @@ Case                                                    Outcome
 Write data for a slot that is filling, full or has      The data is dropped, SLOT_BUSY is returned and the slot
 a WR pending                                            keeps its data
 A second WR to a slot whose WR is pending               WRITE_EMPTY for the second; the first goes ahead
-A WR and new data for its slot                          The data gets SLOT_BUSY until the slot's toggle flips
+A WR and new data for its slot                          The data gets SLOT_BUSY until the slot is released,
+                                                        which for a dropped WR comes before its flip shows.
+                                                        Data sent before the flip breaks the rule of
+                                                        section 3.3 and gets SLOT_BUSY or fills the slot
 RD after WR to one DRAM address                         Issued in command order; the DRAM returns what the WR
                                                         wrote, because the write burst leaves first
 Two AXI writes to one register                          Applied in order; the later value stands
